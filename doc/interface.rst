@@ -98,6 +98,7 @@ port                       dir    width   description
 ``reg_write``              in     1       write when high, read when low
 ``reg_addr``               in     6       word offset, byte address bits 7:2
 ``reg_wdata``              in     32      write data
+``reg_strb``               in     4       byte strobes of a write
 ``reg_ack``                out    1       response to an access
 ``reg_rdata``              out    32      read data, zero for a write
 ``scan_en``                in     1       scan shift enable

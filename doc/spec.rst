@@ -1,6 +1,6 @@
-=========================================
+================================================
 Chalcedony-MCRS receive subsystem: specification
-=========================================
+================================================
 
 Chalcedony-MCRS is the bonded upstream receive subsystem of an 8-port 50G-EPON OLT line card.
 Each of its eight ports takes two 25G channels of decoded 66-bit blocks, keeps the envelopes that
@@ -208,6 +208,246 @@ source, with its rising edges on alternate rising edges of ``clk``, so every tra
 two is synchronous. A toggle register on ``axi_clk``, sampled on ``clk``, gives the core side the
 AXI phase, so the bridge acts once per AXI cycle and holds each response for a whole AXI cycle.
 
+The register bus carries one access at a time. An access and its answer each pass a register in
+the spine at the port's column, and the bridge sends the next access only once the answer is back.
+The partition answers each access with one cycle of ``reg_ack``, two cycles after the access is at
+its pins, and ``reg_rdata`` is valid with it (zero for a write). An answer is back at the bridge
+within 8 ``clk`` cycles (4 ``axi_clk`` cycles) of the access leaving it. The top's own registers
+(``ID``, ``SCRATCH`` and ``STATUS``) are held in the AXI slave and do not use the bus.
+
+Latency
+=======
+
+Latency is counted from the cycle an envelope's first data block is at a ``dec_`` pin to the cycle
+it is valid at an ``eg_`` pin, with the other channel of the port idle and no contention at the
+merge. Stream ``k`` crosses ``c = 3 - k`` columns on its way east.
+
+==============  =============================================
+cycle           stage
+==============  =============================================
+1               partition input register
+2               parser tag
+3               buffer write arbitration
+4               SRAM write
+5, 6            SRAM read
+7               partition egress register
+8               merge receive FIFO
+9               merge output register
+10 to 9 + c     east registers, one per column crossed
+10 + c          east output register
+==============  =============================================
+
+The header is one block ahead of its first data block and passes CRC, grant check and tracker entry
+in the meantime. The release is therefore decided by cycle 5, in time for the first read. The east
+FIFO passes a transfer straight through when it is empty. Against the bound of 16 cycles, the
+streams come out as follows.
+
+======  =======  ===============  ======  ======
+stream  ports    columns crossed  cycles  margin
+======  =======  ===============  ======  ======
+0       0 and 4  3                13      3
+1       1 and 5  2                12      4
+2       2 and 6  1                11      5
+3       3 and 7  0                10      6
+======  =======  ===============  ======  ======
+
+The testbench measures ports 0 and 4, the longest case. A buffer write that takes the bank of the
+first read delays the read by one cycle, which still leaves stream 0 two cycles in hand.
+
+Sizes and margins
+=================
+
+The figures below take the full decoded rate of 0.3125 blocks per channel per cycle, which is one
+block every 3.2 cycles or 0.85 blocks per EQ. Figures that depend on RTL or layout not yet built are
+marked as estimates.
+
+Tracker depth
+-------------
+
+A descriptor is held from the cycle its header is accepted until egress has read the envelope's
+last block. The pool must therefore hold all the envelopes that arrive while egress is held up. The
+longest hold in normal operation comes from the merge, which sends a still-arriving envelope of the
+partner port at that envelope's arrival rate and cannot switch before its end. A low ``eg_ready``
+holds egress in the same way.
+
+At full rate each channel brings a 32-block envelope every 32 / 0.3125 = 102.4 cycles. With both
+channels busy, 24 descriptors give each channel 12, and the port rides out a hold of
+12 x 102.4 = 1,229 cycles (1.16 us, 452 EQ). That is the arrival time of a 384-block envelope on
+the partner port. For a given hold, the shortest envelope that both channels can carry at full
+rate scales inversely with the depth, as 768 / ``TRACKER_DEPTH`` blocks.
+
+=================  =======================  =====================================
+``TRACKER_DEPTH``  descriptors per channel  shortest envelope at full rate (blocks)
+=================  =======================  =====================================
+16                 8                        48
+20                 10                       39
+24                 12                       32
+28                 14                       28
+=================  =======================  =====================================
+
+Because the pool is shared, a channel with long envelopes leaves descriptors to the other. In the
+same 1,229-cycle hold a channel carrying 256-block envelopes uses at most 3 descriptors, and the
+other channel can then take 21, which is enough for envelopes of 384 / 21, about 19 blocks.
+
+Buffer halves
+-------------
+
+A half holds 512 blocks, which is 1,638 cycles (602 EQ) of one channel at full rate. It must hold
+whatever its channel brings while the envelope ahead of it in release order is still arriving.
+Envelopes leave in position order and a released envelope streams out as it arrives. A channel
+therefore waits for the whole line time of an envelope of the other channel with a lower position.
+At the merge it can also wait for a still-arriving envelope of the partner port. At full rate both
+arrive at the same rate, and the waiting half gains one block for each block of the envelope it
+waits for. It also gains 0.85 blocks for each EQ of skew between the two channels' receive delays
+and of the window and ``GUARD`` that the release waits out behind a missed grant.
+
+At full rate a half therefore overflows when ``L + 0.85 (S + WINDOW + GUARD)`` exceeds 512, with
+``L`` the length in blocks of the envelope waited for and ``S`` the skew in EQ. These are examples
+at the default window.
+
+========================  ========  ===========  ======
+envelope waited for       skew      blocks held  spare
+========================  ========  ===========  ======
+32 blocks                 0         49           463
+32 blocks                 540 EQ    508          4
+300 blocks                0         317          195
+480 blocks                0         497          15
+495 blocks                0         512          0
+========================  ========  ===========  ======
+
+So with both channels at full rate, envelopes of up to about 495 blocks pass with no loss, and with
+32-block envelopes the channel skew can be up to about 540 EQ (1.4 us). The 16 envelopes that such a
+skew holds back fit in the shared pool. Past these limits a block that finds its half full closes
+its envelope (counted in ``CLOSED``), and the order is kept. Below the full rate a half drains
+faster and the limits grow.
+
+With 32-block envelopes the tracker binds first in an egress hold, since its 1,229 cycles fill 384
+of the 512 entries. From about 43 blocks (512 / 12) the buffer binds.
+
+Egress credits and FIFOs
+------------------------
+
+Each registered hop of egress runs on credits. A FIFO with as many entries as its credit loop has
+cycles lets the sender move one transfer every cycle, and a smaller one throttles the sender to
+that fraction of the full rate. A stream carries 1.25 blocks per cycle on average at full rate,
+more than one lane. Both lanes must therefore be usable in each cycle after a hold.
+
+Between a port and its merge, the egress spends a credit when it requests the buffer read for a
+transfer, and it can spend a returned credit in the cycle after it reaches its input register.
+The loop then passes six registers.
+
+===========================================  ==========================
+register                                     place
+===========================================  ==========================
+buffer read, two cycles                      partition
+egress output register                       partition
+receive FIFO, which is the receive register  spine at the port's column
+credit register, loaded as the entry leaves  spine at the port's column
+``eg_credit`` input register                 partition
+===========================================  ==========================
+
+Six entries (``EGRESS_CREDITS``) thus give a port one transfer, two blocks, per cycle. The hops are
+the same at each column, and all eight ports have the same depth. A register added anywhere in the
+loop costs one more entry.
+
+Between a merge and the east strip, stream ``k`` crosses ``c = 3 - k`` columns, with one register
+per column on the way east and one per column for the returning credits. The loop passes the merge
+output register, ``c`` east registers, the east output register (the FIFO passes straight through
+when empty) with the FIFO's credit register loaded in the same cycle, and ``c`` return registers.
+The merge can spend a credit in the cycle it arrives. The loop is then ``2 + 2c`` cycles, and the
+FIFO has as many entries.
+
+======  ===============  ==================
+stream  columns crossed  east FIFO entries
+======  ===============  ==================
+0       3                8
+1       2                6
+2       1                4
+3       0                2
+======  ===============  ==================
+
+When ``eg_ready`` is low the output register holds, and the FIFO takes the transfers still in
+flight, for which the credits have kept room.
+
+These FIFOs and pipelines are most of the top. With about 156 bits in a receive entry (two lanes of
+block, error and last, then first, complete, LLID and lane valid bits) and about 159 bits east of
+the merge (with the port number), the top holds the following registers (estimate).
+
+============================================  =======  ======
+item                                          entries  bits
+============================================  =======  ======
+receive FIFOs, 6 for each of 8 ports          48       7,490
+east FIFOs                                    20       3,180
+east pipeline registers                       6        950
+merge output registers                        4        640
+east output registers                         4        710
+distributor, register bus, bridge, credits             1,700
+total                                                  14,700
+============================================  =======  ======
+
+Counting two cells for a bit with a load enable, one for a plain register, and the FIFO read
+multiplexers, this comes to 30,000 to 35,000 cells. That is about twice the planned 16,000 and
+close to the top's cell ceiling of 32,000 (estimate). The top's size is taken again from its first
+synthesis.
+
+Grant lead time
+---------------
+
+A grant must be in its channel's prefetch registers before the first header that can match it is
+compared. With a receive delay of zero, that header is stamped ``start - WINDOW`` at the earliest. A
+grant and the time base pass the same registers from the MPCP pins to the partition, and only the
+grant's path inside the partition counts: the input register, the write checks, and the table write
+with its bypass into the prefetch registers. That path is a few cycles and lies within ``GUARD``.
+The lead must therefore be at least ``WINDOW + GUARD``, which is 20 EQ at the default window.
+
+``MIN_LEAD`` is 64 EQ (164 ns, 174 cycles). It leaves 44 EQ in hand at the default window and lets
+``WINDOW`` be raised to 60 EQ (``MIN_LEAD - GUARD``). A larger window is outside the specification,
+because a header can then arrive before its grant and is dropped as ``NO_GRANT``. The MPCP engine
+schedules a grant at least a round trip to its ONU ahead, which is many microseconds, and the lead
+costs it nothing. ``MIN_LEAD`` also lets the release rule pass an idle channel, since no later
+grant can start below ``time_base + MIN_LEAD - GUARD``.
+
+Window and GUARD
+----------------
+
+``GUARD`` covers the pipeline between the cycle a time-base value is sampled and the cycle a
+decision taken on it has effect. Three decisions depend on it. A grant is retired as missed while
+a header stamped inside its window may still be on its way to the checker. An envelope is closed at
+its deadline while its last block may still be ahead of the buffer write. The release rule assumes
+that a grant written now is visible to the tracker. The time base also steps only once in 2.72
+cycles, and a sampled value can be one EQ old. 4 EQ is 10.9 cycles, and after that one EQ it leaves
+8 cycles. Each of these pipelines in the port must be 8 cycles or shorter. The longest planned
+is the header's, from its stamp to its tracker entry, at about 4 cycles (estimate).
+
+``WINDOW`` (default 16 EQ, 41 ns) is the half width of the interval in which a header matches a
+grant. It must take in the stamp's own uncertainty of one EQ, the decoder's uneven delivery and the
+ONU's timing error. The port cannot measure the last two, and the default leaves 15 EQ for them.
+The window has two upper limits.
+
+* It must not exceed ``MIN_LEAD - GUARD``, 60 EQ, as shown above.
+* The windows of two grants of one LLID on one channel must not overlap, or a header can match the
+  wrong grant. The shortest envelope at full rate, 32 data blocks and a header, takes
+  33 x 1.18 = 38.8 EQ of line time, and windows of up to 19 EQ keep such grants apart.
+
+A wider window also delays the release behind a missed grant and the close deadline by one EQ for
+each EQ added.
+
+Receive delays
+--------------
+
+``RX_DELAY`` holds, for each channel, the time in EQ from a grant's start on the MPCP time base to
+the arrival of its envelope header at the partition's decoder pins. This is the receive path ahead
+of this design (optics, the burst overhead before the first envelope, and the LDPC decoder), and
+software sets it for each channel. Inside the design the time base reaches the port four cycles
+after it is at the ``mpcp_time`` pins, and a header is stamped about two cycles after it is at the
+``dec_`` pins. The stamp thus sees a time base about two cycles, under one EQ, older than the
+header's arrival. The window takes that in, and ``RX_DELAY`` leaves it out.
+
+The two channels' delays differ by the channel skew. The channel with the smaller delay waits for
+the other, and at full rate its half takes 0.85 blocks for each EQ of skew, which limits the skew to
+about 540 EQ with 32-block envelopes (see Buffer halves). A 16-bit field takes delays up to
+65,535 EQ (168 us). Only the difference between the channels costs buffer space.
+
 Resets
 ======
 
@@ -220,3 +460,232 @@ While a domain is in reset, no port behind it accepts a transfer: ``s_axi_*ready
 outstanding AXI transfer with SLVERR, and the AXI side keeps its ready outputs low until the core
 side is out of reset. An AXI reset alone clears the core side of the bridge, which discards any
 response still in flight. Every clock-gate enable is forced on during reset.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset
+     - cleared
+     - kept
+     - seen afterwards
+   * - ``rst_n``
+     - All ports (parsers, grant queues, buffers, trackers, counters, ``WINDOW`` and
+       ``RX_DELAY``), the distributor, the merges, the east FIFOs and output registers, and the
+       core side of the bridge. An outstanding AXI transfer ends with SLVERR.
+     - The AXI slave and the top's registers (``SCRATCH`` keeps its value). SRAM and grant-table
+       contents are kept but are not read again before they are written.
+     - The grant queues are empty, and grants must be written again. An envelope cut by the reset
+       has no last block, and the next block on each stream is a first block.
+   * - ``axi_rst_n``
+     - The AXI slave, the top's registers and the core side of the bridge. A response still in
+       flight is discarded.
+     - All core state. Traffic, counting and egress go on.
+     - A clear-on-read register whose read answer was discarded has still been cleared.
+
+With both resets asserted, everything in the first two rows is cleared, and the later release
+decides when the AXI side is ready again.
+
+A domain takes transfers again at most 8 ``clk`` cycles (core) or 4 ``axi_clk`` cycles (AXI) after
+its reset pin rises. Until then decoder blocks and grant writes are ignored and the AXI ready
+outputs stay low. An AXI access offered in the first cycle after either reset ends waits on its
+ready signal and is then carried out as usual.
+
+Minimum lengths
+---------------
+
+A reset must reach all the registers it clears, hold each of them for at least one edge, and outlast
+the handshakes that cross it. We add up the stages and round up to leave room for the reset trees,
+which are not known before placement.
+
+For ``rst_n``, counted in ``clk`` cycles:
+
+=====================================================================  ======
+stage                                                                  cycles
+=====================================================================  ======
+sampling of the asynchronous pin edge                                  1
+two-flop synchronizer in the west strip                                2
+west register and spine register, then the partition's reset register  3
+forced enable through the clock gates                                  1
+core side of the bridge to the AXI side, on the next ``axi_clk`` edge  2
+longest credit loop held in reset as a whole (stream 0 east loop)      8
+total                                                                  17
+=====================================================================  ======
+
+The credit loop is on the list because both ends of a loop must be in reset together for longer
+than the loop, so that no transfer or credit launched before the reset lands after it. 32 cycles
+leave 15 for the reset trees inside the partition and the top.
+
+For ``axi_rst_n``, counted in ``axi_clk`` cycles:
+
+=================================================================  ======
+stage                                                              cycles
+=================================================================  ======
+sampling of the asynchronous pin edge                              1
+two-flop synchronizer on ``axi_clk``                               2
+core side of the bridge takes the reset                            1
+register-bus round trip whose answer must be discarded             4
+total                                                              8
+=================================================================  ======
+
+16 ``axi_clk`` cycles double that, and equal the 32 ``clk`` cycles of the core reset.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition's area is estimated from the planned cell count and its ten macros.
+
+================================================  ===============  ============
+item                                              count            area (um2)
+================================================  ===============  ============
+standard cells at about 0.14 um2                  25,000           3,500
+hold buffers on the SRAM and grant-table inputs   1,000 to 2,000   140 to 280
+256x34 SRAMs, 8.93 x 42 um                        8                3,000
+128x64 grant tables, 8.36 x 33.6 um               2                562
+total                                                              7,200 to 7,340
+core at 53% utilization                                            13,600 to 13,850
+================================================  ===============  ============
+
+The hold buffers are for the 512 macro inputs that carry signals (the grant tables' write masks
+are tied), at two to four buffers of about 35 ps each. Utilization counts cells and macros over the
+core. We take an outline of about 170 x 80 um (13,600 um2), rounded by the floorplan script to
+whole rows and tracks. These figures are estimates until the first synthesis.
+
+Channel 0 runs in the west half and channel 1 in the east half. Each half's two banks are four
+SRAMs in a row, because two 42 um SRAMs cannot stack in 80 um. They sit at the outer end of the
+half, flush with the spine-side edge, with their pin edges toward the centre (the SRAM pins are all
+on one side, so the west SRAMs are mirrored). Each SRAM leaves room in front of its pins for their
+wiring and hold buffers. The channel's grant table sits beside its SRAMs toward the middle. The
+macros of a half take about 44 um of its 85 um, plus those gaps. The tracker and egress sit in the
+middle, next to the spine-side pins, which use the middle third of that edge. The decoder pins of
+each channel lie over its half of the outer edge, and ``clk`` is at the middle of the spine-side
+edge.
+
+=====================  =============================================================  ====
+edge                   signals                                                        pins
+=====================  =============================================================  ====
+outer                  ``dec_*`` of both channels                                     138
+spine side             ``clk``, ``rst_n``, ``time_base``, ``grant_*``, ``eg_*``,      343
+                       ``reg_*``, ``scan_*``
+=====================  =============================================================  ====
+
+The spine-side pins take one 57 um third of the edge, about one pin every 0.17 um. Spread over M3
+and M5, that leaves several tracks between pins on each layer.
+
+Die
+---
+
+The die holds two rows of four partitions. ``u_port0`` to ``u_port3`` form the upper row, west to
+east, placed as drawn (R0) with their decoder pins on the die's north edge. ``u_port4`` to
+``u_port7`` form the lower row, placed mirrored about the x axis (MX), so their decoder pins face
+south and their spine-side pins face north. Ports ``k`` and ``k + 4`` face each other across the
+spine at column ``k``, and the hop from a spine register to a partition pin is the same in all
+eight places.
+
+=======================================================  ==============
+item                                                     size (um)
+=======================================================  ==============
+west strip (distributor, registers, resets)              about 25
+four partitions                                          680
+three channels within a row, at most 12 each             about 20
+east strip (egress FIFOs and output registers)           about 25
+die width                                                about 750
+two partitions                                           160
+spine, at most 12                                        12
+die height                                               172
+=======================================================  ==============
+
+Every gap between two partitions, the spine included, is at most 12 um. At that limit in all three
+channels the die would be 766 um wide. Top logic uses the strips, the spine and the channels within
+a row. The die is about 750 x 172 um, close to 4.4:1.
+
+=====  ==================================================================  ====
+edge   signals                                                             pins
+=====  ==================================================================  ====
+west   ``mpcp_*`` (101), ``s_axi_*`` (114), scan (73), clocks, resets (4)  292
+north  ``dec_*`` of ports 0 to 3, over each channel's half of its port     552
+south  ``dec_*`` of ports 4 to 7, likewise                                 552
+east   ``eg_*`` (712) and ``eg_ready`` (4)                                 716
+=====  ==================================================================  ====
+
+Partitions route on M1 to M5, with their power pins on M5. The top routes up to M7, and its M6 and
+M7 straps cross the partitions and reach their M5 pins through a macro grid.
+
+Clocks, modes and scan
+======================
+
+``clk`` and ``axi_clk`` both enter at the west edge from the chip's clock generator, which divides
+``axi_clk`` from the same source. The constraints define both with aligned waveforms, and transfers
+between them are timed as synchronous. The two trees are balanced to one latency at the west strip,
+where all the logic on ``axi_clk`` sits.
+
+The top's ``clk`` runs as a trunk along the spine with a tap at each column. Each tap feeds the
+``clk`` pins of the two partitions at that column and the spine registers there, and the trunk
+ends in the east strip. Each partition builds its own tree from its pin. The top tree is built to
+arrive at each partition pin early by the partition's insertion delay, so that a partition's
+registers and the top's registers are clocked together. The insertion delay is taken from the
+partition's abstract, and it is the same for all eight places.
+
+Clock gates are ``mcrs_clock_gate`` instances in the RTL. Their test enable is ``scan_en``, so
+every gated register shifts, and their enable is forced on during reset.
+
+=====  =========================  =========================  ===========
+mode   ``clk``                    ``axi_clk``                ``scan_en``
+=====  =========================  =========================  ===========
+func   941.18 ps (1.0625 GHz)     1,882.35 ps (531.25 MHz)   0
+shift  10 ns (100 MHz)            10 ns (100 MHz)            1
+=====  =========================  =========================  ===========
+
+Registers use synchronous resets, because the scan flops of the kit have no asynchronous reset.
+Each partition has four scan chains and the top four of its own, 36 in all, and each chain reaches
+a top pin.
+
+=============================  ===========================================
+chains                         ``scan_in`` and ``scan_out`` bits
+=============================  ===========================================
+four of port ``p``             ``4p`` to ``4p + 3``
+four of the top                32 to 35, split by clock
+=============================  ===========================================
+
+Scan nets are exempt from the rule that a partition port is registered at the edge (design
+review R18). ``scan_en`` reaches the partitions and the clock gates as a buffered net, and chains
+pass between the levels without pipeline registers. In ``shift``, ``scan_en`` is held at 1, both
+clock ports run at 100 MHz, and no chain mixes ``clk`` and ``axi_clk``.
+
+Power
+=====
+
+The static IR drop limit of 2.5% per rail is shared between the levels, because a partition draws
+its current through the top's straps and the two drops add.
+
+=====================================  =====  =================
+grid                                   share  drop at 0.63 V
+=====================================  =====  =================
+partition, M1 to M5                    1.0%   6.3 mV
+top, M6 and M7                         1.5%   9.45 mV
+per rail                               2.5%   15.75 mV
+=====================================  =====  =================
+
+The top gets the larger share because its straps carry the current of all eight partitions over
+up to half the die's width between feed points. These are placed on the M7 straps at the pitch of
+the chip grid above, not over every strap. A partition's current travels at most a few tens of um
+from its M5 pins. Its macros draw 8 x 1.8 + 2 x 2.2 = 18.8 mW, 30 mA at 0.63 V, and half of that
+sits at each outer end in about 1,800 um2 (four SRAMs and a grant table), which is where the
+partition's drop will peak (estimate). Power and drop are taken at SS in ``func``, with the
+activity of the testbench's workload.
+
+At most 28% of cells may be SLVT, which is 7,000 cells of a 25,000-cell partition. SLVT is meant
+for the paths with the least room:
+
+* the east edge, where ``eg_*`` and ``eg_ready`` at 612 ps leave 941 - 612 - 30 = 299 ps for the
+  output register's launch and its load enable,
+* the decoder inputs, which leave 941 - 424 - 30 = 487 ps to the input registers,
+* the release decision behind the grant-table and buffer reads.
+
+The share is taken from the flow's report.

@@ -1,0 +1,24 @@
+# Chalcedony-MCRS build entry points
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+JOBS ?= 8
+
+.PHONY: all ci ci-function ci-early
+all: ci
+
+include $(wildcard mk/*.mk)
+
+# Sign-off groups that need only the sources
+ci-function:
+	signoff run signoff/mcrs_port.toml -j $(JOBS) --only lock,design,bench --out build/ci/port_function
+	signoff run signoff/mcrs_top.toml -j $(JOBS) --only lock,design,bench --out build/ci/top_function
+
+# Constraints and taps on the placed partition and the synthesized top
+ci-early: ci-flow top-synth
+	signoff run signoff/mcrs_port.toml -j $(JOBS) --early $(PORT_GP_ODB) --out build/ci/port_early
+	signoff run signoff/mcrs_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/ci/top_early
+
+ci: ci-function ci-early floorplan-check
