@@ -32,7 +32,6 @@
       "rtl/mcrs_sync.sv",
       "rtl/mcrs_reset_sync.sv",
       "rtl/mcrs_fifo_storage.sv",
-      "rtl/mcrs_fifo.sv",
       "rtl/mcrs_egress_hop.sv",
       "rtl/mcrs_distributor.sv",
       "rtl/mcrs_egress_merge.sv",

@@ -1,0 +1,114 @@
+# mcrs_top constraints for the flow and for every sign-off mode (ps, fF)
+
+# Mode
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow sets nothing and gets
+# the functional clocks with scan_en left free, so shift paths are repaired
+# for hold along with the rest.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set clk_period 941.18
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# AXI clock
+# axi_clk is clk divided by two outside the chip, rising on alternate clk
+# edges. Both clocks start at zero, so every transfer between them is timed
+# as synchronous. In shift both run at 10 ns.
+set axi_period 1882.36
+if {$mode eq "shift"} {
+  set axi_period 10000
+}
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+# Each sign-off mode holds scan_en by case analysis (SCAN_ENABLE: 0 in func,
+# 1 in shift), so that func sees no shift paths and shift sees no capture.
+if {[info exists ::env(SCAN_ENABLE)]} {
+  set_case_analysis $::env(SCAN_ENABLE) [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Outside drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets (ps)
+# In shift every port gets half of the 10 ns period.
+set budget(decoder_in) 424.0
+set budget(mpcp_in) 376.0
+set budget(egress_out) 612.0
+set budget(ready_in) 612.0
+set budget(axi_in) 941.18
+set budget(axi_out) 941.18
+set budget(scan_in) 470.59
+set budget(scan_out) 470.59
+if {$mode eq "shift"} {
+  foreach group [array names budget] {
+    set budget($group) [expr {0.5 * $clk_period}]
+  }
+}
+
+# Budgets count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Decoders, north and south edges
+set decoder_inputs [get_ports {dec_valid* dec_block* dec_burst_start* dec_uncorrectable*}]
+set_input_delay -max $budget(decoder_in) {*}$outside $decoder_inputs
+set_input_delay -min 0 {*}$outside $decoder_inputs
+
+# MPCP grants and time base, west edge
+set mpcp_inputs [get_ports mpcp_*]
+set_input_delay -max $budget(mpcp_in) {*}$outside $mpcp_inputs
+set_input_delay -min 0 {*}$outside $mpcp_inputs
+
+# Egress streams, east edge
+set egress_outputs [get_ports {eg_valid* eg_block* eg_llid* eg_port* eg_first* eg_last* eg_error*}]
+set_output_delay -max $budget(egress_out) {*}$outside $egress_outputs
+set_output_delay -min 0 {*}$outside $egress_outputs
+
+set ready_inputs [get_ports eg_ready*]
+set_input_delay -max $budget(ready_in) {*}$outside $ready_inputs
+set_input_delay -min 0 {*}$outside $ready_inputs
+
+# AXI4-Lite, west edge
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set_input_delay -max $budget(axi_in) {*}$axi_outside $axi_inputs
+set_input_delay -min 0 {*}$axi_outside $axi_inputs
+
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_output_delay -max $budget(axi_out) {*}$axi_outside $axi_outputs
+set_output_delay -min 0 {*}$axi_outside $axi_outputs
+
+# Scan, west edge
+# Chains are timed against clk. A chain of axi_clk registers then sees the
+# tighter of the two windows, since the clocks are aligned.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay -max $budget(scan_in) {*}$outside $scan_inputs
+set_input_delay -min 0 {*}$outside $scan_inputs
+
+set scan_outputs [get_ports scan_out*]
+set_output_delay -max $budget(scan_out) {*}$outside $scan_outputs
+set_output_delay -min 0 {*}$outside $scan_outputs
+
+# Asynchronous resets
+# rst_n and axi_rst_n are asynchronous at the pins and reach only the reset
+# synchronizers in the west strip. Their wires are bounded to one core period
+# without clock latency, and hold is not checked, because no clock edge is
+# related to them.
+set reset_inputs [get_ports {rst_n axi_rst_n}]
+set_max_delay 941.18 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,67 @@
+include = "signoff/mcrs_port.limits.toml"
+design = "designs/mcrs_port.json"
+
+[files]
+synth = "build/flow/mcrs_port/results/asap7/mcrs_port/base/1_2_yosys.v"
+odb = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.odb"
+gds = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.gds"
+
+# Modes
+# One SDC serves both. SCAN_ENABLE holds scan_en by case analysis; the flow
+# leaves it unset so that shift paths get hold repair.
+[[mode]]
+name = "func"
+sdc = ["constraints/mcrs_port.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcrs_port.sdc"]
+vars = { SCAN_ENABLE = "1" }
+
+# Memories
+[[macro]]
+name = "fakeram7_256x34"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the four chains in placement; the RTL ties scan_out low"
+
+# Port budgets
+# The first budgets, one set for all eight placements, to be revised once
+# from flat timing. Decoder pins are on the die edge and take the top's
+# 424 ps. Every spine-side port meets a spine register at its column and
+# takes half the period. The SDC holds the same figures.
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = ["time_base*", "grant_*", "eg_*", "reg_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

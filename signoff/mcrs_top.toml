@@ -1,0 +1,75 @@
+include = "signoff/mcrs_top.limits.toml"
+design = "designs/mcrs_top.json"
+
+# axi_clk is clk divided by two outside the chip, so the two keep one phase
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/mcrs_top/results/asap7/mcrs_top/base/1_2_yosys.v"
+odb = "build/flow/mcrs_top/results/asap7/mcrs_top/base/6_final.odb"
+gds = "build/flow/mcrs_top/results/asap7/mcrs_top/base/6_final.gds"
+
+# Modes
+# One SDC serves both. SCAN_ENABLE holds scan_en by case analysis; the flow
+# leaves it unset so that shift paths get hold repair.
+[[mode]]
+name = "func"
+sdc = ["constraints/mcrs_top.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcrs_top.sdc"]
+vars = { SCAN_ENABLE = "1" }
+
+# Port partition, hardened once and placed eight times
+[[macro]]
+name = "mcrs_port"
+lef = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port.lef"
+gds = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.gds"
+lib = { slow = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_slow.lib", typical = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_typ.lib", fast = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_fast.lib" }
+
+# Memories inside the partition
+[[macro]]
+name = "fakeram7_256x34"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every top flop for its scan twin after the floorplan and stitches the top's four chains in placement; the RTL ties scan_out[35:32] low and passes the partitions' chains straight to their pins"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each sampled only by its own two-flop reset synchronizer in the west strip"
+
+# Power
+# We take the chip grid above the top to feed each rail on a 54 um lattice
+# (five M7 strap pitches), VSS half a lattice step east of VDD, in three rows:
+# the middle of the lower partitions, the spine and the middle of the upper
+# partitions. Each point stands on the nearest M7 strap of its rail, at the
+# strap offsets of the top's grid (core straps in the strips and the spine,
+# the partitions' macro grid over them).
+[power.sources]
+VDD = [
+  ["M7", 21.976, 39.96], ["M7", 75.976, 39.96], ["M7", 129.976, 39.96], ["M7", 183.976, 39.96], ["M7", 246.184, 39.96], ["M7", 300.184, 39.96], ["M7", 354.184, 39.96], ["M7", 405.592, 39.96], ["M7", 459.592, 39.96], ["M7", 513.592, 39.96], ["M7", 567.592, 39.96], ["M7", 619, 39.96], ["M7", 673, 39.96], ["M7", 727, 39.96], ["M7", 779.704, 39.96],
+  ["M7", 23.704, 93.96], ["M7", 77.704, 93.96], ["M7", 131.704, 93.96], ["M7", 185.704, 93.96], ["M7", 239.704, 93.96], ["M7", 293.704, 93.96], ["M7", 347.704, 93.96], ["M7", 401.704, 93.96], ["M7", 455.704, 93.96], ["M7", 509.704, 93.96], ["M7", 563.704, 93.96], ["M7", 617.704, 93.96], ["M7", 671.704, 93.96], ["M7", 725.704, 93.96], ["M7", 779.704, 93.96],
+  ["M7", 21.976, 147.96], ["M7", 75.976, 147.96], ["M7", 129.976, 147.96], ["M7", 183.976, 147.96], ["M7", 246.184, 147.96], ["M7", 300.184, 147.96], ["M7", 354.184, 147.96], ["M7", 405.592, 147.96], ["M7", 459.592, 147.96], ["M7", 513.592, 147.96], ["M7", 567.592, 147.96], ["M7", 619, 147.96], ["M7", 673, 147.96], ["M7", 727, 147.96], ["M7", 779.704, 147.96],
+]
+VSS = [
+  ["M7", 53.704, 39.96], ["M7", 107.704, 39.96], ["M7", 161.704, 39.96], ["M7", 213.112, 39.96], ["M7", 267.112, 39.96], ["M7", 321.112, 39.96], ["M7", 375.112, 39.96], ["M7", 437.32, 39.96], ["M7", 491.32, 39.96], ["M7", 545.32, 39.96], ["M7", 596.728, 39.96], ["M7", 650.728, 39.96], ["M7", 704.728, 39.96], ["M7", 758.728, 39.96],
+  ["M7", 55.432, 93.96], ["M7", 109.432, 93.96], ["M7", 163.432, 93.96], ["M7", 217.432, 93.96], ["M7", 271.432, 93.96], ["M7", 325.432, 93.96], ["M7", 379.432, 93.96], ["M7", 433.432, 93.96], ["M7", 487.432, 93.96], ["M7", 541.432, 93.96], ["M7", 595.432, 93.96], ["M7", 649.432, 93.96], ["M7", 703.432, 93.96], ["M7", 757.432, 93.96],
+  ["M7", 53.704, 147.96], ["M7", 107.704, 147.96], ["M7", 161.704, 147.96], ["M7", 213.112, 147.96], ["M7", 267.112, 147.96], ["M7", 321.112, 147.96], ["M7", 375.112, 147.96], ["M7", 437.32, 147.96], ["M7", 491.32, 147.96], ["M7", 545.32, 147.96], ["M7", 596.728, 147.96], ["M7", 650.728, 147.96], ["M7", 704.728, 147.96], ["M7", 758.728, 147.96],
+]

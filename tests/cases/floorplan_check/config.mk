@@ -1,0 +1,3 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
