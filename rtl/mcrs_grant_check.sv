@@ -1,0 +1,544 @@
+// Grant tables and header checks of both channels of a port.
+// Grant writes are checked in one cycle and written in the next, into a channel's 128-entry circular queue.
+// The two oldest grants of a channel sit in prefetch registers, and the table only holds the grants behind
+// them, read ahead so that its oldest row is always on the read port. A good header is stamped with the time
+// base of its input cycle while the parser checks it, and decided against the prefetch registers in the next
+// cycle. Blocks take the same two cycles, so they stay behind their header's decision.
+module mcrs_grant_check
+  import mcrs_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [1:0]   in_valid,
+  input  logic [31:0]  in_llid,
+  input  logic [31:0]  in_time_base,
+  input  logic         in_grant_valid,
+  input  logic         in_grant_channel,
+  input  logic [15:0]  in_grant_llid,
+  input  logic [31:0]  in_grant_start,
+  input  logic [15:0]  in_grant_length,
+  input  logic [1:0]   hdr_valid,
+  input  logic [1:0]   tag_valid,
+  input  logic [1:0]   tag_error,
+  input  logic [1:0]   tag_last,
+  input  logic [1:0]   tag_close,
+  input  logic [131:0] tag_block,
+  input  logic [15:0]  window,
+  input  logic [31:0]  rx_delay,
+  output logic [1:0]   env_valid,
+  output logic [63:0]  env_position,
+  output logic [31:0]  env_llid,
+  output logic [31:0]  env_length,
+  output logic [63:0]  env_deadline,
+  output logic [1:0]   env_abort,
+  output logic [1:0]   blk_valid,
+  output logic [131:0] blk_data,
+  output logic [1:0]   blk_error,
+  output logic [1:0]   blk_last,
+  output logic [1:0]   head_grant_valid,
+  output logic [63:0]  head_grant_start,
+  output logic [1:0]   cnt_no_grant,
+  output logic [1:0]   cnt_grants_missed,
+  output logic [1:0]   cnt_grants_dropped,
+  output logic [15:0]  grant_level
+);
+
+  // Sources of a prefetch register's next word
+  localparam int unsigned SOURCES = 4;
+  localparam logic [1:0] FROM_FIRST = 2'd0;
+  localparam logic [1:0] FROM_SECOND = 2'd1;
+  localparam logic [1:0] FROM_HEAD = 2'd2;
+  localparam logic [1:0] FROM_WRITE = 2'd3;
+
+  // Sign of a + b + c + 1, with the three operands reduced by one carry-save row
+  function automatic logic negative_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] sum_bits;
+    logic [31:0] carry_bits;
+    logic [31:0] total;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a & b) | (a & c) | (b & c);
+    total = sum_bits + {carry_bits[30:0], 1'b1};
+    return total[31];
+  endfunction
+
+  // Written grants of both channels
+  logic [1:0][7:0] level;
+  logic            write_valid;
+  logic            write_channel;
+  logic [63:0]     write_word;
+
+  // Grant write checks
+  // The order and fill checks are made for both channels and the grant's channel picks the result.
+  logic [1:0]        last_valid;
+  logic [1:0][31:0]  last_start;
+  logic [1:0]        behind_channel;
+  logic [1:0]        full_channel;
+  logic              channel;
+  logic [31:0]       lead_margin;
+  logic              late;
+  logic              accept;
+
+  assign channel = in_grant_channel;
+  assign lead_margin = in_grant_start - in_time_base - MIN_LEAD;
+  assign late = lead_margin[31];
+  assign accept = in_grant_valid && !late && !behind_channel[channel] && !full_channel[channel];
+
+  for (genvar c = 0; c < 2; c++) begin : g_check
+    logic [31:0] order_margin;
+
+    assign order_margin = in_grant_start - last_start[c];
+    assign behind_channel[c] = last_valid[c] && order_margin[31];
+    assign full_channel[c] = (level[c] == 8'(GRANT_QUEUE))
+                          || ((level[c] == 8'(GRANT_QUEUE - 1)) && write_valid && (write_channel == c));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      cnt_grants_dropped <= 2'b00;
+    end else begin
+      write_valid <= accept;
+      cnt_grants_dropped <= (in_grant_valid && !accept) ? {channel, !channel} : 2'b00;
+    end
+  end
+
+  logic write_clk;
+
+  mcrs_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(in_grant_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_channel <= in_grant_channel;
+    write_word <= {in_grant_llid, in_grant_start, in_grant_length};
+  end
+
+  // Last accepted grant per channel
+  for (genvar c = 0; c < 2; c++) begin : g_last
+    logic [31:0] passed_margin;
+
+    assign passed_margin = last_start[c] - in_time_base;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_valid[c] <= 1'b0;
+      end else if (accept && (channel == c)) begin
+        last_valid[c] <= 1'b1;
+      end else if (passed_margin[31]) begin
+        last_valid[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept && (channel == c)) begin
+        last_start[c] <= in_grant_start;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+
+    // Window offsets
+    // Registered from the configuration so that every window check below is a single carry-save compare.
+    logic [15:0] delay;
+    logic [16:0] plus_offset;
+    logic [16:0] minus_offset;
+    logic [17:0] late_offset;
+
+    assign delay = rx_delay[16*c +: 16];
+
+    always_ff @(posedge clk) begin
+      plus_offset <= 17'(window) - 17'(delay);
+      minus_offset <= 17'(window) + 17'(delay);
+      late_offset <= 18'(window) + 18'(delay) + 18'(GUARD);
+    end
+
+    // Prefetch registers
+    logic [1:0]       slot_valid;
+    logic [1:0][15:0] slot_llid;
+    logic [1:0][31:0] slot_start;
+    logic [1:0][15:0] slot_length;
+    logic [1:0][63:0] slot_word;
+
+    for (genvar k = 0; k < 2; k++) begin : g_word
+      assign slot_word[k] = {slot_llid[k], slot_start[k], slot_length[k]};
+    end
+
+    // Queue behind the prefetch registers
+    logic        write;
+    logic [6:0]  write_pointer;
+    logic [6:0]  read_pointer;
+    logic [6:0]  read_address;
+    logic [6:0]  table_count;
+    logic [63:0] read_word;
+    logic        bypass_valid;
+    logic [63:0] bypass_word;
+    logic [63:0] head_word;
+    logic        table_empty;
+    logic        table_single;
+
+    assign write = write_valid && (write_channel == c);
+    assign head_word = bypass_valid ? bypass_word : read_word;
+    assign table_empty = (table_count == 7'd0);
+    assign table_single = (table_count == 7'd1);
+
+    // Grant check in the stamp cycle
+    // The header is stamped with the time base of its input cycle while the parser checks it. Its LLID and
+    // window are checked here against every word that a prefetch register can hold after this edge, and the
+    // decision in the next cycle only picks the result that belongs to the word each register took.
+    // The table head is checked from the read port and from the bypass register separately, and the result
+    // is picked afterwards, to keep the wide bypass select off the path from the register file.
+    localparam int unsigned CANDIDATES = 5;
+    localparam int unsigned FROM_BYPASS = 4;
+
+    logic [CANDIDATES-1:0][63:0] candidate;
+    logic [CANDIDATES-1:0]       candidate_fits;
+    logic [SOURCES-1:0]          fits;
+    logic [SOURCES-1:0]          fits_stamped;
+    logic [31:0]                 plus_extended;
+    logic [31:0]                 minus_extended;
+
+    assign candidate[FROM_FIRST] = slot_word[0];
+    assign candidate[FROM_SECOND] = slot_word[1];
+    assign candidate[FROM_HEAD] = read_word;
+    assign candidate[FROM_WRITE] = write_word;
+    assign candidate[FROM_BYPASS] = bypass_word;
+    assign plus_extended = {{15{plus_offset[16]}}, plus_offset};
+    assign minus_extended = 32'(minus_offset);
+
+    for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
+      logic [15:0] llid;
+      logic [31:0] start;
+      logic        low_negative;
+      logic        high_negative;
+
+      assign llid = candidate[j][63:48];
+      assign start = candidate[j][47:16];
+      assign low_negative = negative_sum(in_time_base, plus_extended, ~start);
+      assign high_negative = negative_sum(start, ~in_time_base, minus_extended);
+      assign candidate_fits[j] = !low_negative && !high_negative && (llid == in_llid[16*c +: 16]);
+    end
+
+    assign fits[FROM_FIRST] = candidate_fits[FROM_FIRST];
+    assign fits[FROM_SECOND] = candidate_fits[FROM_SECOND];
+    assign fits[FROM_HEAD] = bypass_valid ? candidate_fits[FROM_BYPASS] : candidate_fits[FROM_HEAD];
+    assign fits[FROM_WRITE] = candidate_fits[FROM_WRITE];
+
+    // Deadline terms
+    // The grant length and the offsets are added here too, so the decision cycle has one add to the start.
+    logic [SOURCES-1:0][18:0] extra;
+    logic [SOURCES-1:0][18:0] extra_stamped;
+
+    assign extra[FROM_FIRST] = 19'(slot_length[0]) + 19'(late_offset);
+    assign extra[FROM_SECOND] = 19'(slot_length[1]) + 19'(late_offset);
+    assign extra[FROM_HEAD] = 19'(bypass_valid ? bypass_word[15:0] : read_word[15:0]) + 19'(late_offset);
+    assign extra[FROM_WRITE] = 19'(write_word[15:0]) + 19'(late_offset);
+
+    logic        stamp_clk;
+
+    mcrs_clock_gate u_stamp_gate (
+      .clk(clk),
+      .enable(in_valid[c] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      fits_stamped <= fits;
+      extra_stamped <= extra;
+    end
+
+    // Expiry of the oldest grant
+    // Computed one cycle ahead and used only while the same grant is still the oldest. The grant has expired
+    // once the present stamp, less window and GUARD, is beyond its start.
+    logic expired;
+
+    always_ff @(posedge clk) begin
+      expired <= negative_sum(slot_start[0], ~in_time_base, 32'(late_offset));
+    end
+
+    // Header decision
+    logic [1:0][1:0]  source;
+    logic [15:0]      header_llid;
+    logic [15:0]      header_length;
+    logic [1:0][31:0] deadline;
+    logic [1:0]       matched;
+    logic             take_first;
+    logic             take_second;
+    logic             no_match;
+    logic             miss;
+    logic             retire_one;
+    logic             retire_two;
+
+    assign header_llid = tag_block[66*c+40 +: 16];
+    assign header_length = tag_block[66*c+24 +: 16];
+
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      assign matched[k] = slot_valid[k] && fits_stamped[source[k]];
+      assign deadline[k] = slot_start[k] + 32'(extra_stamped[source[k]]);
+    end
+
+    assign take_first = hdr_valid[c] && matched[0];
+    assign take_second = hdr_valid[c] && !matched[0] && matched[1];
+    assign no_match = hdr_valid[c] && !matched[0] && !matched[1];
+
+    // A header decision takes the cycle, and an expiry waits for the next one, so at most one grant is
+    // counted missed per cycle.
+    assign miss = !hdr_valid[c] && slot_valid[0] && expired && (source[0] == FROM_FIRST);
+
+    assign retire_one = take_first || miss;
+    assign retire_two = take_second;
+
+    // Refill and bypass
+    // The next state is planned for each number of retired grants (none, one, two) from early signals, and
+    // the decision only picks one plan, so it drives a single mux level into the wide registers.
+    logic [2:0][1:0]       plan_valid;
+    logic [2:0][1:0][1:0]  plan_source;
+    logic [2:0]            plan_pop;
+    logic [2:0]            plan_push;
+    logic [2:0][1:0][63:0] plan_word;
+
+    for (genvar r = 0; r < 3; r++) begin : g_plan
+      logic keep_both;
+      logic keep_second;
+      logic keep_first;
+      logic keep_none;
+      logic first_from_write;
+      logic second_from_write;
+
+      assign keep_both = slot_valid[1] && (r == 0);
+      assign keep_second = slot_valid[1] && (r == 1);
+      assign keep_first = slot_valid[0] && !slot_valid[1] && (r == 0);
+      assign keep_none = !keep_both && !keep_second && !keep_first;
+      assign first_from_write = write && keep_none && table_empty;
+      assign second_from_write = write && (((keep_second || keep_first) && table_empty) || (keep_none && table_single));
+      assign plan_pop[r] = !keep_both && !table_empty;
+      assign plan_push[r] = write && !first_from_write && !second_from_write;
+
+      always_comb begin
+        plan_valid[r] = slot_valid;
+        plan_source[r][0] = FROM_FIRST;
+        plan_source[r][1] = FROM_SECOND;
+        if (keep_second || keep_first) begin
+          plan_valid[r][0] = 1'b1;
+          plan_source[r][0] = keep_second ? FROM_SECOND : FROM_FIRST;
+          plan_valid[r][1] = !table_empty || write;
+          plan_source[r][1] = table_empty ? FROM_WRITE : FROM_HEAD;
+        end else if (keep_none) begin
+          plan_valid[r][0] = !table_empty || write;
+          plan_source[r][0] = table_empty ? FROM_WRITE : FROM_HEAD;
+          plan_valid[r][1] = second_from_write;
+          plan_source[r][1] = FROM_WRITE;
+        end
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_word
+        always_comb begin
+          case (plan_source[r][k])
+            FROM_FIRST: plan_word[r][k] = slot_word[0];
+            FROM_SECOND: plan_word[r][k] = slot_word[1];
+            FROM_HEAD: plan_word[r][k] = head_word;
+            default: plan_word[r][k] = write_word;
+          endcase
+        end
+      end
+    end
+
+    logic [1:0]       slot_valid_next;
+    logic [1:0][1:0]  source_next;
+    logic [1:0][63:0] slot_word_next;
+    logic             pop;
+    logic             push;
+
+    always_comb begin
+      if (retire_two) begin
+        slot_valid_next = plan_valid[2];
+        source_next = plan_source[2];
+        slot_word_next = plan_word[2];
+        pop = plan_pop[2];
+        push = plan_push[2];
+      end else if (retire_one) begin
+        slot_valid_next = plan_valid[1];
+        source_next = plan_source[1];
+        slot_word_next = plan_word[1];
+        pop = plan_pop[1];
+        push = plan_push[1];
+      end else begin
+        slot_valid_next = plan_valid[0];
+        source_next = plan_source[0];
+        slot_word_next = plan_word[0];
+        pop = plan_pop[0];
+        push = plan_push[0];
+      end
+    end
+
+    assign read_address = read_pointer + 7'(pop);
+
+    always_ff @(posedge clk) begin
+      source <= source_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid <= 2'b00;
+      end else begin
+        slot_valid <= slot_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 2; k++) begin
+        {slot_llid[k], slot_start[k], slot_length[k]} <= slot_word_next[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 7'd0;
+        read_pointer <= 7'd0;
+        table_count <= 7'd0;
+        bypass_valid <= 1'b0;
+        level[c] <= 8'd0;
+      end else begin
+        write_pointer <= write_pointer + 7'(push);
+        read_pointer <= read_address;
+        table_count <= table_count + 7'(push) - 7'(pop);
+        bypass_valid <= push && (write_pointer == read_address);
+        level[c] <= level[c] + 8'(write) - 8'(retire_one) - 8'({retire_two, 1'b0});
+      end
+    end
+
+    // A row written at the edge that also reads it comes out old, so its word is kept for one cycle. The
+    // word is loaded with every write of the channel, which keeps the late push decision off its enable.
+    always_ff @(posedge clk) begin
+      if (write) begin
+        bypass_word <= write_word;
+      end
+    end
+
+    mcrs_regfile_128x64 u_table (
+      .clk(clk),
+      .write(push),
+      .write_address(write_pointer),
+      .write_data(write_word),
+      .read(1'b1),
+      .read_address(read_address),
+      .read_data(read_word)
+    );
+
+    assign head_grant_valid[c] = slot_valid[0];
+    assign head_grant_start[32*c +: 32] = slot_start[0];
+    assign grant_level[8*c +: 8] = level[c];
+
+    // Envelope start
+    logic        start_valid;
+    logic [31:0] start_position;
+    logic [31:0] start_deadline;
+    logic [15:0] start_llid;
+    logic [15:0] start_length;
+    logic        no_grant;
+    logic        missed;
+    logic        envelope_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_valid <= 1'b0;
+        no_grant <= 1'b0;
+        missed <= 1'b0;
+      end else begin
+        start_valid <= take_first || take_second;
+        no_grant <= no_match;
+        missed <= miss || take_second;
+      end
+    end
+
+    mcrs_clock_gate u_envelope_gate (
+      .clk(clk),
+      .enable(hdr_valid[c] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(envelope_clk)
+    );
+
+    always_ff @(posedge envelope_clk) begin
+      start_position <= matched[0] ? slot_start[0] : slot_start[1];
+      start_deadline <= matched[0] ? deadline[0] : deadline[1];
+      start_llid <= header_llid;
+      start_length <= header_length;
+    end
+
+    assign env_valid[c] = start_valid;
+    assign env_position[32*c +: 32] = start_position;
+    assign env_deadline[32*c +: 32] = start_deadline;
+    assign env_llid[16*c +: 16] = start_llid;
+    assign env_length[16*c +: 16] = start_length;
+    assign cnt_no_grant[c] = no_grant;
+    assign cnt_grants_missed[c] = missed;
+
+    // Block delay
+    // Blocks pass only while the envelope they belong to was accepted.
+    logic        pass;
+    logic        block_valid;
+    logic        abort;
+    logic [65:0] block_data;
+    logic        block_error;
+    logic        block_last;
+    logic        block_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass <= 1'b0;
+        block_valid <= 1'b0;
+        abort <= 1'b0;
+      end else begin
+        block_valid <= tag_valid[c] && pass;
+        abort <= tag_close[c] && pass;
+        if (hdr_valid[c]) begin
+          pass <= take_first || take_second;
+        end else if (tag_close[c] || (tag_valid[c] && tag_last[c])) begin
+          pass <= 1'b0;
+        end
+      end
+    end
+
+    mcrs_clock_gate u_block_gate (
+      .clk(clk),
+      .enable(tag_valid[c] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      block_data <= tag_block[66*c +: 66];
+      block_error <= tag_error[c];
+      block_last <= tag_last[c];
+    end
+
+    assign blk_valid[c] = block_valid;
+    assign env_abort[c] = abort;
+    assign blk_data[66*c +: 66] = block_data;
+    assign blk_error[c] = block_error;
+    assign blk_last[c] = block_last;
+
+    // Checks
+    logic [6:0] pointer_distance;
+
+    assign pointer_distance = write_pointer - read_pointer;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(block_valid && (start_valid || abort)));
+    assert property (@(posedge clk) disable iff (!rst_n) !slot_valid[1] || slot_valid[0]);
+    assert property (@(posedge clk) disable iff (!rst_n) table_empty || slot_valid[0]);
+    assert property (@(posedge clk) disable iff (!rst_n) pointer_distance == table_count);
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (table_count == 7'd127)));
+    assert property (@(posedge clk) disable iff (!rst_n) level[c] <= 8'(GRANT_QUEUE));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      32'(level[c]) == 32'(slot_valid[0]) + 32'(slot_valid[1]) + 32'(table_count));
+    assert property (@(posedge clk) disable iff (!rst_n) !retire_two || slot_valid[1]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(take_first && take_second));
+    assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[c] && (hdr_valid[c] || tag_close[c])));
+  end
+
+endmodule
