@@ -157,7 +157,8 @@ Where requests meet
 ===================
 
 * A counter read in the cycle it increments returns the old value, and the counter becomes 1.
-* A write to ``WINDOW`` or ``RX_DELAY`` applies to headers and grant checks from the next cycle.
+* A write to ``WINDOW`` or ``RX_DELAY`` applies to headers that leave the port's input register two or
+  more cycles after the write does. Writes to RC and RO registers are ignored.
 * An AXI write and read that arrive in the same AXI cycle: the write is done first, so the read
   returns the written value.
 * Two channels writing one bank cannot happen, because each channel owns its banks. A write and an

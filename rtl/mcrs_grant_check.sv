@@ -1,9 +1,9 @@
 // Grant tables and header checks of both channels of a port.
-// Grant writes are checked in one cycle and written in the next, into a channel's 128-entry circular queue.
-// The two oldest grants of a channel sit in prefetch registers, and the table only holds the grants behind
-// them, read ahead so that its oldest row is always on the read port. A good header is stamped with the time
-// base of its input cycle while the parser checks it, and decided against the prefetch registers in the next
-// cycle. Blocks take the same two cycles, so they stay behind their header's decision.
+// Grant writes are checked in one cycle and written in the next into a channel's 128-entry circular queue.
+// The two oldest grants sit in prefetch registers and the next one in a head register that mirrors the oldest
+// table row, while the read port already shows the row behind it. A good header's LLID and window are checked
+// in its stamp cycle, alongside the parser, against every word a prefetch register can hold next, and the
+// following cycle decides, retires grants and starts the envelope. Blocks take the same two cycles.
 module mcrs_grant_check
   import mcrs_pkg::*;
 (
@@ -177,12 +177,13 @@ module mcrs_grant_check
     logic [63:0] read_word;
     logic        bypass_valid;
     logic [63:0] bypass_word;
+    logic [63:0] second_word;
     logic [63:0] head_word;
     logic        table_empty;
     logic        table_single;
 
     assign write = write_valid && (write_channel == c);
-    assign head_word = bypass_valid ? bypass_word : read_word;
+    assign second_word = bypass_valid ? bypass_word : read_word;
     assign table_empty = (table_count == 7'd0);
     assign table_single = (table_count == 7'd1);
 
@@ -190,27 +191,20 @@ module mcrs_grant_check
     // The header is stamped with the time base of its input cycle while the parser checks it. Its LLID and
     // window are checked here against every word that a prefetch register can hold after this edge, and the
     // decision in the next cycle only picks the result that belongs to the word each register took.
-    // The table head is checked from the read port and from the bypass register separately, and the result
-    // is picked afterwards, to keep the wide bypass select off the path from the register file.
-    localparam int unsigned CANDIDATES = 5;
-    localparam int unsigned FROM_BYPASS = 4;
-
-    logic [CANDIDATES-1:0][63:0] candidate;
-    logic [CANDIDATES-1:0]       candidate_fits;
-    logic [SOURCES-1:0]          fits;
-    logic [SOURCES-1:0]          fits_stamped;
-    logic [31:0]                 plus_extended;
-    logic [31:0]                 minus_extended;
+    logic [SOURCES-1:0][63:0] candidate;
+    logic [SOURCES-1:0]       fits;
+    logic [SOURCES-1:0]       fits_stamped;
+    logic [31:0]              plus_extended;
+    logic [31:0]              minus_extended;
 
     assign candidate[FROM_FIRST] = slot_word[0];
     assign candidate[FROM_SECOND] = slot_word[1];
-    assign candidate[FROM_HEAD] = read_word;
+    assign candidate[FROM_HEAD] = head_word;
     assign candidate[FROM_WRITE] = write_word;
-    assign candidate[FROM_BYPASS] = bypass_word;
     assign plus_extended = {{15{plus_offset[16]}}, plus_offset};
     assign minus_extended = 32'(minus_offset);
 
-    for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
+    for (genvar j = 0; j < SOURCES; j++) begin : g_candidate
       logic [15:0] llid;
       logic [31:0] start;
       logic        low_negative;
@@ -220,13 +214,8 @@ module mcrs_grant_check
       assign start = candidate[j][47:16];
       assign low_negative = negative_sum(in_time_base, plus_extended, ~start);
       assign high_negative = negative_sum(start, ~in_time_base, minus_extended);
-      assign candidate_fits[j] = !low_negative && !high_negative && (llid == in_llid[16*c +: 16]);
+      assign fits[j] = !low_negative && !high_negative && (llid == in_llid[16*c +: 16]);
     end
-
-    assign fits[FROM_FIRST] = candidate_fits[FROM_FIRST];
-    assign fits[FROM_SECOND] = candidate_fits[FROM_SECOND];
-    assign fits[FROM_HEAD] = bypass_valid ? candidate_fits[FROM_BYPASS] : candidate_fits[FROM_HEAD];
-    assign fits[FROM_WRITE] = candidate_fits[FROM_WRITE];
 
     // Deadline terms
     // The grant length and the offsets are added here too, so the decision cycle has one add to the start.
@@ -235,7 +224,7 @@ module mcrs_grant_check
 
     assign extra[FROM_FIRST] = 19'(slot_length[0]) + 19'(late_offset);
     assign extra[FROM_SECOND] = 19'(slot_length[1]) + 19'(late_offset);
-    assign extra[FROM_HEAD] = 19'(bypass_valid ? bypass_word[15:0] : read_word[15:0]) + 19'(late_offset);
+    assign extra[FROM_HEAD] = 19'(head_word[15:0]) + 19'(late_offset);
     assign extra[FROM_WRITE] = 19'(write_word[15:0]) + 19'(late_offset);
 
     logic        stamp_clk;
@@ -376,7 +365,13 @@ module mcrs_grant_check
       end
     end
 
-    assign read_address = read_pointer + 7'(pop);
+    // Both read addresses are formed ahead of the decision, which then only picks one.
+    logic [6:0] behind_head;
+    logic [6:0] behind_next;
+
+    assign behind_head = read_pointer + 7'd1;
+    assign behind_next = read_pointer + 7'd2;
+    assign read_address = pop ? behind_next : behind_head;
 
     always_ff @(posedge clk) begin
       source <= source_next;
@@ -405,10 +400,21 @@ module mcrs_grant_check
         level[c] <= 8'd0;
       end else begin
         write_pointer <= write_pointer + 7'(push);
-        read_pointer <= read_address;
+        read_pointer <= pop ? behind_head : read_pointer;
         table_count <= table_count + 7'(push) - 7'(pop);
-        bypass_valid <= push && (write_pointer == read_address);
+        bypass_valid <= push && (pop ? (write_pointer == behind_next) : (write_pointer == behind_head));
         level[c] <= level[c] + 8'(write) - 8'(retire_one) - 8'({retire_two, 1'b0});
+      end
+    end
+
+    // Table head
+    // The oldest table row is mirrored in a register, and the read port always shows the row behind it,
+    // so no compare or add starts at the register file output.
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        head_word <= table_single ? write_word : second_word;
+      end else if (table_empty) begin
+        head_word <= write_word;
       end
     end
 
