@@ -33,7 +33,7 @@ constant                      value      use
 ============================  =========  ===================================================
 ``MIN_LEAD``                  64 EQ      least time between a grant's write and its start
 ``GUARD``                     4 EQ       pipeline allowance in every time comparison
-``TRACKER_DEPTH``             24         descriptors per port, shared by both channels
+``TRACKER_DEPTH``             16         descriptors per port, shared by both channels
 ``GRANT_QUEUE``               128        grants per channel (one 128x64 grant table)
 ``HALF_BLOCKS``               512        buffer entries per channel
 ============================  =========  ===================================================
@@ -288,6 +288,14 @@ rate scales inversely with the depth, as 768 / ``TRACKER_DEPTH`` blocks.
 Because the pool is shared, a channel with long envelopes leaves descriptors to the other. In the
 same 1,229-cycle hold a channel carrying 256-block envelopes uses at most 3 descriptors, and the
 other channel can then take 21, which is enough for envelopes of 384 / 21, about 19 blocks.
+
+We build with 16, the lowest depth allowed, because it brings the partition nearest its planned
+25,000 cells: the first synthesis gave 29,427 cells at 16, 31,507 at 20, 33,547 at 24 and 35,217 at
+28, about 520 cells a descriptor. At 16 the port still carries both channels at full rate with
+32-block envelopes through a hold of 8 x 102.4 = 819 cycles, the arrival time of a 256-block
+envelope on the partner port, and the workload and long runs of the testbench pass at this depth.
+A partner port that sends envelopes of more than 256 blocks at full rate can make a port drop
+32-block envelopes for want of a descriptor, which ``NO_ENTRY`` counts.
 
 Buffer halves
 -------------

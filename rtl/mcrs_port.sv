@@ -1,6 +1,6 @@
 // Partition of one PON port: edge registers and the units of both channels
 module mcrs_port #(
-  parameter int unsigned TRACKER_DEPTH = 24
+  parameter int unsigned TRACKER_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
