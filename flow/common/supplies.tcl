@@ -1,0 +1,2 @@
+# Supply pins of cells added by this step
+global_connect

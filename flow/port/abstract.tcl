@@ -1,0 +1,39 @@
+# Abstract of the routed partition for the top, one corner a session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The views are written without outside drivers. write_timing_model would
+# otherwise fold the driver's delay into every arc, and the top already times
+# its own drivers into these pins.
+rename set_driving_cell ""
+proc set_driving_cell { args } { }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/mcrs_port_$::env(CORNERS).spef
+write_spef $spef
+read_spef $spef
+
+set corner $::env(CORNERS)
+write_timing_model -scene $corner -library_name mcrs_port_$corner \
+  $::env(RESULTS_DIR)/mcrs_port_$corner.lib
+if { $corner == "slow" } {
+  set lef_file $::env(RESULTS_DIR)/mcrs_port.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The lower row of the top places the partition mirrored about x, which
+  # the written LEF does not allow without a SYMMETRY statement.
+  set lef [open $lef_file]
+  set text [read $lef]
+  close $lef
+  set lef [open $lef_file w]
+  puts -nonewline $lef [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $text]
+  close $lef
+}

@@ -1,0 +1,113 @@
+# Implementation flow: ORFS driven by the configuration and hooks in flow/
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CPUS ?= 0-5
+FLOW_CORES ?= 6
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on make's
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/port/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_port
+PORT_RESULTS = $(FLOW_BUILD)/mcrs_port/results/asap7/mcrs_port/$(FLOW_VARIANT)
+PORT_ABSTRACT = $(PORT_RESULTS)/mcrs_port.lef $(PORT_RESULTS)/mcrs_port_slow.lib \
+                $(PORT_RESULTS)/mcrs_port_typ.lib $(PORT_RESULTS)/mcrs_port_fast.lib
+
+PORT_GP_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
+PORT_PLACED_ODB = $(PORT_RESULTS)/3_6_place_repair_timing.odb
+PORT_FINAL_ODB = $(PORT_RESULTS)/6_final.odb
+
+TOP_RESULTS = $(FLOW_BUILD)/mcrs_top/results/asap7/mcrs_top/$(FLOW_VARIANT)
+TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
+TOP_GP_ODB = $(TOP_RESULTS)/3_3_place_gp.odb
+
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
+  PORT_ABSTRACT_DIR=$(PORT_RESULTS)
+
+.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-gds port-abstract
+.PHONY: top-synth top-floorplan top-gp top-checks ci-flow pictures
+
+port-synth:
+	$(PORT_FLOW) synth
+
+port-floorplan:
+	$(PORT_FLOW) floorplan
+
+port-gp:
+	$(PORT_FLOW) 3_3_place_gp
+
+port-place:
+	$(PORT_FLOW) place_repair_timing
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed CORNERS=slow
+
+# The tree starts from the repaired placement, which the stock flow leaves
+# beside its own 3_place.odb.
+port-cts: $(PORT_PLACED_ODB)
+	cp $(PORT_PLACED_ODB) $(PORT_RESULTS)/3_place.odb
+	$(PORT_FLOW) do-4_1_cts do-4_cts
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_2_report \
+	  REPORT_STAGE=4_cts
+
+port-route:
+	$(PORT_FLOW) do-5_1_grt
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
+	  REPORT_STAGE=5_1_grt
+	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
+	  REPORT_STAGE=5_route
+
+port-gds:
+	$(PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PORT_FLOW) do-gds
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_2_report \
+	  REPORT_STAGE=6_final
+
+# Timing views of the routed partition, one corner a session, from the SDC
+# without its driving cells
+$(PORT_ABSTRACT) &: $(PORT_FINAL_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast
+
+port-abstract: $(PORT_FINAL_ODB)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PORT_ABSTRACT)
+
+top-synth: $(PORT_ABSTRACT)
+	$(TOP_FLOW) synth
+
+top-floorplan: $(PORT_ABSTRACT)
+	$(TOP_FLOW) floorplan
+
+top-gp: $(PORT_ABSTRACT)
+	$(TOP_FLOW) 3_3_place_gp
+
+# The CI checks on the top's global placement
+top-checks: top-gp
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_8_checks \
+	  CHECK_STAGE=3_3_place_gp
+
+# Layout pictures for the documents
+PICTURE = openroad -python -exit $(FLOW_ROOT)/flow/common/picture.py
+pictures: $(PORT_PLACED_ODB) $(TOP_GP_ODB)
+	mkdir -p $(FLOW_ROOT)/doc/images
+	$(PICTURE) $(PORT_PLACED_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_placed.png
+	$(PICTURE) $(TOP_GP_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_placed.png
+
+$(TOP_GP_ODB): $(PORT_ABSTRACT)
+	$(TOP_FLOW) 3_3_place_gp
+
+# Global placement of the partition, then the checks that CI holds it to
+ci-flow: port-gp
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_8_checks \
+	  CHECK_STAGE=3_3_place_gp
+
+$(PORT_PLACED_ODB):
+	$(PORT_FLOW) place_repair_timing
+
+$(PORT_FINAL_ODB): $(PORT_PLACED_ODB)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds
