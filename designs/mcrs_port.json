@@ -44,9 +44,19 @@
     "instance": "dut.u_port0",
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=workload",
+      "+test=release",
+      "+test=wrap",
+      "+test=stall",
+      "+test=merge",
+      "+test=ready",
+      "+test=long",
+      "+test=reset_bridge",
+      "+test=reset_traffic",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,9 +55,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=workload",
+      "+test=release",
+      "+test=wrap",
+      "+test=stall",
+      "+test=merge",
+      "+test=ready",
+      "+test=long",
+      "+test=reset_bridge",
+      "+test=reset_traffic",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1993 @@
+// Self-checking top-level testbench of mcrs_top
+// AXI tasks run inside the main initial block and drive with nonblocking assignments on purpose
+/* verilator lint_off INITIALDLY */
+module mcrs_tb;
+  import mcrs_ref_pkg::*;
+
+  localparam int CHANNELS = 16;
+  localparam int LANES = 8;
+  // A reset counts as in force from this many clk cycles after its pin falls (half the shorter minimum length)
+  localparam int RESET_SETTLE = 16;
+  // Decoder and grant inputs this close to the end of a core reset may or may not be taken
+  localparam int RESET_UNSURE_BEFORE = 8;
+  localparam int AXI_TIMEOUT = 3000;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int AXI_RESET_CYCLES = 32;
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+  localparam bit [1:0] DECERR = 2'b11;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  int cycle = 0;
+  real period_ns = 0.94118;
+
+  // Decoder, MPCP and egress pins
+  logic [15:0] dec_valid = '0;
+  logic [1055:0] dec_block = '0;
+  logic [15:0] dec_burst_start = '0;
+  logic [15:0] dec_uncorrectable = '0;
+  logic [31:0] mpcp_time = '0;
+  logic mpcp_grant_valid = 1'b0;
+  logic [2:0] mpcp_grant_port = '0;
+  logic mpcp_grant_channel = 1'b0;
+  logic [15:0] mpcp_grant_llid = '0;
+  logic [31:0] mpcp_grant_start = '0;
+  logic [15:0] mpcp_grant_length = '0;
+  wire [7:0] eg_valid;
+  wire [527:0] eg_block;
+  wire [127:0] eg_llid;
+  wire [23:0] eg_port;
+  wire [7:0] eg_first;
+  wire [7:0] eg_last;
+  wire [7:0] eg_error;
+  logic [3:0] eg_ready = '0;
+
+  // AXI4-Lite master
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  mcrs_top dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .dec_valid(dec_valid),
+    .dec_block(dec_block),
+    .dec_burst_start(dec_burst_start),
+    .dec_uncorrectable(dec_uncorrectable),
+    .mpcp_time(mpcp_time),
+    .mpcp_grant_valid(mpcp_grant_valid),
+    .mpcp_grant_port(mpcp_grant_port),
+    .mpcp_grant_channel(mpcp_grant_channel),
+    .mpcp_grant_llid(mpcp_grant_llid),
+    .mpcp_grant_start(mpcp_grant_start),
+    .mpcp_grant_length(mpcp_grant_length),
+    .eg_valid(eg_valid),
+    .eg_block(eg_block),
+    .eg_llid(eg_llid),
+    .eg_port(eg_port),
+    .eg_first(eg_first),
+    .eg_last(eg_last),
+    .eg_error(eg_error),
+    .eg_ready(eg_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ref_model model;
+  string test_name;
+  int unsigned seed;
+  int watchdog_cycles = 60000;
+
+  // Both clocks from one process: axi_clk rises on every odd clk rising edge
+  initial begin : clocks
+    real edge_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    edge_ns = 0.0;
+    /* verilator lint_off ZERODLY */
+    forever begin
+      cycle++;
+      cycle_now = cycle;
+      axi_clk = ~axi_clk;
+      clk = 1'b1;
+      edge_ns += period_ns / 2.0;
+      #((edge_ns - $realtime / 1.0ns) * 1.0ns);
+      clk = 1'b0;
+      edge_ns += period_ns / 2.0;
+      #((edge_ns - $realtime / 1.0ns) * 1.0ns);
+    end
+    /* verilator lint_on ZERODLY */
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stimulus queues
+
+  typedef struct {
+    int cycle;
+    bit [65:0] block;
+    bit burst;
+    bit uncorrectable;
+    bit unsure;
+  } dec_item_t;
+
+  typedef struct {
+    int cycle;
+    int port;
+    int channel;
+    bit [15:0] llid;
+    bit [31:0] start;
+    bit [15:0] length;
+    bit unsure;
+  } grant_item_t;
+
+  typedef struct {
+    bit [31:0] now;
+    grant_item_t grant;
+  } unsure_grant_t;
+
+  dec_item_t dec_queue[CHANNELS][$];
+
+  // Blocks and grants inside [drop_from, drop_until) are not queued, so traffic stops short of a reset
+  int drop_from = -1;
+  int drop_until = -1;
+  grant_item_t grant_queue[$];
+  unsure_grant_t unsure_grants[$];
+  int unsure_blocks[PORTS];
+
+  // Time base: one EQ every 2.72 cycles, or a jump
+  bit [31:0] time_now = 32'h0;
+  int time_fraction = 0;
+  int time_cycle = 0;
+  int jump_cycle = -1;
+  bit [31:0] jump_value;
+
+  // Reset windows: the pin is low in [from, until)
+  int core_from = 0;
+  int core_until = 40;
+  int axi_from = 0;
+  int axi_until = 40;
+
+  // Egress ready per stream: 0 high, 1 random, 2 stalls with pulses
+  int ready_mode[STREAMS];
+  int ready_percent[STREAMS];
+  int stall_until[STREAMS];
+  int stall_from[STREAMS];
+  int pattern_kind[STREAMS];
+  int pattern_left[STREAMS];
+  int pulse_left[STREAMS];
+  bit garbage = 0;
+  bit combinational_check = 0;
+
+  // Receive delays as programmed, for the stimulus
+  bit [15:0] rx_programmed[PORTS][2];
+
+  // Figures
+  int offered_blocks = 0;
+  int offered_workload = 0;
+
+  function automatic bit [31:0] time_at(int at);
+    int steps;
+    if (at < time_cycle) begin
+      fail($sformatf("time asked for past cycle %0d", at));
+    end
+    steps = (time_fraction + 100 * (at - time_cycle)) / 272;
+    return time_now + steps;
+  endfunction
+
+  // First cycle whose time base is at or above t
+  function automatic int cycle_of_time(bit [31:0] t);
+    int signed d;
+    d = diff(t, time_now);
+    if (d <= 0) return time_cycle;
+    return time_cycle + (272 * d - time_fraction + 99) / 100;
+  endfunction
+
+  function automatic bit [31:0] stamp_at(int p, int c, int at);
+    return time_at(at) - {16'h0, rx_programmed[p][c]};
+  endfunction
+
+  function automatic void put_block(int p, int c, int at, bit [65:0] block, bit burst, bit uncorrectable, bit unsure = 0);
+    int i;
+    int index;
+    dec_item_t item;
+    i = 2 * p + c;
+    item.cycle = at;
+    item.block = block;
+    item.burst = burst;
+    item.uncorrectable = uncorrectable;
+    item.unsure = unsure;
+    if (!unsure && drop_from >= 0 && at >= drop_from && at < drop_until) return;
+    if (at <= cycle) begin
+      fail($sformatf("port %0d channel %0d block scheduled in past cycle %0d", p, c, at));
+      return;
+    end
+    if (dec_queue[i].size() == 0 || dec_queue[i][dec_queue[i].size() - 1].cycle < at) begin
+      dec_queue[i].push_back(item);
+      return;
+    end
+    index = 0;
+    while (index < dec_queue[i].size() && dec_queue[i][index].cycle < at) index++;
+    if (dec_queue[i][index].cycle == at) begin
+      fail($sformatf("port %0d channel %0d two blocks scheduled in cycle %0d", p, c, at));
+      return;
+    end
+    dec_queue[i].insert(index, item);
+  endfunction
+
+  function automatic void put_grant(int at, int p, int c, bit [15:0] llid, bit [31:0] start, bit [15:0] length, bit unsure = 0);
+    grant_item_t g;
+    int index;
+    g.cycle = at;
+    g.port = p;
+    g.channel = c;
+    g.llid = llid;
+    g.start = start;
+    g.length = length;
+    g.unsure = unsure;
+    if (!unsure && drop_from >= 0 && at >= drop_from && at < drop_until) return;
+    if (at <= cycle) begin
+      fail($sformatf("grant scheduled in past cycle %0d", at));
+      return;
+    end
+    index = grant_queue.size();
+    while (index > 0 && grant_queue[index - 1].cycle > at) index--;
+    grant_queue.insert(index, g);
+  endfunction
+
+  function automatic bit [65:0] data_block();
+    return {2'b01, random32(), random32()};
+  endfunction
+
+  // One envelope on channel c of port p: header in the next slot, then `sent` of its `length` blocks
+  function automatic int send_envelope(int p, int c, pacer pace, bit [15:0] llid, int length, int sent = -1,
+                                       int kind = HEADER_GOOD, bit burst = 0, int error_permille = 0, bit tricky = 0,
+                                       bit workload = 0);
+    int header_at;
+    bit [65:0] header;
+    bit [15:0] reserved;
+    reserved = tricky ? 16'(random32()) : 16'h0;
+    header = header_block(llid, (kind == HEADER_ZERO_LENGTH) ? 16'h0 : 16'(length), reserved);
+    if (kind == HEADER_BAD_CRC) header[0] = ~header[0];
+    header_at = pace.next();
+    put_block(p, c, header_at, header, burst, kind == HEADER_UNCORRECTABLE);
+    if (sent < 0) sent = length;
+    for (int k = 0; k < sent; k++) begin
+      bit [65:0] block;
+      bit bad;
+      block = data_block();
+      if (tricky && k % 7 == 3) block = header_block(16'(random32()), 16'(random_range(1, 9)), 16'h0);
+      if (tricky && k % 11 == 5) block = {2'b10, 8'h1E, 56'h0};
+      bad = error_permille > 0 && random_range(0, 999) < error_permille;
+      put_block(p, c, pace.next(), block, 1'b0, bad);
+    end
+    if (kind == HEADER_GOOD) begin
+      offered_blocks += sent;
+      if (workload) offered_workload += sent;
+    end
+    return header_at;
+  endfunction
+
+  // Line time in EQ of a header and `length` blocks at the pacer's rate, with two EQ spare
+  // A constructor argument that calls a function is miscompiled by Verilator 5.046, so pacers are made here
+  function automatic pacer make_pacer(int first, int num, int den);
+    pacer made;
+    made = new(first, num, den);
+    return made;
+  endfunction
+
+  function automatic int line_time(pacer pace, int length);
+    return ((length + 1) * pace.num * 100 + pace.den * 272 - 1) / (pace.den * 272) + 2;
+  endfunction
+
+  // Envelope with its grant. The header's nominal stamp is the grant start plus `offset` EQ, and the
+  // grant is written `lead` EQ before its start.
+  function automatic int envelope_with_grant(int p, int c, pacer pace, bit [15:0] llid, int length, int offset = 0,
+                                             int lead = 100, int sent = -1, bit burst = 0, int error_permille = 0,
+                                             bit tricky = 0, int grant_length = -1, bit workload = 0,
+                                             int header_cycle = -1);
+    int at;
+    int write;
+    bit [31:0] start;
+    if (header_cycle >= 0) pace.skip_to(header_cycle);
+    at = pace.peek();
+    start = stamp_at(p, c, at) - offset;
+    if (grant_length < 0) grant_length = line_time(pace, length);
+    write = cycle_of_time(start - lead);
+    if (write <= cycle) begin
+      fail($sformatf("port %0d channel %0d grant for cycle %0d cannot be written in time", p, c, at));
+      write = cycle + 1;
+    end
+    put_grant(write, p, c, llid, start, 16'(grant_length));
+    return send_envelope(p, c, pace, llid, length, sent, HEADER_GOOD, burst, error_permille, tricky, workload);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Cycle engine: judge the outputs of the cycle that ended, then drive the inputs of the next
+
+  bit [7:0] last_valid_lanes = '0;
+  bit [7:0] last_moved = '0;
+  bit [65:0] last_block[LANES];
+  bit [15:0] last_llid[LANES];
+  bit [2:0] last_port[LANES];
+  bit [2:0] last_flags[LANES];
+  int valid_since[STREAMS];
+  int moved_blocks = 0;
+
+  function automatic bit core_reset_at(int at);
+    return at >= core_from && at < core_until;
+  endfunction
+
+  function automatic bit core_reset_forced(int at);
+    return at >= core_from + RESET_SETTLE && at < core_until;
+  endfunction
+
+  function automatic bit axi_reset_forced(int at);
+    return at >= axi_from + RESET_SETTLE && at < axi_until;
+  endfunction
+
+  function automatic bit unsure_at(int at);
+    return at >= core_until - RESET_UNSURE_BEFORE && at < core_until + RESET_SETTLE;
+  endfunction
+
+  // AXI bookkeeping for the response monitor
+  int axi_writes_open = 0;
+  int axi_reads_open = 0;
+  int axi_write_closed = -10;
+  int axi_read_closed = -10;
+
+  function automatic void observe(int m);
+    // Ports behind a reset accept nothing
+    if (core_reset_forced(m)) begin
+      if (eg_valid != 0) fail("eg_valid high during core reset");
+      if (axi_clk && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during core reset");
+    end
+    if (axi_reset_forced(m) && axi_clk) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high during AXI reset");
+      if (s_axi_bvalid || s_axi_rvalid) fail("AXI response valid during AXI reset");
+    end
+    if (axi_clk && m >= 40 && !(m >= axi_from && m < axi_until + 4)) begin
+      if (s_axi_bvalid && axi_writes_open == 0 && axi_write_closed != cycle) fail("write response with no write outstanding");
+      if (s_axi_rvalid && axi_reads_open == 0 && axi_read_closed != cycle) fail("read response with no read outstanding");
+    end
+    if (core_reset_at(m) || m < 40) begin
+      last_valid_lanes = '0;
+      last_moved = '0;
+      return;
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      bit ready;
+      bit lane_end;
+      ready = eg_ready[k];
+      if (eg_valid[2 * k + 1] && !eg_valid[2 * k]) fail($sformatf("stream %0d lane 1 valid without lane 0", k));
+      for (int l = 0; l < 2; l++) begin
+        int j;
+        j = 2 * k + l;
+        if (last_valid_lanes[j] && !last_moved[j]) begin
+          if (!eg_valid[j] || eg_block[66 * j +: 66] != last_block[j] || eg_llid[16 * j +: 16] != last_llid[j] ||
+              eg_port[3 * j +: 3] != last_port[j] || {eg_first[j], eg_last[j], eg_error[j]} != last_flags[j]) begin
+            fail($sformatf("stream %0d lane %0d changed while not ready", k, l));
+          end
+        end
+      end
+      if (eg_valid[2 * k] && !(last_valid_lanes[2 * k] && !last_moved[2 * k])) valid_since[k] = m;
+      for (int l = 0; l < 2; l++) begin
+        int j;
+        j = 2 * k + l;
+        last_valid_lanes[j] = eg_valid[j];
+        last_moved[j] = eg_valid[j] && ready;
+        last_block[j] = eg_block[66 * j +: 66];
+        last_llid[j] = eg_llid[16 * j +: 16];
+        last_port[j] = eg_port[3 * j +: 3];
+        last_flags[j] = {eg_first[j], eg_last[j], eg_error[j]};
+      end
+      if (ready && eg_valid[2 * k]) begin
+        for (int l = 0; l < 2; l++) begin
+          int j;
+          j = 2 * k + l;
+          if (eg_valid[j]) begin
+            if (l == 1) begin
+              if (model.stream_envelope[k] == null) fail($sformatf("stream %0d lane 1 holds a block after the last block of lane 0", k));
+            end
+            model.lane(m, k, l, eg_block[66 * j +: 66], eg_llid[16 * j +: 16], eg_port[3 * j +: 3], eg_first[j],
+                       eg_last[j], eg_error[j], valid_since[k]);
+            moved_blocks++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit next_ready(int k, int at);
+    if (at < stall_until[k] && at >= stall_from[k]) return 1'b0;
+    case (ready_mode[k])
+      1: return random_range(0, 99) < ready_percent[k];
+      2: begin
+        // About 0.57 transfers per cycle on average, stalls of up to 400 cycles included
+        if (pattern_left[k] <= 0) begin
+          pattern_kind[k] = random_range(0, 5);
+          if (pattern_kind[k] == 5) pattern_kind[k] = 2;
+          case (pattern_kind[k])
+            0: pattern_left[k] = random_range(100, 400);
+            1: pattern_left[k] = random_range(60, 300);
+            2: pattern_left[k] = random_range(100, 300);
+            3: pattern_left[k] = random_range(20, 80);
+            default: pattern_left[k] = random_range(5, 40);
+          endcase
+          pulse_left[k] = random_range(5, 40);
+        end
+        pattern_left[k]--;
+        case (pattern_kind[k])
+          // Long stall with single-cycle pulses
+          0: begin
+            pulse_left[k]--;
+            if (pulse_left[k] <= 0) begin
+              pulse_left[k] = random_range(8, 60);
+              return 1'b1;
+            end
+            return 1'b0;
+          end
+          1: return random_range(0, 1) == 1;
+          2: return 1'b1;
+          3: return (at % 2) == 1;
+          default: return 1'b0;
+        endcase
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void upcoming_grants(int p, int c, int end_cycle, output grant_t list[$]);
+    list.delete();
+    foreach (grant_queue[i]) begin
+      if (grant_queue[i].cycle > end_cycle) break;
+      if (grant_queue[i].port == p && grant_queue[i].channel == c) begin
+        grant_t g;
+        g.llid = grant_queue[i].llid;
+        g.start = grant_queue[i].start;
+        g.length = grant_queue[i].length;
+        g.written = grant_queue[i].cycle;
+        g.serial = -2;
+        list.push_back(g);
+      end
+    end
+  endfunction
+
+  function automatic void drive(int n);
+    bit in_reset;
+    bit [15:0] valid;
+    bit [1055:0] blocks;
+    bit [15:0] bursts;
+    bit [15:0] errors_in;
+    bit [3:0] ready;
+
+    // Resets
+    in_reset = core_reset_at(n);
+    rst_n <= !in_reset;
+    axi_rst_n <= !(n >= axi_from && n < axi_until);
+    if (n == core_from) begin
+      model.core_reset();
+      last_valid_lanes = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_programmed[p][0] = 0;
+        rx_programmed[p][1] = 0;
+      end
+    end
+
+    // Time base
+    if (n == jump_cycle) begin
+      time_now = jump_value;
+      time_fraction = 0;
+    end else if (n > time_cycle) begin
+      time_fraction += 100;
+      if (time_fraction >= 272) begin
+        time_fraction -= 272;
+        time_now++;
+      end
+    end
+    time_cycle = n;
+    mpcp_time <= time_now;
+    if (!in_reset) model.tick(time_now);
+
+    // Grant writes, one a cycle
+    if (grant_queue.size() > 0 && grant_queue[0].cycle <= n) begin
+      grant_item_t g;
+      g = grant_queue.pop_front();
+      mpcp_grant_valid <= 1'b1;
+      mpcp_grant_port <= 3'(g.port);
+      mpcp_grant_channel <= g.channel[0];
+      mpcp_grant_llid <= g.llid;
+      mpcp_grant_start <= g.start;
+      mpcp_grant_length <= g.length;
+      if (unsure_at(n) || g.unsure) begin
+        unsure_grant_t u;
+        if (!g.unsure) ambiguous($sformatf("grant in cycle %0d at the end of a core reset", n));
+        u.now = time_now;
+        u.grant = g;
+        unsure_grants.push_back(u);
+      end else if (!in_reset) begin
+        model.grant_write(time_now, g.port, g.channel, g.llid, g.start, g.length);
+      end
+    end else begin
+      mpcp_grant_valid <= 1'b0;
+      if (garbage) begin
+        mpcp_grant_port <= 3'(random32());
+        mpcp_grant_channel <= random32() % 2 == 1;
+        mpcp_grant_llid <= 16'(random32());
+        mpcp_grant_start <= random32();
+        mpcp_grant_length <= 16'(random32());
+      end
+    end
+
+    // Decoder blocks
+    valid = '0;
+    blocks = dec_block;
+    bursts = '0;
+    errors_in = '0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      if (dec_queue[i].size() > 0 && dec_queue[i][0].cycle < n) begin
+        fail($sformatf("channel %0d block for cycle %0d missed", i, dec_queue[i][0].cycle));
+        void'(dec_queue[i].pop_front());
+      end
+      if (dec_queue[i].size() > 0 && dec_queue[i][0].cycle == n) begin
+        dec_item_t item;
+        item = dec_queue[i].pop_front();
+        valid[i] = 1'b1;
+        blocks[66 * i +: 66] = item.block;
+        bursts[i] = item.burst;
+        errors_in[i] = item.uncorrectable;
+        if (unsure_at(n) || item.unsure) begin
+          if (!item.unsure) ambiguous($sformatf("channel %0d block in cycle %0d at the end of a core reset", i, n));
+          unsure_blocks[i / 2]++;
+        end else if (!in_reset) begin
+          grant_t upcoming[$];
+          if (is_header(item.block)) upcoming_grants(i / 2, i % 2, n + 4, upcoming);
+          model.block_in(time_now, i / 2, i % 2, item.block, item.burst, item.uncorrectable, upcoming);
+        end
+      end else if (garbage) begin
+        blocks[66 * i +: 66] = {2'(random32()), random32(), random32()};
+        bursts[i] = random32() % 2 == 1;
+        errors_in[i] = random32() % 2 == 1;
+      end
+    end
+    dec_valid <= valid;
+    dec_block <= blocks;
+    dec_burst_start <= bursts;
+    dec_uncorrectable <= errors_in;
+
+    for (int k = 0; k < STREAMS; k++) begin
+      ready[k] = next_ready(k, n);
+    end
+    eg_ready <= ready;
+  endfunction
+
+  always @(posedge clk) begin
+    if (model == null) model = new;
+    if (model.trace && cycle % 250 == 0) begin
+      string line;
+      line = "";
+      for (int p = 0; p < PORTS; p++) begin
+        line = {line, $sformatf(" %0d/%0d", model.backlog(p, 0), model.backlog(p, 1))};
+      end
+      $display("backlog cycle %0d:%s", cycle, line);
+    end
+    observe(cycle - 1);
+    drive(cycle);
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // A registered eg_valid does not move when eg_ready changes inside the cycle
+  always @(negedge clk) begin
+    if (combinational_check && !core_reset_at(cycle)) begin
+      bit [7:0] valid_before;
+      bit [527:0] blocks_before;
+      valid_before = eg_valid;
+      blocks_before = eg_block;
+      eg_ready = ~eg_ready;
+      #(0.05ns);
+      if (eg_valid != valid_before || eg_block != blocks_before) fail("eg_valid or eg_block follows eg_ready within the cycle");
+      eg_ready = ~eg_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  int last_aw_cycle;
+  int last_w_cycle;
+  int last_ar_cycle;
+  bit axi_ready_random = 0;
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, output bit completed);
+    bit address_done;
+    bit data_done;
+    int start;
+    int delay;
+    completed = 0;
+    response = 2'b01;
+    @(posedge axi_clk);
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= address;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    delay = axi_ready_random ? random_range(0, 3) : 0;
+    s_axi_bready <= 1'b0;
+    axi_writes_open++;
+    start = cycle;
+    address_done = 0;
+    data_done = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_bready <= 1'b0;
+        axi_writes_open--;
+        axi_write_closed = cycle;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        completed = 1;
+        s_axi_bready <= 1'b0;
+        axi_writes_open--;
+        axi_write_closed = cycle;
+        return;
+      end
+      if (s_axi_bvalid && !(address_done && data_done)) fail("write response before its address and data were taken");
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1;
+        s_axi_awvalid <= 1'b0;
+        last_aw_cycle = cycle;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_done = 1;
+        s_axi_wvalid <= 1'b0;
+        last_w_cycle = cycle;
+      end
+      if (address_done && data_done) begin
+        if (delay == 0) s_axi_bready <= 1'b1;
+        else delay--;
+      end
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h not answered", address));
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_bready <= 1'b0;
+        axi_writes_open--;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response,
+                          output bit completed);
+    bit address_done;
+    int start;
+    int delay;
+    completed = 0;
+    response = 2'b01;
+    data = 0;
+    @(posedge axi_clk);
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= address;
+    delay = axi_ready_random ? random_range(0, 3) : 0;
+    s_axi_rready <= 1'b0;
+    axi_reads_open++;
+    start = cycle;
+    address_done = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axi_arvalid <= 1'b0;
+        s_axi_rready <= 1'b0;
+        axi_reads_open--;
+        axi_read_closed = cycle;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        completed = 1;
+        s_axi_rready <= 1'b0;
+        axi_reads_open--;
+        axi_read_closed = cycle;
+        return;
+      end
+      if (s_axi_rvalid && !address_done) fail("read response before its address was taken");
+      if (s_axi_arvalid && s_axi_arready) begin
+        address_done = 1;
+        s_axi_arvalid <= 1'b0;
+        last_ar_cycle = cycle;
+      end
+      if (address_done) begin
+        if (delay == 0) s_axi_rready <= 1'b1;
+        else delay--;
+      end
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h not answered", address));
+        s_axi_arvalid <= 1'b0;
+        s_axi_rready <= 1'b0;
+        axi_reads_open--;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit [15:0] port_address(int p, int offset);
+    return 16'h1000 + 16'(p * 'h100) + 16'(offset);
+  endfunction
+
+  task automatic write_expect(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                              input bit [1:0] expected);
+    bit [1:0] response;
+    bit completed;
+    axi_write(address, data, strobe, response, completed);
+    if (!completed) fail($sformatf("write to %h did not complete", address));
+    else if (response != expected) fail($sformatf("write to %h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic read_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                             input bit [1:0] expected_response);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    axi_read(address, data, response, completed);
+    if (!completed) fail($sformatf("read of %h did not complete", address));
+    else if (response != expected_response) fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
+    else if ((data & mask) != (expected & mask)) fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_value(input bit [15:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    bit completed;
+    axi_read(address, data, response, completed);
+    if (!completed || response != OKAY) fail($sformatf("read of %h failed (response %0d)", address, response));
+  endtask
+
+  // Port configuration, applied to the model once the write has been answered
+  task automatic write_port(int p, int offset, bit [31:0] data);
+    write_expect(port_address(p, offset), data, 4'hF, OKAY);
+    model.write_port(p, offset, data, 4'hF);
+    if (offset == 'h04) begin
+      rx_programmed[p][0] = data[15:0];
+      rx_programmed[p][1] = data[31:16];
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Quiet points and register checks
+
+  function automatic bit port_quiet(int p, int margin_cycles);
+    if (model.ports[p].last_event > cycle - 40) return 0;
+    for (int c = 0; c < 2; c++) begin
+      channel_state s;
+      bit [31:0] t;
+      if (dec_queue[2 * p + c].size() > 0 && dec_queue[2 * p + c][0].cycle < cycle + margin_cycles) return 0;
+      s = model.ports[p].channel[c];
+      t = time_now - {16'h0, s.rx_delay};
+      if (s.grants.size() > 0 && diff(s.grants[0].start + 32'(model.ports[p].window) + GUARD, t) < margin_cycles / 2) return 0;
+      foreach (s.open_envelopes[i]) begin
+        if (diff(s.open_envelopes[i].deadline, t) < margin_cycles / 2) return 0;
+      end
+    end
+    foreach (grant_queue[i]) begin
+      if (grant_queue[i].port == p && grant_queue[i].cycle < cycle + margin_cycles) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Every port register against the model; counters are cleared by the reads
+  task automatic check_port_registers(int p);
+    int start;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit known;
+    if (!port_quiet(p, 200)) begin
+      ambiguous($sformatf("port %0d registers read while the port is busy", p));
+    end
+    start = cycle;
+    for (int offset = 0; offset <= 'h24; offset += 4) begin
+      bit pending;
+      read_value(port_address(p, offset), data);
+      expected = model.read_port(p, offset, known);
+      pending = model.port_pending(p);
+      if (offset == 'h00) begin
+        if (data[15:0] != expected[15:0]) fail($sformatf("port %0d WINDOW %h, expected %h", p, data, expected));
+      end else if (offset == 'h24) begin
+        if (data[15:0] != expected[15:0]) fail($sformatf("port %0d LEVEL grants %h, expected %h", p, data[15:0], expected[15:0]));
+        if (!pending && data[20:16] != 0) fail($sformatf("port %0d LEVEL shows %0d descriptors with nothing pending", p, data[20:16]));
+      end else if (data != expected) begin
+        fail($sformatf("port %0d register %h is %h, expected %h", p, offset, data, expected));
+      end
+    end
+    if (model.ports[p].last_event >= start) ambiguous($sformatf("port %0d changed while its registers were read", p));
+  endtask
+
+  task automatic check_all_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_registers(p);
+    end
+  endtask
+
+  function automatic bit stimulus_left();
+    if (grant_queue.size() > 0) return 1;
+    for (int i = 0; i < CHANNELS; i++) begin
+      if (dec_queue[i].size() > 0) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Wait until every queued block has been sent, then until every expected envelope has been seen
+  task automatic drain(int limit);
+    int start;
+    while (stimulus_left()) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    while (model.outstanding() > 0 && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    repeat (60) @(posedge clk);
+    if (model.outstanding() > 0 || stimulus_left()) begin
+      fail($sformatf("traffic not drained after %0d cycles", limit));
+      model.report_outstanding();
+    end
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(int at);
+    while (cycle < at) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    model.report_outstanding();
+    $display("run %s: %0d cycles, %0d blocks moved at egress, %0d envelopes", test_name, cycle, moved_blocks,
+             model.delivered_envelopes);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic start_up(bit [31:0] first_time);
+    time_now = first_time;
+    wait_until(60);
+    read_expect(16'h0000, 32'h4D435253, 32'hFFFFFFFF, OKAY);
+    read_expect(16'h0008, 32'h00000001, 32'h00000001, OKAY);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Scenario building blocks
+
+
+  function automatic int cycle_of_stamp(int p, int c, bit [31:0] stamp);
+    return cycle_of_time(stamp + {16'h0, rx_programmed[p][c]});
+  endfunction
+
+  // Envelope for a grant of the given start; the grant is written `lead` EQ ahead of its start
+  function automatic void envelope_for_grant(int p, int c, int header_at, bit [15:0] llid, int length, bit [31:0] start,
+                                             int grant_length = -1, int lead = 100, int sent = -1, bit burst = 0,
+                                             int num = 16, int den = 5, int error_permille = 0);
+    pacer pace;
+    int write;
+    pace = make_pacer(header_at, num, den);
+    if (grant_length < 0) grant_length = line_time(pace, length);
+    write = cycle_of_time(start - lead);
+    if (write <= cycle) begin
+      fail($sformatf("port %0d channel %0d grant for %0d cannot be written in time", p, c, header_at));
+      write = cycle + 1;
+    end
+    put_grant(write, p, c, llid, start, 16'(grant_length));
+    void'(send_envelope(p, c, pace, llid, length, sent, HEADER_GOOD, burst, error_permille));
+  endfunction
+
+  // Random envelopes with their grants on one channel from `from` to `end_cycle`
+  function automatic int traffic(int p, int c, int from, int end_cycle, int shortest, int longest, int num, int den,
+                                 int gap_low, int gap_high, bit [15:0] llid_base, int same_llid = -1,
+                                 int error_permille = 0);
+    int at;
+    int count;
+    pacer pace;
+    at = from;
+    count = 0;
+    while (at < end_cycle) begin
+      int length;
+      bit [15:0] llid;
+      length = random_range(shortest, longest);
+      llid = (same_llid >= 0) ? 16'(same_llid) : llid_base + 16'(count);
+      pace = make_pacer(at, num, den);
+      void'(envelope_with_grant(p, c, pace, llid, length, 0, 100, -1, 0, error_permille));
+      at = pace.peek() + random_range(gap_low, gap_high);
+      count++;
+    end
+    return count;
+  endfunction
+
+  // A handle compared inside a logical expression with a one-bit operand is miscompiled by Verilator 5.046,
+  // so handle tests are taken into their own variables first
+  function automatic void expect_envelope(int p, bit [15:0] llid, bit accepted);
+    envelope e;
+    bit found;
+    e = model.find(p, llid);
+    found = (e != null);
+    if (accepted != found) begin
+      fail($sformatf("port %0d llid %h: the model %s the envelope", p, llid, found ? "accepted" : "did not accept"));
+    end
+  endfunction
+
+  function automatic bit both_found(envelope first, envelope second);
+    bit first_found;
+    bit second_found;
+    first_found = (first != null);
+    second_found = (second != null);
+    return first_found & second_found;
+  endfunction
+
+  function automatic envelope must_find(int p, bit [15:0] llid);
+    envelope e;
+    e = model.find(p, llid);
+    if (e == null) fail($sformatf("port %0d llid %h: envelope not found", p, llid));
+    return e;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Latency: one channel at a time on ports 0 and 4, no contention
+
+  task automatic run_latency();
+    int at;
+    int index;
+    model.measure_latency = 1;
+    start_up(32'h1000_0000 + seed * 32'h10_0000);
+    at = cycle + 400;
+    index = 0;
+    for (int p = 0; p <= 4; p += 4) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int n = 0; n < 3; n++) begin
+          pacer pace;
+          pace = make_pacer(at + (n % 2), 16, 5);
+          void'(envelope_with_grant(p, c, pace, 16'h0100 + 16'(index), (n == 2) ? 1 : 32));
+          at += 200;
+          index++;
+        end
+      end
+    end
+    drain(5000);
+    check_port_registers(0);
+    check_port_registers(4);
+    if (model.max_latency < 0) fail("no latency measured");
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Workload: every channel at 0.3125 data blocks per cycle, 32-block envelopes, channel 1 skewed by 100 EQ
+
+  task automatic run_workload();
+    localparam int SKEW_EQ = 100;
+    localparam int PERIOD = 8704;
+    pacer pace[PORTS][2];
+    int start;
+    int stop;
+    int count;
+    real rate;
+    real lowest;
+    real highest;
+    start_up(32'h4000_0000 + seed * 32'h10_0000);
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, 'h04, SKEW_EQ << 16);
+    end
+    start = cycle + 400;
+    model.window_start = start + 2000;
+    model.window_end = model.window_start + PERIOD;
+    stop = model.window_end + 300;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        pace[p][c] = make_pacer(start + 53 * p + c * (272 + 51), 512, 165);
+      end
+    end
+    // 165 block slots every 512 cycles: 5 envelopes of a header and 32 data blocks
+    count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        int n;
+        n = 0;
+        while (pace[p][c].peek() < stop) begin
+          void'(envelope_with_grant(p, c, pace[p][c], {3'(p), 1'(c), 12'(n)}, 32, 0, 100, -1, 0, 1, 0, -1, 1));
+          n++;
+          count++;
+        end
+      end
+    end
+    drain(4000);
+    lowest = 1.0;
+    highest = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        rate = real'(model.window_blocks[p][c]) / real'(PERIOD);
+        if (rate < lowest) lowest = rate;
+        if (rate > highest) highest = rate;
+      end
+    end
+    check_all_ports();
+    $display("workload: %0d envelopes, %0d data blocks offered, channel rates %0.4f to %0.4f over cycles %0d to %0d",
+             count, offered_workload, lowest, highest, model.window_start, model.window_end);
+    $display("FIGURE channel_rate %0.4f", lowest);
+    $display("FIGURE lost_blocks %0d", offered_workload - model.delivered_real_total);
+    if (lowest < 0.31) fail($sformatf("lowest channel rate %0.4f below 0.31", lowest));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Grant checks and release order: window edges, R2, R12, R13, R15, R16 and the parser
+
+  task automatic run_release();
+    int b;
+    int at;
+    bit [31:0] s;
+    bit [31:0] older;
+    pacer pace;
+    envelope first;
+    envelope second;
+    garbage = 1;
+    start_up(32'h0800_0000 + seed * 32'h10_0000);
+    write_port(1, 'h00, 40);
+    write_port(5, 'h00, 100);
+
+    // Port 4 channel 0: fill the grant table, then a 129th grant (R15)
+    b = cycle + 20;
+    s = time_at(b) + 120;
+    for (int k = 0; k < GRANT_QUEUE; k++) begin
+      put_grant(b + k, 4, 0, 16'h4000 + 16'(k), s + 2 * k, 16'd20);
+    end
+    put_grant(b + GRANT_QUEUE, 4, 0, 16'h4080, s + 300, 16'd20);
+    wait_until(b + GRANT_QUEUE + 30);
+    begin
+      bit [31:0] level;
+      read_value(port_address(4, 'h24), level);
+      if (level[7:0] != 8'd128) fail($sformatf("port 4 LEVEL %h after filling the table, expected 128 grants", level));
+    end
+    pace = make_pacer(cycle_of_stamp(4, 0, s) + 1, 16, 5);
+    void'(send_envelope(4, 0, pace, 16'h4000, 8));
+    put_grant(cycle_of_stamp(4, 0, s + 8), 4, 0, 16'h40FF, s + 320, 16'd20);
+    pace = make_pacer(cycle_of_stamp(4, 0, s + 320) + 1, 16, 5);
+    void'(send_envelope(4, 0, pace, 16'h40FF, 6));
+
+    b = cycle + 400;
+
+    // Port 0: window edges at the default window of 16 EQ
+    at = b;
+    envelope_for_grant(0, 0, at, 16'h0001, 12, stamp_at(0, 0, at) - 16);
+    at += 150;
+    envelope_for_grant(0, 0, at, 16'h0002, 12, stamp_at(0, 0, at) + 13);
+    at += 150;
+    envelope_for_grant(0, 0, at, 16'h0003, 12, stamp_at(0, 0, at) - 22);
+    at += 150;
+    s = stamp_at(0, 0, at);
+    put_grant(cycle_of_time(s - 100), 0, 0, 16'h0004, s, 16'd20);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(0, 0, pace, 16'h0005, 6));
+    at += 150;
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(0, 0, pace, 16'h0006, 6));
+
+    // Port 1, window 40: equal starts on both channels (R12)
+    at = b;
+    s = stamp_at(1, 0, at) + 10;
+    envelope_for_grant(1, 0, at, 16'h1001, 16, s, 80);
+    envelope_for_grant(1, 1, cycle_of_stamp(1, 1, s + 30), 16'h1101, 16, s, 80);
+    at += 400;
+    s = stamp_at(1, 1, at) + 10;
+    envelope_for_grant(1, 1, at, 16'h1102, 16, s, 80);
+    envelope_for_grant(1, 0, cycle_of_stamp(1, 0, s + 30), 16'h1002, 16, s, 80);
+
+    // Port 2: a lagging channel accepts while the other waits on its grant (R2), up to the end of its window
+    for (int i = 0; i < 4; i++) begin
+      at = b + 400 * i;
+      s = stamp_at(2, 0, at) + 2;
+      envelope_for_grant(2, 0, at, 16'h2000 + 16'(i), 16, s + 10);
+      envelope_for_grant(2, 1, cycle_of_stamp(2, 1, s + 13 + i), 16'h2100 + 16'(i), 16, s);
+      envelope_for_grant(2, 1, cycle_of_stamp(2, 1, s + 60), 16'h2200 + 16'(i), 16, s + 60);
+    end
+
+    // Port 3: lost headers followed by the next envelope inside the old window (R13)
+    at = b;
+    s = stamp_at(3, 0, at);
+    put_grant(cycle_of_time(s - 100), 3, 0, 16'h3001, s, 16'd20);
+    put_grant(cycle_of_time(s - 100) + 1, 3, 0, 16'h3002, s + 10, 16'd30);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(3, 0, pace, 16'h3001, 6, -1, HEADER_BAD_CRC));
+    pace = make_pacer(cycle_of_stamp(3, 0, s + 12), 16, 5);
+    void'(send_envelope(3, 0, pace, 16'h3002, 8));
+    at += 400;
+    s = stamp_at(3, 0, at);
+    older = s;
+    put_grant(cycle_of_time(s - 100), 3, 0, 16'h3003, s, 16'd40);
+    put_grant(cycle_of_time(s - 100) + 1, 3, 0, 16'h3003, s + 10, 16'd20);
+    pace = make_pacer(cycle_of_stamp(3, 0, s + 12), 16, 5);
+    void'(send_envelope(3, 0, pace, 16'h3003, 10));
+    at = b + 100;
+    s = stamp_at(3, 1, at);
+    put_grant(cycle_of_time(s - 100), 3, 1, 16'h3104, s, 16'd20);
+    put_grant(cycle_of_time(s - 100) + 1, 3, 1, 16'h3105, s + 10, 16'd30);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(3, 1, pace, 16'h3104, 6, -1, HEADER_UNCORRECTABLE));
+    pace = make_pacer(cycle_of_stamp(3, 1, s + 12), 16, 5);
+    void'(send_envelope(3, 1, pace, 16'h3105, 8));
+
+    // Port 5, window 100: a grant written just before its header (R15)
+    for (int i = 0; i < 3; i++) begin
+      int write;
+      int delay;
+      delay = (i == 0) ? 9 : (i == 1) ? 12 : 20;
+      write = b + 300 * i;
+      s = time_at(write) + 70;
+      put_grant(write, 5, 0, 16'h5001 + 16'(i), s, 16'd20);
+      pace = make_pacer(write + delay, 16, 5);
+      void'(send_envelope(5, 0, pace, 16'h5001 + 16'(i), 6));
+    end
+    begin
+      int write;
+      write = b + 150;
+      s = time_at(write) + 70;
+      put_grant(write - 40, 5, 1, 16'h5100, s - 5, 16'd20);
+      put_grant(write, 5, 1, 16'h5101, s, 16'd20);
+      pace = make_pacer(write + 9, 16, 5);
+      void'(send_envelope(5, 1, pace, 16'h5101, 6));
+    end
+
+    // Port 6: grant drops and grants in consecutive cycles (R16)
+    at = b;
+    s = stamp_at(6, 0, at);
+    put_grant(cycle_of_time(s - 60), 6, 0, 16'h6001, s + 50, 16'd20);
+    put_grant(cycle_of_time(s - 60) + 5, 6, 0, 16'h6002, s + 20, 16'd20);
+    pace = make_pacer(cycle_of_stamp(6, 0, s + 20), 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6002, 4));
+    pace = make_pacer(cycle_of_stamp(6, 0, s + 50), 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6001, 8));
+    at = b + 300;
+    s = stamp_at(6, 0, at);
+    put_grant(cycle_of_time(s - 40), 6, 0, 16'h6003, s, 16'd20);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6003, 4));
+    at = b + 500;
+    s = stamp_at(6, 0, at);
+    put_grant(cycle_of_time(s - 100), 6, 0, 16'h6004, s, 16'd20);
+    put_grant(cycle_of_time(s - 100) + 1, 6, 0, 16'h6005, s + 40, 16'd20);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6004, 8));
+    pace = make_pacer(cycle_of_stamp(6, 0, s + 40), 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6005, 8));
+    at = b + 800;
+    s = stamp_at(6, 0, at) + 8;
+    put_grant(cycle_of_time(s - 100), 6, 0, 16'h6006, s, 16'd30);
+    put_grant(cycle_of_time(s - 100) + 3, 6, 0, 16'h6007, s, 16'd30);
+    pace = make_pacer(at, 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6006, 8));
+    pace = make_pacer(cycle_of_stamp(6, 0, s + 8), 16, 5);
+    void'(send_envelope(6, 0, pace, 16'h6007, 8));
+    at = b + 200;
+    s = stamp_at(6, 1, at);
+    put_grant(at - 200, 6, 1, 16'h6101, time_at(at - 200) - 10, 16'd20);
+    pace = make_pacer(at - 150, 16, 5);
+    void'(send_envelope(6, 1, pace, 16'h6101, 4));
+    pace = make_pacer(at + 100, 16, 5);
+    void'(envelope_with_grant(6, 1, pace, 16'h6102, 12));
+
+    // Port 7: the parser
+    pace = make_pacer(b, 16, 5);
+    put_block(7, 0, pace.next(), data_block(), 1'b0, 1'b0);
+    put_block(7, 0, pace.next(), {2'b10, 8'h1E, 56'h0}, 1'b0, 1'b0);
+    put_block(7, 0, pace.next(), data_block(), 1'b0, 1'b1);
+    put_block(7, 0, pace.next(), {2'b10, 8'h78, 56'h0}, 1'b0, 1'b0);
+    void'(send_envelope(7, 0, pace, 16'h7001, 4, -1, HEADER_BAD_CRC));
+    void'(send_envelope(7, 0, pace, 16'h7002, 4, -1, HEADER_UNCORRECTABLE));
+    void'(send_envelope(7, 0, pace, 16'h7003, 4, 0, HEADER_ZERO_LENGTH));
+    void'(envelope_with_grant(7, 0, pace, 16'h7004, 40, 0, 100, -1, 0, 200, 1));
+    void'(envelope_with_grant(7, 0, pace, 16'h7005, 1));
+    void'(envelope_with_grant(7, 0, pace, 16'h7006, 5));
+    void'(envelope_with_grant(7, 0, pace, 16'h7007, 9));
+    void'(envelope_with_grant(7, 0, pace, 16'h7008, 3));
+    pace.slot += 5;
+    void'(envelope_with_grant(7, 0, pace, 16'h7009, 7, 0, 100, -1, 1));
+    pace = make_pacer(b + 50, 1, 1);
+    void'(envelope_with_grant(7, 1, pace, 16'h7101, 20));
+    pace.slot += 3;
+    void'(envelope_with_grant(7, 1, pace, 16'h7102, 20, 0, 100, -1, 0, 100, 1));
+
+    drain(6000);
+
+    // Outcomes the stimulus was built for
+    expect_envelope(0, 16'h0001, 1);
+    expect_envelope(0, 16'h0002, 1);
+    expect_envelope(0, 16'h0003, 0);
+    expect_envelope(0, 16'h0005, 0);
+    expect_envelope(0, 16'h0006, 0);
+    expect_envelope(3, 16'h3002, 1);
+    expect_envelope(3, 16'h3003, 1);
+    expect_envelope(3, 16'h3105, 1);
+    expect_envelope(4, 16'h4000, 1);
+    expect_envelope(4, 16'h40FF, 1);
+    expect_envelope(5, 16'h5001, 1);
+    expect_envelope(5, 16'h5002, 1);
+    expect_envelope(5, 16'h5003, 1);
+    expect_envelope(5, 16'h5101, 1);
+    expect_envelope(6, 16'h6001, 1);
+    expect_envelope(6, 16'h6002, 0);
+    expect_envelope(6, 16'h6003, 0);
+    expect_envelope(6, 16'h6004, 1);
+    expect_envelope(6, 16'h6005, 1);
+    expect_envelope(6, 16'h6006, 1);
+    expect_envelope(6, 16'h6007, 1);
+    expect_envelope(6, 16'h6101, 0);
+    expect_envelope(6, 16'h6102, 1);
+    expect_envelope(7, 16'h7001, 0);
+    expect_envelope(7, 16'h7002, 0);
+    expect_envelope(7, 16'h7004, 1);
+    expect_envelope(7, 16'h7009, 1);
+    expect_envelope(7, 16'h7102, 1);
+    first = must_find(3, 16'h3003);
+    if (both_found(first, first) && first.position != older) fail("port 3: envelope 3003 did not take the older of its two grants");
+
+    // R12: channel 0 does not wait for a channel 1 grant at the same start, and channel 1 does wait
+    first = must_find(1, 16'h1001);
+    second = must_find(1, 16'h1101);
+    if (both_found(first, second) && first.first_out_cycle >= second.header_cycle) begin
+      fail($sformatf("port 1: channel 0 at an equal start waited for channel 1 (out %0d, channel 1 header %0d)",
+                     first.first_out_cycle, second.header_cycle));
+    end
+    first = must_find(1, 16'h1002);
+    second = must_find(1, 16'h1102);
+    if (both_found(first, second) && second.first_out_cycle <= first.header_cycle) begin
+      fail("port 1: channel 1 left before channel 0's envelope at the same start arrived");
+    end
+
+    // R2: channel 0 waits for the late channel 1 header below its position
+    for (int i = 0; i < 4; i++) begin
+      first = must_find(2, 16'h2100 + 16'(i));
+      second = must_find(2, 16'h2000 + 16'(i));
+      if (both_found(first, second) && second.first_out_cycle <= first.header_cycle) begin
+        fail($sformatf("port 2: channel 0 envelope %0d left before the lower channel 1 header arrived", i));
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Time-base wrap with one channel idle and with both busy (R3), then an idle gap of more than 2^31 EQ
+
+  task automatic run_wrap();
+    int b;
+    int at;
+    bit [31:0] s;
+    pacer pace;
+    pacer both[2];
+    envelope first;
+    envelope second;
+    start_up(32'hFFFF_FFFF - 32'd700);
+    write_port(2, 'h04, 32'd60);
+    b = cycle + 300;
+
+    // Port 0 channel 0 alone across the wrap: every head is released at once
+    for (int n = 0; n < 10; n++) begin
+      pace = make_pacer(b + 250 * n, 16, 5);
+      void'(envelope_with_grant(0, 0, pace, 16'h0A00 + 16'(n), 24));
+    end
+
+    // Port 1, both channels busy across the wrap
+    both[0] = make_pacer(b, 512, 165);
+    both[1] = make_pacer(b + 51, 512, 165);
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; both[c].peek() < b + 2600; n++) begin
+        void'(envelope_with_grant(1, c, both[c], {4'h1, 3'(c), 9'(n)}, 32));
+      end
+    end
+
+    // Port 2: a head at 0x10 on channel 1 waits for one at 0xFFFFFFF0 on channel 0
+    envelope_for_grant(2, 0, cycle_of_stamp(2, 0, 32'hFFFF_FFF0), 16'h2A00, 12, 32'hFFFF_FFF0);
+    envelope_for_grant(2, 1, cycle_of_stamp(2, 1, 32'h0000_0010), 16'h2A01, 12, 32'h0000_0010);
+
+    // Port 3: lead checks across the wrap
+    at = cycle_of_time(32'hFFFF_FFFF - 32'd29);
+    put_grant(at, 3, 0, 16'h3A00, 32'd40, 16'd20);
+    put_grant(at + 1, 3, 1, 16'h3A01, 32'd15, 16'd20);
+    pace = make_pacer(cycle_of_stamp(3, 0, 32'd40), 16, 5);
+    void'(send_envelope(3, 0, pace, 16'h3A00, 8));
+    pace = make_pacer(cycle_of_stamp(3, 1, 32'd15), 16, 5);
+    void'(send_envelope(3, 1, pace, 16'h3A01, 8));
+
+    drain(6000);
+    for (int n = 0; n < 10; n++) begin
+      first = must_find(0, 16'h0A00 + 16'(n));
+      if (both_found(first, first) && first.first_out_cycle - first.first_block_cycle > 40) begin
+        fail($sformatf("port 0: envelope at %h waited %0d cycles with the other channel idle", first.position,
+                       first.first_out_cycle - first.first_block_cycle));
+      end
+    end
+    first = must_find(2, 16'h2A00);
+    second = must_find(2, 16'h2A01);
+    if (both_found(first, second) && second.first_out_cycle <= first.header_cycle) begin
+      fail("port 2: position 0x10 left before the envelope at 0xFFFFFFF0 arrived");
+    end
+    expect_envelope(3, 16'h3A00, 1);
+    expect_envelope(3, 16'h3A01, 0);
+    for (int p = 0; p < 4; p++) begin
+      check_port_registers(p);
+    end
+
+    // Idle for more than 2^31 EQ
+    wait_cycles(400);
+    jump_value = time_at(cycle + 10) + 32'h8000_0000 + 32'd1000;
+    jump_cycle = cycle + 10;
+    wait_cycles(20);
+    b = cycle + 350;
+    pace = make_pacer(b, 16, 5);
+    void'(envelope_with_grant(0, 1, pace, 16'h0B01, 16));
+    pace = make_pacer(b + 100, 16, 5);
+    void'(envelope_with_grant(1, 0, pace, 16'h1B00, 16));
+    pace = make_pacer(b + 20, 16, 5);
+    void'(envelope_with_grant(2, 1, pace, 16'h2B01, 16));
+    drain(3000);
+    expect_envelope(0, 16'h0B01, 1);
+    expect_envelope(1, 16'h1B00, 1);
+    expect_envelope(2, 16'h2B01, 1);
+    for (int p = 0; p < 4; p++) begin
+      check_port_registers(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R1: burst-start mid-envelope, a silent ONU on a bonded port under a long stall, a half that fills
+
+  task automatic run_stall();
+    int b;
+    int at;
+    bit [31:0] s;
+    int length;
+    pacer pace;
+    envelope e;
+    start_up(32'h3000_0000 + seed * 32'h10_0000);
+    b = cycle + 400;
+
+    // Stream 0 stalls for 1200 cycles
+    stall_from[0] = b + 300;
+    stall_until[0] = b + 1500;
+
+    // Port 0: channel 0 goes silent after 20 of 64 blocks; channel 1 keeps sending
+    pace = make_pacer(b + 320, 16, 5);
+    s = stamp_at(0, 0, pace.peek());
+    length = line_time(pace, 64);
+    void'(envelope_with_grant(0, 0, pace, 16'h0A01, 64, 0, 100, 20));
+    pace = make_pacer(cycle_of_stamp(0, 0, s + length + 16 + GUARD + 30), 16, 5);
+    void'(envelope_with_grant(0, 0, pace, 16'h0A02, 32, 0, 100, -1, 1));
+    pace.slot += 4;
+    void'(envelope_with_grant(0, 0, pace, 16'h0A03, 32));
+    void'(traffic(0, 1, b + 200, b + 1700, 24, 24, 5, 1, 0, 10, 16'h0C00));
+
+    // Port 4: a burst-start after 20 of 64 blocks opens the next envelope at once
+    pace = make_pacer(b + 330, 16, 5);
+    void'(envelope_with_grant(4, 0, pace, 16'h4A01, 64, 0, 100, 20));
+    void'(envelope_with_grant(4, 0, pace, 16'h4A02, 32, 0, 100, -1, 1));
+    pace.slot += 4;
+    void'(envelope_with_grant(4, 0, pace, 16'h4A03, 32));
+    void'(traffic(4, 1, b + 200, b + 1700, 24, 24, 5, 1, 0, 10, 16'h4C00));
+
+    // Port 1: a 700-block envelope while stream 1 is stalled; the half holds 512 blocks
+    stall_from[1] = b;
+    stall_until[1] = b + 2600;
+    model.expect_space_close(1, 16'h1A01, HALF_BLOCKS, HALF_BLOCKS + 160);
+    pace = make_pacer(b + 100, 16, 5);
+    void'(envelope_with_grant(1, 0, pace, 16'h1A01, 700));
+    pace = make_pacer(b + 2700, 16, 5);
+    void'(envelope_with_grant(1, 0, pace, 16'h1A02, 32));
+
+    // Port 2: closed before any data, by a burst-start and by the deadline
+    pace = make_pacer(b + 100, 16, 5);
+    void'(envelope_with_grant(2, 0, pace, 16'h2A01, 10, 0, 100, 0));
+    void'(envelope_with_grant(2, 0, pace, 16'h2A02, 12, 0, 100, -1, 1));
+    pace.slot += 10;
+    s = stamp_at(2, 0, pace.peek());
+    length = line_time(pace, 12);
+    void'(envelope_with_grant(2, 0, pace, 16'h2A03, 12, 0, 100, 0));
+    pace = make_pacer(cycle_of_stamp(2, 0, s + length + 16 + GUARD + 30), 16, 5);
+    void'(envelope_with_grant(2, 0, pace, 16'h2A04, 12, 0, 100, -1, 1));
+
+    // Stream 3 keeps moving on both ports
+    for (int p = 3; p < PORTS; p += 4) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(traffic(p, c, b + 50 * c, b + 2500, 8, 64, 4, 1, 0, 30, {4'(p), 4'(c), 8'h00}));
+      end
+    end
+
+    drain(6000);
+    foreach (model.accepted_list[i]) begin
+      e = model.accepted_list[i];
+      if ((e.port == 0 && e.llid == 16'h0A01) || (e.port == 4 && e.llid == 16'h4A01)) begin
+        if (!e.closed || e.data.size() != 20) fail($sformatf("port %0d: envelope %h not closed after 20 blocks", e.port, e.llid));
+      end
+      if (e.port == 2 && (e.llid == 16'h2A01 || e.llid == 16'h2A03)) begin
+        if (!e.closed || e.data.size() != 0) fail($sformatf("port 2: envelope %h not closed before its data", e.llid));
+      end
+      if (e.port == 1 && e.llid == 16'h1A01 && e.cut < 0) fail("port 1: 700-block envelope not closed for space");
+    end
+    check_all_ports();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Merge: unequal envelope lengths on one stream at full rate (R4), one LLID on both ports (R5)
+
+  task automatic run_merge();
+    int b;
+    int stop;
+    pacer pace;
+    start_up(32'h5000_0000 + seed * 32'h10_0000);
+    b = cycle + 400;
+    stop = b + 5000;
+
+    model.window_start = b + 1000;
+    model.window_end = b + 4000;
+
+    // Stream 0: 32-block envelopes on port 0, 64-block ones on port 4, all four channels at 0.3125
+    for (int c = 0; c < 2; c++) begin
+      pace = make_pacer(b + 51 * c, 512, 165);
+      for (int n = 0; pace.peek() < stop; n++) begin
+        void'(envelope_with_grant(0, c, pace, {4'h0, 4'(c), 8'(n)}, 32));
+      end
+      pace = make_pacer(b + 37 + 102 * c, 1024, 325);
+      for (int n = 0; pace.peek() < stop; n++) begin
+        void'(envelope_with_grant(4, c, pace, {4'h4, 4'(c), 8'(n)}, 64));
+      end
+    end
+
+    // Stream 1: every envelope of ports 1 and 5 carries one LLID
+    for (int p = 1; p < PORTS; p += 4) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(traffic(p, c, b + 20 * c + 7 * p, stop, 32, 48, 5, 1, 0, 8, 16'h0, 32'h7FFF));
+      end
+    end
+
+    // Stream 2: long envelopes on port 2 beside short ones on port 6
+    pace = make_pacer(b, 16, 5);
+    for (int n = 0; pace.peek() < stop; n++) begin
+      void'(envelope_with_grant(2, 0, pace, 16'h2000 + 16'(n), 200));
+    end
+    for (int c = 0; c < 2; c++) begin
+      void'(traffic(6, c, b + 30 * c, stop, 8, 8, 6, 1, 50, 70, {4'h6, 4'(c), 8'h00}));
+    end
+
+    // Stream 3: random lengths
+    for (int p = 3; p < PORTS; p += 4) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(traffic(p, c, b + 40 * c, stop, 1, 100, 6, 1, 20, 60, {4'(p), 4'(c), 8'h00}));
+      end
+    end
+
+    drain(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("merge: port %0d delivered %0.3f and %0.3f blocks per cycle, %0d of %0d envelopes started while arriving, %0d cycles on the stream",
+               p, real'(model.window_blocks[p][0]) / 3000.0, real'(model.window_blocks[p][1]) / 3000.0,
+               model.started_arriving[p], model.started_total[p], model.hold_cycles[p]);
+    end
+    check_all_ports();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // R7: random eg_ready with single-cycle pulses and long stalls
+
+  task automatic run_ready();
+    int b;
+    start_up(32'h6000_0000 + seed * 32'h10_0000);
+    b = cycle + 400;
+    for (int k = 0; k < STREAMS; k++) begin
+      ready_mode[k] = 2;
+    end
+    combinational_check = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(traffic(p, c, b + 13 * p + 29 * c, b + 5500, 4, 64, 16, 5, 100, 400, {4'(p), 4'(c), 8'h00}, -1, 5));
+      end
+    end
+    drain(10000);
+    combinational_check = 0;
+    check_all_ports();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Long envelopes: 300 blocks on a covering grant, aligned 300-block pairs, 480 blocks beside 32-block ones
+
+  task automatic run_long();
+    int b;
+    bit [31:0] s;
+    pacer pace;
+    pacer aligned[2];
+    envelope e;
+    start_up(32'h7000_0000 + seed * 32'h10_0000);
+    b = cycle + 400;
+
+    // Port 0: back-to-back aligned 300-block envelopes on both channels
+    aligned[0] = make_pacer(b, 16, 5);
+    aligned[1] = make_pacer(b, 16, 5);
+    for (int n = 0; n < 3; n++) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(envelope_with_grant(0, c, aligned[c], {4'h0, 4'(c), 8'(n)}, 300));
+      end
+    end
+
+    // Port 1: 480 blocks on channel 0, 32-block envelopes back to back on channel 1
+    pace = make_pacer(b + 50, 16, 5);
+    void'(envelope_with_grant(1, 0, pace, 16'h1000, 480));
+    pace = make_pacer(b + 60, 16, 5);
+    for (int n = 0; n < 17; n++) begin
+      void'(envelope_with_grant(1, 1, pace, 16'h1100 + 16'(n), 32));
+    end
+
+    // Ports 2 and 3: a grant length of exactly the line time, the header late and early in its window
+    pace = make_pacer(b + 30, 16, 5);
+    void'(envelope_with_grant(2, 0, pace, 16'h2000, 300, 8, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
+    pace = make_pacer(b + 40, 16, 5);
+    void'(envelope_with_grant(3, 0, pace, 16'h3000, 300, -8, 100, -1, 0, 20, 0, line_time(pace, 300) - 2));
+    pace = make_pacer(b + 45, 16, 5);
+    void'(envelope_with_grant(3, 1, pace, 16'h3100, 300, 12, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
+
+    drain(6000);
+    foreach (model.accepted_list[i]) begin
+      e = model.accepted_list[i];
+      if (e.closed || e.delivered_real != e.length) begin
+        fail($sformatf("port %0d llid %h: %0d of %0d blocks delivered (closed %0d)", e.port, e.llid, e.delivered_real,
+                       e.length, e.closed));
+      end
+    end
+    if (model.accepted_list.size() != 6 + 1 + 17 + 3) fail($sformatf("%0d envelopes accepted, expected 27", model.accepted_list.size()));
+    for (int p = 0; p < 4; p++) begin
+      check_port_registers(p);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic schedule_core_reset(int from, int length);
+    if (from <= cycle) fail("core reset scheduled in the past");
+    core_from = from;
+    core_until = from + length;
+  endtask
+
+  task automatic schedule_axi_reset(int from, int length);
+    if (from <= cycle) fail("AXI reset scheduled in the past");
+    axi_from = from;
+    axi_until = from + length;
+  endtask
+
+  // First AXI edge at or after cycle `at`: axi_clk rises on odd cycles
+  function automatic int axi_edge_from(int at);
+    return (at % 2 == 1) ? at : at + 1;
+  endfunction
+
+  // Return in the clk cycle before AXI edge `edge_cycle`, so the next AXI access starts on that edge
+  task automatic wait_before_axi_edge(int edge_cycle);
+    wait_until(edge_cycle - 1);
+  endtask
+
+  string outcome_line;
+  int slverr_seen;
+
+  // A reset of one domain alone in clk cycle `offset` of a read or a write of a port register (R6)
+  task automatic reset_in_transfer(bit core, bit write, int offset);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [1:0] response;
+    bit completed;
+    int first_edge;
+    int end_cycle;
+    old_value = 32'h100 + offset;
+    new_value = 32'h200 + offset;
+    write_port(5, 'h00, old_value);
+    @(posedge clk);
+    first_edge = (cycle % 2 == 1) ? cycle + 2 : cycle + 1;
+    if (core) schedule_core_reset(first_edge + offset, CORE_RESET_CYCLES);
+    else schedule_axi_reset(first_edge + offset, AXI_RESET_CYCLES);
+    end_cycle = first_edge + offset + (core ? CORE_RESET_CYCLES : AXI_RESET_CYCLES);
+    if (write) axi_write(port_address(5, 'h00), new_value, 4'hF, response, completed);
+    else axi_read(port_address(5, 'h00), data, response, completed);
+
+    outcome_line = {outcome_line, !completed ? " -" : (response == OKAY) ? " O" : (response == SLVERR) ? " S" : " ?"};
+    if (completed && response == SLVERR) slverr_seen++;
+    if (core) begin
+      if (!completed) fail($sformatf("core reset at offset %0d: transfer never answered", offset));
+      else if (response != OKAY && response != SLVERR) fail($sformatf("core reset at offset %0d: response %0d", offset, response));
+      else if (!write && response == OKAY && data != old_value && data != {16'h0, WINDOW_RESET}) begin
+        fail($sformatf("core reset at offset %0d: read gave %h", offset, data));
+      end
+    end else if (completed) begin
+      if (response != OKAY) fail($sformatf("AXI reset at offset %0d: completed transfer answered %0d", offset, response));
+      if (!write && data != old_value) fail($sformatf("AXI reset at offset %0d: read gave %h, expected %h", offset, data, old_value));
+    end
+
+    // An access in the first AXI cycle after the reset ends
+    if (cycle < axi_edge_from(end_cycle) - 1) begin
+      wait_before_axi_edge(axi_edge_from(end_cycle));
+      read_expect(port_address(3, 'h00), core ? {16'h0, WINDOW_RESET} : 32'h33, 32'h0000FFFF, OKAY);
+    end else begin
+      wait_until(end_cycle + 2);
+    end
+
+    // The register now holds the old value, the reset value or the written one
+    read_value(port_address(5, 'h00), value);
+    value[31:16] = 0;
+    if (core) begin
+      if (!(value == 32'(WINDOW_RESET) || (write && completed && response == OKAY && value == new_value))) begin
+        fail($sformatf("core reset at offset %0d: WINDOW %h after the reset", offset, value));
+      end
+      read_expect(16'h0008, 32'h1, 32'h1, OKAY);
+      write_port(3, 'h00, 32'h33);
+    end else begin
+      if (!(value == old_value || (write && value == new_value))) fail($sformatf("AXI reset at offset %0d: WINDOW %h", offset, value));
+      if (write && completed && value != new_value) fail($sformatf("AXI reset at offset %0d: answered write lost", offset));
+    end
+    model.write_port(5, 'h00, value, 4'hF);
+  endtask
+
+  task automatic run_reset_bridge();
+    string domain;
+    string access;
+    int start;
+    int read_cycles;
+    int write_cycles;
+    bit [31:0] data;
+    start_up(32'h2000_0000 + seed * 32'h10_0000);
+    write_port(3, 'h00, 32'h33);
+    start = cycle;
+    read_value(port_address(5, 'h00), data);
+    read_cycles = cycle - start;
+    start = cycle;
+    write_port(5, 'h00, 32'h20);
+    write_cycles = cycle - start;
+    $display("port register read %0d cycles, write %0d cycles", read_cycles, write_cycles);
+    for (int core = 1; core >= 0; core--) begin
+      for (int write = 0; write < 2; write++) begin
+        outcome_line = "";
+        slverr_seen = 0;
+        for (int offset = 0; offset < ((write == 1) ? write_cycles : read_cycles) + 4; offset++) begin
+          reset_in_transfer(core == 1, write == 1, offset);
+        end
+        domain = "AXI";
+        access = "read";
+        if (core == 1) domain = "core";
+        if (write == 1) access = "write";
+        $display("%s reset in a %s, outcome by offset (O okay, S slverr, - abandoned):%s", domain, access, outcome_line);
+        if (core == 1 && slverr_seen == 0) fail($sformatf("no core reset ended an outstanding %s with SLVERR", access));
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // Accesses in the first cycle after a core reset: a grant, a header and an AXI read
+  task automatic first_accesses_after_core_reset(int end_cycle, bit [15:0] llid, bit axi_access);
+    bit [31:0] level;
+    bit [31:0] count;
+    bit [31:0] start;
+    pacer pace;
+    put_grant(end_cycle, 1, 0, llid, time_at(end_cycle) + 150, 16'd20, 1);
+    put_block(2, 1, end_cycle, header_block(llid, 16'd1, 16'h0), 1'b0, 1'b0, 1);
+    put_block(2, 1, end_cycle + 2, {2'b10, 8'h1E, 56'h0}, 1'b0, 1'b0, 1);
+    start = time_at(end_cycle) + 150;
+    if (axi_access) begin
+      wait_before_axi_edge(axi_edge_from(end_cycle));
+      read_expect(port_address(0, 'h00), {16'h0, WINDOW_RESET}, 32'h0000FFFF, OKAY);
+    end
+    wait_until(end_cycle + RESET_SETTLE + 10);
+
+    // The grant was either taken or ignored; the model follows what LEVEL shows
+    read_value(port_address(1, 'h24), level);
+    if (level[7:0] > 1 || level[15:8] != 0) fail($sformatf("port 1 LEVEL %h after a grant in the first cycle", level));
+    if (unsure_grants.size() != 1) fail("first-cycle grant not recorded");
+    else if (level[7:0] == 1) model.grant_write(unsure_grants[0].now, 1, 0, llid, start, 16'd20);
+    unsure_grants.delete();
+    pace = make_pacer(cycle_of_stamp(1, 0, start), 16, 5);
+    void'(send_envelope(1, 0, pace, llid, 6));
+
+    // The header was either dropped for want of a grant or ignored
+    read_value(port_address(2, 'h0C), count);
+    if (count != 0 && count != 32'h0001_0000) fail($sformatf("port 2 NO_GRANT %h after a header in the first cycle", count));
+    if (unsure_blocks[2] != 2) fail($sformatf("%0d of 2 blocks driven at the end of the core reset", unsure_blocks[2]));
+    unsure_blocks[2] = 0;
+  endtask
+
+  // Traffic on every port that stops short of a reset window
+  task automatic background(int from, int end_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        void'(traffic(p, c, from + 11 * p + 23 * c, end_cycle, 8, 48, 5, 1, 0, 30, {4'(p), 4'(c), 8'(random32())}));
+      end
+    end
+  endtask
+
+  task automatic run_reset_traffic();
+    int r;
+    bit [31:0] ignored_start;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    start_up(32'h2800_0000 + seed * 32'h10_0000);
+    write_port(6, 'h04, 32'h0005_0005);
+
+    // Core reset alone in mid-traffic, with inputs during the reset that must be ignored
+    r = cycle + 700 + random_range(0, 300);
+    drop_from = r;
+    drop_until = r + CORE_RESET_CYCLES + RESET_SETTLE + 1;
+    background(cycle + 320, r + 20);
+    wait_until(r - 40);
+    ignored_start = time_at(r) + 120;
+    schedule_core_reset(r, CORE_RESET_CYCLES);
+    wait_until(r + RESET_SETTLE + 1);
+    drop_from = -1;
+    put_grant(r + RESET_SETTLE + 2, 2, 0, 16'h2EEE, ignored_start, 16'd20);
+    put_block(3, 0, r + RESET_SETTLE + 3, header_block(16'h3EEE, 16'd4, 16'h0), 1'b0, 1'b0);
+    for (int k = 0; k < 4; k++) put_block(3, 0, r + RESET_SETTLE + 4 + k, data_block(), 1'b0, 1'b0);
+    drop_from = r;
+
+    // An AXI read held off by the core reset, beside first-cycle grant and header
+    fork
+      read_expect(port_address(6, 'h04), 32'h0, 32'hFFFFFFFF, OKAY);
+      first_accesses_after_core_reset(r + CORE_RESET_CYCLES, 16'h1EE1, 0);
+    join
+    drop_from = -1;
+    begin
+      pacer pace;
+      pace = make_pacer(cycle_of_time(ignored_start), 16, 5);
+      void'(send_envelope(2, 0, pace, 16'h2EEE, 6));
+    end
+    background(r + CORE_RESET_CYCLES + 480, r + CORE_RESET_CYCLES + 1100);
+    drain(4000);
+    expect_envelope(2, 16'h2EEE, 0);
+    check_all_ports();
+
+    // AXI reset alone in mid-traffic: the core side carries on
+    r = cycle + 400 + random_range(0, 300);
+    background(cycle + 300, r + 500);
+    wait_until(r - 8);
+    schedule_axi_reset(r, AXI_RESET_CYCLES);
+    axi_read(16'h0004, data, response, completed);
+    if (completed && response != OKAY) fail("read answered around an AXI reset with an error");
+    wait_before_axi_edge(axi_edge_from(r + AXI_RESET_CYCLES));
+    read_expect(16'h0000, 32'h4D435253, 32'hFFFFFFFF, OKAY);
+    drain(4000);
+    check_all_ports();
+
+    // Both resets together, then overlapping with the AXI reset first
+    for (int round = 0; round < 2; round++) begin
+      int skew;
+      int core_start;
+      skew = (round == 0) ? 0 : 7;
+      r = cycle + 600 + random_range(0, 300);
+      core_start = r + skew;
+      drop_from = r;
+      drop_until = core_start + CORE_RESET_CYCLES + RESET_SETTLE + 1;
+      background(cycle + 320, r + 20);
+      wait_until(r - 40);
+      schedule_axi_reset(r, AXI_RESET_CYCLES);
+      schedule_core_reset(core_start, CORE_RESET_CYCLES);
+      wait_until(core_start + RESET_SETTLE + 1);
+      if (s_axi_arready || s_axi_awready || s_axi_wready) fail("AXI ready high during both resets");
+      first_accesses_after_core_reset(core_start + CORE_RESET_CYCLES, 16'h1EE2 + 16'(round), 1);
+      drop_from = -1;
+      read_expect(16'h0008, 32'h1, 32'h1, OKAY);
+      background(core_start + CORE_RESET_CYCLES + 480, core_start + CORE_RESET_CYCLES + 1100);
+      drain(4000);
+      check_all_ports();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Registers: reset values, access outcomes, strobes, DECERR, same-cycle write and read, clear on read
+
+  task automatic same_cycle_write_read(bit [15:0] address, bit [31:0] old, bit [31:0] value, bit [31:0] mask);
+    bit [1:0] write_response;
+    bit [1:0] read_response;
+    bit write_done;
+    bit read_done;
+    bit [31:0] data;
+    int write_arrival;
+    fork
+      axi_write(address, value, 4'hF, write_response, write_done);
+      axi_read(address, data, read_response, read_done);
+    join
+    write_arrival = (last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle;
+    if (!write_done || !read_done || write_response != OKAY || read_response != OKAY) begin
+      fail($sformatf("write and read of %h together did not both complete", address));
+    end else if (last_ar_cycle >= write_arrival && (data & mask) != (value & mask)) begin
+      fail($sformatf("read of %h taken with or after the write gave %h, expected %h", address, data, value));
+    end else if ((data & mask) != (value & mask) && (data & mask) != (old & mask)) begin
+      fail($sformatf("read of %h beside a write gave %h", address, data));
+    end
+    if (last_ar_cycle != write_arrival) begin
+      $display("note: write to %h taken in cycle %0d, read in cycle %0d", address, write_arrival, last_ar_cycle);
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [15:0] unmapped[11] = '{16'h000C, 16'h00FC, 16'h0100, 16'h0800, 16'h0FFC, 16'h1028, 16'h10FC, 16'h1728, 16'h1800,
+                                16'h2000, 16'hFFFC};
+    bit [31:0] data;
+    bit [31:0] first;
+    bit [31:0] second;
+    pacer pace;
+    axi_ready_random = 1;
+    start_up(32'h0100_0000 + seed * 32'h10_0000);
+
+    // Top registers
+    read_expect(16'h0000, 32'h4D435253, 32'hFFFFFFFF, OKAY);
+    read_expect(16'h0004, 32'h0, 32'hFFFFFFFF, OKAY);
+    read_expect(16'h0008, 32'h1, 32'hFFFFFFFF, OKAY);
+    write_expect(16'h0000, 32'h0, 4'hF, OKAY);
+    write_expect(16'h0008, 32'h0, 4'hF, OKAY);
+    read_expect(16'h0000, 32'h4D435253, 32'hFFFFFFFF, OKAY);
+    read_expect(16'h0008, 32'h1, 32'hFFFFFFFF, OKAY);
+    write_expect(16'h0004, 32'hA5A5_5A5A, 4'hF, OKAY);
+    read_expect(16'h0004, 32'hA5A5_5A5A, 32'hFFFFFFFF, OKAY);
+    write_expect(16'h0004, 32'hFFFF_FFFF, 4'hF, OKAY);
+    write_expect(16'h0004, 32'h1234_5678, 4'b0101, OKAY);
+    read_expect(16'h0004, 32'hFF34_FF78, 32'hFFFFFFFF, OKAY);
+    write_expect(16'h0004, 32'h0000_0000, 4'b0000, OKAY);
+    read_expect(16'h0004, 32'hFF34_FF78, 32'hFFFFFFFF, OKAY);
+    write_expect(16'h0004, 32'h0000_0000, 4'b1010, OKAY);
+    read_expect(16'h0004, 32'h0034_0078, 32'hFFFFFFFF, OKAY);
+
+    // Addresses that decode to nothing
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'h0, 32'hFFFFFFFF, DECERR);
+      write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR);
+    end
+
+    // Port registers: reset values, then own values per port with strobes
+    check_all_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      write_expect(port_address(p, 'h00), 32'h0000_ABC0 + p, 4'hF, OKAY);
+      write_expect(port_address(p, 'h00), 32'h0000_5500, 4'b0010, OKAY);
+      model.write_port(p, 'h00, 32'h0000_55C0 + p, 4'hF);
+      write_expect(port_address(p, 'h04), 32'h1111_2222 * (p + 1), 4'hF, OKAY);
+      write_expect(port_address(p, 'h04), 32'h0000_0000, 4'b0110, OKAY);
+      model.write_port(p, 'h04, (32'h1111_2222 * (p + 1)) & 32'hFF00_00FF, 4'hF);
+      for (int offset = 'h08; offset <= 'h24; offset += 4) begin
+        write_expect(port_address(p, offset), 32'hFFFF_FFFF, 4'hF, OKAY);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_registers(p);
+      write_port(p, 'h00, 32'h10);
+      write_port(p, 'h04, 32'h0);
+    end
+
+    // A write and a read of one register in the same AXI cycle: the write is done first
+    same_cycle_write_read(16'h0004, 32'h0034_0078, 32'hCAFE_0001, 32'hFFFFFFFF);
+    same_cycle_write_read(port_address(3, 'h04), 32'h0, 32'h0007_0003, 32'hFFFFFFFF);
+    model.write_port(3, 'h04, 32'h0007_0003, 4'hF);
+    rx_programmed[3][0] = 3;
+    rx_programmed[3][1] = 7;
+    same_cycle_write_read(port_address(3, 'h04), 32'h0007_0003, 32'h0, 32'hFFFFFFFF);
+    model.write_port(3, 'h04, 32'h0, 4'hF);
+    rx_programmed[3][0] = 0;
+    rx_programmed[3][1] = 0;
+
+    // Counters read while they count: no count lost and none doubled, in both AXI phases (R14)
+    for (int j = 0; j < 32; j++) begin
+      int header_at;
+      bit known;
+      header_at = cycle + 60;
+      put_block(7, 0, header_at, header_block(16'h7777, 16'd3, 16'h0) ^ 66'h1, 1'b0, 1'b0);
+      put_block(7, 1, header_at + 1, header_block(16'h7778, 16'd3, 16'h0) ^ 66'h1, 1'b0, 1'b0);
+      wait_until(header_at - 16 + j);
+      read_value(port_address(7, 'h08), first);
+      wait_cycles(60);
+      read_value(port_address(7, 'h08), second);
+      if (first[15:0] + second[15:0] != 1 || first[31:16] + second[31:16] != 1) begin
+        fail($sformatf("HDR_ERRORS read at offset %0d gave %h then %h", j - 16, first, second));
+      end
+      void'(model.read_port(7, 'h08, known));
+    end
+
+    // Port registers as traffic moves them
+    pace = make_pacer(cycle + 400, 16, 5);
+    for (int n = 0; n < 4; n++) begin
+      void'(envelope_with_grant(4, n % 2, pace, 16'h4400 + 16'(n), 16));
+    end
+    drain(3000);
+    write_expect(port_address(4, 'h20), 32'h0, 4'hF, OKAY);
+    check_all_ports();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "latency": run_latency();
+      "workload": run_workload();
+      "release": run_release();
+      "wrap": run_wrap();
+      "stall": run_stall();
+      "merge": run_merge();
+      "ready": run_ready();
+      "long": run_long();
+      "reset_bridge": run_reset_bridge();
+      "reset_traffic": run_reset_traffic();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    drain(4000);
+  endtask
+
+  initial begin : main
+    if (model == null) model = new;
+    for (int k = 0; k < STREAMS; k++) begin
+      ready_mode[k] = 0;
+      ready_percent[k] = 100;
+      stall_until[k] = 0;
+      stall_from[k] = 0;
+      pattern_left[k] = 0;
+      valid_since[k] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      unsure_blocks[p] = 0;
+      rx_programmed[p][0] = 0;
+      rx_programmed[p][1] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($test$plusargs("trace")) model.trace = 1;
+    void'($value$plusargs("error_lines=%d", error_lines));
+    seed_random(seed);
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
