@@ -164,6 +164,24 @@ An envelope is open until all its blocks are written. It is closed early by a bu
 channel, by a full half, or when the delay-corrected time base passes its deadline. Egress then
 sends its missing blocks as fillers, the last with the last flag, without reading the buffer.
 
+The protocol models (Reorder protocol: Murphi models, in this folder) settled these further points.
+
+* A channel whose head is still being fetched from its index list has passed no position, so the
+  other channel waits for that cycle.
+* A pending accept counts as head in the cycle it is presented, but it is never released in that
+  cycle. If it is then dropped for want of a descriptor, it stops counting.
+* When both channels are accepted in one cycle and one descriptor is free, channel 0 takes it and
+  channel 1's envelope is counted in ``NO_ENTRY``. At most one head is released per cycle.
+* The release rule uses the raw time base. Header stamps, grant expiry and close deadlines use the
+  delay-corrected time of their channel. A deadline is held in raw terms from acceptance.
+* Blocks of a closed envelope, or of one dropped for want of a descriptor, are discarded. A released
+  envelope sends its written blocks, then its fillers, and its descriptor is freed after its last
+  block leaves.
+* ``WINDOW`` must stay below ``MIN_LEAD - GUARD`` (60 EQ). ``WINDOW`` and ``RX_DELAY`` are changed
+  only while the port is idle.
+* The time base advances by at most 1 EQ a cycle while anything is live in a port. A jump is
+  allowed only while every port is idle and every last grant has expired.
+
 Egress
 ------
 
