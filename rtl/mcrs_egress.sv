@@ -190,7 +190,7 @@ module mcrs_egress #(
     access_filler <= {fill1, fill0};
     access_last <= {last1, last0};
     access_first <= first;
-    access_complete <= !more;
+    access_complete <= active && !more;
     access_channel <= channel;
     access_odd <= pointer[0];
     access_llid <= llid;
@@ -228,7 +228,7 @@ module mcrs_egress #(
       eg_last <= data_valid & data_last;
       eg_error[0] <= data_valid[0] && (data_filler[0] || lane_entry[0][66]);
       eg_error[1] <= data_valid[1] && (data_filler[1] || lane_entry[1][66]);
-      eg_complete <= data_valid[0] && data_first && data_complete;
+      eg_complete <= data_complete;
     end
   end
 

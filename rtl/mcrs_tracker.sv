@@ -501,6 +501,8 @@ module mcrs_tracker #(
   logic [31:0]      order0_difference;
   logic [31:0]      order1_difference;
   logic [1:0][31:0] channel_difference;
+  logic [1:0][31:0] released_age;
+  logic [1:0]       released_stale;
 
   assign order0_difference = head_position[0] - released_position[1];
   assign order1_difference = head_position[1] - released_position[0];
@@ -508,9 +510,15 @@ module mcrs_tracker #(
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       channel_difference[c] = head_position[c] - released_position[c];
+      released_age[c] = time_base - released_position[c];
+      released_stale[c] = released_age[c][31] != released_age[c][30];
     end
   end
 
+  // A released position is forgotten once the time base is 2^30 to 3 x 2^30 EQ past it, where the
+  // top two bits of the age differ. Every later position lies within a receive delay and a window of
+  // the time base, so such a position orders nothing, and after a long idle gap the signed compare
+  // would put it ahead of the new ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released_before <= '0;
@@ -519,6 +527,8 @@ module mcrs_tracker #(
         if (release_now[c]) begin
           released_before[c] <= 1'b1;
           released_position[c] <= head_position[c];
+        end else if (released_stale[c]) begin
+          released_before[c] <= 1'b0;
         end
       end
     end
