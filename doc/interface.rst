@@ -92,7 +92,7 @@ port                       dir    width   description
 ``eg_first``               out    1       lane 0 is the first block of its envelope
 ``eg_last``                out    2       lane is the last block of its envelope
 ``eg_error``               out    2       lane is uncorrectable or a filler
-``eg_complete``            out    1       with ``eg_first``: the envelope is complete in the buffer
+``eg_complete``            out    1       the envelope being sent is complete in the buffer
 ``eg_credit``              in     1       one receive-FIFO entry freed at the merge
 ``reg_valid``              in     1       a register access for this port
 ``reg_write``              in     1       write when high, read when low
@@ -106,9 +106,11 @@ port                       dir    width   description
 ``scan_out``               out    4       scan chain outputs
 =========================  =====  ======  ==============================================
 
-A partition transfer on ``eg_*`` is one cycle with ``eg_valid[0]`` high. The partition sends a
-transfer only while it holds a credit. It holds 6 credits after reset, one for each entry of its
-receive FIFO at the merge, and gains one for each cycle of ``eg_credit``.
+A partition transfer on ``eg_*`` is one cycle with ``eg_valid[0]`` high. ``eg_complete`` is a level
+that is valid in every cycle, registered with the transfers. It is high when every block of the
+envelope whose last block has not yet been sent is in the buffer, or that envelope is closed. The
+partition sends a transfer only while it holds a credit. It holds 6 credits after reset, one for
+each entry of its receive FIFO at the merge, and gains one for each cycle of ``eg_credit``.
 
 The register bus carries one access at a time. The partition answers each access with exactly one
 cycle of ``reg_ack``, two cycles after the access is at its pins.
@@ -137,21 +139,21 @@ Port registers
 
 Counters of channel 0 are in bits 15:0 and of channel 1 in bits 31:16.
 
-=======  ==================  ====  ==========  ==============================================
+=======  ==================  ====  ==========  ====================================================================
 offset   name                type  reset       description
-=======  ==================  ====  ==========  ==============================================
+=======  ==================  ====  ==========  ====================================================================
 0x00     ``WINDOW``          RW    0x00000010  bits 15:0, arrival window in EQ
 0x04     ``RX_DELAY``        RW    0x00000000  receive delay in EQ, channel 0 and channel 1
 0x08     ``HDR_ERRORS``      RC    0           headers dropped: CRC, zero length or uncorrectable
 0x0C     ``NO_GRANT``        RC    0           headers that matched no grant
 0x10     ``NO_ENTRY``        RC    0           envelopes dropped for want of a descriptor
 0x14     ``GRANTS_MISSED``   RC    0           grants retired with no header, skipped ones too
-0x18     ``GRANTS_DROPPED``  RC    0           grant writes dropped: full, late or out of order
+0x18     ``GRANTS_DROPPED``  RC    0           grant writes dropped: full, late, out of order or beyond the horizon
 0x1C     ``CLOSED``          RC    0           envelopes closed before their last block
 0x20     ``ACCEPTED``        RC    0           envelopes accepted
 0x24     ``LEVEL``           RO    0           bits 7:0 and 15:8: grants queued per channel;
                                                bits 20:16: descriptors in use
-=======  ==================  ====  ==========  ==============================================
+=======  ==================  ====  ==========  ====================================================================
 
 Where requests meet
 ===================

@@ -99,10 +99,17 @@ length (EQ of line time, parity included). Each channel keeps its grants in star
 start 32 bits, length 16 bits. A grant write is dropped and counted in ``GRANTS_DROPPED`` when
 
 * the channel's queue holds 128 grants,
-* its start is less than ``MIN_LEAD`` after the port's time base, or
-* its start is below the start of the channel's last accepted grant, while that last grant is
-  still valid. The last grant stops being valid when the time base passes its start, and after a
-  reset. While it is not valid, the lead-time rule alone keeps the queue in order.
+* its start is less than ``MIN_LEAD`` after the port's time base,
+* its start is 2^30 EQ or more after the time base, or
+* its start is not above the start of the channel's last accepted grant, while that last grant is
+  still valid. A grant with the same start as the last one is dropped too. The last grant stops
+  being valid when the time base passes its start, and after a reset. While it is not valid, the
+  lead-time rule alone keeps the queue in order.
+
+The distance from the time base to a start is taken modulo 2^32. A grant is therefore kept only
+when its start lies from ``MIN_LEAD`` to 2^30 - 1 EQ ahead of the time base. This horizon keeps
+every live position within 2^31 EQ of the time base and any two live positions less than 2^31 EQ
+apart, which the signed comparisons of positions need.
 
 The checker (``mcrs_grant_check``) keeps the two oldest grants of each channel in prefetch
 registers. A grant written to an empty or one-entry queue is bypassed into the prefetch registers
@@ -118,7 +125,10 @@ header that matches neither is dropped and counted in ``NO_GRANT``.
 An accepted envelope takes the grant's start as its position ``P`` and the deadline
 ``P + grant length + window + GUARD``, both in delay-corrected time. The oldest grant is retired as
 missed when ``T`` passes its ``start + window + GUARD`` with no header, and counted in
-``GRANTS_MISSED``.
+``GRANTS_MISSED``. The retirement waits only in a cycle in which a header takes a grant, which
+retires the oldest grant in any case. A header that takes no grant does not delay it, so a stream
+of headers that match nothing cannot hold a stale grant. At most one grant per channel is counted
+missed in a cycle.
 
 Reorder buffer
 --------------
@@ -187,9 +197,9 @@ Egress
 
 Egress (``mcrs_egress``) streams the released envelopes cut-through in release order, up to two
 blocks per cycle, from an output register at the partition edge. Both lanes of one cycle always
-belong to one envelope. It sends a cycle's transfer only with a credit from the merge, and marks
-the first transfer of each envelope with ``eg_complete`` when every block of that envelope is
-already in the buffer or the envelope is closed.
+belong to one envelope. It sends a cycle's transfer only with a credit from the merge. Its
+``eg_complete`` output leaves in the same register stage as the transfers and tells, in every
+cycle, whether the envelope being sent is already whole in the buffer or closed.
 
 Top level operation
 ===================
@@ -208,8 +218,12 @@ Egress streams
 Stream ``k`` (``mcrs_egress_merge``) merges ports ``k`` and ``k+4``, which face each other across
 the spine at column ``k``. It switches only at envelope boundaries. At a boundary it prefers a port
 whose next envelope is complete, takes a still-arriving envelope only when the other port has no
-complete one waiting, and alternates between the ports when both or neither are complete. Every
-lane carries the source port in ``eg_port``.
+complete one waiting, and alternates between the ports when both or neither are complete. A port's
+next envelope counts as complete when its receive FIFO already holds that envelope's last transfer,
+or else when the port's ``eg_complete``, registered beside the FIFO, is high. Egress sends the first
+transfer of an envelope a cycle or two after the last one of the envelope before, so after an
+envelope ends the merge waits up to two cycles for that port before it starts a still-arriving
+envelope of the other port. Every lane carries the source port in ``eg_port``.
 
 Every registered hop uses credits. Each port has a receive FIFO at the merge, sized to its credit
 loop, which is also the spine's receive register. The merged stream goes east through at most one
@@ -395,20 +409,20 @@ stream  columns crossed  east FIFO entries
 When ``eg_ready`` is low the output register holds, and the FIFO takes the transfers still in
 flight, for which the credits have kept room.
 
-These FIFOs and pipelines are most of the top. With about 156 bits in a receive entry (two lanes of
-block, error and last, then first, complete, LLID and lane valid bits) and about 159 bits east of
+These FIFOs and pipelines are most of the top. With about 154 bits in a receive entry (two lanes of
+block, error and last, then first, LLID and lane valid bits) and about 159 bits east of
 the merge (with the port number), the top holds the following registers (estimate).
 
 ============================================  =======  ======
 item                                          entries  bits
 ============================================  =======  ======
-receive FIFOs, 6 for each of 8 ports          48       7,490
+receive FIFOs, 6 for each of 8 ports          48       7,390
 east FIFOs                                    20       3,180
 east pipeline registers                       6        950
 merge output registers                        4        640
 east output registers                         4        710
 distributor, register bus, bridge, credits             1,700
-total                                                  14,700
+total                                                  14,600
 ============================================  =======  ======
 
 Counting two cells for a bit with a load enable, one for a plain register, and the FIFO read

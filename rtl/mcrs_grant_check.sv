@@ -69,26 +69,30 @@ module mcrs_grant_check
   logic [63:0]     write_word;
 
   // Grant write checks
-  // The order and fill checks are made for both channels and the grant's channel picks the result.
-  logic [1:0]        last_valid;
-  logic [1:0][31:0]  last_start;
+  // The order and fill checks are made for both channels and the grant's channel picks the result. A grant
+  // is kept when its lead on the time base, taken modulo 2^32, is at least MIN_LEAD and below 2^30.
+  logic [1:0]        order_valid;
+  logic [1:0][31:0]  order_start;
   logic [1:0]        behind_channel;
   logic [1:0]        full_channel;
   logic              channel;
-  logic [31:0]       lead_margin;
+  logic [31:0]       lead;
   logic              late;
+  logic              beyond;
   logic              accept;
 
   assign channel = in_grant_channel;
-  assign lead_margin = in_grant_start - in_time_base - MIN_LEAD;
-  assign late = lead_margin[31];
-  assign accept = in_grant_valid && !late && !behind_channel[channel] && !full_channel[channel];
+  assign lead = in_grant_start - in_time_base;
+  assign late = lead < 32'(MIN_LEAD);
+  assign beyond = lead[31] || lead[30];
+  assign accept = in_grant_valid && !late && !beyond && !behind_channel[channel] && !full_channel[channel];
 
   for (genvar c = 0; c < 2; c++) begin : g_check
     logic [31:0] order_margin;
 
-    assign order_margin = in_grant_start - last_start[c];
-    assign behind_channel[c] = last_valid[c] && order_margin[31];
+    // Start less last start less one, whose sign also drops a start equal to the last one.
+    assign order_margin = in_grant_start + ~order_start[c];
+    assign behind_channel[c] = order_valid[c] && order_margin[31];
     assign full_channel[c] = (level[c] == 8'(GRANT_QUEUE))
                           || ((level[c] == 8'(GRANT_QUEUE - 1)) && write_valid && (write_channel == c));
   end
@@ -118,24 +122,32 @@ module mcrs_grant_check
   end
 
   // Last accepted grant per channel
+  // The last grant is loaded from the write stage one cycle after its check, which keeps the late accept off
+  // the enables of its 32 flops. Meanwhile the next check takes the grant straight from the write stage.
   for (genvar c = 0; c < 2; c++) begin : g_last
+    logic        recent;
+    logic        last_valid;
+    logic [31:0] last_start;
     logic [31:0] passed_margin;
 
-    assign passed_margin = last_start[c] - in_time_base;
+    assign recent = write_valid && (write_channel == c);
+    assign order_valid[c] = recent || last_valid;
+    assign order_start[c] = recent ? write_word[47:16] : last_start;
+    assign passed_margin = last_start - in_time_base;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        last_valid[c] <= 1'b0;
-      end else if (accept && (channel == c)) begin
-        last_valid[c] <= 1'b1;
+        last_valid <= 1'b0;
+      end else if (recent) begin
+        last_valid <= 1'b1;
       end else if (passed_margin[31]) begin
-        last_valid[c] <= 1'b0;
+        last_valid <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accept && (channel == c)) begin
-        last_start[c] <= in_grant_start;
+      if (recent) begin
+        last_start <= write_word[47:16];
       end
     end
   end
@@ -275,9 +287,12 @@ module mcrs_grant_check
     assign take_second = hdr_valid[c] && !matched[0] && matched[1];
     assign no_match = hdr_valid[c] && !matched[0] && !matched[1];
 
-    // A header decision takes the cycle, and an expiry waits for the next one, so at most one grant is
-    // counted missed per cycle.
-    assign miss = !hdr_valid[c] && slot_valid[0] && expired && (source[0] == FROM_FIRST);
+    // An expiry waits only behind a header that takes a grant, so at most one grant is counted missed per
+    // cycle. A header that takes none does not hold it back.
+    logic expiring;
+
+    assign expiring = slot_valid[0] && expired && (source[0] == FROM_FIRST);
+    assign miss = expiring && !take_first && !take_second;
 
     assign retire_one = take_first || miss;
     assign retire_two = take_second;
@@ -343,6 +358,8 @@ module mcrs_grant_check
     logic             pop;
     logic             push;
 
+    // Past the two-grant branch, take_first || expiring equals retire_one and does not wait for the second
+    // register's match.
     always_comb begin
       if (retire_two) begin
         slot_valid_next = plan_valid[2];
@@ -350,7 +367,7 @@ module mcrs_grant_check
         slot_word_next = plan_word[2];
         pop = plan_pop[2];
         push = plan_push[2];
-      end else if (retire_one) begin
+      end else if (take_first || expiring) begin
         slot_valid_next = plan_valid[1];
         source_next = plan_source[1];
         slot_word_next = plan_word[1];
