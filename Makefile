@@ -22,3 +22,8 @@ ci-early: ci-flow top-synth
 	signoff run signoff/mcrs_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/ci/top_early
 
 ci: ci-function ci-early floorplan-check
+
+# Floorplan and scan targets on the placed partition
+.PHONY: floorplan-check
+floorplan-check: ci-flow
+	python3 flow/check/floorplan_check.py --level mcrs_port --odb $(PORT_GP_ODB) --config flow/port/config.mk
