@@ -67,7 +67,8 @@
       "+test=long",
       "+test=reset_bridge",
       "+test=reset_traffic",
-      "+test=registers"
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -159,6 +159,8 @@ Where requests meet
 ===================
 
 * A counter read in the cycle it increments returns the old value, and the counter becomes 1.
+* ``CLOSED`` counts accepted envelopes only. A burst-start inside an envelope whose header was
+  dropped closes nothing that is counted.
 * A write to ``WINDOW`` or ``RX_DELAY`` applies to headers that leave the port's input register two or
   more cycles after the write does. Writes to RC and RO registers are ignored.
 * An AXI write and read that arrive in the same AXI cycle: the write is done first, so the read

@@ -1,6 +1,6 @@
 # Top-level testbench on the RTL, built and run the way sign-off runs it
 BENCH_BUILD ?= build/bench
-BENCH_RUNS := latency workload release wrap stall merge ready long reset_bridge reset_traffic registers
+BENCH_RUNS := latency workload release wrap stall merge ready long reset_bridge reset_traffic registers protocol
 BENCH_SOURCES := rtl/mcrs_pkg.sv $(filter-out rtl/mcrs_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard tb/models/*.v)) tb/mcrs_ref_model.sv tb/mcrs_tb.sv
 

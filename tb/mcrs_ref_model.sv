@@ -7,6 +7,7 @@ package mcrs_ref_pkg;
   localparam int GUARD = 4;
   localparam int GRANT_QUEUE = 128;
   localparam int HALF_BLOCKS = 512;
+  localparam int HORIZON = 32'h4000_0000;
   localparam bit [15:0] WINDOW_RESET = 16'h0010;
 
   // Counter index, in register order from offset 0x08
@@ -153,6 +154,7 @@ package mcrs_ref_pkg;
     bit workload;
     int header_cycle;
     int first_block_cycle = -1;
+    int last_block_cycle = -1;
     int first_out_cycle = -1;
     int last_out_cycle = -1;
     int complete_cycle = -1;
@@ -172,6 +174,7 @@ package mcrs_ref_pkg;
     bit [31:0] last_start;
     bit [15:0] rx_delay;
     int count[COUNTERS];
+    int closed_unsure;
     envelope pending[$];
     envelope open_envelopes[$];
   endclass
@@ -208,6 +211,7 @@ package mcrs_ref_pkg;
         for (int i = 0; i < COUNTERS; i++) begin
           channel[c].count[i] = 0;
         end
+        channel[c].closed_unsure = 0;
         channel[c].pending.delete();
         channel[c].open_envelopes.delete();
       end
@@ -250,6 +254,9 @@ package mcrs_ref_pkg;
     bit [31:0] time_base;
     bit measure_latency;
     bit trace;
+    // Whether a burst-start inside an envelope dropped for want of a grant counts in CLOSED is left open. Where a
+    // case needs such closes, they are counted apart and the register may show either figure.
+    bit dropped_close_unsure;
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -297,7 +304,8 @@ package mcrs_ref_pkg;
       return diff(position, time_base + MIN_LEAD - GUARD) < 0;
     endfunction
 
-    // Time-driven events: missed grants, expiry of the last-grant flag, deadlines
+    // Time-driven events: missed grants, expiry of the last-grant flag, deadlines. A grant expires by time alone,
+    // since only a header that takes a grant may hold its expiry back, and that header retires it anyway.
     function void tick(bit [31:0] now);
       time_base = now;
       for (int p = 0; p < PORTS; p++) begin
@@ -354,6 +362,9 @@ package mcrs_ref_pkg;
       if (lead >= MIN_LEAD - 2 && lead <= MIN_LEAD + 3) begin
         ambiguous($sformatf("port %0d channel %0d grant lead %0d EQ", p, c, lead));
       end
+      if (lead >= HORIZON - 3 && lead <= HORIZON + 2) begin
+        ambiguous($sformatf("port %0d channel %0d grant lead %0d EQ at the horizon", p, c, lead));
+      end
       full = s.grants.size() >= GRANT_QUEUE;
       full_late = full;
       if (full && diff(corrected(p, c, now) + 3, s.grants[0].start + 32'(ports[p].window) + GUARD) > 0) begin
@@ -364,11 +375,12 @@ package mcrs_ref_pkg;
           ambiguous($sformatf("port %0d channel %0d grant on a full queue beside a missed retirement", p, c));
         end
       end
-      out_of_order = s.last_valid && diff(start, s.last_start) < 0;
-      if (diff(start, s.last_start) < 0 && diff(now, s.last_start) >= -2 && diff(now, s.last_start) <= 2) begin
+      // A start equal to the last valid grant's is dropped like one below it
+      out_of_order = s.last_valid && diff(start, s.last_start) <= 0;
+      if (diff(start, s.last_start) <= 0 && diff(now, s.last_start) >= -2 && diff(now, s.last_start) <= 2) begin
         ambiguous($sformatf("port %0d channel %0d out-of-order grant as the last grant expires", p, c));
       end
-      if (lead < MIN_LEAD || full || out_of_order) begin
+      if (lead < MIN_LEAD || lead >= HORIZON || full || out_of_order) begin
         ports[p].bump(c, GRANTS_DROPPED);
         if (trace) $display("model cycle %0d: port %0d ch %0d grant %h dropped (lead %0d full %0d order %0d)", cycle_now, p, c, start, lead, full, out_of_order);
         return;
@@ -456,7 +468,9 @@ package mcrs_ref_pkg;
       s = ports[p].channel[c];
       t = corrected(p, c, now);
       if (burst && s.open) begin
-        if (s.current_dropped) begin
+        if (s.current_dropped && dropped_close_unsure) begin
+          s.closed_unsure++;
+        end else if (s.current_dropped) begin
           ambiguous($sformatf("port %0d channel %0d burst-start inside a dropped envelope", p, c));
         end
         if (s.current != null) begin
@@ -538,6 +552,7 @@ package mcrs_ref_pkg;
           end
           e.data.push_back(block);
           e.error.push_back(uncorrectable);
+          e.last_block_cycle = cycle_now;
           if (e.data.size() == e.length) begin
             e.complete = 1;
             remove_open(p, c, e);
@@ -842,6 +857,10 @@ package mcrs_ref_pkg;
         value[31:16] = ports[p].channel[1].count[which] > 'hFFFF ? 16'hFFFF : 16'(ports[p].channel[1].count[which]);
         ports[p].channel[0].count[which] = 0;
         ports[p].channel[1].count[which] = 0;
+        if (which == CLOSED) begin
+          ports[p].channel[0].closed_unsure = 0;
+          ports[p].channel[1].closed_unsure = 0;
+        end
         return value;
       end
       if (offset == 'h24) begin

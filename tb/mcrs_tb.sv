@@ -159,6 +159,7 @@ module mcrs_tb;
     bit [31:0] start;
     bit [15:0] length;
     bit unsure;
+    bit exact;
   } grant_item_t;
 
   typedef struct {
@@ -255,10 +256,12 @@ module mcrs_tb;
     dec_queue[i].insert(index, item);
   endfunction
 
-  function automatic void put_grant(int at, int p, int c, bit [15:0] llid, bit [31:0] start, bit [15:0] length, bit unsure = 0);
+  function automatic void put_grant(int at, int p, int c, bit [15:0] llid, bit [31:0] start, bit [15:0] length, bit unsure = 0,
+                                    bit exact = 0);
     grant_item_t g;
     int index;
     g.cycle = at;
+    g.exact = exact;
     g.port = p;
     g.channel = c;
     g.llid = llid;
@@ -533,6 +536,7 @@ module mcrs_tb;
     if (grant_queue.size() > 0 && grant_queue[0].cycle <= n) begin
       grant_item_t g;
       g = grant_queue.pop_front();
+      if (g.exact && g.cycle != n) ambiguous($sformatf("port %0d grant for cycle %0d written in cycle %0d", g.port, g.cycle, n));
       mpcp_grant_valid <= 1'b1;
       mpcp_grant_port <= 3'(g.port);
       mpcp_grant_channel <= g.channel[0];
@@ -835,6 +839,8 @@ module mcrs_tb;
     start = cycle;
     for (int offset = 0; offset <= 'h24; offset += 4) begin
       bit pending;
+      bit [31:0] unsure;
+      unsure = {16'(model.ports[p].channel[1].closed_unsure), 16'(model.ports[p].channel[0].closed_unsure)};
       read_value(port_address(p, offset), data);
       expected = model.read_port(p, offset, known);
       pending = model.port_pending(p);
@@ -843,6 +849,13 @@ module mcrs_tb;
       end else if (offset == 'h24) begin
         if (data[15:0] != expected[15:0]) fail($sformatf("port %0d LEVEL grants %h, expected %h", p, data[15:0], expected[15:0]));
         if (!pending && data[20:16] != 0) fail($sformatf("port %0d LEVEL shows %0d descriptors with nothing pending", p, data[20:16]));
+      end else if (offset == 'h1C && unsure != 0) begin
+        for (int c = 0; c < 2; c++) begin
+          if (data[16 * c +: 16] != expected[16 * c +: 16] && 17'(data[16 * c +: 16]) != 17'(expected[16 * c +: 16]) + 17'(unsure[16 * c +: 16])) begin
+            fail($sformatf("port %0d channel %0d CLOSED %0d, expected %0d or %0d", p, c, data[16 * c +: 16],
+                           expected[16 * c +: 16], 17'(expected[16 * c +: 16]) + 17'(unsure[16 * c +: 16])));
+          end
+        end
       end else if (data != expected) begin
         fail($sformatf("port %0d register %h is %h, expected %h", p, offset, data, expected));
       end
@@ -1208,6 +1221,7 @@ module mcrs_tb;
     void'(send_envelope(6, 0, pace, 16'h6004, 8));
     pace = make_pacer(cycle_of_stamp(6, 0, s + 40), 16, 5);
     void'(send_envelope(6, 0, pace, 16'h6005, 8));
+    // An equal start is dropped while the first grant is valid, so the second header finds no grant
     at = b + 800;
     s = stamp_at(6, 0, at) + 8;
     put_grant(cycle_of_time(s - 100), 6, 0, 16'h6006, s, 16'd30);
@@ -1268,7 +1282,7 @@ module mcrs_tb;
     expect_envelope(6, 16'h6004, 1);
     expect_envelope(6, 16'h6005, 1);
     expect_envelope(6, 16'h6006, 1);
-    expect_envelope(6, 16'h6007, 1);
+    expect_envelope(6, 16'h6007, 0);
     expect_envelope(6, 16'h6101, 0);
     expect_envelope(6, 16'h6102, 1);
     expect_envelope(7, 16'h7001, 0);
@@ -1299,6 +1313,15 @@ module mcrs_tb;
       if (both_found(first, second) && second.first_out_cycle <= first.header_cycle) begin
         fail($sformatf("port 2: channel 0 envelope %0d left before the lower channel 1 header arrived", i));
       end
+    end
+
+    // Port 0 channel 1: grant starts just inside and just past the horizon of 2^30 EQ
+    at = cycle + 10;
+    put_grant(at, 0, 1, 16'h0F01, time_at(at) + 32'(HORIZON) - 32'd100, 16'd20);
+    put_grant(at + 1, 0, 1, 16'h0F02, time_at(at + 1) + 32'(HORIZON) + 32'd100, 16'd20);
+    wait_until(at + 60);
+    if (model.ports[0].channel[1].grants.size() != 1 || model.ports[0].channel[1].count[GRANTS_DROPPED] != 1) begin
+      fail("port 0 channel 1: the model did not keep the grant inside the horizon and drop the one past it");
     end
     check_all_ports();
   endtask
@@ -1591,6 +1614,225 @@ module mcrs_tb;
     for (int p = 0; p < 4; p++) begin
       check_port_registers(p);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Cases of the reorder protocol models: M1 to M5 and C1 to C4
+
+  function automatic void expect_before(envelope first, envelope second, string what);
+    if (!both_found(first, second)) return;
+    if (first.first_out_cycle < 0 || second.first_out_cycle < 0 || first.first_out_cycle >= second.first_out_cycle) begin
+      fail($sformatf("%s: envelope at %h channel %0d left in cycle %0d, envelope at %h channel %0d in cycle %0d", what,
+                     first.position, first.channel, first.first_out_cycle, second.position, second.channel,
+                     second.first_out_cycle));
+    end
+  endfunction
+
+  // Every block of the envelope arrived, none was replaced, and the last one left within `limit` cycles
+  function automatic void expect_prompt(envelope e, int limit, string what);
+    if (e == null) return;
+    if (e.closed || e.delivered_real != e.length || e.last_block_cycle < 0 || e.last_out_cycle < 0) begin
+      fail($sformatf("%s: %0d of %0d blocks delivered (closed %0d)", what, e.delivered_real, e.length, e.closed));
+    end else if (e.last_out_cycle - e.last_block_cycle > limit) begin
+      fail($sformatf("%s: last block left %0d cycles after it arrived, allowed %0d", what,
+                     e.last_out_cycle - e.last_block_cycle, limit));
+    end
+  endfunction
+
+  function automatic void expect_position(envelope e, bit [31:0] position, string what);
+    if (e == null) return;
+    if (e.position != position) fail($sformatf("%s: position %h, expected %h", what, e.position, position));
+  endfunction
+
+  function automatic void expect_count(int p, int c, int which, int value, string what);
+    if (model.ports[p].channel[c].count[which] != value) begin
+      fail($sformatf("%s: port %0d channel %0d counter %0d is %0d in the model, expected %0d", what, p, c, which,
+                     model.ports[p].channel[c].count[which], value));
+    end
+  endfunction
+
+  function automatic bit port_busy(int p);
+    if (dec_queue[2 * p].size() > 0 || dec_queue[2 * p + 1].size() > 0) return 1;
+    foreach (grant_queue[i]) begin
+      if (grant_queue[i].port == p) return 1;
+    end
+    return model.port_pending(p);
+  endfunction
+
+  task automatic run_protocol();
+    bit [31:0] base;
+    bit [31:0] x;
+    bit [31:0] c2_base;
+    int h;
+    int w;
+    int read_at;
+    int c4_end;
+    int start;
+    bit busy;
+    bit known;
+    bit [31:0] data;
+    bit [31:0] expected;
+    pacer pace;
+    envelope first;
+    envelope second;
+    envelope third;
+    start_up(32'h9000_0000 + seed * 32'h10_0000);
+    write_port(1, 'h04, 32'h0001_0000);
+    for (int p = 4; p <= 6; p++) begin
+      write_port(p, 'h04, 32'h0001_0000);
+    end
+    write_port(7, 'h04, 32'd1000);
+    model.dropped_close_unsure = 1;
+    base = time_at(cycle + 60);
+
+    // M1 and M2, port 0: equal starts, both headers in one cycle
+    x = base + 100;
+    h = cycle_of_time(x + 100);
+    envelope_for_grant(0, 0, h, 16'h0101, 8, x + 100);
+    envelope_for_grant(0, 1, h, 16'h0201, 8, x + 100);
+
+    // M1 second run, port 1: channel 1 one EQ lower through its receive delay, its header a cycle later
+    if (time_at(h + 1) != x + 100) ambiguous("M1: the later header falls in another EQ");
+    envelope_for_grant(1, 0, h, 16'h0111, 8, x + 100);
+    envelope_for_grant(1, 1, h + 1, 16'h0211, 8, x + 99);
+
+    // M4, port 2: a grant 2^31 + 63 EQ ahead, and one just past the horizon
+    x = base + 150;
+    h = cycle_of_time(x);
+    envelope_for_grant(2, 0, h + 6, 16'h0121, 8, x);
+    put_grant(h, 2, 1, 16'h0221, x + 32'h8000_0000 + 32'd63, 16'd20, 0, 1);
+    put_grant(h + 20, 2, 1, 16'h0222, time_at(h + 20) + 32'(HORIZON) + 32'd10, 16'd20);
+
+    // C4, port 3: a header that takes no grant in every cycle, beside an expiring grant
+    x = base + 100;
+    put_grant(cycle_of_time(x), 3, 0, 16'h0131, x + 100, 16'd20);
+    c4_end = cycle_of_time(x + 400);
+    for (int n = cycle_of_time(x + 110); n < c4_end; n++) begin
+      put_block(3, 0, n, header_block(16'h01FF, 16'd1, 16'h0), 1'b1, 1'b0);
+    end
+    put_block(3, 0, c4_end, data_block(), 1'b0, 1'b0);
+    envelope_for_grant(3, 1, cycle_of_time(x + 150), 16'h0231, 8, x + 150);
+    read_at = cycle_of_time(x + 125);
+
+    // C1, ports 4 to 6: channel 0's header one to three cycles after channel 1's burst-start
+    x = base + 250;
+    h = cycle_of_time(x + 99);
+    for (int k = 1; k <= 3; k++) begin
+      envelope_for_grant(3 + k, 1, h, 16'h02C1, 4, x + 98, -1, 100, 0);
+      envelope_for_grant(3 + k, 1, h + 1, 16'h02C2, 8, x + 99, -1, 100, -1, 1);
+      envelope_for_grant(3 + k, 0, h + 1 + k, 16'h01C1, 8, x + 100);
+    end
+
+    // M5, port 7: 300 blocks 16 EQ late on a grant of 354 EQ, 1000 EQ of receive delay
+    x = base + 100;
+    envelope_for_grant(7, 0, cycle_of_stamp(7, 0, x + 116), 16'h0171, 300, x + 100, 354);
+
+    // C4 outcome: the grant is missed by X+125
+    wait_until(read_at);
+    read_value(port_address(3, 'h14), data);
+    expected = model.read_port(3, 'h14, known);
+    if (data != 32'h1 || expected != 32'h1) begin
+      fail($sformatf("C4: GRANTS_MISSED of port 3 is %h at X+125, the model has %h, expected 00000001", data, expected));
+    end
+
+    // Ports 0 to 6 settle while port 7 still waits for its envelope
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = 0;
+      for (int p = 0; p < 7; p++) begin
+        if (port_busy(p)) busy = 1;
+      end
+    end while (busy && cycle - start < 4000);
+    wait_cycles(60);
+
+    first = must_find(0, 16'h0101);
+    second = must_find(0, 16'h0201);
+    expect_before(first, second, "M1");
+    expect_prompt(first, 30, "M2 channel 0");
+    expect_prompt(second, 30, "M2 channel 1");
+    expect_before(must_find(1, 16'h0211), must_find(1, 16'h0111), "M1 second run");
+    expect_count(2, 1, GRANTS_DROPPED, 2, "M4");
+    expect_prompt(must_find(2, 16'h0121), 30, "M4");
+    first = must_find(3, 16'h0231);
+    expect_prompt(first, 30, "C4");
+    if (first != null) begin
+      if (first.last_out_cycle >= c4_end) fail("C4: channel 1 envelope left after the headers stopped");
+    end
+    expect_envelope(3, 16'h01FF, 0);
+    for (int p = 4; p <= 6; p++) begin
+      first = must_find(p, 16'h02C1);
+      second = must_find(p, 16'h02C2);
+      third = must_find(p, 16'h01C1);
+      if (first != null) begin
+        if (!first.closed || first.data.size() != 0) fail($sformatf("C1 port %0d: first envelope not closed empty", p));
+      end
+      expect_before(first, second, "C1");
+      expect_before(second, third, "C1");
+      expect_count(p, 1, CLOSED, 1, "C1");
+    end
+    for (int p = 0; p < 7; p++) begin
+      check_port_registers(p);
+    end
+
+    // C2, ports 0 to 6: the third grant reaches the port from three cycles before to three after the header
+    x = time_at(cycle + 60);
+    c2_base = x;
+    h = cycle_of_time(x + 100) + 1;
+    for (int p = 0; p < 7; p++) begin
+      envelope_for_grant(p, 0, h, 16'h01D1, 2, x + 100);
+      envelope_for_grant(p, 0, cycle_of_time(x + 110) + 1, 16'h01D2, 2, x + 110, -1, 110);
+      // A grant takes three more registers than a header to reach the port
+      put_grant(h - 3 + (p - 3), p, 0, 16'h01D3, x + 500, 16'd20, 0, 1);
+      pace = make_pacer(cycle_of_time(x + 500) + 1, 16, 5);
+      void'(send_envelope(p, 0, pace, 16'h01D3, 2));
+    end
+
+    // C3, port 0: grants at X+100, X+101 twice and X+118, B's header in the last cycle of X+117
+    x = x + 550;
+    w = cycle_of_time(x);
+    put_grant(w, 0, 0, 16'h01E0, x + 100, 16'd20);
+    put_grant(w + 1, 0, 0, 16'h01E1, x + 101, 16'd20);
+    put_grant(w + 2, 0, 0, 16'h01E2, x + 101, 16'd20);
+    put_grant(w + 3, 0, 0, 16'h01E3, x + 118, 16'd20);
+    h = cycle_of_time(x + 118) - 1;
+    if (time_at(h) != x + 117) ambiguous("C3: header B outside time base X+117");
+    pace = make_pacer(h, 1, 1);
+    void'(send_envelope(0, 0, pace, 16'h01E1, 4, 0));
+    pace = make_pacer(h + 1, 16, 5);
+    void'(send_envelope(0, 0, pace, 16'h01E3, 4, -1, HEADER_GOOD, 1));
+
+    drain(6000);
+    for (int p = 0; p < 7; p++) begin
+      expect_position(must_find(p, 16'h01D2), c2_base + 110, "C2");
+      expect_position(must_find(p, 16'h01D3), c2_base + 500, "C2");
+      expect_count(p, 0, NO_GRANT, 0, "C2");
+    end
+    expect_position(must_find(0, 16'h01E1), c2_base + 651, "C3");
+    expect_position(must_find(0, 16'h01E3), c2_base + 668, "C3");
+    expect_count(0, 0, GRANTS_DROPPED, 1, "C3");
+    expect_count(0, 0, GRANTS_MISSED, 1, "C3");
+    first = must_find(7, 16'h0171);
+    expect_prompt(first, 1000, "M5");
+    expect_count(7, 0, CLOSED, 0, "M5");
+    check_all_ports();
+
+    // M3, port 0: the last grant expires, then the time base jumps by more than 2^31 EQ
+    x = time_at(cycle + 20);
+    pace = make_pacer(cycle_of_time(x + 100) + 1, 16, 5);
+    envelope_for_grant(0, 0, pace.peek(), 16'h01F0, 1, x + 100);
+    jump_cycle = cycle_of_time(x + 110);
+    jump_value = x + 110 + 32'h8000_0000 + 32'd1000;
+    wait_until(jump_cycle - 1);
+    if (model.outstanding() > 0 || stimulus_left()) ambiguous("M3: the time base jumps while envelopes are live");
+    wait_cycles(20);
+    pace = make_pacer(cycle + 300, 16, 5);
+    void'(envelope_with_grant(0, 0, pace, 16'h01F1, 8));
+    drain(3000);
+    expect_envelope(0, 16'h01F0, 1);
+    expect_envelope(0, 16'h01F1, 1);
+    expect_count(0, 0, GRANTS_DROPPED, 0, "M3");
+    check_port_registers(0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1961,6 +2203,7 @@ module mcrs_tb;
       "reset_bridge": run_reset_bridge();
       "reset_traffic": run_reset_traffic();
       "registers": run_registers();
+      "protocol": run_protocol();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain(4000);
