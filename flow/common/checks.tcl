@@ -79,9 +79,15 @@ foreach line $lines {
   set name [string trim $line]
   if { [string match "unconstrained endpoint*" $section] } {
     set covered 0
-    foreach path_end [find_timing_paths -to [get_pins -quiet $name] -path_delay max -unconstrained] {
-      if { [sta::PathEnd_is_path_delay $path_end] } {
-        set covered 1
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint == "" } {
+      set endpoint [get_ports -quiet $name]
+    }
+    if { $endpoint != "" } {
+      foreach path_end [find_timing_paths -to $endpoint -path_delay max -unconstrained] {
+        if { [sta::PathEnd_is_path_delay $path_end] } {
+          set covered 1
+        }
       }
     }
     if { $covered } {

@@ -37,8 +37,7 @@ foreach net [$block getNets] {
 if { [llength $leaves] == 0 } {
   utl::error FLW 951 "No register leaf nets found after the clock tree."
 }
-foreach detached $::detached_clock_pins {
-  lassign $detached iterm old_net
+foreach iterm $::detached_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -63,6 +62,15 @@ foreach detached $::detached_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
+
+# Hold repair stops (RSZ-3009) where every load of a net is dont_touch, as
+# at the buffers that the partition puts at its bank channels, so those are
+# released here. They have been legalized where they stand.
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [string match channel_buffer* [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
 
 repair_timing_helper
 detailed_placement

@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if { $pin != "" && [get_property $pin is_clock] } {
-      lappend ::detached_clock_pins [list $iterm [[$iterm getNet] getName]]
+      lappend ::detached_clock_pins $iterm
       $iterm disconnect
     }
   }

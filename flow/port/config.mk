@@ -25,7 +25,12 @@ export CORE_AREA = 0.432 0.540 181.008 85.860
 export MACRO_PLACEMENT_TCL = $(PORT_SCRIPTS)/macros.tcl
 export IO_CONSTRAINTS = $(PORT_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 1.0
+# The x halo is half the 5.326 um channel between neighbouring banks, so
+# those channels get no rows. They carry each bank's pins up to the open core
+# above the banks. Logic placed in them drove the shared write buses straight
+# across the neighbouring banks, where no horizontal track is free, and the
+# global router could not clear the overflow.
+export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PORT_SCRIPTS)/pdn.tcl
 export MAX_ROUTING_LAYER = M5
@@ -35,6 +40,8 @@ export PLACE_DENSITY = 0.62
 export SCAN_PORTS = {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export CHANNEL_BUFFERED_MASTERS = fakeram7_256x34
+export PRE_RESIZE_TCL = $(PORT_SCRIPTS)/channel_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

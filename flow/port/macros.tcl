@@ -52,49 +52,26 @@ if { [llength $srams] != 8 } {
 }
 set slot {0 0}
 set position 0
-set sram_end {0 0}
 foreach name $srams {
   set channel [channel_of $name $position 8]
   set index [lindex $slot $channel]
   if { $channel == 0 } {
     set x [snap [expr { $core_left + $index * $sram_pitch }]]
     set orientation MY
-    lset sram_end 0 [expr { $x + $sram_width }]
   } else {
     set x [snap [expr { $core_right - $sram_width - $index * $sram_pitch }]]
     set orientation R0
-    if { $index == 0 || $x < [lindex $sram_end 1] } {
-      lset sram_end 1 $x
-    }
   }
   place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orientation
   lset slot $channel [expr { $index + 1 }]
   incr position
 }
 
-# Channels between the banks
-# Each channel carries the pins of the bank beside it up to the open core
-# above the banks, and nothing else is placed in it. Logic there would drive
-# the shared write buses straight across the neighbouring banks, where no
-# horizontal track is free, and the global router could not clear it.
-set banks {}
-foreach name $srams {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set banks [lsort -integer -index 0 $banks]
-for { set i 1 } { $i < [llength $banks] } { incr i } {
-  lassign [lindex $banks [expr { $i - 1 }]] left_start bottom left_edge top
-  set right_edge [lindex [lindex $banks $i] 0]
-  if { $right_edge - $left_edge < [ord::microns_to_dbu $sram_gap] * 2 } {
-    odb::dbBlockage_create $block $left_edge $bottom $right_edge $top
-  }
-}
-
 # Grant tables
-# Beside the banks toward the middle, flush with the north edge, which leaves
-# the middle third of the south edge free for the tracker, egress and the
-# spine pins. Channel 0 is mirrored so that its pins face the middle.
+# In the north corners above the outer banks, where they wall nothing off.
+# Beside the inner banks they cut the core above the banks from the middle,
+# and the global router could not take the detour below them. Channel 0 is
+# mirrored so that its pins face the middle.
 set table_width 8.36
 set table_height 33.6
 set tables [instances_of fakeregfile_128x64]
@@ -105,10 +82,10 @@ set y [expr { floor(($core_top - $table_height) / 0.048) * 0.048 }]
 set position 0
 foreach name $tables {
   if { [channel_of $name $position 2] == 0 } {
-    set x [snap [expr { [lindex $sram_end 0] + $sram_gap }]]
+    set x [snap $core_left]
     set orientation MY
   } else {
-    set x [snap [expr { [lindex $sram_end 1] - $sram_gap - $table_width }]]
+    set x [snap [expr { $core_right - $table_width }]]
     set orientation R0
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
