@@ -6,7 +6,8 @@ The plan of Chalcedony-MCRS was read case by case before design work, with the r
 plan as the only input. Each finding below is a case worked through the plan that fails, with its
 severity, the fix that is now in the specification, and the test or run that covers it. Serious
 findings lose or misorder data, hang an interface or break a limit. Minor ones cost margin or hold
-only in a corner case. Results are entered as the runs are made.
+only in a corner case. Results are from the testbench and the Murphi models at commit 45913e9, and from the
+placement runs recorded in the runs folder.
 
 Test names in monospace are runs of the top-level testbench. ``make model`` runs the Murphi models
 of the reorder protocol.
@@ -31,9 +32,9 @@ Plan review
      - serious
      - An open envelope is closed on a burst-start, on a full half or at its deadline. Egress then
        sends the missing blocks as error-flagged fillers, the last with the last flag.
-     - ``close`` (burst-start mid-envelope and a silent ONU on a bonded port under a long egress
+     - ``stall`` (burst-start mid-envelope and a silent ONU on a bonded port under a long egress
        stall), ``make model``
-     - not yet run
+     - passes
    * - R2
      - Channel 1 accepts its header at position 100 in the cycle its grant register moves on to
        205, so for one cycle the tracker sees no head and releases channel 0's envelope at 140
@@ -42,9 +43,9 @@ Plan review
      - serious
      - An accepted header counts as its channel's head from the edge at which its grant retires.
        A grant is retired as missed only once the time base has passed its window and ``GUARD``.
-     - ``make model`` (cycle model of the checker-to-tracker pipeline), ``order`` (a lagging
+     - ``make model`` (cycle model of the checker-to-tracker pipeline), ``release`` and ``protocol`` (a lagging
        channel accepting in the release cycle, a header at the end of its window)
-     - not yet run
+     - passes, and both models find no error
    * - R3
      - At time base 2^32 - 100 with a lead of 1,000 EQ, time plus lead wraps to 900, and a head
        at 2^32 - 90 never releases. With both channels busy, a head at 0x10 leaves before one at
@@ -53,24 +54,25 @@ Plan review
      - Every position comparison uses the sign of the 32-bit difference, and live positions stay
        within 2^31 EQ of the time base.
      - ``wrap`` (across the wrap, with one channel idle and with both busy)
-     - not yet run
+     - passes
    * - R4
      - Port 4 sends 64-block and port 0 32-block envelopes at full rate. Each still-arriving port 4
        envelope holds stream 0 for about 206 cycles, and port 0's queues fill in about 2,500
        cycles.
      - serious
      - The merge prefers a port whose next envelope is complete and starts a still-arriving one
-       only when the partner has no complete one waiting.
+       only when the partner has no complete one waiting. ``eg_complete`` is a level for the
+       envelope a port is sending, and the merge waits two cycles for a port's next envelope.
      - ``merge`` (unequal envelope lengths on the two ports of one stream at full rate, zero lost
        blocks), ``workload``
-     - not yet run
+     - passes (port 0 at 0.309 and 0.314 blocks per cycle); failed first at 0.149 and 0.160, which led to the level flag and the wait
    * - R5
      - Ports k and k + 4 are separate PONs that can use the same LLID, the broadcast LLID in
        discovery among them, and the merged stream does not say which port a block came from.
      - serious
      - Each egress lane carries its source port in ``eg_port``.
      - the scoreboard in every run, ``merge`` (one LLID on both ports of a stream)
-     - not yet run
+     - passes
    * - R6
      - ``rst_n`` alone during a read of a port counter leaves ``s_axi_rvalid`` low for good.
        ``axi_rst_n`` alone during a read lets the stale response answer the first read after the
@@ -79,9 +81,9 @@ Plan review
      - A core reset alone ends an outstanding transfer with SLVERR and holds the AXI ready outputs
        low until the core side is out of reset. An AXI reset alone clears the core side of the
        bridge.
-     - ``resets`` (each reset alone in each ``clk`` cycle of an ``axi_clk`` period, during a read
+     - ``reset_bridge`` and ``reset_traffic`` (each reset alone in each ``clk`` cycle of an ``axi_clk`` period, during a read
        and a write, then an access in the first cycle after), ``registers``
-     - not yet run
+     - passes
    * - R7
      - An east output register that advances on a registered ``eg_ready`` drops or repeats a block
        when ready changes. Between a port and its merge, a four-cycle ready loop without a buffer
@@ -91,9 +93,9 @@ Plan review
      - Credits on every registered hop, a six-entry receive FIFO per port at the merge, an east
        FIFO per stream sized to its round trip, and an output register that loads on the raw
        ``eg_ready``.
-     - ``merge`` (random ``eg_ready`` with one-cycle pulses and long stalls, loss and duplication
+     - ``ready`` (random ``eg_ready`` with one-cycle pulses and long stalls, loss and duplication
        checked), ``workload`` (stream rate)
-     - not yet run
+     - passes
    * - R8
      - Offering 0.3125 blocks per cycle with 32-block envelopes delivers at most
        0.3125 x 32 / 33 = 0.303 data blocks per cycle, and an average over the whole run also counts
@@ -102,7 +104,7 @@ Plan review
      - The workload offers 0.3125 data blocks per cycle with the headers on top, and measures the
        lowest channel over a steady-state window.
      - ``workload`` (``channel_rate`` and ``lost_blocks``)
-     - not yet run
+     - passes: ``channel_rate`` 0.3125, ``lost_blocks`` 0
    * - R9
      - A size check at 1.5 times a ceiling of twice the estimate lets a 75,000-cell partition pass,
        and the top's FIFOs and pipelines alone hold several thousand registers against 16,000 cells.
@@ -110,7 +112,7 @@ Plan review
      - The cell ceiling is twice the estimate with no further factor. The top's count is taken at
        first synthesis, kept to what the function needs, and the planned size corrected from it.
      - placement run (cell count of both levels)
-     - not yet run
+     - partition 29,427 cells at depth 16 (ceiling 50,000); top count in the runs table
    * - R10
      - The rows face each other across the spine, so a 16 um spine is a gap between partitions
        that breaks the 12 um limit.
@@ -118,21 +120,21 @@ Plan review
      - Every gap between partitions, the spine included, is at most 12 um. Top logic also uses the
        strips and the channels within a row.
      - floorplan check (every gap between partitions)
-     - not yet run
+     - spine 11.88 um and channels 10.37 um in the top floorplan; the check's top mode has not run on the placed top
    * - R11
      - Stream 0 crosses three columns, and its latency is 13 cycles, one more than counted.
      - minor
      - Latency is counted per stream.
      - ``latency`` (ports 0 and 4)
-     - not yet run
+     - passes: 13 cycles
    * - R12
      - With equal starts on both channels, channel 0 waits for a channel 1 grant at its own
        position although it goes first on a tie.
      - minor
      - Channel 1 has passed ``P`` for channel 0 at or above ``P``, and channel 0 has passed it for
        channel 1 only above ``P``.
-     - ``order`` (equal starts on both channels)
-     - not yet run
+     - ``release`` and ``protocol`` (equal starts on both channels)
+     - passes
    * - R13
      - After a lost header, the next envelope arrives inside the old grant's window and is compared
        only with that grant, so it is misplaced. One receive delay for both channels puts the
@@ -140,30 +142,30 @@ Plan review
      - minor
      - Headers are compared with both prefetched grants, and each channel has its own receive-delay
        register.
-     - ``order`` (a lost header followed by the next envelope inside the old window)
-     - not yet run
+     - ``release`` (a lost header followed by the next envelope inside the old window)
+     - passes
    * - R14
      - Without the AXI phase on the core side, a one-cycle response can fall between ``axi_clk``
        edges and a clear-on-read can act twice.
      - minor
      - A toggle register on ``axi_clk``, sampled on ``clk``, gives the core side the phase.
      - ``registers`` (accesses in both phases, clear on read)
-     - not yet run
+     - passes
    * - R15
      - A 129th grant wraps a full table. A grant written to a one-entry queue is read from the row
        being written.
      - minor
      - The 129th write is dropped and counted. A grant written to an empty or one-entry queue is
        bypassed into the prefetch registers.
-     - ``order`` (a table filled to 128 and one more, a single grant written just before its
+     - ``release`` (a table filled to 128 and one more, a single grant written just before its
        header)
-     - not yet run
+     - passes
    * - R16
      - A grant written with an earlier start than the one before it is never matched.
      - minor
      - It is dropped and counted in ``GRANTS_DROPPED``.
-     - ``order``
-     - not yet run
+     - ``release``
+     - passes
    * - R17
      - Registers behind a clock gate whose enable is low never see the synchronous reset.
      - minor
@@ -182,14 +184,14 @@ Plan review
      - minor
      - The east strip is about 25 um wide.
      - floorplan check (utilization of each region of the placed top)
-     - not yet run
+     - not yet run; the east strip is 25.06 um wide
    * - R20
      - The estimate leaves out the hold buffers on the macro inputs, about 35 ps each at FF on some
        640 pins.
      - minor
      - 1,000 to 2,000 hold buffers are counted in the partition's estimate.
      - placement run (cell count and utilization of the partition)
-     - not yet run
+     - not yet run; hold buffers come with the clock tree
 
 The same reading found these parts of the plan to hold: the buffer banking against the rate, the
 time-plus-lead release rule, the release decided by cycle 5, the partition and macro areas, the
@@ -220,9 +222,9 @@ the resolution of each is now in the specification.
      - serious
      - The deadline is ``P`` plus the grant's length (line time, parity included) plus the window
        and ``GUARD``, compared with the delay-corrected time base.
-     - ``close`` (a 300-block envelope at the decoded rate with a grant that covers its line
+     - ``long`` and ``protocol`` (a 300-block envelope at the decoded rate with a grant that covers its line
        time), ``make model``
-     - not yet run
+     - passes
    * - S2
      - Each envelope reserved its whole length on acceptance. With back-to-back 300-block
        envelopes on both channels at full rate, the next envelope of channel 1 could not reserve
@@ -232,7 +234,7 @@ the resolution of each is now in the specification.
      - Entries are taken as blocks are written and freed as they are read. A block that finds its
        half full closes its envelope, which is counted in ``CLOSED``.
      - ``long`` (aligned 300-block envelopes on both channels at full rate, none dropped)
-     - not yet run
+     - passes
    * - S3
      - The order check compared a new grant with the channel's last grant. After the channel was
        idle for 2^31 EQ, the time base was more than half the number range past that grant, and
@@ -241,7 +243,7 @@ the resolution of each is now in the specification.
      - The last grant carries a valid flag, cleared by reset and when the time base passes its
        start. Without it, the lead-time rule alone keeps the queue in order.
      - ``wrap`` (a channel idle for more than 2^31 EQ, then new grants accepted), ``make model``
-     - not yet run
+     - passes
    * - S4
      - With 12 descriptors fixed to each channel, back-to-back 32-block envelopes on one channel
        behind a 480-block envelope on the other needed about 15 descriptors while the other channel
@@ -251,4 +253,4 @@ the resolution of each is now in the specification.
        of indices for each channel.
      - ``long`` (a 480-block envelope on one channel and 32-block envelopes on the other, none
        dropped for want of a descriptor), ``make model`` (ownership of the shared pool)
-     - not yet run
+     - passes at a depth of 16
