@@ -21,7 +21,10 @@ ci-early: ci-flow top-synth
 	signoff run signoff/mcrs_port.toml -j $(JOBS) --early $(PORT_GP_ODB) --out build/ci/port_early
 	signoff run signoff/mcrs_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/ci/top_early
 
-ci: ci-function ci-early floorplan-check
+# CI stops at placement, so the top is synthesized against the placed partition
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-early floorplan-check ABSTRACT_STAGE=3_6_place_repair_timing
 
 # Floorplan and scan targets on the placed partition
 .PHONY: floorplan-check

@@ -67,14 +67,19 @@ port-gds:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_2_report \
 	  REPORT_STAGE=6_final
 
-# Timing views of the routed partition, one corner a session, from the SDC
-# without its driving cells
-$(PORT_ABSTRACT) &: $(PORT_FINAL_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast
+# Timing views of the partition, one corner a session, from the SDC without
+# its driving cells. They come from the routed database; CI, which stops at
+# placement, takes them from the placed one (ABSTRACT_STAGE=3_6_place_repair_timing).
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_ODB = $(PORT_RESULTS)/$(ABSTRACT_STAGE).odb
+ABSTRACT_RUN = ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl
 
-port-abstract: $(PORT_FINAL_ODB)
+$(PORT_ABSTRACT) &: $(ABSTRACT_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
+	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast
+
+port-abstract: $(ABSTRACT_ODB)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PORT_ABSTRACT)
 
 top-synth: $(PORT_ABSTRACT)

@@ -1,9 +1,9 @@
-# Abstract of the routed partition for the top, one corner a session
+# Abstract of the partition for the top, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # The views are written without outside drivers. write_timing_model would
 # otherwise fold the driver's delay into every arc, and the top already times
@@ -14,12 +14,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# A routed partition is extracted. CI builds the top from the placed one,
+# which has no wires yet, so its nets are estimated from placement.
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/mcrs_port_$::env(CORNERS).spef
-write_spef $spef
-read_spef $spef
+if { $::env(ABSTRACT_STAGE) == "6_final" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/mcrs_port_$::env(CORNERS).spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner -library_name mcrs_port_$corner \
