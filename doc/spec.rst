@@ -597,6 +597,15 @@ are tied), at two to four buffers of about 35 ps each. Utilization counts cells 
 core. We take an outline of about 170 x 80 um (13,600 um2), rounded by the floorplan script to
 whole rows and tracks. These figures are estimates until the first synthesis.
 
+As built, the first synthesis gave 31,500 cells and 3,935 um2 of cells. Adding scan, repair, hold
+buffers, the clock tree and taps gives about 4,660 um2, and with the macros at 53% the core needs
+15,500 um2. The partition is therefore 181.44 x 86.4 um (core 180.576 x 85.32 um), a multiple of
+the 0.432 um placement pitch in x and of the 2.16 um row pair in y, so that mirrored copies stay on
+the grids. The grant tables sit in the north corners above the outer banks, because beside the
+inner banks they cut the core above the banks off from the middle, and global routing could not
+detour below them. The channels between banks hold no rows, only the buffers that carry each bank
+pin out to the open core.
+
 Channel 0 runs in the west half and channel 1 in the east half. Each half's two banks are four
 SRAMs in a row, because two 42 um SRAMs cannot stack in 80 um. They sit at the outer end of the
 half, flush with the spine-side edge, with their pin edges toward the centre (the SRAM pins are all
@@ -644,6 +653,10 @@ die height                                               172
 Every gap between two partitions, the spine included, is at most 12 um. At that limit in all three
 channels the die would be 766 um wide. Top logic uses the strips, the spine and the channels within
 a row. The die is about 750 x 172 um, close to 4.4:1.
+
+As built, with the larger partition, the die is 802.224 x 189.0 um (4.2:1): a west strip of
+20.3 um, channels of 10.37 um within each row, an east strip of 25.06 um, a spine of 11.88 um and
+2.16 um from each row to the die edge.
 
 =====  ==================================================================  ====
 edge   signals                                                             pins
