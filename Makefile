@@ -29,4 +29,4 @@ ci:
 # Floorplan and scan targets on the placed partition
 .PHONY: floorplan-check
 floorplan-check: ci-flow
-	python3 flow/check/floorplan_check.py --level mcrs_port --odb $(PORT_GP_ODB) --config flow/port/config.mk
+	python3 flow/check/floorplan_check.py --level mcrs_port --odb $(PORT_GP_ODB) --config flow/port/config.mk --pending signoff/pending

@@ -45,12 +45,35 @@ SPINE_SIDE = re.compile(r"^(clk|rst_n|time_base|grant_|eg_|reg_|scan_)")
 DECODER = re.compile(r"^dec_(valid|block|burst_start|uncorrectable)\[(\d+)\]$")
 
 failures = 0
+level_name = ""
+listed = {}
+listed_failing = set()
 
 
 def report(name, passed, detail):
+    # A miss listed in the pending file under floorplan-LEVEL-CHECK is printed as OPEN and does not
+    # fail the run, as sign-off treats its own pending rows.
     global failures
-    failures += 0 if passed else 1
-    print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+    key = f"floorplan-{level_name}-{name}"
+    if passed:
+        print(f"PASS  {name}: {detail}")
+    elif key in listed:
+        listed_failing.add(key)
+        print(f"OPEN  {name}: {detail} [open: {listed[key]}]")
+    else:
+        failures += 1
+        print(f"FAIL  {name}: {detail}")
+
+
+def read_pending(path, level):
+    """Rows of the pending file whose key names this level's floorplan checks."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(f"floorplan-{level}-"):
+                rows[key] = reason.strip()
+    return rows
 
 
 def settings(config, names):
@@ -407,7 +430,17 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the kit's, for a DEF")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
+    parser.add_argument("--pending", help="the pending list, whose floorplan-LEVEL-CHECK rows are open misses")
     args = parser.parse_args()
+
+    global level_name, listed
+    level_name = args.level
+    if args.pending:
+        try:
+            listed = read_pending(args.pending, args.level)
+        except OSError as error:
+            report("pending", False, str(error))
+            return 1
 
     try:
         values = settings(args.config, ["MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"])
@@ -429,6 +462,8 @@ def main():
             check()
         except Exception as error:
             report("crash", False, f"{type(error).__name__}: {error}")
+    for key in sorted(set(listed) - listed_failing):
+        report("pending", False, f"row {key} lists a check that did not fail; remove it")
     return 1 if failures else 0
 
 
