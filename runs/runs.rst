@@ -19,12 +19,13 @@ run   level   source                       stage      setup WNS  TNS    hold    
 5     top     working tree 18:40           global     --         --     --      0.099     --   29,656  --
                                            placement
 6     port    working tree 19:50           global     --         --     --      4,700     --   --      --
-                                           route                          gcells
+                                           route
 7     port    working tree 20:50           placed     +20.5      0      --      --        --   29,229  4,046.4
 8     port    run 7 continued              clock      +4.4       0      +7.2    --        --   32,901  4,410.2
                                            tree
 9     port    run 7 continued              global     +7.4       0      +9.0    0         --   33,043  4,421.5
                                            route
+10    port    commit 7cd41cd (CI)          placed     +20.5      0      --      --        --   30,513  4,083.9
 ====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
 
 Notes on the runs:
@@ -33,7 +34,7 @@ Notes on the runs:
   throughout, so no RTL change was made for placed timing.
 * Runs 4 and 5 are recorded in top-global-placement.rst. Run 4 diverged with timing-driven
   placement on; run 5 converged with it off.
-* Run 6 (twice) did not converge in global routing: 3,600 to 3,800 of the overflowing gcells lay
+* Run 6 (twice) did not converge in global routing, with about 4,700 gcells overflowing: 3,600 to 3,800 of the overflowing gcells lay
   over the banks, where no horizontal track is free, because the router kept the bank pins' nets
   inside their bounding boxes. Run 7 took three floorplan changes from this: wider row halos so
   that the channels between banks hold no logic, the grant tables moved to the north corners, and
@@ -45,4 +46,8 @@ Notes on the runs:
   reached.
 * The runs from the working tree used RTL that was later committed with small changes (the grant
   checker's horizon and order rules, the egress completeness level). The figures of the committed
-  design come from the CI placement run below.
+  design come from run 10, the placement of commit 7cd41cd that the CI targets made (setup from
+  the flow's own metric after timing repair, ``place_repair_timing__timing__setup__ws 20.5346``).
+  Its cell count is the flow's own instance count, taps and end caps included, unlike runs 1 to 9.
+  The floorplan check read 49.4% utilization on its global placement, under the 53 +- 2 target,
+  which stands in signoff/pending.
