@@ -28,7 +28,7 @@ items are listed in `signoff/pending`.
 | core clock | 941.18 ps at SS, 0.63 V, 100 C, OCV | placed partition setup WNS +20.5 ps, TNS 0 | placement run, commit 7cd41cd (run 10) |
 | partition cells | 25,000 planned, 50,000 ceiling | 29,427 at first synthesis | runs/port-synthesis-depth.rst |
 | top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis | CI top synthesis, commit 7cd41cd |
-| partition utilization | 53% | 49.4% at global placement (open), 51.7% after the clock tree (run 8) | placement run |
+| partition utilization | 53% | 49.4% at global placement (open); 51.7% of cells and macros after the clock tree, taps aside (run 8) | placement run |
 | SLVT share | at most 28% of cells | 10.1% (run 7) | placement run |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um (top floorplan script) | floorplan check |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
