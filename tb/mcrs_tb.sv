@@ -1081,6 +1081,72 @@ module mcrs_tb;
     if (lowest < 0.31) fail($sformatf("lowest channel rate %0.4f below 0.31", lowest));
   endtask
 
+  // Every port and channel after a jump to a time base with bits 31, 24 and 18 set: window edges on grants
+  // read back from the table, an out-of-order grant, and every descriptor held behind a stalled stream
+  task automatic release_on_every_port();
+    int b;
+    int at;
+    int spacing;
+    int window;
+    bit [31:0] s;
+    pacer pace;
+    wait_cycles(60);
+    jump_value = 32'h8104_3000;
+    jump_cycle = cycle + 10;
+    wait_cycles(30);
+    b = cycle + 700;
+
+    // Window edges: inside late and early, just outside late
+    for (int p = 0; p < PORTS; p++) begin
+      window = int'(model.ports[p].window);
+      spacing = (2 * window + 40) * 272 / 100;
+      for (int c = 0; c < 2; c++) begin
+        at = b + 11 * p + 5 * c;
+        s = stamp_at(p, c, at) - 32'(window - 4);
+        envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE0}, 4, s);
+        put_grant(cycle_of_time(s - 100) + 1, p, c, {4'(p), 4'(c), 8'hE7}, s - 5, 16'd20);
+        at += spacing;
+        envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE1}, 4, stamp_at(p, c, at) - 32'(window + 6));
+        at += spacing;
+        envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE2}, 4, stamp_at(p, c, at) + 32'(window - 4));
+      end
+    end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        expect_envelope(p, {4'(p), 4'(c), 8'hE0}, 1);
+        expect_envelope(p, {4'(p), 4'(c), 8'hE1}, 0);
+        expect_envelope(p, {4'(p), 4'(c), 8'hE2}, 1);
+      end
+    end
+
+    // Nine short envelopes a channel wait behind stalled streams, so each port can hold all 16 descriptors
+    // once egress has taken its first ones
+    b = cycle + 350;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b;
+      stall_until[k] = b + 900;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        pace = make_pacer(b + 20 + 7 * p + 3 * c, 16, 5);
+        for (int n = 0; n < 9; n++) begin
+          void'(envelope_with_grant(p, c, pace, {4'(p), 4'(c), 8'hC0 + 8'(n)}, 3));
+          pace.slot += 4;
+        end
+      end
+    end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int n = 0; n < 9; n++) begin
+          expect_envelope(p, {4'(p), 4'(c), 8'hC0 + 8'(n)}, 1);
+        end
+      end
+    end
+    check_all_ports();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Grant checks and release order: window edges, R2, R12, R13, R15, R16 and the parser
 
@@ -1315,6 +1381,8 @@ module mcrs_tb;
       end
     end
 
+    release_on_every_port();
+
     // Port 0 channel 1: grant starts just inside and just past the horizon of 2^30 EQ
     at = cycle + 10;
     put_grant(at, 0, 1, 16'h0F01, time_at(at) + 32'(HORIZON) - 32'd100, 16'd20);
@@ -1454,16 +1522,18 @@ module mcrs_tb;
     pace = make_pacer(b + 2700, 16, 5);
     void'(envelope_with_grant(1, 0, pace, 16'h1A02, 32));
 
-    // Port 2: closed before any data, by a burst-start and by the deadline
-    pace = make_pacer(b + 100, 16, 5);
-    void'(envelope_with_grant(2, 0, pace, 16'h2A01, 10, 0, 100, 0));
-    void'(envelope_with_grant(2, 0, pace, 16'h2A02, 12, 0, 100, -1, 1));
-    pace.slot += 10;
-    s = stamp_at(2, 0, pace.peek());
-    length = line_time(pace, 12);
-    void'(envelope_with_grant(2, 0, pace, 16'h2A03, 12, 0, 100, 0));
-    pace = make_pacer(cycle_of_stamp(2, 0, s + length + 16 + GUARD + 30), 16, 5);
-    void'(envelope_with_grant(2, 0, pace, 16'h2A04, 12, 0, 100, -1, 1));
+    // Ports 2 and 6: closed before any data, by a burst-start and by the deadline
+    for (int p = 2; p < PORTS; p += 4) begin
+      pace = make_pacer(b + 100 + 5 * p, 16, 5);
+      void'(envelope_with_grant(p, 0, pace, 16'h2A01, 10, 0, 100, 0));
+      void'(envelope_with_grant(p, 0, pace, 16'h2A02, 12, 0, 100, -1, 1));
+      pace.slot += 10;
+      s = stamp_at(p, 0, pace.peek());
+      length = line_time(pace, 12);
+      void'(envelope_with_grant(p, 0, pace, 16'h2A03, 12, 0, 100, 0));
+      pace = make_pacer(cycle_of_stamp(p, 0, s + length + 16 + GUARD + 30), 16, 5);
+      void'(envelope_with_grant(p, 0, pace, 16'h2A04, 12, 0, 100, -1, 1));
+    end
 
     // Stream 3 keeps moving on both ports
     for (int p = 3; p < PORTS; p += 4) begin
@@ -1478,8 +1548,8 @@ module mcrs_tb;
       if ((e.port == 0 && e.llid == 16'h0A01) || (e.port == 4 && e.llid == 16'h4A01)) begin
         if (!e.closed || e.data.size() != 20) fail($sformatf("port %0d: envelope %h not closed after 20 blocks", e.port, e.llid));
       end
-      if (e.port == 2 && (e.llid == 16'h2A01 || e.llid == 16'h2A03)) begin
-        if (!e.closed || e.data.size() != 0) fail($sformatf("port 2: envelope %h not closed before its data", e.llid));
+      if (e.port % 4 == 2 && (e.llid == 16'h2A01 || e.llid == 16'h2A03)) begin
+        if (!e.closed || e.data.size() != 0) fail($sformatf("port %0d: envelope %h not closed before its data", e.port, e.llid));
       end
       if (e.port == 1 && e.llid == 16'h1A01 && e.cut < 0) fail("port 1: 700-block envelope not closed for space");
     end
@@ -1573,34 +1643,39 @@ module mcrs_tb;
     bit [31:0] s;
     pacer pace;
     pacer aligned[2];
+    int from;
     envelope e;
     start_up(32'h7000_0000 + seed * 32'h10_0000);
     b = cycle + 400;
 
-    // Port 0: back-to-back aligned 300-block envelopes on both channels
-    aligned[0] = make_pacer(b, 16, 5);
-    aligned[1] = make_pacer(b, 16, 5);
-    for (int n = 0; n < 3; n++) begin
-      for (int c = 0; c < 2; c++) begin
-        void'(envelope_with_grant(0, c, aligned[c], {4'h0, 4'(c), 8'(n)}, 300));
+    // Ports 4 to 7 follow once the first group has passed, since both groups share the streams
+    for (int q = 0; q < PORTS; q += 4) begin
+      from = b + 600 * q;
+      // Ports 0 and 4: back-to-back aligned 300-block envelopes on both channels
+      aligned[0] = make_pacer(from, 16, 5);
+      aligned[1] = make_pacer(from, 16, 5);
+      for (int n = 0; n < 3; n++) begin
+        for (int c = 0; c < 2; c++) begin
+          void'(envelope_with_grant(0 + q, c, aligned[c], {4'h0, 4'(c), 8'(n)}, 300));
+        end
       end
-    end
 
-    // Port 1: 480 blocks on channel 0, 32-block envelopes back to back on channel 1
-    pace = make_pacer(b + 50, 16, 5);
-    void'(envelope_with_grant(1, 0, pace, 16'h1000, 480));
-    pace = make_pacer(b + 60, 16, 5);
-    for (int n = 0; n < 17; n++) begin
-      void'(envelope_with_grant(1, 1, pace, 16'h1100 + 16'(n), 32));
-    end
+      // Ports 1 and 5: 480 blocks on channel 0, 32-block envelopes back to back on channel 1
+      pace = make_pacer(from + 50, 16, 5);
+      void'(envelope_with_grant(1 + q, 0, pace, 16'h1000, 480));
+      pace = make_pacer(from + 60, 16, 5);
+      for (int n = 0; n < 17; n++) begin
+        void'(envelope_with_grant(1 + q, 1, pace, 16'h1100 + 16'(n), 32));
+      end
 
-    // Ports 2 and 3: a grant length of exactly the line time, the header late and early in its window
-    pace = make_pacer(b + 30, 16, 5);
-    void'(envelope_with_grant(2, 0, pace, 16'h2000, 300, 8, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
-    pace = make_pacer(b + 40, 16, 5);
-    void'(envelope_with_grant(3, 0, pace, 16'h3000, 300, -8, 100, -1, 0, 20, 0, line_time(pace, 300) - 2));
-    pace = make_pacer(b + 45, 16, 5);
-    void'(envelope_with_grant(3, 1, pace, 16'h3100, 300, 12, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
+      // Ports 2, 3, 6 and 7: a grant length of exactly the line time, the header late and early in its window
+      pace = make_pacer(from + 30, 16, 5);
+      void'(envelope_with_grant(2 + q, 0, pace, 16'h2000, 300, 8, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
+      pace = make_pacer(from + 40, 16, 5);
+      void'(envelope_with_grant(3 + q, 0, pace, 16'h3000, 300, -8, 100, -1, 0, 20, 0, line_time(pace, 300) - 2));
+      pace = make_pacer(from + 45, 16, 5);
+      void'(envelope_with_grant(3 + q, 1, pace, 16'h3100, 300, 12, 100, -1, 0, 0, 0, line_time(pace, 300) - 2));
+    end
 
     drain(6000);
     foreach (model.accepted_list[i]) begin
@@ -1610,10 +1685,8 @@ module mcrs_tb;
                        e.length, e.closed));
       end
     end
-    if (model.accepted_list.size() != 6 + 1 + 17 + 3) fail($sformatf("%0d envelopes accepted, expected 27", model.accepted_list.size()));
-    for (int p = 0; p < 4; p++) begin
-      check_port_registers(p);
-    end
+    if (model.accepted_list.size() != 2 * (6 + 1 + 17 + 3)) fail($sformatf("%0d envelopes accepted, expected 54", model.accepted_list.size()));
+    check_all_ports();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1788,19 +1861,21 @@ module mcrs_tb;
       void'(send_envelope(p, 0, pace, 16'h01D3, 2));
     end
 
-    // C3, port 0: grants at X+100, X+101 twice and X+118, B's header in the last cycle of X+117
+    // C3, ports 0 to 6: grants at X+100, X+101 twice and X+118, B's header in the last cycle of X+117
     x = x + 550;
     w = cycle_of_time(x);
-    put_grant(w, 0, 0, 16'h01E0, x + 100, 16'd20);
-    put_grant(w + 1, 0, 0, 16'h01E1, x + 101, 16'd20);
-    put_grant(w + 2, 0, 0, 16'h01E2, x + 101, 16'd20);
-    put_grant(w + 3, 0, 0, 16'h01E3, x + 118, 16'd20);
     h = cycle_of_time(x + 118) - 1;
     if (time_at(h) != x + 117) ambiguous("C3: header B outside time base X+117");
-    pace = make_pacer(h, 1, 1);
-    void'(send_envelope(0, 0, pace, 16'h01E1, 4, 0));
-    pace = make_pacer(h + 1, 16, 5);
-    void'(send_envelope(0, 0, pace, 16'h01E3, 4, -1, HEADER_GOOD, 1));
+    for (int p = 0; p < 7; p++) begin
+      put_grant(w + 4 * p, p, 0, 16'h01E0, x + 100, 16'd20);
+      put_grant(w + 4 * p + 1, p, 0, 16'h01E1, x + 101, 16'd20);
+      put_grant(w + 4 * p + 2, p, 0, 16'h01E2, x + 101, 16'd20);
+      put_grant(w + 4 * p + 3, p, 0, 16'h01E3, x + 118, 16'd20);
+      pace = make_pacer(h, 1, 1);
+      void'(send_envelope(p, 0, pace, 16'h01E1, 4, 0));
+      pace = make_pacer(h + 1, 16, 5);
+      void'(send_envelope(p, 0, pace, 16'h01E3, 4, -1, HEADER_GOOD, 1));
+    end
 
     drain(6000);
     for (int p = 0; p < 7; p++) begin
@@ -1808,10 +1883,12 @@ module mcrs_tb;
       expect_position(must_find(p, 16'h01D3), c2_base + 500, "C2");
       expect_count(p, 0, NO_GRANT, 0, "C2");
     end
-    expect_position(must_find(0, 16'h01E1), c2_base + 651, "C3");
-    expect_position(must_find(0, 16'h01E3), c2_base + 668, "C3");
-    expect_count(0, 0, GRANTS_DROPPED, 1, "C3");
-    expect_count(0, 0, GRANTS_MISSED, 1, "C3");
+    for (int p = 0; p < 7; p++) begin
+      expect_position(must_find(p, 16'h01E1), c2_base + 651, "C3");
+      expect_position(must_find(p, 16'h01E3), c2_base + 668, "C3");
+      expect_count(p, 0, GRANTS_DROPPED, 1, "C3");
+      expect_count(p, 0, GRANTS_MISSED, 1, "C3");
+    end
     first = must_find(7, 16'h0171);
     expect_prompt(first, 1000, "M5");
     expect_count(7, 0, CLOSED, 0, "M5");

@@ -39,7 +39,7 @@ items are listed in `signoff/pending`.
 
 ## What is open
 
-* Mutants: the testbench catches 25 of 30 mutants drawn in the partition and 21 of 30 at the top
+* Mutants: the testbench catches 25 of 30 mutants drawn in the partition and 23 of 30 at the top
   (bar 26). Most survivors sit in port instances that the directed cases reach only in part.
 * The partition's detailed routing has not finished. The first attempt was still in its first
   iteration with 6,061 violations after 14 minutes, so the bank arrangement may need more room
