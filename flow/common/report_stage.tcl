@@ -26,16 +26,19 @@ if { [string match 4_* $stage] } {
   }
 }
 
+# Each find_timing_paths frees the path ends of the one before, so the total
+# is summed before the worst path is looked up.
 proc worst_and_total { corner delay } {
   set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
-  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner \
-    -group_path_count 1 -sort_by_slack] 0] slack]
   set total 0.0
   foreach path_end $ends {
     set total [expr { $total + [get_property $path_end slack] }]
   }
-  return [list $worst $total [llength $ends]]
+  set count [llength $ends]
+  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner \
+    -group_path_count 1 -sort_by_slack] 0] slack]
+  return [list $worst $total $count]
 }
 
 set report_file $::env(REPORTS_DIR)/${stage}_figures.rpt

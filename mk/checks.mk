@@ -1,0 +1,41 @@
+# The project's own short checks: four-state reset simulation and scan shift simulation
+SIMS_BUILD ?= build/sims
+
+# Databases under test. The top reads its partitions' chains from SCAN_PORT_ODB, which should be
+# the database that the top's partition abstract came from.
+SCAN_PORT_ODB ?= $(PORT_PLACED_ODB)
+SCAN_TOP_ODB ?= $(TOP_GP_ODB)
+
+.PHONY: fourstate fourstate-bad scan-shift-port scan-shift-port-bad scan-shift-top scan-shift-top-bad
+
+fourstate:
+	python3 tests/fourstate/fourstate.py --build $(SIMS_BUILD)/fourstate
+
+scan-shift-port:
+	python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_port --top mcrs_port --odb $(SCAN_PORT_ODB)
+
+scan-shift-top:
+	python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_top --top mcrs_top --odb $(SCAN_TOP_ODB) \
+	  --partition-odb $(SCAN_PORT_ODB)
+
+# Each bad input must make its check fail (exit 1, not 2) for the reason it was written for
+expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
+  if [ $$status -ne 1 ] || ! grep -q -e '$(3)' $(2); then echo "$(2): the check did not fail as expected"; exit 1; fi; \
+  echo "failed as expected: $(3)"
+
+fourstate-bad:
+	mkdir -p $(SIMS_BUILD)
+	$(call expect_failure,python3 tests/fourstate/fourstate.py --build $(SIMS_BUILD)/fourstate_bad \
+	  --substitute tests/cases/fourstate/mcrs_egress_east.sv,$(SIMS_BUILD)/fourstate_bad.log,unknown eg_valid at)
+
+scan-shift-port-bad:
+	mkdir -p $(SIMS_BUILD)
+	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_port_cut --top mcrs_port \
+	  --odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/cut_chain.tcl,$(SIMS_BUILD)/scan_port_cut.log,chain scan_in\[2\]: broken after 499 stages)
+	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_port_enable --top mcrs_port \
+	  --odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/scan_enable_open.tcl,$(SIMS_BUILD)/scan_port_enable.log,^mismatch chain 1:)
+
+scan-shift-top-bad:
+	mkdir -p $(SIMS_BUILD)
+	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_top_cut --top mcrs_top \
+	  --odb $(SCAN_TOP_ODB) --partition-odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/cut_top_chain.tcl,$(SIMS_BUILD)/scan_top_cut.log,chain scan_in\[33\]: broken after 49 stages)
