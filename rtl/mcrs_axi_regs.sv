@@ -325,9 +325,23 @@ module mcrs_axi_regs (
   assign any_ack = |return_ack;
   assign any_rdata = return_rdata[0] | return_rdata[1] | return_rdata[2] | return_rdata[3];
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= bridge_rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   // Checks
   always @(posedge clk) begin
-    if (bridge_rst_n) begin
+    if (bridge_rst_n && reset_seen) begin
       one_access: assert (!(any_ack && bridge_state != BRIDGE_WAIT));
       one_answer: assert ((return_ack & (return_ack - 4'd1)) == 4'd0);
     end

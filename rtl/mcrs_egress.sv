@@ -242,9 +242,23 @@ module mcrs_egress #(
     end
   end
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!release_valid || !active);
       assert (credits <= CREDITS);
       assert (credits + 3'(credit_return) <= CREDITS);

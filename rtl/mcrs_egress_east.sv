@@ -133,9 +133,23 @@ module mcrs_egress_east #(
     eg_llid <= candidate[153:138];
   end
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       no_overflow: assert (!(in_valid && !consumed && count == COUNT_BITS'(DEPTH)));
       no_underflow: assert (!(consumed && count == '0));
       lane1_with_lane0: assert (!(eg_valid[1] && !eg_valid[0]));

@@ -60,6 +60,20 @@ module mcrs_egress_merge #(
   logic credit_ok;
 
   // Receive FIFOs
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   for (genvar s = 0; s < 2; s++) begin : g_receive
     logic [DEPTH-1:0][TRANSFER_BITS-1:0] entries;
     logic [DEPTH-1:0][3:0] flags;
@@ -126,7 +140,7 @@ module mcrs_egress_merge #(
 
     // Checks
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         receive_overflow: assert (!(push[s] && count[s] == COUNT_BITS'(DEPTH)));
         receive_underflow: assert (!(pop[s] && count[s] == '0));
         ends_within_count: assert (ends_count[s] <= count[s]);
@@ -200,7 +214,7 @@ module mcrs_egress_merge #(
 
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       starts_on_first: assert (!(send && !locked && !head_first[source]));
       no_first_inside: assert (!(send && locked && head_first[source]));
       east_credit_limit: assert (!(east_credit && !send && east_count == CREDIT_BITS'(EAST_CREDITS)));

@@ -87,6 +87,20 @@ module mcrs_grant_check
   assign beyond = lead[31] || lead[30];
   assign accept = in_grant_valid && !late && !beyond && !behind_channel[channel] && !full_channel[channel];
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   for (genvar c = 0; c < 2; c++) begin : g_check
     logic [31:0] order_margin;
 
@@ -551,17 +565,17 @@ module mcrs_grant_check
 
     assign pointer_distance = write_pointer - read_pointer;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(block_valid && (start_valid || abort)));
-    assert property (@(posedge clk) disable iff (!rst_n) !slot_valid[1] || slot_valid[0]);
-    assert property (@(posedge clk) disable iff (!rst_n) table_empty || slot_valid[0]);
-    assert property (@(posedge clk) disable iff (!rst_n) pointer_distance == table_count);
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (table_count == 7'd127)));
-    assert property (@(posedge clk) disable iff (!rst_n) level[c] <= 8'(GRANT_QUEUE));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(block_valid && (start_valid || abort)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !slot_valid[1] || slot_valid[0]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) table_empty || slot_valid[0]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pointer_distance == table_count);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (table_count == 7'd127)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) level[c] <= 8'(GRANT_QUEUE));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       32'(level[c]) == 32'(slot_valid[0]) + 32'(slot_valid[1]) + 32'(table_count));
-    assert property (@(posedge clk) disable iff (!rst_n) !retire_two || slot_valid[1]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(take_first && take_second));
-    assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[c] && (hdr_valid[c] || tag_close[c])));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !retire_two || slot_valid[1]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(take_first && take_second));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tag_valid[c] && (hdr_valid[c] || tag_close[c])));
   end
 
 endmodule

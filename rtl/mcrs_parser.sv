@@ -122,10 +122,24 @@ module mcrs_parser
     tag_error <= in_uncorrectable;
   end
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !open || (remaining != 16'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid && (hdr_valid || hdr_error || tag_close)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hdr_valid && hdr_error));
-  assert property (@(posedge clk) disable iff (!rst_n) !tag_last || tag_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !open || (remaining != 16'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tag_valid && (hdr_valid || hdr_error || tag_close)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(hdr_valid && hdr_error));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !tag_last || tag_valid);
 
 endmodule

@@ -534,8 +534,22 @@ module mcrs_tracker #(
     end
   end
 
+  // Reset seen, for the checks
+  // Simulation can start every register at a random value, so the checks
+  // wait until a reset has been held for 16 cycles.
+  logic [4:0] reset_cycles = 5'd0;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles[4];
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(release_now[0] && release_now[1]));
       assert (!(release_now[0] && released_before[1]) || (!order0_difference[31] && order0_difference != '0));
       assert (!(release_now[1] && released_before[0]) || !order1_difference[31]);
