@@ -25,6 +25,15 @@ ci-early: ci-flow top-synth
 ci:
 	$(MAKE) ci-function
 	$(MAKE) ci-early floorplan-check ABSTRACT_STAGE=3_6_place_repair_timing
+	$(MAKE) ci-checks
+
+# The project's own short checks that fit in CI, each also shown failing on
+# its bad inputs. The scan shift runs on the placed partition.
+.PHONY: ci-checks
+ci-checks:
+	$(MAKE) fourstate fourstate-bad
+	$(MAKE) scan-shift-port scan-shift-port-bad
+	$(MAKE) targets-bad
 
 # Floorplan and scan targets on the placed partition
 .PHONY: floorplan-check
