@@ -170,15 +170,17 @@ Plan review
      - Registers behind a clock gate whose enable is low never see the synchronous reset.
      - minor
      - Every clock-gate enable is forced on during reset.
-     - four-state reset simulation (no control output unknown after reset)
-     - not yet run
+     - four-state reset simulation (``make fourstate``: both resets, each first, each alone;
+       no control output and none of about 880 reset registers unknown after reset)
+     - passes
    * - R18
      - ``scan_en`` and the chains, taken through the edge registers like functional ports, shift
        wrongly or arrive a cycle late.
      - minor
      - Scan nets are exempt from the registered-boundary rule.
-     - scan shift simulation (every chain at the top pins)
-     - not yet run
+     - scan shift simulation (``make scan-shift-port`` and ``make scan-shift-top``: a pattern
+       through every chain from its top pin)
+     - passes on the routed partition (4 chains of 1,109 flops) and on a placed top (36 chains)
    * - R19
      - A 10 um east strip is 77% full with the egress FIFOs and output registers.
      - minor
@@ -191,7 +193,7 @@ Plan review
      - minor
      - 1,000 to 2,000 hold buffers are counted in the partition's estimate.
      - placement run (cell count and utilization of the partition)
-     - not yet run; hold buffers come with the clock tree
+     - passes: 52.1% utilization of the routed partition (53 +- 2), hold buffers included
 
 The same reading found these parts of the plan to hold: the buffer banking against the rate, the
 time-plus-lead release rule, the release decided by cycle 5, the partition and macro areas, the

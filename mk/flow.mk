@@ -29,7 +29,7 @@ TOP_GP_ODB = $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
   PORT_ABSTRACT_DIR=$(PORT_RESULTS)
 
-.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-gds port-abstract
+.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-gds port-abstract
 .PHONY: top-synth top-floorplan top-gp top-checks ci-flow pictures
 
 port-synth:
@@ -58,6 +58,12 @@ port-route:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
 	  REPORT_STAGE=5_1_grt
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-eco
+
+# Hold and setup repair on the routed partition, with extracted parasitics,
+# and a new detailed route. It rewrites 5_route.odb from 5_3_fillcell.odb.
+port-eco:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
 	  REPORT_STAGE=5_route
 

@@ -1,0 +1,71 @@
+=====================================
+Partition routing, sign-off and ECO
+=====================================
+
+Runs 11 and 12 took the partition from synthesis to GDS for the first time, on the RTL of commit
+702e64f, with the flow settings of that commit (8 threads, cores 0 to 7).
+
+Run 11: the stock route
+=======================
+
+Synthesis, placement and the clock tree repeated runs 8 and 9 exactly (29,481 cells after
+synthesis, +20.5 ps after placement repair, +4.4 ps after the tree, +7.4 ps at global route with no
+overflow). Detailed routing converged this time, from 10,840 violations after the first pass to 0
+after the last, in 37 minutes and 13.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 10840.
+    [INFO DRT-0199]   Number of violations = 1585.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+The stage report then crashed (signal 11 in ``sta::Properties::getProperty``). The report script
+summed the failing endpoints after a second ``find_timing_paths`` had freed them, which the earlier
+stages never showed because nothing failed there. The script now sums before it searches again.
+With extracted parasitics, read for each corner, the routed partition had:
+
+============================  =========
+figure                        run 11
+============================  =========
+setup WNS at SS               +9.8 ps
+hold at FF                    -1.8 ps (1 endpoint)
+hold at SS                    +17.6 ps
+cells, taps and fill aside    33,043
+cell area                     4,421.5 um2
+utilization (cells, macros)   52.1%
+SLVT share                    9.6%
+============================  =========
+
+``signoff run signoff/mcrs_port.toml`` on this database failed in six groups:
+
+* slack: hold -1.29 ps at FF in both modes, ``grant_start[24]`` to its input register;
+* electrical: 9 pins over the 0.32 ns slew limit, the worst 0.350 ns;
+* clocks: clock slew 97.4 ps at TT against 60 ps, at 15 register clock pins of one leaf;
+* gatesim: an assertion in ``mcrs_axi_regs`` fired at 1 ns in every run, before any reset;
+* mutants: the pending row had been cleared by the new testbench cases (nothing left to list);
+* record: no row yet in runs/signoff.csv.
+
+DRC, LVS, equivalence, crossings, power (61.3 mW), IR drop (0.51%), routing, coverage and bench
+passed.
+
+The clock slew came from the memory clock pins. After the tree, each is joined to the register
+leaf nearest its pin, and three memories of the west banks had no leaf closer than about 45 um, so
+one leaf buffer drove their clock pins at the bottom edge as well as its own registers. The
+gate-level assertion fired because every register, the bridge's reset among them, starts at a
+random value there. The RTL checks now wait until a reset has been held for 16 cycles.
+
+Run 12: the timing ECO
+======================
+
+``flow/common/eco_timing.tcl`` runs on the routed database as a stage of its own (``make
+port-eco``, part of ``make port-route``). It gives each leaf that drives memory clock pins a second
+buffer beside the first, on the same input net, for the memories alone, then repairs slew, setup
+and hold with extracted parasitics, legalizes only new and resized cells, and routes again.
+
+The first two attempts routed only the nets of changed cells. The router did not route around the
+wires already in the database and reported over a million violations after its first pass, once
+with guides on M6 to M9 because the routing layers are not kept in the database. Both were stopped.
+The third attempt failed its final placement check after routing: two cells resized while locked
+overlapped their neighbours. The script now frees resized cells before legalization, checks the
+placement before routing, sources the platform's routing-layer settings and routes the whole block
+again along the updated guides.
