@@ -13,8 +13,8 @@ include $(wildcard mk/*.mk)
 
 # Sign-off groups that need only the sources
 ci-function:
-	signoff run signoff/mcrs_port.toml -j $(JOBS) --only lock,design,bench,mutants --out build/ci/port_function
-	signoff run signoff/mcrs_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run signoff/mcrs_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/ci/port_function
+	signoff run signoff/mcrs_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Constraints and taps on the placed partition and the synthesized top
 ci-early: ci-flow top-synth

@@ -243,10 +243,13 @@ M5     One channel, ``RX_DELAY`` 1000 EQ, a grant at ``X+100`` whose length cove
        decoded rate (354 EQ), and a 300-block envelope arriving at one block per 1.18 EQ with its
        header 16 EQ late. No block is replaced by a filler and ``CLOSED`` stays 0.
 C1     Channel 1 grants at ``X+98`` and ``X+99``, ``RX_DELAY`` of channel 1 set to 1, channel 0 grant
-       at ``X+100``. At time base ``X+99`` channel 1's header (length 4) arrives, in the next cycle a
-       second channel 1 header with ``dec_burst_start``, and one to three cycles later (one run
-       each) channel 0's header. The envelopes leave as channel 1 ``X+98`` (closed, 4 fillers),
-       channel 1 ``X+99``, channel 0.
+       at ``X+100``. Channel 0 first sends an earlier envelope that ends in the cycle before its
+       next header, which keeps egress busy until channel 1's second header has queued. At time
+       base ``X+99`` channel 1's header (length 2) arrives, in the next cycle a second channel 1
+       header with ``dec_burst_start``, and one to three cycles later (one run each) channel 0's
+       header. The first channel 1 envelope leaves with both fillers in one cycle, so egress is
+       ready again while the second is fetched from its list. The envelopes leave as channel 0's
+       earlier one, channel 1 ``X+98`` (closed, 2 fillers), channel 1 ``X+99``, channel 0.
 C2     Channel 0 grants at ``X+100`` and ``X+110`` written at ``X``. A third grant at ``X+500`` is
        written so that it reaches the port between three cycles before and three cycles after the
        header for ``X+100``, one run per cycle. The headers for ``X+110`` and ``X+500`` are later

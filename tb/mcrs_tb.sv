@@ -183,11 +183,11 @@ module mcrs_tb;
   int jump_cycle = -1;
   bit [31:0] jump_value;
 
-  // Reset windows: the pin is low in [from, until)
-  int core_from = 0;
-  int core_until = 40;
-  int axi_from = 0;
-  int axi_until = 40;
+  // Reset windows: the pin is low in [from, until). Both pins start high for a few cycles, as at power-up.
+  int core_from = 8;
+  int core_until = 48;
+  int axi_from = 8;
+  int axi_until = 48;
 
   // Egress ready per stream: 0 high, 1 random, 2 stalls with pulses
   int ready_mode[STREAMS];
@@ -1096,7 +1096,9 @@ module mcrs_tb;
     wait_cycles(30);
     b = cycle + 700;
 
-    // Window edges: inside late and early, just outside late
+    // Window edges: inside late and early, just outside late and early. Two grants below the first are
+    // written one and six cycles after it, so the order check sees the last start both from the write stage
+    // and from its register.
     for (int p = 0; p < PORTS; p++) begin
       window = int'(model.ports[p].window);
       spacing = (2 * window + 40) * 272 / 100;
@@ -1105,8 +1107,11 @@ module mcrs_tb;
         s = stamp_at(p, c, at) - 32'(window - 4);
         envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE0}, 4, s);
         put_grant(cycle_of_time(s - 100) + 1, p, c, {4'(p), 4'(c), 8'hE7}, s - 5, 16'd20);
+        put_grant(cycle_of_time(s - 100) + 6, p, c, {4'(p), 4'(c), 8'hE8}, s - 3, 16'd20);
         at += spacing;
         envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE1}, 4, stamp_at(p, c, at) - 32'(window + 6));
+        at += spacing;
+        envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE3}, 4, stamp_at(p, c, at) + 32'(window + 6), -1, 110 + window);
         at += spacing;
         envelope_for_grant(p, c, at, {4'(p), 4'(c), 8'hE2}, 4, stamp_at(p, c, at) + 32'(window - 4));
       end
@@ -1116,9 +1121,11 @@ module mcrs_tb;
       for (int c = 0; c < 2; c++) begin
         expect_envelope(p, {4'(p), 4'(c), 8'hE0}, 1);
         expect_envelope(p, {4'(p), 4'(c), 8'hE1}, 0);
+        expect_envelope(p, {4'(p), 4'(c), 8'hE3}, 0);
         expect_envelope(p, {4'(p), 4'(c), 8'hE2}, 1);
       end
     end
+    check_all_ports();
 
     // Nine short envelopes a channel wait behind stalled streams, so each port can hold all 16 descriptors
     // once egress has taken its first ones
@@ -1141,6 +1148,107 @@ module mcrs_tb;
       for (int c = 0; c < 2; c++) begin
         for (int n = 0; n < 9; n++) begin
           expect_envelope(p, {4'(p), 4'(c), 8'hC0 + 8'(n)}, 1);
+        end
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // Channel 1's grant queue on every port, five grants deep: a header that skips the oldest grant and then
+  // one that takes the oldest are each decided while another grant is written. The write steps through
+  // eight cycles around its header, one port per cycle, and each port takes every step in one of eight
+  // rounds. The grant written beside the skip has bit 2 of its start set, and its header comes late in
+  // the window, so a start read from the wrong copy of the row leaves the header outside.
+  task automatic queue_on_every_port();
+    bit [31:0] x;
+    bit [31:0] late_start;
+    int skip_at;
+    int take_at;
+    int step;
+    bit [15:0] llid;
+    pacer pace;
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, 'h00, 32'd16);
+    end
+    for (int round = 0; round < 8; round++) begin
+      x = time_at(cycle + 40);
+      late_start = x + 190;
+      if (!late_start[2]) late_start += 4;
+      for (int p = 0; p < PORTS; p++) begin
+        llid = 16'hA000 | 16'(p << 9) | 16'(round << 5);
+        step = (p + round) % 8 - 4;
+        put_grant(cycle_of_time(x), p, 1, llid, x + 100, 16'd20);
+        skip_at = cycle_of_stamp(p, 1, x + 101);
+        envelope_for_grant(p, 1, skip_at, llid + 1, 2, x + 101);
+        take_at = cycle_of_stamp(p, 1, x + 130);
+        envelope_for_grant(p, 1, take_at, llid + 2, 2, x + 130);
+        envelope_for_grant(p, 1, cycle_of_stamp(p, 1, x + 160), llid + 3, 2, x + 160);
+        put_grant(skip_at + step, p, 1, llid + 4, late_start, 16'd20, 0, 1);
+        pace = make_pacer(cycle_of_stamp(p, 1, late_start + 14), 16, 5);
+        void'(send_envelope(p, 1, pace, llid + 4, 2));
+        put_grant(take_at + step, p, 1, llid + 5, x + 226, 16'd20, 0, 1);
+        pace = make_pacer(cycle_of_stamp(p, 1, x + 226), 16, 5);
+        void'(send_envelope(p, 1, pace, llid + 5, 2));
+      end
+      wait_until(cycle_of_time(x + 160));
+    end
+    drain(4000);
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        llid = 16'hA000 | 16'(p << 9) | 16'(round << 5);
+        expect_envelope(p, llid, 0);
+        for (int k = 1; k <= 5; k++) begin
+          expect_envelope(p, llid + 16'(k), 1);
+        end
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // Every port and channel: a grant whose header never comes holds the other channel only until it
+  // expires, and a burst-start that brings no header closes the open envelope at once, long before its
+  // deadline.
+  task automatic expiry_and_close_on_every_port();
+    bit [31:0] x;
+    int burst_at[PORTS][2];
+    pacer pace;
+    envelope e;
+    x = time_at(cycle + 40);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        put_grant(cycle_of_time(x + 32'(60 * c)) + 2 * p, p, c, {4'(p), 4'(c), 8'hF0}, x + 100 + 32'(60 * c), 16'd20);
+        envelope_for_grant(p, 1 - c, cycle_of_stamp(p, 1 - c, x + 130 + 32'(60 * c)), {4'(p), 4'(1 - c), 8'hF1}, 4,
+                           x + 130 + 32'(60 * c));
+      end
+    end
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        expect_prompt(must_find(p, {4'(p), 4'(c), 8'hF1}), 30, $sformatf("expiry port %0d channel %0d", p, 1 - c));
+      end
+    end
+    check_all_ports();
+
+    x = time_at(cycle + 40);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        pace = make_pacer(cycle_of_stamp(p, c, x + 100) + 3 * p, 16, 5);
+        void'(envelope_with_grant(p, c, pace, {4'(p), 4'(c), 8'hF2}, 10, 0, 100, 3, 0, 0, 0, 200));
+        burst_at[p][c] = pace.next();
+        put_block(p, c, burst_at[p][c], data_block(), 1'b1, 1'b0);
+      end
+    end
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        e = must_find(p, {4'(p), 4'(c), 8'hF2});
+        if (e != null) begin
+          if (!e.closed || e.data.size() != 3) begin
+            fail($sformatf("port %0d channel %0d: envelope not closed after 3 blocks by a burst-start", p, c));
+          end else if (e.last_out_cycle < 0 || e.last_out_cycle - burst_at[p][c] > 30) begin
+            fail($sformatf("port %0d channel %0d: envelope closed by a burst-start in cycle %0d left in cycle %0d", p, c,
+                           burst_at[p][c], e.last_out_cycle));
+          end
         end
       end
     end
@@ -1382,6 +1490,8 @@ module mcrs_tb;
     end
 
     release_on_every_port();
+    queue_on_every_port();
+    expiry_and_close_on_every_port();
 
     // Port 0 channel 1: grant starts just inside and just past the horizon of 2^30 EQ
     at = cycle + 10;
@@ -1487,6 +1597,8 @@ module mcrs_tb;
     int length;
     pacer pace;
     envelope e;
+    envelope first;
+    envelope second;
     start_up(32'h3000_0000 + seed * 32'h10_0000);
     b = cycle + 400;
 
@@ -1552,6 +1664,64 @@ module mcrs_tb;
         if (!e.closed || e.data.size() != 0) fail($sformatf("port %0d: envelope %h not closed before its data", e.port, e.llid));
       end
       if (e.port == 1 && e.llid == 16'h1A01 && e.cut < 0) fail("port 1: 700-block envelope not closed for space");
+    end
+    // The deadline alone closes 2A03, so its fillers leave before the next header arrives
+    for (int p = 2; p < PORTS; p += 4) begin
+      first = must_find(p, 16'h2A03);
+      second = must_find(p, 16'h2A04);
+      if (both_found(first, second) && (first.last_out_cycle < 0 || first.last_out_cycle >= second.header_cycle)) begin
+        fail($sformatf("port %0d: envelope closed at its deadline left in cycle %0d, the next header came in cycle %0d", p,
+                       first.last_out_cycle, second.header_cycle));
+      end
+    end
+    check_all_ports();
+    descriptors_behind_stall();
+  endtask
+
+  // Every port queues ten envelopes behind stalled streams, channel 1's in the top pool entries and
+  // channel 0's in the bottom ones, with positions that interleave the channels. The first envelope is
+  // longer than the egress credits, so channel 1's first stays in its head register while the rest queue.
+  // Channel 1's queued descriptors are finished long before they are fetched while channel 0 still writes
+  // blocks, and a 40-block envelope of channel 0 leaves between channel 1's first and second while
+  // channel 1 takes new descriptors for envelopes that arrive as the streams move again.
+  task automatic descriptors_behind_stall();
+    localparam int STALL = 320;
+    int b;
+    int at;
+    int lengths[5] = '{24, 40, 2, 2, 2};
+    int starts[5] = '{0, 85, 220, 235, 250};
+    int others[5] = '{10, 90, 110, 130, 150};
+    b = cycle + 300;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b - 10;
+      stall_until[k] = b + STALL;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 5; n++) begin
+        at = b + 3 * p + starts[n];
+        envelope_for_grant(p, 0, at, {4'(p), 4'h0, 8'hD0 + 8'(n)}, lengths[n], stamp_at(p, 0, at));
+        at = b + 3 * p + others[n];
+        envelope_for_grant(p, 1, at, {4'(p), 4'h1, 8'hD0 + 8'(n)}, 3, stamp_at(p, 1, at));
+      end
+      for (int n = 0; n < 6; n++) begin
+        at = b + 3 * p + STALL + 8 * n;
+        envelope_for_grant(p, 1, at, {4'(p), 4'h1, 8'hD8 + 8'(n)}, 1, stamp_at(p, 1, at));
+      end
+    end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 16; n++) begin
+        bit [15:0] llid;
+        envelope e;
+        llid = (n < 5) ? {4'(p), 4'h0, 8'hD0 + 8'(n)} : (n < 10) ? {4'(p), 4'h1, 8'hD0 + 8'(n - 5)}
+                                                                  : {4'(p), 4'h1, 8'hD8 + 8'(n - 10)};
+        e = must_find(p, llid);
+        if (e != null) begin
+          if (e.closed || e.delivered_real != e.length) begin
+            fail($sformatf("port %0d llid %h: %0d of %0d blocks delivered", p, llid, e.delivered_real, e.length));
+          end
+        end
+      end
     end
     check_all_ports();
   endtask
@@ -1788,10 +1958,15 @@ module mcrs_tb;
     read_at = cycle_of_time(x + 125);
 
     // C1, ports 4 to 6: channel 0's header one to three cycles after channel 1's burst-start
+    // Channel 0 sends an earlier envelope up to the cycle before its next header, which keeps egress busy
+    // until channel 1's second header has queued behind its first. The first then leaves with both its
+    // fillers in one cycle, so egress is ready again while the second is still being fetched from the
+    // list, and channel 0 must not go in that cycle.
     x = base + 250;
     h = cycle_of_time(x + 99);
     for (int k = 1; k <= 3; k++) begin
-      envelope_for_grant(3 + k, 1, h, 16'h02C1, 4, x + 98, -1, 100, 0);
+      envelope_for_grant(3 + k, 0, h - 21, 16'h01C0, 21 + k, stamp_at(3 + k, 0, h - 21), -1, 100, -1, 0, 1, 1);
+      envelope_for_grant(3 + k, 1, h, 16'h02C1, 2, x + 98, -1, 100, 0);
       envelope_for_grant(3 + k, 1, h + 1, 16'h02C2, 8, x + 99, -1, 100, -1, 1);
       envelope_for_grant(3 + k, 0, h + 1 + k, 16'h01C1, 8, x + 100);
     end
@@ -1840,6 +2015,7 @@ module mcrs_tb;
       if (first != null) begin
         if (!first.closed || first.data.size() != 0) fail($sformatf("C1 port %0d: first envelope not closed empty", p));
       end
+      expect_before(must_find(p, 16'h01C0), first, "C1");
       expect_before(first, second, "C1");
       expect_before(second, third, "C1");
       expect_count(p, 1, CLOSED, 1, "C1");
