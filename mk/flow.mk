@@ -25,12 +25,21 @@ PORT_FINAL_ODB = $(PORT_RESULTS)/6_final.odb
 TOP_RESULTS = $(FLOW_BUILD)/mcrs_top/results/asap7/mcrs_top/$(FLOW_VARIANT)
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_GP_ODB = $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+
+# The top reads the partition's abstract from its own run unless it is
+# pointed at another copy, which then has no rule to rebuild it.
+PORT_ABSTRACT_DIR ?= $(PORT_RESULTS)
+TOP_ABSTRACT = $(addprefix $(PORT_ABSTRACT_DIR)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib)
+
+TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
-  PORT_ABSTRACT_DIR=$(PORT_RESULTS)
+  PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-gds top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -89,14 +98,57 @@ $(PORT_ABSTRACT) &: $(ABSTRACT_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl
 port-abstract: $(ABSTRACT_ODB)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PORT_ABSTRACT)
 
-top-synth: $(PORT_ABSTRACT)
+top-synth: $(TOP_ABSTRACT)
 	$(TOP_FLOW) synth
 
-top-floorplan: $(PORT_ABSTRACT)
+top-floorplan: $(TOP_ABSTRACT)
 	$(TOP_FLOW) floorplan
 
-top-gp: $(PORT_ABSTRACT)
+top-gp: $(TOP_ABSTRACT)
 	$(TOP_FLOW) 3_3_place_gp
+
+# Top through timing repair after placement, at SS and FF
+top-place: $(TOP_ABSTRACT)
+	$(TOP_FLOW) place_repair_timing
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=3_7_report_top \
+	  REPORT_STAGE=3_6_place_repair_timing
+
+top-cts: $(TOP_PLACED_ODB)
+	cp $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_2_report \
+	  REPORT_STAGE=4_cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=4_2_report_top \
+	  REPORT_STAGE=4_cts
+
+top-route:
+	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
+	  REPORT_STAGE=5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_1_report_top \
+	  REPORT_STAGE=5_1_grt
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
+	  REPORT_STAGE=5_route
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_4_report_top \
+	  REPORT_STAGE=5_route
+
+# The top's layout holds the partition's, so its GDS waits for the routed
+# partition.
+top-gds: $(TOP_PORT_GDS)
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_FLOW) do-gds
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_2_report \
+	  REPORT_STAGE=6_final
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=6_2_report_top \
+	  REPORT_STAGE=6_final
+
+$(TOP_PLACED_ODB): $(TOP_ABSTRACT)
+	$(TOP_FLOW) place_repair_timing
+
+$(TOP_FINAL_ODB): $(TOP_PLACED_ODB)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-cts top-route top-gds
 
 # The CI checks on the top's global placement
 top-checks: top-gp
@@ -110,7 +162,7 @@ pictures: $(PORT_PLACED_ODB) $(TOP_GP_ODB)
 	$(PICTURE) $(PORT_PLACED_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_placed.png
 	$(PICTURE) $(TOP_GP_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_placed.png
 
-$(TOP_GP_ODB): $(PORT_ABSTRACT)
+$(TOP_GP_ODB): $(TOP_ABSTRACT)
 	$(TOP_FLOW) 3_3_place_gp
 
 # Global placement of the partition, then the checks that CI holds it to

@@ -59,17 +59,17 @@ reason = "asynchronous reset pins, each sampled only by its own two-flop reset s
 # We take the chip grid above the top to feed each rail on a 54 um lattice
 # (five M7 strap pitches), VSS half a lattice step east of VDD, in three rows:
 # the middle of the lower partitions, the spine and the middle of the upper
-# partitions. Each point stands on the nearest M7 strap of its rail, at the
-# strap offsets of the top's grid (core straps in the strips and the spine,
-# the partitions' macro grid over them).
+# partitions. The top's M7 straps run the whole height of the die at a
+# 10.8 um pitch, over the partitions too, so every point stands on the
+# centre line of a strap of its own rail.
 [power.sources]
 VDD = [
-  ["M7", 21.976, 39.96], ["M7", 75.976, 39.96], ["M7", 129.976, 39.96], ["M7", 183.976, 39.96], ["M7", 246.184, 39.96], ["M7", 300.184, 39.96], ["M7", 354.184, 39.96], ["M7", 405.592, 39.96], ["M7", 459.592, 39.96], ["M7", 513.592, 39.96], ["M7", 567.592, 39.96], ["M7", 619, 39.96], ["M7", 673, 39.96], ["M7", 727, 39.96], ["M7", 779.704, 39.96],
+  ["M7", 23.704, 39.96], ["M7", 77.704, 39.96], ["M7", 131.704, 39.96], ["M7", 185.704, 39.96], ["M7", 239.704, 39.96], ["M7", 293.704, 39.96], ["M7", 347.704, 39.96], ["M7", 401.704, 39.96], ["M7", 455.704, 39.96], ["M7", 509.704, 39.96], ["M7", 563.704, 39.96], ["M7", 617.704, 39.96], ["M7", 671.704, 39.96], ["M7", 725.704, 39.96], ["M7", 779.704, 39.96],
   ["M7", 23.704, 93.96], ["M7", 77.704, 93.96], ["M7", 131.704, 93.96], ["M7", 185.704, 93.96], ["M7", 239.704, 93.96], ["M7", 293.704, 93.96], ["M7", 347.704, 93.96], ["M7", 401.704, 93.96], ["M7", 455.704, 93.96], ["M7", 509.704, 93.96], ["M7", 563.704, 93.96], ["M7", 617.704, 93.96], ["M7", 671.704, 93.96], ["M7", 725.704, 93.96], ["M7", 779.704, 93.96],
-  ["M7", 21.976, 147.96], ["M7", 75.976, 147.96], ["M7", 129.976, 147.96], ["M7", 183.976, 147.96], ["M7", 246.184, 147.96], ["M7", 300.184, 147.96], ["M7", 354.184, 147.96], ["M7", 405.592, 147.96], ["M7", 459.592, 147.96], ["M7", 513.592, 147.96], ["M7", 567.592, 147.96], ["M7", 619, 147.96], ["M7", 673, 147.96], ["M7", 727, 147.96], ["M7", 779.704, 147.96],
+  ["M7", 23.704, 147.96], ["M7", 77.704, 147.96], ["M7", 131.704, 147.96], ["M7", 185.704, 147.96], ["M7", 239.704, 147.96], ["M7", 293.704, 147.96], ["M7", 347.704, 147.96], ["M7", 401.704, 147.96], ["M7", 455.704, 147.96], ["M7", 509.704, 147.96], ["M7", 563.704, 147.96], ["M7", 617.704, 147.96], ["M7", 671.704, 147.96], ["M7", 725.704, 147.96], ["M7", 779.704, 147.96],
 ]
 VSS = [
-  ["M7", 53.704, 39.96], ["M7", 107.704, 39.96], ["M7", 161.704, 39.96], ["M7", 213.112, 39.96], ["M7", 267.112, 39.96], ["M7", 321.112, 39.96], ["M7", 375.112, 39.96], ["M7", 437.32, 39.96], ["M7", 491.32, 39.96], ["M7", 545.32, 39.96], ["M7", 596.728, 39.96], ["M7", 650.728, 39.96], ["M7", 704.728, 39.96], ["M7", 758.728, 39.96],
+  ["M7", 55.432, 39.96], ["M7", 109.432, 39.96], ["M7", 163.432, 39.96], ["M7", 217.432, 39.96], ["M7", 271.432, 39.96], ["M7", 325.432, 39.96], ["M7", 379.432, 39.96], ["M7", 433.432, 39.96], ["M7", 487.432, 39.96], ["M7", 541.432, 39.96], ["M7", 595.432, 39.96], ["M7", 649.432, 39.96], ["M7", 703.432, 39.96], ["M7", 757.432, 39.96],
   ["M7", 55.432, 93.96], ["M7", 109.432, 93.96], ["M7", 163.432, 93.96], ["M7", 217.432, 93.96], ["M7", 271.432, 93.96], ["M7", 325.432, 93.96], ["M7", 379.432, 93.96], ["M7", 433.432, 93.96], ["M7", 487.432, 93.96], ["M7", 541.432, 93.96], ["M7", 595.432, 93.96], ["M7", 649.432, 93.96], ["M7", 703.432, 93.96], ["M7", 757.432, 93.96],
-  ["M7", 53.704, 147.96], ["M7", 107.704, 147.96], ["M7", 161.704, 147.96], ["M7", 213.112, 147.96], ["M7", 267.112, 147.96], ["M7", 321.112, 147.96], ["M7", 375.112, 147.96], ["M7", 437.32, 147.96], ["M7", 491.32, 147.96], ["M7", 545.32, 147.96], ["M7", 596.728, 147.96], ["M7", 650.728, 147.96], ["M7", 704.728, 147.96], ["M7", 758.728, 147.96],
+  ["M7", 55.432, 147.96], ["M7", 109.432, 147.96], ["M7", 163.432, 147.96], ["M7", 217.432, 147.96], ["M7", 271.432, 147.96], ["M7", 325.432, 147.96], ["M7", 379.432, 147.96], ["M7", 433.432, 147.96], ["M7", 487.432, 147.96], ["M7", 541.432, 147.96], ["M7", 595.432, 147.96], ["M7", 649.432, 147.96], ["M7", 703.432, 147.96], ["M7", 757.432, 147.96],
 ]

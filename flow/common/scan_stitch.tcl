@@ -9,9 +9,17 @@
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 5.4]
 
+# A level with its scan pins on the west edge (SCAN_PORT_EDGE = west) is
+# laid out on its side: x and y trade places, so the strips become
+# horizontal stripes and both ends of each chain come to the west edge.
 proc flop_location { inst } {
   set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { [info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) == "west" } {
+    return [list $y $x]
+  }
+  return [list $x $y]
 }
 
 # Order a list of {inst x y} along bands of y, alternating in x

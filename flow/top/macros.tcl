@@ -37,6 +37,56 @@ dict for {port inst} $partitions {
     set y $edge
     set orientation MX
   }
+  # The pin script places the partitions once already, and place_macro
+  # counts a placed instance as an overlap with itself.
+  $inst setPlacementStatus NONE
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
+
+
+# Region of the east FIFOs
+# Without timing-driven placement the placer is free to slide a stream's
+# east FIFO anywhere along its path, and it put stream 0's at x = 121 um with
+# a 700 um wire to its pins. Every east FIFO and output register is held to
+# the east strip. The region is inclusive, so other cells may share it. Only
+# registers keep their module's name, so the logic between them follows by
+# wire length. Regions for the hop registers as well made the placer diverge.
+proc pipeline_region { name box prefixes } {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if { $region == "NULL" } {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    odb::dbGroup_create $region $name
+  }
+  set group [lindex [$region getGroups] 0]
+
+  # The scan swap replaces every flop after the floorplan, so members are
+  # added again each time this runs.
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] != "NULL" } {
+      continue
+    }
+    foreach prefix $prefixes {
+      if { [string equal -length [string length $prefix] $prefix [$inst getName]] } {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  set members [llength [$group getInsts]]
+  if { $members == 0 } {
+    utl::error FLW 942 "Region $name has no cells under $prefixes."
+  }
+  utl::info FLW 943 "Region $name: $members cells."
+}
+
+set core [$block getCoreArea]
+set east_prefixes {}
+for { set stream 0 } { $stream < 4 } { incr stream } {
+  lappend east_prefixes "g_stream\\\[$stream\\\].u_east."
+}
+set east_edge [[[dict get $partitions 3] getBBox] xMax]
+pipeline_region east_strip [list $east_edge [$core yMin] [$core xMax] [$core yMax]] $east_prefixes

@@ -5,7 +5,10 @@
 
 set block [ord::get_db_block]
 
-# Partition halves from the placed partitions
+# Partition halves
+# The pins are constrained in the floorplan step, ahead of macro placement,
+# so the partitions are placed here first, where macros.tcl will put them.
+source $::env(MACRO_PLACEMENT_TCL)
 set halves {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "mcrs_port"
