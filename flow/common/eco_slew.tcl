@@ -9,12 +9,12 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_eco_slew_input.spef
-write_spef $spef
+# Parasitics of the routed stage, as its report extracted them
+# Extraction in this session would reorder the wires that the database then
+# keeps: a database written after it lost vias and wires in the GDS, and
+# sign-off found thousands of spacing and enclosure errors.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_report.spef
 }
 
 # Pins within 10% of the limit
