@@ -606,6 +606,21 @@ inner banks they cut the core above the banks off from the middle, and global ro
 detour below them. The channels between banks hold no rows, only the buffers that carry each bank
 pin out to the open core.
 
+The routed partition (run 12 of the runs table) has 4,432 um2 of cells and 37 um2 of taps, which
+with the macros' 3,562 um2 make 8,031 um2, or 52.1% of the 15,407 um2 core. At exactly 53% the core
+would be 15,153 um2. We keep the height, which the banks, the grant tables above them and the
+top's rows fix, so the core narrows to 15,153 / 85.32 = 177.60 um, or 177.552 um on the 0.432 um
+grid (15,149 um2, 53.0%). That gives the outline below. The die shrinks by the four partitions'
+3.024 um each, with the strips and channels as built.
+
+=====================  ======================  ============  ======================  ============
+level                  as built (um)           area (um2)    at 53% (um)             area (um2)
+=====================  ======================  ============  ======================  ============
+partition core         180.576 x 85.32         15,407        177.552 x 85.32         15,149
+partition outline      181.44 x 86.4           15,676        178.416 x 86.4          15,415
+die                    802.224 x 189.0         151,620       790.128 x 189.0         149,334
+=====================  ======================  ============  ======================  ============
+
 Channel 0 runs in the west half and channel 1 in the east half. Each half's two banks are four
 SRAMs in a row, because two 42 um SRAMs cannot stack in 80 um. They sit at the outer end of the
 half, flush with the spine-side edge, with their pin edges toward the centre (the SRAM pins are all

@@ -26,6 +26,13 @@ run   level   source                       stage      setup WNS  TNS    hold    
 9     port    run 7 continued              global     +7.4       0      +9.0    0         --   33,043  4,421.5
                                            route
 10    port    commit 7cd41cd (CI)          placed     +20.5      0      --      --        --   30,513  4,083.9
+11    port    commit 702e64f               routed     +9.8       0      -1.8    0         0    33,043  4,421.5
+12    port    run 11 and ECO (a5eac2b)     routed     +14.9      0      +2.8    0         0    33,131  4,431.6
+13    top     working tree 00:30           placed     -331.6     -4792  +0.4    --        --   37,826  8,259.0
+14    top     run 13 continued             clock      -373.5     -15763 -218.8  --        --   52,298  9,654.5
+                                           tree
+15    top     run 14 continued             global     --         --     --      stopped   --   --      --
+                                           route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
 
 Notes on the runs:
@@ -51,3 +58,10 @@ Notes on the runs:
   Its cell count is the flow's own instance count, taps and end caps included, unlike runs 1 to 9.
   The floorplan check read 49.4% utilization on its global placement, under the 53 +- 2 target,
   which stands in signoff/pending.
+* Runs 11 and 12 are recorded in port-route.rst. Run 11 routed the partition with no violation
+  left, and sign-off of it failed on one hold endpoint (-1.29 ps), slew and clock slew. Run 12 is
+  the timing ECO and the slew ECO on that database, as scripted stages of ``make port-route``.
+  Its DRC count is that of the detailed router and of sign-off's drc check, which passed.
+* Runs 13 to 15 are recorded in top-flow.rst. They used partition views written from the routed
+  partition of run 11, so their figures are estimates. Run 13's hold figure is with ideal clocks.
+  Global routing of run 15 was stopped after eight rounds with the overflow not falling.

@@ -1,0 +1,85 @@
+===========================================
+First flat timing and the partition budgets
+===========================================
+
+Flat timing joins both levels in one OpenSTA session (``make flat-timing``): the top's netlist
+with the eight partitions as instances of one partition netlist, the top's parasitics, and the
+partition's parasitics read once for each instance with ``read_spef -path``. It judges all eight
+contexts from one partition database, per instance and per port group, in each mode and corner.
+
+The first run used the routed partition after the ECO of run 12 (extracted) and the top's clock-tree database of
+run 14 (parasitics estimated from placement, clocks propagated), in the ``func`` mode at SS. The
+top has no routed database yet, so these figures are estimates, and the rebudget that the
+specification asks for, from flat timing with extracted parasitics at both levels, has not been
+made. The budgets below are still the first set.
+
+======  ======  ===============  ==============  ========================  =======================
+mode    corner  worst setup      worst hold      partition inside, setup   partition inside, hold
+                (ps)             (ps)            (ps)                      (ps)
+======  ======  ===============  ==============  ========================  =======================
+func    SS      -419.8           -369.1          +62.2                     +22.6
+func    FF      -321.4           -233.6          +422.4                    +2.8
+shift   SS      +731.1           -369.1          --                        --
+shift   FF      +799.2           -233.6          --                        --
+======  ======  ===============  ==============  ========================  =======================
+
+The worst hold in both modes lies in the top alone, on paths from ``scan_in`` pins into the top's
+own registers, which the top's hold repair did not finish (run 14 left 1,671 endpoints failing at
+FF). Inside the partition, every instance has exactly the partition's own slack, as one database
+should give.
+
+Budgets
+=======
+
+==========================================  ===========================  =============
+port group                                  budget (func)                after
+==========================================  ===========================  =============
+decoder inputs (``dec_*``)                  424 ps input delay           not yet made
+time base and grants (``time_base``,        470.59 ps input delay        not yet made
+``grant_*``)
+egress (``eg_*`` out, ``eg_credit`` in)     470.59 ps output and input   not yet made
+register bus (``reg_*``)                    470.59 ps input and output   not yet made
+reset (``rst_n``)                           470.59 ps input delay        not yet made
+scan (``scan_*``)                           470.59 ps input and output   not yet made
+==========================================  ===========================  =============
+
+Worst flat slack per instance
+=============================
+
+Setup / hold in ps at SS, through each port group at the loads across the boundary, ``func`` mode.
+The hold figures here are at SS. Inside the partition every instance has the same slack, +62.2 ps
+setup and +22.6 ps hold, which is the partition's own figure.
+
+========  ==============  ==============  ==============  ==============  ==============  ==============
+instance  decoder         grant           egress          register        scan            reset
+========  ==============  ==============  ==============  ==============  ==============  ==============
+u_port0   20.8 / 43.1     128.5 / 141.5   259.5 / -15.3   261.4 / 134.4   9.2 / 108.7     -85.9 / 656.9
+u_port1   112.4 / -43.2   430.1 / 73.5    193.3 / 54.2    410.3 / 85.2    -78.9 / 119.2   259.7 / 376.0
+u_port2   61.4 / -2.7     457.6 / 122.6   -12.3 / 6.9     434.2 / 98.1    -419.8 / 261.4  222.1 / 408.2
+u_port3   28.8 / -15.3    2.6 / 207.1     388.6 / -2.4    169.5 / 228.0   -385.9 / 407.9  143.2 / 475.2
+u_port4   23.0 / 56.0     96.0 / 171.3    32.0 / -13.7    234.9 / 103.4   -18.5 / 112.6   -113.5 / 687.1
+u_port5   45.0 / 1.5      366.5 / 116.7   231.1 / -5.1    408.8 / 49.8    -56.8 / 158.3   220.2 / 420.0
+u_port6   39.9 / 1.5      437.6 / 148.9   -62.3 / -1.3    431.3 / 73.4    -395.4 / 261.8  199.9 / 433.4
+u_port7   40.4 / -14.6    2.6 / 208.0     384.5 / 0.3     167.1 / 231.9   -396.5 / 411.6  137.9 / 479.8
+========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The late clock arrival at each instance's port registers, against the spine registers they meet,
+differed by -62.5 ps (``u_port3``) to +148.3 ps (``u_port6``). The partition's insertion delay was
+209 ps in every instance.
+
+What the figures say
+====================
+
+* Scan misses most, in ``func``: the partitions' ``scan_in`` and ``scan_out`` run straight to the
+  west pins, up to 700 um, against the 470.59 ps scan budget. These ports carry no function in
+  that mode, so a budget change is not the fix. The choice is between pins for the chains nearer
+  the partitions and timing the scan ports in ``shift`` alone, which needs its written proof.
+* The reset from the spine misses by up to 114 ps in ``u_port0`` and ``u_port4``, and egress by up
+  to 62 ps in ``u_port6``. The top's placement has not been repaired with propagated clocks, so
+  these belong to the top's own clock balance (up to 148 ps apart) as much as to the budget.
+* The decoder inputs miss hold by up to 43 ps at SS, at the top's input buffers, which the top's
+  hold repair has not yet treated with the tree in place.
+* The top's own worst path (-231.5 ps) ends at a clock-gate enable of a merge receive FIFO.
+
+The annotation check failed too: 1,364 drivers were only partly annotated, because the top's
+parasitics were estimated rather than extracted.

@@ -16,46 +16,51 @@ along the spine-side edge and the grant tables in the north corners, and the top
 at global placement, with the eight partitions, the spine and the strips. Both pictures are drawn
 by `flow/common/picture.py` (`make pictures`).
 
-**Status: not signed off.** Both levels are placed at 941.18 ps from the full-size RTL. The
-partition has been taken through its clock tree and global routing once; detailed routing, GDS,
-the top's clock tree and routing, flat timing and the full `signoff run` have not been done. Open
-items are listed in `signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS with a scripted timing ECO, and its
+`signoff run` fails only where the last run lists it (see below). The top is placed with its own
+clock trunk and tree, but its global routing does not converge, so it has no routed database, no
+GDS and no extracted parasitics, and its `signoff run` fails on every layout check. Flat timing has
+run on the routed partition and the top's clock-tree database with estimated top parasitics. The
+rebudget and the RTL freeze wait for a routed top. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941.18 ps at SS, 0.63 V, 100 C, OCV | placed partition setup WNS +20.5 ps, TNS 0 | placement run, commit 7cd41cd (run 10) |
-| partition cells | 25,000 planned, 50,000 ceiling | 29,427 at first synthesis | runs/port-synthesis-depth.rst |
-| top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis | CI top synthesis, commit 7cd41cd |
-| partition utilization | 53% | 49.4% at global placement (open); 51.7% of cells and macros after the clock tree, taps aside (run 8) | placement run |
-| SLVT share | at most 28% of cells | 10.1% (run 7) | placement run |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um (top floorplan script) | floorplan check |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +62.2 ps | `signoff run`, routed partition, run 12 |
+| partition hold, FF with OCV | slack at least 0 | +2.8 ps | `signoff run`, run 12 |
+| partition cells | 25,000 planned, 50,000 ceiling | 29,471 at synthesis, 33,131 routed | run 12 |
+| top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis | CI top synthesis |
+| partition utilization | 53% | 52.1% (cells, taps and macros over the core) | `flow/check/targets.py`, run 12 |
+| partition outline at 53% | reported at RTL freeze | 178.416 x 86.4 um (die 790.128 x 189 um) | doc/spec.rst, Floorplan |
+| SLVT share | at most 28% of cells | partition 9.6% (run 12), top 9.8% placed (run 13) | `targets.py`, runs/top-flow.rst |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `targets.py` |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| tracker depth | 16 to 28 | 16 | runs/port-synthesis-depth.rst |
-| static IR drop | 1.0% partition, 1.5% top | not measured | no routed database yet |
-| flat timing, both modes and corners | pass for every instance | not run | no routed database yet |
+| partition IR drop | 1.0% | 0.51% (estimate, typical-only memory power) | `signoff run`, run 11 |
+| top IR drop | 1.5% | not measured | no routed top |
+| flat timing, both modes and corners | pass for every instance | fails (estimate) | runs/flat-timing.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+| mutants | 85% | partition 30 of 30, top 28 of 30 | CI |
 
 ## What is open
 
-* Mutants: the testbench catches 25 of 30 mutants drawn in the partition and 23 of 30 at the top
-  (bar 26). Most survivors sit in port instances that the directed cases reach only in part.
-* The partition's detailed routing has not finished. The first attempt was still in its first
-  iteration with 6,061 violations after 14 minutes, so the bank arrangement may need more room
-  for routing. Fill, GDS, the routed abstract, the top's clock tree and routing, flat timing across
-  the levels, the rebudget, IR drop and the full `signoff run` are still to come.
-* The top is placed without timing-driven placement (it diverged, see runs/top-global-placement.rst)
-  and its timing has not been judged. An estimate of the merge alone, before placement, was 169 ps
-  short, in the fan-out of the source select into the output register.
-* The grant checker's margin is small: about +7 ps in a unit estimate at SS before placement.
-* Not yet written: the four-state reset simulation (R17), the scan shift simulation through every
-  chain (R18), coverage in CI, and the top-level mode of the floorplan check on the placed top.
-* Protocol case C1 of the testbench does not catch the fault it was written for (channel 0 is not
-  held back while channel 1 fetches its next head), because in this RTL the fetch cycle never
-  arises in that stimulus.
-* The size estimates were low: the partition is about 29,400 cells at first synthesis against
-  25,000 planned, and the top about 29,700 against 16,000 (its ceiling is 32,000).
+* The top's global routing does not converge: the overflow lies over the partitions and in the
+  east strip, nearly all of it horizontal (runs/top-flow.rst). Detailed routing, fill, GDS, the
+  top's sign-off, IR drop and extracted flat timing wait for it.
+* Flat timing with the top estimated fails at the top's own merge (clock-gate enables, -232 ps), on
+  the partitions' `scan_in` and `scan_out` ports in `func` (up to -420 ps, 700 um from the west
+  pins), on the reset from the spine (-114 ps), and on hold at decoder inputs (-43 ps). The clock at
+  the port registers differs from the spine registers' by -63 to +148 ps.
+* The rebudget of the partition ports has not been made, because the first flat timing with
+  extracted parasitics at both levels has not run. runs/flat-timing.rst has the budgets and the
+  first estimated slacks per instance and port group.
+* RTL freeze is not declared: the top's timing may still call for RTL changes (the merge's
+  clock-gate enables above).
+* The top's mutants: 28 of 30 are caught. The two survivors (a guard one EQ larger in one port, pool
+  entry 12 of one port) are described in signoff/pending.
+* The scan shift simulation of the top ran on a placed top of a working-tree run, not on a routed
+  one.
 
 ## Layout of the repository
 
@@ -77,10 +82,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the partition through global
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global
 placement with the flow's checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), `signoff run --early` on the placed partition and on the top's
-synthesized netlist, and the floorplan and scan check. Other targets:
+synthesized netlist, the floorplan and scan check, the four-state reset simulation, the scan shift
+simulation of the placed partition and the bad inputs of the project's checks. Other targets:
 
 | target | what it does |
 |---|---|
@@ -89,6 +95,12 @@ synthesized netlist, and the floorplan and scan check. Other targets:
 | `make port-place` | the partition through placement and timing repair at SS |
 | `make port-abstract` | LEF and Liberty of the placed partition, one corner a session |
 | `make top-gp` | the top through global placement, the partitions as macros |
+| `make port-route`, `port-eco`, `port-gds` | the partition's routing, its timing ECO and its GDS |
+| `make top-place`, `top-cts`, `top-route`, `top-gds` | the top's later stages |
+| `make fourstate`, `scan-shift-port`, `scan-shift-top` | the four-state reset simulation and the scan shift simulations |
+| `make flat-timing`, `targets` | flat timing across both levels, and the targets that `signoff` does not measure |
+| `make signoff` | both levels to GDS, `signoff run` at both levels and the project's checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for integration, into `build/handoff` |
 
 ## Tools
 
