@@ -157,10 +157,10 @@ top-checks: top-gp
 
 # Layout pictures for the documents
 PICTURE = openroad -python -exit $(FLOW_ROOT)/flow/common/picture.py
-pictures: $(PORT_PLACED_ODB) $(TOP_GP_ODB)
+pictures: $(PORT_FINAL_ODB)
 	mkdir -p $(FLOW_ROOT)/doc/images
-	$(PICTURE) $(PORT_PLACED_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_placed.png
-	$(PICTURE) $(TOP_GP_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_placed.png
+	$(PICTURE) $(PORT_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_routed.png
+	$(PICTURE) $(TOP_RESULTS)/4_cts.odb $(FLOW_ROOT)/doc/images/mcrs_top_cts.png
 
 $(TOP_GP_ODB): $(TOP_ABSTRACT)
 	$(TOP_FLOW) 3_3_place_gp

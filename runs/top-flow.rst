@@ -222,6 +222,14 @@ columns. That has to be understood (the abstract's obstructions and the M6
 straps) before detailed routing is worth its time, so the run was stopped
 there.
 
+The picture of run 14's clock-tree database (doc/images/mcrs_top_cts.png, drawn by
+``flow/common/picture.py``) shows where the demand comes from. Nearly all of the top's 52,000
+cells sit in the 11.88 um spine, packed along its whole length, and in the east strip, while the
+channels within the rows hold almost nothing. The merge FIFOs and the eastward pipeline of all
+four streams run along the spine, so their horizontal wiring has only the spine's tracks and M6
+over the partitions. The next run should spread the merge receive FIFOs into the channels of
+their columns and judge the result at global route before detailed routing.
+
 Not done
 --------
 

@@ -9,12 +9,12 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Placed partition](doc/images/mcrs_port_placed.png)
 
-![Top at global placement](doc/images/mcrs_top_placed.png)
+![Top after its clock tree](doc/images/mcrs_top_cts.png)
 
 The partition (181.44 x 86.4 um) after placement in run 7 of the runs table, with its eight banks
 along the spine-side edge and the grant tables in the north corners, and the top (802.2 x 189 um)
-at global placement, with the eight partitions, the spine and the strips. Both pictures are drawn
-by `flow/common/picture.py` (`make pictures`).
+after its clock tree in run 14, with the eight partitions and the top's cells packed into the
+spine and the east strip. Both pictures are drawn by `flow/common/picture.py`.
 
 **Status: not signed off.** The partition is routed to GDS with a scripted timing ECO, and its
 `signoff run` fails only where the last run lists it (see below). The top is placed with its own
