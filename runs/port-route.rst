@@ -69,3 +69,27 @@ The third attempt failed its final placement check after routing: two cells resi
 overlapped their neighbours. The script now frees resized cells before legalization, checks the
 placement before routing, sources the platform's routing-layer settings and routes the whole block
 again along the updated guides.
+
+The timing ECO then routed clean (10,861 violations after the first pass, 0 after the last) and
+left setup at +14.9 ps and hold at +2.8 ps at FF in the flow's report. Sign-off of that database
+failed only on slew, by 0.2 ps at two pins (0.3202 ns against 0.32). ``flow/common/eco_slew.tcl``
+moves the drivers of pins within 10% of the limit to the SLVT flavour of the same cell, with no
+change of wires. Its first version extracted parasitics in its own session and wrote the database
+afterwards, and the next sign-off found 4 wires missing from the GDS and thousands of corner
+spacing and via enclosure errors, none of which the database had before. It now reads the stage
+report's parasitics instead, and the whole ECO was run again from the routed database.
+
+==========================  =========  ==========  ===================
+figure (sign-off)           run 11     run 12      bar
+==========================  =========  ==========  ===================
+setup, SS with OCV          +64.6 ps   +62.2 ps    at least 0
+hold, FF                    -1.29 ps   +2.8 ps     at least 0
+worst data slew             0.350 ns   under 0.32  0.32 ns
+clock slew, TT              97.4 ps    under 60    60 ps
+IR drop                     0.51%      0.45%       1.0% (partition share)
+power                       61.3 mW    61.3 mW     --
+verdict                     FAIL       PASS        --
+==========================  =========  ==========  ===================
+
+``signoff run signoff/mcrs_port.toml --record`` gave SIGNOFF PASS on run 12, with every check
+passing or not applicable, and wrote runs/signoff.csv.

@@ -61,7 +61,8 @@ Notes on the runs:
 * Runs 11 and 12 are recorded in port-route.rst. Run 11 routed the partition with no violation
   left, and sign-off of it failed on one hold endpoint (-1.29 ps), slew and clock slew. Run 12 is
   the timing ECO and the slew ECO on that database, as scripted stages of ``make port-route``.
-  Its DRC count is that of the detailed router and of sign-off's drc check, which passed.
+  Its DRC count is that of the detailed router and of sign-off's drc check, which passed. Sign-off
+  of run 12 gave SIGNOFF PASS.
 * Runs 13 to 15 are recorded in top-flow.rst. They used partition views written from the routed
   partition of run 11, so their figures are estimates. Run 13's hold figure is with ideal clocks.
   Global routing of run 15 was stopped after eight rounds with the overflow not falling.

@@ -7,27 +7,28 @@ bonded link comes back together. It is built as one hardened partition, `mcrs_po
 times, and a top level, `mcrs_top`, with the grant and time-base distributor, four egress streams
 that each merge two ports, and the AXI4-Lite registers.
 
-![Placed partition](doc/images/mcrs_port_placed.png)
+![Routed partition](doc/images/mcrs_port_routed.png)
 
 ![Top after its clock tree](doc/images/mcrs_top_cts.png)
 
-The partition (181.44 x 86.4 um) after placement in run 7 of the runs table, with its eight banks
-along the spine-side edge and the grant tables in the north corners, and the top (802.2 x 189 um)
+The partition (181.44 x 86.4 um) routed, after the ECO of run 12 in the runs table, with its eight
+banks along the spine-side edge and the grant tables in the north corners, and the top (802.2 x 189 um)
 after its clock tree in run 14, with the eight partitions and the top's cells packed into the
-spine and the east strip. Both pictures are drawn by `flow/common/picture.py`.
+spine and the east strip. Both pictures are drawn by `flow/common/picture.py` (`make pictures`).
 
-**Status: not signed off.** The partition is routed to GDS with a scripted timing ECO, and its
-`signoff run` fails only where the last run lists it (see below). The top is placed with its own
-clock trunk and tree, but its global routing does not converge, so it has no routed database, no
-GDS and no extracted parasitics, and its `signoff run` fails on every layout check. Flat timing has
-run on the routed partition and the top's clock-tree database with estimated top parasitics. The
-rebudget and the RTL freeze wait for a routed top. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The partition `mcrs_port` signs off: `signoff run
+signoff/mcrs_port.toml` gives SIGNOFF PASS on its routed database (run 12, commit eb472c5 flow). The
+top is placed with its own clock trunk and tree, but its global routing does not converge, so it
+has no routed database, no GDS and no extracted parasitics, and its `signoff run` fails on every
+layout check. Flat timing has run on the routed partition and the top's clock-tree database with
+estimated top parasitics. The rebudget and the RTL freeze wait for a routed top. Open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +62.2 ps | `signoff run`, routed partition, run 12 |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +62.2 ps (SIGNOFF PASS) | `signoff run`, routed partition, run 12 |
 | partition hold, FF with OCV | slack at least 0 | +2.8 ps | `signoff run`, run 12 |
 | partition cells | 25,000 planned, 50,000 ceiling | 29,471 at synthesis, 33,131 routed | run 12 |
 | top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis | CI top synthesis |
@@ -37,7 +38,7 @@ rebudget and the RTL freeze wait for a routed top. Open items are listed in `sig
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `targets.py` |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | 0.51% (estimate, typical-only memory power) | `signoff run`, run 11 |
+| partition IR drop | 1.0% | 0.45% (estimate, typical-only memory power) | `signoff run`, run 12 |
 | top IR drop | 1.5% | not measured | no routed top |
 | flat timing, both modes and corners | pass for every instance | fails (estimate) | runs/flat-timing.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
