@@ -700,6 +700,14 @@ arrive at each partition pin early by the partition's insertion delay, so that a
 registers and the top's registers are clocked together. The insertion delay is taken from the
 partition's abstract, and it is the same for all eight places.
 
+As built (``flow/top/clock_trunk.tcl`` and ``flow/top/post_cts.tcl``), the trunk has repeaters at
+most 96 um apart, and each column has one buffer for each partition pin, a tap for the registers
+and a tap for the clock gates, since the tree builder does not balance gated branches against free
+ones. After the tree, delay stages bring the partition pins to the latest of them and every
+register tap and ``axi_clk`` to that arrival plus the insertion delay. In the first run the
+partition's port registers and the spine registers they meet were still -63 to +148 ps apart
+(runs/flat-timing.rst), so the balance is not finished.
+
 Clock gates are ``mcrs_clock_gate`` instances in the RTL. Their test enable is ``scan_en``, so
 every gated register shifts, and their enable is forced on during reset.
 
