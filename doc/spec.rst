@@ -734,6 +734,12 @@ review R18). ``scan_en`` reaches the partitions and the clock gates as a buffere
 pass between the levels without pipeline registers. In ``shift``, ``scan_en`` is held at 1, both
 clock ports run at 100 MHz, and no chain mixes ``clk`` and ``axi_clk``.
 
+The partitions' chains run up to 700 um between the west pins and their partitions, which the
+50% scan budget of ``func`` cannot carry. They carry nothing in functional operation, so the top
+gates them with ``scan_en`` in the west strip. While ``scan_en`` is low, ``scan_out[31:0]`` is low
+and every partition's ``scan_in`` is low, and ``func`` times these wires as constants. The top's
+own chains (bits 32 to 35) start and end beside the pins and are not gated.
+
 Power
 =====
 

@@ -39,3 +39,19 @@ scan-shift-top-bad:
 	mkdir -p $(SIMS_BUILD)
 	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_top_cut --top mcrs_top \
 	  --odb $(SCAN_TOP_ODB) --partition-odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/cut_top_chain.tcl,$(SIMS_BUILD)/scan_top_cut.log,chain scan_in\[33\]: broken after 49 stages)
+
+# The testbench's scan check on a top whose partition scan outputs are not gated
+.PHONY: tb-scan-bad
+tb-scan-bad:
+	rm -rf $(SIMS_BUILD)/tb_scan_bad
+	mkdir -p $(SIMS_BUILD)/tb_scan_bad
+	patch -s -o $(SIMS_BUILD)/tb_scan_bad/mcrs_top.sv rtl/mcrs_top.sv tests/cases/tb_scan/ungated_scan_out.patch
+	verilator --binary --timing -j 4 -Wno-fatal --top-module mcrs_tb -Irtl --Mdir $(SIMS_BUILD)/tb_scan_bad \
+	  $(filter-out rtl/mcrs_top.sv,$(BENCH_SOURCES)) $(SIMS_BUILD)/tb_scan_bad/mcrs_top.sv $(BENCH_CELLS) \
+	  > $(SIMS_BUILD)/tb_scan_bad/build.log 2>&1
+	status=0; $(SIMS_BUILD)/tb_scan_bad/Vmcrs_tb +test=latency +period_ns=0.94118 > $(SIMS_BUILD)/tb_scan_bad.log 2>&1 \
+	  || status=$$?; cat $(SIMS_BUILD)/tb_scan_bad.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(SIMS_BUILD)/tb_scan_bad.log | tail -n 1)" != "BENCH FAIL" ] \
+	  || ! grep -q '^ERROR cycle [0-9]*: scan_out_gated: ' $(SIMS_BUILD)/tb_scan_bad.log; then \
+	  echo "$(SIMS_BUILD)/tb_scan_bad.log: the check did not fail as expected"; exit 1; fi; \
+	echo "failed as expected: scan_out_gated"

@@ -58,6 +58,22 @@ module mcrs_top (
 
   localparam int unsigned ENTRY_BITS = 155;
 
+  // Partition scan ports
+  // The partitions' chains run between the west pins and the partitions, up to 700 um, and carry
+  // nothing in functional operation. They are gated with scan_en at the west strip: while scan_en
+  // is low, every partition scan_in is low and scan_out[31:0] is low. In func, where scan_en is
+  // held at 0, these long wires then time as constants, and shift times them in its 10 ns period.
+  logic [31:0] port_scan_in;
+  logic [31:0] port_scan_out;
+
+  assign port_scan_in = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0] = port_scan_out & {32{scan_en}};
+
+  // Checks
+  always @(posedge clk) begin
+    scan_in_gated: assert (scan_en || port_scan_in == '0);
+  end
+
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
   logic west_rst_n;
@@ -188,8 +204,8 @@ module mcrs_top (
     .reg_ack(reg_ack[0]),
     .reg_rdata(reg_rdata[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[0+:4]),
-    .scan_out(scan_out[0+:4])
+    .scan_in(port_scan_in[0+:4]),
+    .scan_out(port_scan_out[0+:4])
   );
 
   mcrs_port u_port1 (
@@ -221,8 +237,8 @@ module mcrs_top (
     .reg_ack(reg_ack[1]),
     .reg_rdata(reg_rdata[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[4+:4]),
-    .scan_out(scan_out[4+:4])
+    .scan_in(port_scan_in[4+:4]),
+    .scan_out(port_scan_out[4+:4])
   );
 
   mcrs_port u_port2 (
@@ -254,8 +270,8 @@ module mcrs_top (
     .reg_ack(reg_ack[2]),
     .reg_rdata(reg_rdata[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[8+:4]),
-    .scan_out(scan_out[8+:4])
+    .scan_in(port_scan_in[8+:4]),
+    .scan_out(port_scan_out[8+:4])
   );
 
   mcrs_port u_port3 (
@@ -287,8 +303,8 @@ module mcrs_top (
     .reg_ack(reg_ack[3]),
     .reg_rdata(reg_rdata[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[12+:4]),
-    .scan_out(scan_out[12+:4])
+    .scan_in(port_scan_in[12+:4]),
+    .scan_out(port_scan_out[12+:4])
   );
 
   mcrs_port u_port4 (
@@ -320,8 +336,8 @@ module mcrs_top (
     .reg_ack(reg_ack[4]),
     .reg_rdata(reg_rdata[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[16+:4]),
-    .scan_out(scan_out[16+:4])
+    .scan_in(port_scan_in[16+:4]),
+    .scan_out(port_scan_out[16+:4])
   );
 
   mcrs_port u_port5 (
@@ -353,8 +369,8 @@ module mcrs_top (
     .reg_ack(reg_ack[5]),
     .reg_rdata(reg_rdata[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[20+:4]),
-    .scan_out(scan_out[20+:4])
+    .scan_in(port_scan_in[20+:4]),
+    .scan_out(port_scan_out[20+:4])
   );
 
   mcrs_port u_port6 (
@@ -386,8 +402,8 @@ module mcrs_top (
     .reg_ack(reg_ack[6]),
     .reg_rdata(reg_rdata[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[24+:4]),
-    .scan_out(scan_out[24+:4])
+    .scan_in(port_scan_in[24+:4]),
+    .scan_out(port_scan_out[24+:4])
   );
 
   mcrs_port u_port7 (
@@ -419,8 +435,8 @@ module mcrs_top (
     .reg_ack(reg_ack[7]),
     .reg_rdata(reg_rdata[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[28+:4]),
-    .scan_out(scan_out[28+:4])
+    .scan_in(port_scan_in[28+:4]),
+    .scan_out(port_scan_out[28+:4])
   );
 
   // Egress streams. Stream k merges ports k and k+4 at column k and crosses columns k+1 to 3 to

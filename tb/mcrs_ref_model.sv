@@ -7,6 +7,11 @@ package mcrs_ref_pkg;
   localparam int GUARD = 4;
   localparam int GRANT_QUEUE = 128;
   localparam int HALF_BLOCKS = 512;
+  localparam int TRACKER_DEPTH = 16;
+  // Transfers of one port that can have left its egress without reaching the pins: six credits, the merge
+  // output register, three east registers, an east FIFO of eight and the output register on stream 0, and
+  // eight more for the header's way from the pins to its tracker entry
+  localparam int EGRESS_HELD = 27;
   localparam int HORIZON = 32'h4000_0000;
   localparam bit [15:0] WINDOW_RESET = 16'h0010;
 
@@ -251,6 +256,8 @@ package mcrs_ref_pkg;
     int preference_misses;
     int started_total[PORTS];
     int hold_cycles[PORTS];
+    // Headers accepted while the pool was full by one bound of the descriptors held and not by the other
+    int pool_unsure[PORTS];
     bit [31:0] time_base;
     bit measure_latency;
     bit trace;
@@ -261,6 +268,7 @@ package mcrs_ref_pkg;
     function new();
       for (int p = 0; p < PORTS; p++) begin
         ports[p] = new(p);
+        pool_unsure[p] = 0;
       end
       for (int k = 0; k < STREAMS; k++) begin
         stream_envelope[k] = null;
@@ -461,6 +469,59 @@ package mcrs_ref_pkg;
       return outcome;
     endfunction
 
+    // Descriptors of port p held in the design, at most: every envelope accepted and not yet gone from the pins
+    function int held_most(int p);
+      int n;
+      n = ports[p].channel[0].pending.size() + ports[p].channel[1].pending.size();
+      if (stream_envelope[p % STREAMS] != null) begin
+        if (stream_envelope[p % STREAMS].port == p) n++;
+      end
+      return n;
+    endfunction
+
+    // At least: less the envelopes next in release order whose transfers all fit in EGRESS_HELD, since egress
+    // frees a descriptor when it sends the last transfer. A transfer carries at most two blocks.
+    function int held_least(int p);
+      int n;
+      int transfers;
+      int index[2];
+      envelope e;
+      n = held_most(p);
+      transfers = 0;
+      e = stream_envelope[p % STREAMS];
+      if (e != null) begin
+        if (e.port == p) begin
+          transfers = (e.length - stream_index[p % STREAMS] + 1) / 2;
+          if (transfers > EGRESS_HELD) return n;
+          n--;
+        end
+      end
+      index = '{0, 0};
+      forever begin
+        bit take_second;
+        if (index[0] < ports[p].channel[0].pending.size()) begin
+          take_second = 0;
+          if (index[1] < ports[p].channel[1].pending.size()) begin
+            take_second = diff(ports[p].channel[1].pending[index[1]].position, ports[p].channel[0].pending[index[0]].position) < 0;
+          end
+        end else if (index[1] < ports[p].channel[1].pending.size()) begin
+          take_second = 1;
+        end else begin
+          return n;
+        end
+        if (take_second) begin
+          e = ports[p].channel[1].pending[index[1]];
+          index[1]++;
+        end else begin
+          e = ports[p].channel[0].pending[index[0]];
+          index[0]++;
+        end
+        transfers += (e.length + 1) / 2;
+        if (transfers > EGRESS_HELD) return n;
+        n--;
+      end
+    endfunction
+
     // A decoder block at the pins of channel c of port p
     function void block_in(bit [31:0] now, int p, int c, bit [65:0] block, bit burst, bit uncorrectable, grant_t upcoming[$]);
       channel_state s;
@@ -505,6 +566,18 @@ package mcrs_ref_pkg;
             s.current_dropped = 1;
             ports[p].bump(c, NO_GRANT);
             if (trace) $display("model cycle %0d: port %0d ch %0d header llid %h T %h no grant", cycle_now, p, c, block[55:40], t);
+          end else if (held_least(p) >= TRACKER_DEPTH) begin
+            // The header takes its grant, then finds every descriptor in use
+            if (index == 1) begin
+              ports[p].bump(c, GRANTS_MISSED);
+            end
+            for (int i = 0; i <= index; i++) begin
+              void'(s.grants.pop_front());
+            end
+            s.current = null;
+            s.current_dropped = 1;
+            ports[p].bump(c, NO_ENTRY);
+            if (trace) $display("model cycle %0d: port %0d ch %0d header llid %h: no descriptor", cycle_now, p, c, block[55:40]);
           end else begin
             envelope e;
             grant_t g;
@@ -514,6 +587,10 @@ package mcrs_ref_pkg;
             end
             for (int i = 0; i <= index; i++) begin
               void'(s.grants.pop_front());
+            end
+            if (held_most(p) >= TRACKER_DEPTH) begin
+              pool_unsure[p]++;
+              if (trace) $display("model cycle %0d: port %0d ch %0d header llid %h kept beside a pool that may be full", cycle_now, p, c, block[55:40]);
             end
             e = new;
             e.id = next_id++;
@@ -678,8 +755,11 @@ package mcrs_ref_pkg;
                            where, other.channel, other.position, expected.channel, expected.position));
             expected = other;
           end else begin
-            fail($sformatf("%s: envelope llid %h block %h, expected channel %0d llid %h position %h",
-                           where, llid, block, expected.channel, expected.llid, expected.position));
+            string note;
+            note = "";
+            if (pool_unsure[port] > 0) note = " (the model kept envelopes of this port beside a pool that may have been full)";
+            fail($sformatf("%s: envelope llid %h block %h, expected channel %0d llid %h position %h%s",
+                           where, llid, block, expected.channel, expected.llid, expected.position, note));
           end
         end
         take(expected);

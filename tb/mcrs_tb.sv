@@ -65,6 +65,7 @@ module mcrs_tb;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
 
+  // Scan pins: scan_en stays low and scan_in changes every cycle
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
   wire [35:0] scan_out;
@@ -379,7 +380,24 @@ module mcrs_tb;
   int axi_write_closed = -10;
   int axi_read_closed = -10;
 
+  // Scan inputs come from a generator of their own, so the functional stimulus is the same as with them held
+  int unsigned scan_random_state = 32'h5C0F_17A3;
+  bit scan_check_armed = 0;
+
+  function automatic int unsigned scan_random();
+    scan_random_state = scan_random_state ^ (scan_random_state << 13);
+    scan_random_state = scan_random_state ^ (scan_random_state >> 17);
+    scan_random_state = scan_random_state ^ (scan_random_state << 5);
+    return scan_random_state;
+  endfunction
+
   function automatic void observe(int m);
+    // Partition scan outputs are gated while scan_en is low, in and out of reset
+    if (core_reset_forced(m)) scan_check_armed = 1;
+    if (scan_check_armed && !scan_en && scan_out[31:0] != '0) begin
+      fail($sformatf("scan_out_gated: scan_out[31:0] is %h while scan_en is low", scan_out[31:0]));
+    end
+
     // Ports behind a reset accept nothing
     if (core_reset_forced(m)) begin
       if (eg_valid != 0) fail("eg_valid high during core reset");
@@ -603,6 +621,8 @@ module mcrs_tb;
       ready[k] = next_ready(k, n);
     end
     eg_ready <= ready;
+
+    scan_in <= {4'(scan_random()), scan_random()};
   endfunction
 
   always @(posedge clk) begin
@@ -1255,6 +1275,48 @@ module mcrs_tb;
     check_all_ports();
   endtask
 
+  // Every port and channel in turn, each at the same phase of the time base: a grant whose header never comes
+  // holds an envelope of the other channel that starts 8 EQ later. The envelope must leave after the grant
+  // expires, and the same number of cycles after it on every port once the stream's columns are allowed for.
+  task automatic expiry_timing_on_every_port();
+    // 25 EQ are exactly 68 cycles
+    localparam int SLOT_EQ = 25;
+    bit [31:0] x;
+    bit [31:0] start;
+    int expiry[2][PORTS];
+    int delay[2][PORTS];
+    envelope e;
+    x = time_at(cycle + 40) + 120;
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        start = x + 32'(SLOT_EQ * (PORTS * c + p));
+        put_grant(cycle_of_time(start - 100), p, c, {4'(p), 4'(c), 8'hF8}, start, 16'd20);
+        envelope_for_grant(p, 1 - c, cycle_of_stamp(p, 1 - c, start + 8), {4'(p), 4'(1 - c), 8'hF9}, 4, start + 8);
+        expiry[c][p] = cycle_of_stamp(p, c, start + 32'(model.ports[p].window) + GUARD + 1);
+      end
+    end
+    drain(3000);
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        e = must_find(p, {4'(p), 4'(1 - c), 8'hF9});
+        delay[c][p] = 0;
+        if (e != null) begin
+          delay[c][p] = e.first_out_cycle - expiry[c][p] - (STREAMS - 1 - p % STREAMS);
+          if (e.first_out_cycle < expiry[c][p]) begin
+            fail($sformatf("port %0d channel %0d: envelope left in cycle %0d, before the grant of channel %0d expired in cycle %0d",
+                           p, 1 - c, e.first_out_cycle, c, expiry[c][p]));
+          end else if (delay[c][p] != delay[c][0]) begin
+            fail($sformatf("port %0d channel %0d: envelope left %0d cycles after the grant of channel %0d expired, port 0 %0d",
+                           p, 1 - c, delay[c][p], c, delay[c][0]));
+          end
+        end
+      end
+      $display("expiry of a channel %0d grant to the release of channel %0d, per port: %0d %0d %0d %0d %0d %0d %0d %0d cycles",
+               c, 1 - c, delay[c][0], delay[c][1], delay[c][2], delay[c][3], delay[c][4], delay[c][5], delay[c][6], delay[c][7]);
+    end
+    check_all_ports();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Grant checks and release order: window edges, R2, R12, R13, R15, R16 and the parser
 
@@ -1492,6 +1554,7 @@ module mcrs_tb;
     release_on_every_port();
     queue_on_every_port();
     expiry_and_close_on_every_port();
+    expiry_timing_on_every_port();
 
     // Port 0 channel 1: grant starts just inside and just past the horizon of 2^30 EQ
     at = cycle + 10;
@@ -1676,6 +1739,7 @@ module mcrs_tb;
     end
     check_all_ports();
     descriptors_behind_stall();
+    pool_overfill();
   endtask
 
   // Every port queues ten envelopes behind stalled streams, channel 1's in the top pool entries and
@@ -1721,6 +1785,65 @@ module mcrs_tb;
             fail($sformatf("port %0d llid %h: %0d of %0d blocks delivered", p, llid, e.delivered_real, e.length));
           end
         end
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // Every port fills its descriptor pool behind stalled streams and drops what comes after (NO_ENTRY). Each
+  // queue starts with a 60-block envelope, longer than everything egress can send while stalled, so no
+  // descriptor is freed before the stall ends. First channel 1 takes entries 15 down to 12 and drains, which
+  // leaves entry 12 as its last open entry. Channel 0 then takes entries 0 to 14, its 13th envelope in entry 12
+  // with another length than channel 1 left there, and a header of each channel arrives in one cycle for the
+  // last free entry, which channel 0 must get. A later header of channel 0 finds the pool full too.
+  task automatic pool_overfill();
+    localparam int LONG = 60;
+    int b;
+    int at;
+    pacer pace[PORTS];
+    pacer other;
+    b = cycle + 300;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b;
+      stall_until[k] = b + 450;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pace[p] = make_pacer(b + 20 + 3 * p, 16, 5);
+      for (int n = 0; n < 4; n++) begin
+        void'(envelope_with_grant(p, 1, pace[p], {4'(p), 4'h1, 8'h90 + 8'(n)}, (n == 0) ? LONG : (n == 3) ? 2 : 3));
+      end
+    end
+    drain(3000);
+
+    b = cycle + 300;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b;
+      stall_until[k] = b + 700;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pace[p] = make_pacer(b + 20 + 3 * p, 16, 5);
+      for (int n = 0; n < 15; n++) begin
+        void'(envelope_with_grant(p, 0, pace[p], {4'(p), 4'h0, 8'h90 + 8'(n)}, (n == 0) ? LONG : 3));
+      end
+      at = pace[p].peek() + 10;
+      pace[p] = make_pacer(at, 16, 5);
+      other = make_pacer(at, 16, 5);
+      void'(envelope_with_grant(p, 0, pace[p], {4'(p), 4'h0, 8'hA0}, 3));
+      void'(envelope_with_grant(p, 1, other, {4'(p), 4'h1, 8'hA0}, 3));
+      pace[p].slot += 4;
+      void'(envelope_with_grant(p, 0, pace[p], {4'(p), 4'h0, 8'hA1}, 3));
+    end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 15; n++) begin
+        expect_envelope(p, {4'(p), 4'h0, 8'h90 + 8'(n)}, 1);
+      end
+      expect_envelope(p, {4'(p), 4'h0, 8'hA0}, 1);
+      expect_envelope(p, {4'(p), 4'h1, 8'hA0}, 0);
+      expect_envelope(p, {4'(p), 4'h0, 8'hA1}, 0);
+      if (model.ports[p].channel[0].count[NO_ENTRY] != 1 || model.ports[p].channel[1].count[NO_ENTRY] != 1) begin
+        fail($sformatf("port %0d: the model counts %0d and %0d envelopes without a descriptor, expected one a channel", p,
+                       model.ports[p].channel[0].count[NO_ENTRY], model.ports[p].channel[1].count[NO_ENTRY]));
       end
     end
     check_all_ports();
