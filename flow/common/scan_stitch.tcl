@@ -47,6 +47,41 @@ proc snake { flops band ascending } {
   return $ordered
 }
 
+# Keep each clock gate's registers together along the chain
+# A hop between registers under different clock gates crosses two unshared
+# gated branches, and the top's FIFOs, laid out bit by bit, put nearly every
+# hop there: 6,800 of them needed hold buffers. With SCAN_GROUP_BY_GATE = 1,
+# the registers of a gate follow each other, in the order of the snake, from
+# the place of the first of them. Registers on an ungated clock keep their
+# own places.
+proc group_by_gate { ordered } {
+  if { ![info exists ::env(SCAN_GROUP_BY_GATE)] || !$::env(SCAN_GROUP_BY_GATE) } {
+    return $ordered
+  }
+  set groups {}
+  set keys {}
+  set index 0
+  foreach inst $ordered {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      set key [$net getName]
+    } else {
+      set key "free $index"
+    }
+    if { ![dict exists $groups $key] } {
+      lappend keys $key
+    }
+    dict lappend groups $key $inst
+    incr index
+  }
+  set result {}
+  foreach key $keys {
+    lappend result {*}[dict get $groups $key]
+  }
+  return $result
+}
+
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {
@@ -165,8 +200,8 @@ foreach ports $chains {
   lassign [lindex $strips $chain_index] clock strip
   set half [expr { [llength $strip] / 2 }]
   set order [concat \
-    [snake [lrange $strip 0 [expr { $half - 1 }]] $band 1] \
-    [snake [lrange $strip $half end] $band 0]]
+    [group_by_gate [snake [lrange $strip 0 [expr { $half - 1 }]] $band 1]] \
+    [group_by_gate [snake [lrange $strip $half end] $band 0]]]
 
   # The chain must not end on a synchronizer's first stage, nor on a flop
   # whose output already drives a port.

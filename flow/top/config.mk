@@ -26,16 +26,22 @@ export ADDITIONAL_GDS = $(PORT_GDS)
 
 # Floorplan
 # Width: west strip 20.304, four partitions of 181.44 with three channels of
-# 10.368, east strip 25.056. Height: two partition rows of 86.4 around an
+# 10.368, east strip 36.288. Height: two partition rows of 86.4 around an
 # 11.88 um spine (the widest row multiple within the 12 um limit), 2.16 um to
 # the die edge on each side. Partitions sit on the 0.432 um grid in x, which
 # keeps their M5 pins on the top's tracks, and on whole rows in y.
-export DIE_AREA = 0 0 802.224 189.000
-export CORE_AREA = 0.432 0.540 801.792 188.460
+# The east FIFOs, their read logic and output registers came to 54% of a
+# 25 um strip after placement, above the placer's 60% target once repair
+# adds its buffers, and spilled 190 um west. The strip is 36 um wide.
+export DIE_AREA = 0 0 813.456 189.000
+export CORE_AREA = 0.432 0.540 813.024 188.460
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
 export IO_CONSTRAINTS = $(TOP_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
+# Decoder pins sit 2.16 um from their partition's pins and need no buffer.
+# Every other port is buffered by repair where its wire needs it.
+export DONT_BUFFER_PORTS = 1
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
@@ -56,6 +62,7 @@ export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
 # Scan pins are on the west edge, so the chains run east and back along
 # horizontal stripes (SCAN_PORT_EDGE = west).
 export SCAN_PORT_EDGE = west
+export SCAN_GROUP_BY_GATE = 1
 export SCAN_PORTS = {scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_global_place.tcl
@@ -66,16 +73,30 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/flow_exceptions.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
-# clk runs as a trunk of our own along the spine, with a register tap at
-# each column and in both strips and a buffer for each partition's clk pin.
-# The tree builder grows only the local trees below the register taps, the
-# gated clocks and axi_clk. After the tree, the partition pins are delayed
-# to the latest one, and every register tap and axi_clk to the partition
-# pins plus the partition's insertion delay (flow/top/post_cts.tcl).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
-# The partition's insertion delay in ps, read from its slow view when empty.
-# A view of the placed partition has no tree, so it must be given with one.
+# clk runs as a trunk of our own along the spine, a binary tree from its
+# middle to the four columns, with a register tap and a gate tap at each
+# column and in both strips and a buffer for each partition's clk pin. The
+# tree builder grows only the local trees below the taps, the gated clocks
+# and axi_clk. After the tree, the partition pins are delayed to the latest
+# one, and every tap, clock gate and axi_clk to the partition pins plus the
+# partition's insertion delay (flow/top/post_cts.tcl). The trunk is SLVT:
+# with BUFx12f 100 um apart the partition pins came 150 ps earlier than
+# with LVT BUFx12 96 um apart.
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 100
+export CLOCK_PARTITION_BUFFER = BUFx24_ASAP7_75t_SL
+# Delay stages of the balance: SLVT BUFx4f, 15 ps a stage at SS. Its FF to
+# SS ratio (0.55) lies nearer the local trees' than LVT BUFx2's (0.49), so
+# a branch with eleven stages and one with two stay together at FF too.
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+# SLVT local trees too: the less of a register's clock path lies outside
+# the part it shares with its neighbours, the less the derates take from
+# hold.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
+# The partition's insertion delay in ps at SS and FF, read from its views
+# when empty. A view of the placed partition has no tree, so it must be
+# given with one.
 export PORT_CLOCK_INSERTION ?=
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -83,4 +104,12 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/flow_exceptions.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
+# The spine's horizontal demand still overflows M6 over the partitions
+# (runs/top-route.rst). Global routing keeps its overflow after ten rounds
+# rather than stopping, repair after it is skipped, and detailed routing
+# stops after ten rounds, so that every later stage and check runs on a
+# routed database whose violations are counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 10

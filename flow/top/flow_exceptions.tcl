@@ -5,3 +5,9 @@
 # and the repair would otherwise spend itself on 14,600 SE pins and the
 # partitions' scan_en pins. Hold on scan_en stays timed.
 set_false_path -setup -from [get_ports scan_en]
+
+# The partitions' scan ports pass an AND with scan_en in the west strip
+# (rtl/mcrs_top.sv, scan_in_gated and the testbench's scan_out_gated check),
+# so func sees them as constants and shift times them in 10 ns. Only the
+# flow, with scan_en free, would repair their 700 um wires for 941 ps.
+set_false_path -setup -through [get_pins {u_port*/scan_in[*] u_port*/scan_out[*]}]

@@ -44,6 +44,58 @@ dict for {port inst} $partitions {
   $inst setPlacementStatus FIRM
 }
 
+# Rows between the partitions and the die edge
+# The 1.6 um above and below each partition carry only the decoder wires,
+# which run straight from the pins to the partition (DONT_BUFFER_PORTS). Left
+# as rows, they drew the east FIFOs' read logic out of the east strip, and
+# then the repeaters that repair puts over the partitions had nowhere to go
+# (DPL-0036). Soft blockages there made the placer count every blockage
+# against each east region (GPL-0302, GPL-0305), so the rows are cut instead.
+set core [$block getCoreArea]
+set upper_edge [[[dict get $partitions 0] getBBox] yMax]
+set lower_edge [[[dict get $partitions 4] getBBox] yMin]
+set spans {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set box [[dict get $partitions $column] getBBox]
+  lappend spans [list [$box xMin] [$box xMax]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] < $upper_edge && [$box yMax] > $lower_edge } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set origin [$row getOrigin]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set start [$box xMin]
+  set end [$box xMax]
+  set pieces {}
+  foreach span $spans {
+    lassign $span left right
+    if { min($left, $end) > $start } {
+      lappend pieces [list $start [expr { min($left, $end) }]]
+    }
+    set start [expr { max($start, $right) }]
+  }
+  if { $end > $start } {
+    lappend pieces [list $start $end]
+  }
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set first [expr { ($left - [lindex $origin 0] + $site_width - 1) / $site_width }]
+    set sites [expr { ($right - [lindex $origin 0]) / $site_width - $first }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_edge$index $site \
+        [expr { [lindex $origin 0] + $first * $site_width }] [lindex $origin 1] \
+        $orientation HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}
 
 # Region of the east FIFOs
 # Without timing-driven placement the placer is free to slide a stream's
@@ -83,10 +135,55 @@ proc pipeline_region { name box prefixes } {
   utl::info FLW 943 "Region $name: $members cells."
 }
 
-set core [$block getCoreArea]
-set east_prefixes {}
-for { set stream 0 } { $stream < 4 } { incr stream } {
-  lappend east_prefixes "g_stream\\\[$stream\\\].u_east."
+# Logic ahead of a group's registers
+# Only registers keep their module's name, and the east FIFOs' read
+# multiplexers, left free, were placed up to 190 um west of their band. The
+# logic that feeds the group's registers, up to other registers or a depth
+# of eight cells, joins the group.
+proc add_input_cones { group depth } {
+  set frontier {}
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL"
+        && [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0 } {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set added 0
+  for { set level 0 } { $level < $depth && [llength $frontier] > 0 } { incr level } {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if { [$inst getGroup] != "NULL" || [$master isBlock] || [$master findMTerm CLK] != "NULL" } {
+        continue
+      }
+      $group addInst $inst
+      incr added
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
 }
+
+# Each stream's east FIFO in its own band, beside its pins
+source $::env(TOP_SCRIPTS)/east_bands.tcl
 set east_edge [[[dict get $partitions 3] getBBox] xMax]
-pipeline_region east_strip [list $east_edge [$core yMin] [$core xMax] [$core yMax]] $east_prefixes
+for { set stream 0 } { $stream < 4 } { incr stream } {
+  lassign [east_band $stream] low high
+  set box [list $east_edge [ord::microns_to_dbu $low] [$core xMax] [ord::microns_to_dbu $high]]
+  pipeline_region east_stream$stream $box [list "g_stream\\\[$stream\\\].u_east."]
+  set group [lindex [[$block findRegion east_stream$stream] getGroups] 0]
+  set added [add_input_cones $group 8]
+  utl::info FLW 945 "Region east_stream$stream: $added logic cells added."
+}

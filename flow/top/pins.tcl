@@ -40,16 +40,38 @@ dict for {channel pins} $channel_pins {
     -region $edge:[expr { $left + $margin }]-[expr { $right - $margin }]
 }
 
-# West and east edges
+# West edge
 set west_pins {}
-set east_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [regexp {^(mpcp_|s_axi_|scan_|clk$|axi_clk$|rst_n$|axi_rst_n$)} $name] } {
     lappend west_pins $name
-  } elseif { [regexp {^eg_} $name] } {
-    lappend east_pins $name
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+
+# East edge, one band a stream
+# Each stream's pins face its own band of the east strip (macros.tcl), so
+# that its FIFO, read multiplexer and output registers sit together there.
+# Left to themselves, the four streams' pins and cells mixed over the whole
+# edge and their vertical wiring overflowed the strip and column 3.
+set stream_widths {2 132 32 6 2 2 2}
+set stream_fields {eg_valid eg_block eg_llid eg_port eg_first eg_last eg_error}
+set stream_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [regexp {^(eg_[a-z]+)\[([0-9]+)\]$} $name -> field bit] } {
+    if { $field == "eg_ready" } {
+      set stream $bit
+    } else {
+      set width [lindex $stream_widths [lsearch -exact $stream_fields $field]]
+      set stream [expr { $bit / $width }]
+    }
+    dict lappend stream_pins $stream $name
+  }
+}
+source $::env(TOP_SCRIPTS)/east_bands.tcl
+dict for {stream pins} $stream_pins {
+  lassign [east_band $stream] low high
+  set_io_pin_constraint -pin_names $pins -region right:[expr { $low + $margin }]-[expr { $high - $margin }]
+}

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Register clock pins below a net, through buffers, inverters and clock gates
@@ -35,6 +36,31 @@ proc tree_registers { net } {
   return $registers
 }
 
+# Clock gates below a net, through buffers and inverters
+proc tree_gates { net } {
+  set gates {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend gates [$inst getName]
+      }
+    }
+  }
+  return $gates
+}
+
 proc mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -43,11 +69,29 @@ proc mean_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
+proc fast_mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property [sta::find_pin $pin] arrival_min_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+proc arrival_range { pins } {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property [sta::find_pin $pin] arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 # Delay ahead of a branch
-# BUFx2 stages go in between a net and a branch's first pins. Stages cannot
-# be taken out again, so the first round adds one to learn its delay, and
-# each later round adds 80% of what is still missing. All branches share one
-# timing update a round.
+# Stages go in between a net and a branch's first pins, at the first pin.
+# They cannot be taken out again, so a branch adds 80% of what is still
+# missing at SS, at its own measured step or 20 ps, whichever is larger. A
+# short measured step made branches overshoot: the first stage ahead of
+# axi_clk's tree sharpens the port's slow edge, and a stage ahead of a tap
+# buffer takes 19 ps. All branches share one timing update a round.
 proc add_stages { name count } {
   global branches
   set block [ord::get_db_block]
@@ -60,7 +104,7 @@ proc add_stages { name count } {
     foreach load $loads {
       lappend pins [sta::find_pin $load]
     }
-    set options [list -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location $location \
+    set options [list -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location $location \
       -buffer_name ${name}_delay$stage -net_name ${name}_delay$stage]
     if { [llength $pins] > 1 } {
       lappend options -net [dict get $branches $name net]
@@ -74,24 +118,25 @@ proc add_stages { name count } {
   dict set branches $name stages $stage
 }
 
-proc balance_branches { } {
+proc balance_branches { names } {
   global branches
   for { set round 0 } { $round < 12 } { incr round } {
     set added 0
-    dict for {name branch} $branches {
+    foreach name $names {
+      set branch [dict get $branches $name]
       set latency [mean_arrival [dict get $branch registers]]
       set count [dict get $branch count]
-      if { $count > 0 && $latency > [dict get $branch last] } {
-        dict set branches $name step [expr { ($latency - [dict get $branch last]) / $count }]
+      if { $count > 0 } {
+        set step [expr { ($latency - [dict get $branch last]) / $count }]
+        dict set branches $name step [expr { min(30.0, max(8.0, $step)) }]
       }
       dict set branches $name last $latency
+      set step [expr { max(20.0, [dict get $branches $name step]) }]
       set missing [expr { [dict get $branch target] - $latency }]
-      if { $missing <= 5.0 } {
+      if { $missing < 0.6 * $step } {
         set count 0
-      } elseif { ![dict exists $branches $name step] } {
-        set count 1
       } else {
-        set count [expr { max(1, int(0.8 * $missing / [dict get $branches $name step])) }]
+        set count [expr { max(1, int(0.8 * $missing / $step + 0.5)) }]
       }
       dict set branches $name count $count
       if { $count > 0 } {
@@ -105,75 +150,88 @@ proc balance_branches { } {
     estimate_parasitics -placement
   }
   set total 0
-  dict for {name branch} $branches {
-    set latency [mean_arrival [dict get $branch registers]]
-    utl::info FLW 971 "Clock branch $name: [dict get $branch stages] delay stages,\
-      arrival [format %.1f $latency] ps against [format %.1f [dict get $branch target]] ps."
-    incr total [dict get $branch stages]
+  foreach name $names {
+    incr total [dict get $branches $name stages]
   }
   return $total
 }
 
-proc branch { name net loads registers target } {
+proc branch { name loads registers target } {
   global branches
-  dict set branches $name [dict create net [$net getName] loads $loads registers $registers \
-    target $target stages 0 count 0 last 0.0]
+  set net [[[ord::get_db_block] findInst [file dirname [lindex $loads 0]]] findITerm [file tail [lindex $loads 0]]]
+  dict set branches $name [dict create net [[$net getNet] getName] loads $loads registers $registers \
+    target $target stages 0 count 0 last 0.0 step 20.0]
 }
 
 source $::env(TOP_SCRIPTS)/port_insertion.tcl
-lassign [port_insertion] insertion insertion_source
+lassign [port_insertion] insertion fast_insertion insertion_source
+set ::branches {}
 
-# Partition pins to the latest one, registers after them by the partition's
-# insertion delay, and axi_clk to the same latency in the west strip
-set branches {}
+# Branches
+# The partition pins are balanced to the latest one, and the top's
+# registers come after them by the partition's insertion delay, so that
+# the partitions' registers and the top's are clocked together at SS. At FF
+# the top's registers then come up to 30 ps early, since the delay stages
+# and local trees speed up more than the partition's tree. Hold from the
+# partitions' outputs gains by that, and no path into a partition had less
+# than 10 ps of hold slack.
+#
+# Each register tap, each gate tap and then each clock gate is delayed on
+# its own, since the tree builder balances neither gated branches against
+# free ones nor the trees below different clock gates (up to 40 ps apart).
 set pins {}
-foreach tap $::clock_partition_taps {
-  foreach iterm [[$block findNet $tap] getITerms] {
-    if { [$iterm isInputSignal] } {
-      dict set pins $tap "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
 set latest 0.0
-dict for {tap pin} $pins {
-  set latest [expr { max($latest, [mean_arrival [list $pin]]) }]
-}
-dict for {tap pin} $pins {
-  set buffer [[[$block findNet $tap] getFirstOutput] getInst]
-  branch $tap [[$buffer findITerm A] getNet] [list "[$buffer getName]/A"] [list $pin] $latest
-}
-
-# The tree builder's clock net repair clones a tap buffer with many loads
-# and feeds the clones from the trunk through a repeater of its own, which
-# put 40 clock gates 300 ps early. The clones are moved onto their tap's own
-# input, so that the tap's delay stages drive them too.
-set tap_latency {}
-foreach tap $::clock_trunk_taps {
-  set buffer [[[$block findNet $tap] getFirstOutput] getInst]
-  set input [[$buffer findITerm A] getNet]
-  set loads [list "[$buffer getName]/A"]
-  set registers [tree_registers [$block findNet $tap]]
-  foreach inst [$block getInsts] {
-    if { [regexp "^clone_\[0-9\]+_[$buffer getName]\$" [$inst getName]] } {
-      [$inst findITerm A] disconnect
-      [$inst findITerm A] connect $input
-      lappend loads "[$inst getName]/A"
-      lappend registers {*}[tree_registers [[$inst findITerm Y] getNet]]
-      utl::info FLW 978 "Clone [$inst getName] moved behind the delay stages of $tap."
+set latest_pin ""
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_tap_(.*)$} [$inst getName] -> partition] && [$block findInst $partition] != "NULL" } {
+    set pin "$partition/clk"
+    dict set pins [$inst getName] $pin
+    if { [mean_arrival [list $pin]] > $latest } {
+      set latest [mean_arrival [list $pin]]
+      set latest_pin $pin
     }
   }
-  if { [llength $registers] > 0 } {
-    dict set tap_loads $tap $loads
-    dict set tap_registers $tap $registers
-    dict set tap_latency $tap [mean_arrival $registers]
+}
+dict for {buffer pin} $pins {
+  branch $buffer [list $buffer/A] [list $pin] $latest
+}
+set target [expr { $latest + $insertion }]
+set target_source "the partitions"
+
+set taps {}
+set gates {}
+set latest_tap 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^clk_(tap|gate)_} $name] || [dict exists $pins $name] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set registers [tree_registers $output]
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  set arrival [mean_arrival $registers]
+  set offset 0.0
+  if { [string match clk_gate_* $name] } {
+    foreach gate [tree_gates $output] {
+      set gate_registers [tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+      if { [llength $gate_registers] == 0 } {
+        continue
+      }
+      dict set gates $gate $gate_registers
+      set offset [expr { max($offset, [mean_arrival $gate_registers] - $arrival) }]
+    }
+  }
+  dict set taps $name [list $registers $offset]
+  if { $arrival + $offset > $latest_tap } {
+    set latest_tap [expr { $arrival + $offset }]
+    set latest_tap_name $name
   }
 }
-set target [expr { max($latest + $insertion, [tcl::mathfunc::max {*}[dict values $tap_latency]]) }]
-utl::info FLW 975 "Partition pins at [format %.1f $latest] ps, insertion [format %.1f $insertion] ps\
-  from $insertion_source, register target [format %.1f $target] ps."
-dict for {tap latency} $tap_latency {
-  set buffer [[[$block findNet $tap] getFirstOutput] getInst]
-  branch $tap [[$buffer findITerm A] getNet] [dict get $tap_loads $tap] [dict get $tap_registers $tap] $target
+if { $latest_tap > $target } {
+  set target $latest_tap
+  set target_source $latest_tap_name
 }
 
 set axi_net [[$block findBTerm axi_clk] getNet]
@@ -181,21 +239,78 @@ set axi_loads {}
 foreach iterm [$axi_net getITerms] {
   lappend axi_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-branch axi_clk $axi_net $axi_loads [tree_registers $axi_net] $target
+set axi_registers [tree_registers $axi_net]
+if { [mean_arrival $axi_registers] > $target } {
+  set target [mean_arrival $axi_registers]
+  set target_source axi_clk
+}
+utl::info FLW 975 "Partition pins at [format %.1f $latest] ps, insertion [format %.1f $insertion] ps\
+  from $insertion_source, register target [format %.1f $target] ps set by $target_source. At FF\
+  the partitions' registers come at [format %.1f [expr { [fast_mean_arrival $latest_pin] + $fast_insertion }]] ps."
 
-set stages [balance_branches]
-utl::info FLW 972 "Clock balance added $stages delay buffers."
+dict for {name tap} $taps {
+  lassign $tap registers offset
+  branch $name [list $name/A] $registers [expr { $target - $offset }]
+}
+branch axi_clk $axi_loads $axi_registers $target
+
+# Taps, then clock gates one by one
+set stages [balance_branches [concat [dict keys $pins] [dict keys $taps] axi_clk]]
 detailed_placement
+estimate_parasitics -placement
+dict for {gate registers} $gates {
+  branch $gate [list $gate/CLK] $registers $target
+}
+set names [concat [dict keys $pins] [lsearch -all -inline -not -glob [dict keys $taps] clk_gate_*] \
+  axi_clk [dict keys $gates]]
+incr stages [balance_branches $names]
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 972 "Clock balance added $stages delay buffers."
+foreach name [concat [dict keys $pins] [dict keys $taps] axi_clk] {
+  set branch [dict get $::branches $name]
+  lassign [arrival_range [dict get $branch registers]] early late
+  utl::info FLW 971 "Clock branch $name: [dict get $branch stages] delay stages,\
+    [format %.1f [mean_arrival [dict get $branch registers]]] ps at SS\
+    ([format %.1f $early] to [format %.1f $late]),\
+    [format %.1f [fast_mean_arrival [dict get $branch registers]]] ps at FF."
+}
 
 # Clock network out of the repair's reach
-# Setup repair cloned a gate tap buffer onto the trunk ahead of its delay
-# stages, which clocked those gates 200 ps early, so every buffer of the
-# trunk, the taps and the delay stages is held as it is.
-foreach inst [$block getInsts] {
-  if { [regexp {^clk_(trunk|tap|gate)_|_delay[0-9]+$} [$inst getName]] } {
-    $inst setDoNotTouch 1
+# Repair and its legalization leave every buffer and clock gate of both
+# clocks where the balance put them: resized or moved, a delay stage shifts
+# its branch by a few ps, and the hold buffers pushed branches 94 ps apart
+# in an earlier run.
+set clock_cells {}
+foreach port {clk axi_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      lappend clock_cells $inst
+      if { $output != "NULL" } {
+        lappend nets $output
+      }
+    }
   }
 }
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 976 "[llength $clock_cells] clock buffers and gates held through the repair."
 
 # Timing repair against the tree
 # SDC_FILE is cleared before this step, so the path comes under a name of
@@ -207,6 +322,10 @@ estimate_parasitics -placement
 # The stock limit of 20% new buffers stopped hold repair (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -22,6 +22,9 @@ FORWARD_CELLS = [
 ]
 SCAN_FLOP_PATH = ("SI", "QN", 1, 1)
 
+# The top gates the partitions' scan ports with scan_en, which shift holds at 1
+GATE_CELL = re.compile(r"^AND2x")
+
 # Yosys builds no model of the kit's clock gates from Liberty, so they get this one
 CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -216,11 +219,33 @@ class Tracer:
         self.modules = modules
         self.cache = {}
 
+    def enable_nets(self, module):
+        """scan_en and every net that buffers it."""
+        if "scan_en" not in module.ports:
+            return set()
+        driven = {}
+        for master, _, pins in module.instances:
+            if master == "assign" or FORWARD_CELLS[0][0].match(master):
+                bits = {}
+                for pin, nets in pins.items():
+                    bits.update(pin_bits(module, pin, nets, None))
+                if "A" in bits and "Y" in bits:
+                    driven.setdefault(bits["A"], []).append(bits["Y"])
+        enables = set()
+        frontier = expand(module, ["scan_en"])
+        while frontier:
+            net = frontier.pop()
+            if net not in enables:
+                enables.add(net)
+                frontier.extend(driven.get(net, []))
+        return enables
+
     def chains(self, module_name):
         """scan_in bit -> (scan_out bit, length, inversion) for every chain of a module."""
         if module_name in self.cache:
             return self.cache[module_name]
         module = self.modules[module_name]
+        enables = self.enable_nets(module)
         # Scan paths through cells, by the net that drives them
         loads = {}
         for master, name, pins in module.instances:
@@ -230,6 +255,13 @@ class Tracer:
                 paths.append(SCAN_FLOP_PATH)
             elif master == "assign":
                 paths.append(("A", "Y", 0, 0))
+            elif GATE_CELL.match(master):
+                bits = {}
+                for pin, nets in pins.items():
+                    bits.update(pin_bits(module, pin, nets, None))
+                for source, other in (("A", "B"), ("B", "A")):
+                    if bits.get(other) in enables:
+                        paths.append((source, "Y", 0, 0))
             elif child is not None:
                 for scan_in, (scan_out, length, inversion) in self.chains(master).items():
                     paths.append((scan_in, scan_out, length, inversion))

@@ -1,0 +1,133 @@
+Top level from placement to a routed database
+=============================================
+
+These runs took ``mcrs_top`` from the placement of run 13 to a routed database. Global
+routing had not converged there (run 15), so most of the work went into where the top's cells
+sit. Each finding was judged with a global-routing probe on the legalized placement
+(``global_route -congestion_iterations 3 -allow_congestion``, layer adjustments 0.25 on M2 to M5
+and 0.10 on M6 and M7), which takes about three minutes, before the full flow was run again.
+
+East strip
+----------
+
+The first probe (run 16, the placement of the previous record) overflowed on every layer, and
+most of the overflow lay over partitions 3 and 7 and in the east strip::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M4        695246   405571     58.33%      13 /  1 /  95903
+    M6       1346360   808296     60.04%      10 /  1 / 193224
+    M7       2479950   393418     15.86%       1 / 12 /  36318
+    Total    6750675  2379818     35.25%      39 / 34 / 396481
+
+The four east FIFOs were one region over the whole strip, and the IO placer spread their 716
+pins along the whole east edge, so each stream's entries, read multiplexer and output registers
+lay mixed with the others' over the full height of the die. The strip now has a band for each
+stream, from stream 0 at the north edge to stream 3 at the south, with heights in proportion to
+the FIFO depths (``flow/top/east_bands.tcl``), and each stream's pins are held to its band
+(``flow/top/pins.tcl``).
+
+Three more faults came up on the way, each as a detailed-placement failure (``DPL-0036``):
+
+* The read multiplexers keep no module name, so they were not in the bands' groups, and the
+  global placer parked them in the four rows between the partitions and the die edge and in
+  channel 2, 190 um from their registers. ``macros.tcl`` now adds the logic that feeds a band's
+  registers, up to eight cells deep, to the band's group (1,400, 1,336, 960 and 737 cells).
+* Soft blockages over those edge rows made the global placer count every blockage against each
+  band (``GPL-0302``, negative target densities) and diverge (``GPL-0305``). The rows above and
+  below the partitions are cut instead, and the decoder pins, 2.16 um from their partition's
+  pins, get no port buffer (``DONT_BUFFER_PORTS``).
+* At 25 um the strip held its cells at 54%, above the placer's 60% target once repair buffers
+  were added. It is now 36.3 um wide, and the die is 813.456 x 189 um.
+
+With these changes the probe (run 17) fell to about a quarter of the overflow, with the vertical
+layers nearly clean::
+
+    M6       1529428   629981     41.19%      13 /  0 /  94274
+    Total    7999090  1670829     20.89%      27 /  2 / 102381
+
+Spine
+-----
+
+What is left of the overflow is horizontal, on M6 over the partitions within about 40 um of the
+spine, and it peaks at each column's merge, where the partitions' egress pins (the middle third
+of their spine-side edges) feed the receive FIFOs. The nets named in the congestion report are
+mostly the merges' write data and read multiplexer outputs. Across a cut between two columns, the
+spine also carries up to three streams eastward (155 bits each), the distributor's star from the
+west strip to every column (about 100 bits a column) and the register bus, about 650 nets against
+roughly 580 horizontal tracks in the 11.88 um spine, so the crossing traffic alone must climb to
+M6 over the partitions.
+
+The router sees less of M6 there than the layer has. Without any straps M6 gives about 2.26
+million track-gcells across the die, about 54% of its tracks, while M7 gives 88%. Removing the
+partition's obstructions and pins from the probe changed nothing, so the cause lies elsewhere in
+the router's model and was not found.
+
+A probe with each merge's two receive FIFOs held in the gap west of its column (the west strip
+for column 0, port k's FIFO in the upper half and port k + 4's in the lower half) made it worse:
+the write data then ran up to 90 um along the spine, and the overflow rose to 248,992 with
+1,529,362 um of wire (against 146,078 and 1,168,725 um for the same placement flow without it).
+That option was not kept.
+
+Registers at the partition pins
+-------------------------------
+
+After placement with ideal clocks, the worst path ended at ``u_port7/grant_length[13]`` at
+-245 ps: the distributor's column-3 registers lay from x = 57 to 715 um, drawn along the spine
+towards their sources in the west strip and their scan neighbours. ``post_global_place.tcl``
+now moves every register that drives a partition input (584 of them, with the inverter behind
+each QN) to the mean of its partition pins in the middle of the spine, and the legalizer finds
+them sites. The first version moved the registers but not their inverters, and repair then
+strung buffers from each register back to its inverter (-715 ps). With both moved, the
+column registers sit within 20 um of their pins (for example ``time_base`` of column 3 at 679 to
+702 um) and the worst path after placement is a merge output register at -323 ps. The distributor's
+star from the west strip now runs the full length of the spine, which added about 80,000 um of
+wire and raised the probe's overflow to 146,078 (run 18).
+
+Scan chains by clock gate
+-------------------------
+
+On the placement of run 13 with the new clock tree (next section), 10,446 endpoints needed hold
+repair, 7,978 of them scan inputs, and 6,833 of those were hops between registers under different
+clock gates: the FIFOs are placed bit by bit, so the location order stepped from entry to entry.
+With ``SCAN_GROUP_BY_GATE = 1`` the stitch keeps each gate's registers together, from the place of
+the first of them. On the placement of run 18, hops between registers on different clock nets fell
+from 11,304 to 200.
+
+Scan ports
+----------
+
+The partitions' ``scan_in`` and ``scan_out`` run up to 700 um to the west pins and missed the
+470 ps budget of ``func`` by up to 420 ps in the first flat timing. The top now gates them with
+``scan_en`` in the west strip (``rtl/mcrs_top.sv``): in ``func`` they are constants, and ``shift``
+times them in its 10 ns period. The flow, which leaves ``scan_en`` free, drops setup through the
+partitions' scan pins (``flow_exceptions.tcl``), and the testbench checks every cycle that
+``scan_out[31:0]`` is low while ``scan_en`` is low (seen failing on an ungated copy of the top,
+``make tb-scan-bad``).
+
+Clock tree
+----------
+
+``clock_trunk.tcl`` now builds the trunk as a binary tree from the middle of the spine, so every
+column passes the same repeaters, in SLVT ``BUFx12f`` 100 um apart with an SLVT ``BUFx24`` for each
+partition pin. The trunk and taps are legalized and fixed before the tree builder runs, which
+stops it from cloning the gate taps ahead of their delay stages. Each gate tap drives its clock
+gates on one plain net, and clock gates within 20 um share a tap. ``post_cts.tcl`` balances the
+partition pins to the latest one and every tap, clock gate and ``axi_clk`` to the pins plus the
+partition's insertion delay at SS, with SLVT ``BUFx4f`` delay stages. On the placement of run 13
+(ctsexp runs, not in the runs table):
+
+=========================================  ============================  ===========================
+figure                                     run 14 (old tree)             new tree, run 13 placement
+=========================================  ============================  ===========================
+setup at SS                                -373.5 ps                     -335.3 ps
+hold at FF after repair                    -218.8 ps (1,671 endpoints)   -4.5 ps (3 endpoints)
+hold buffers                               11,171, repair gave up        10,080, repair completes
+partition ``clk`` pins at SS               645 to 734 ps                 413.0 to 420.3 ps
+top register latency at SS (branch means)  908 to 1,002 ps               675.6 to 691.7 ps
+register clock spread a column at SS       --                            22, 39, 55, 42 ps
+=========================================  ============================  ===========================
+
+Not done
+--------
+
+* Global routing of the full flow has not converged on any placement here.
