@@ -611,14 +611,14 @@ with the macros' 3,562 um2 make 8,031 um2, or 52.1% of the 15,407 um2 core. At e
 would be 15,153 um2. We keep the height, which the banks, the grant tables above them and the
 top's rows fix, so the core narrows to 15,153 / 85.32 = 177.60 um, or 177.552 um on the 0.432 um
 grid (15,149 um2, 53.0%). That gives the outline below. The die shrinks by the four partitions'
-3.024 um each, with the strips and channels as built.
+3.024 um each, with the strips and channels as built (the east strip at 36.3 um, see Die below).
 
 =====================  ======================  ============  ======================  ============
 level                  as built (um)           area (um2)    at 53% (um)             area (um2)
 =====================  ======================  ============  ======================  ============
 partition core         180.576 x 85.32         15,407        177.552 x 85.32         15,149
 partition outline      181.44 x 86.4           15,676        178.416 x 86.4          15,415
-die                    802.224 x 189.0         151,620       790.128 x 189.0         149,334
+die                    813.456 x 189.0         153,743       801.360 x 189.0         151,457
 =====================  ======================  ============  ======================  ============
 
 Channel 0 runs in the west half and channel 1 in the east half. Each half's two banks are four
@@ -669,9 +669,13 @@ Every gap between two partitions, the spine included, is at most 12 um. At that 
 channels the die would be 766 um wide. Top logic uses the strips, the spine and the channels within
 a row. The die is about 750 x 172 um, close to 4.4:1.
 
-As built, with the larger partition, the die is 802.224 x 189.0 um (4.2:1): a west strip of
-20.3 um, channels of 10.37 um within each row, an east strip of 25.06 um, a spine of 11.88 um and
-2.16 um from each row to the die edge.
+As built, with the larger partition, the die is 813.456 x 189.0 um (4.3:1): a west strip of
+20.3 um, channels of 10.37 um within each row, an east strip of 36.29 um, a spine of 11.88 um and
+2.16 um from each row to the die edge. The east strip was first 25.06 um. Its four FIFOs, their
+read logic and output registers then took 54% of it after placement, and with repair's buffers they
+spilled up to 190 um west, so it was widened. Each stream has a band of the strip, from stream 0 at
+the north edge to stream 3 at the south, with heights in proportion to the FIFO depths plus the
+output register (10, 8, 6 and 4 parts), and its pins face its band.
 
 =====  ==================================================================  ====
 edge   signals                                                             pins

@@ -123,7 +123,7 @@ top-cts: $(TOP_PLACED_ODB)
 	  REPORT_STAGE=4_cts
 
 top-route:
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
 	  REPORT_STAGE=5_1_grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_1_report_top \

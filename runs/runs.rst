@@ -33,6 +33,16 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 15    top     run 14 continued             global     --         --     --      stopped   --   --      --
                                            route
+16    top     working tree 04:25           global     --         --     --      396,481   --   --      --
+                                           route
+                                           probe
+17    top     working tree 06:10           global     --         --     --      102,381   --   --      --
+                                           route
+                                           probe
+18    top     commit 19b2b50 flow          placed     -48.3      -54    -0.0    146,078   --   36,785  8,238.8
+                                                                                (probe)
+19    top     run 18 continued             clock      -77.0      -474   -21.6   --        --   42,112  8,981.5
+                                           tree
 ====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
 
 Notes on the runs:
@@ -66,3 +76,8 @@ Notes on the runs:
 * Runs 13 to 15 are recorded in top-flow.rst. They used partition views written from the routed
   partition of run 11, so their figures are estimates. Run 13's hold figure is with ideal clocks.
   Global routing of run 15 was stopped after eight rounds with the overflow not falling.
+* Runs 16 to 19 are recorded in top-route.rst. Runs 16 and 17 are three-round global-routing
+  probes (``-allow_congestion``) on the legalized placement, run 16 on the placement of run 13's
+  flow and run 17 after the east strip was banded and widened. Run 18's overflow is the same probe
+  on its own placement. Run 19's hold figure is after the tree's hold repair, with 2,103 hold
+  buffers against run 14's 11,171.

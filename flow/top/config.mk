@@ -106,10 +106,10 @@ export TIMING_SDC = $(SDC_FILE)
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 # The spine's horizontal demand still overflows M6 over the partitions
-# (runs/top-route.rst). Global routing keeps its overflow after ten rounds
+# (runs/top-route.rst). Global routing keeps its overflow after six rounds
 # rather than stopping, repair after it is skipped, and detailed routing
-# stops after ten rounds, so that every later stage and check runs on a
+# stops after five rounds, so that every later stage and check runs on a
 # routed database whose violations are counted.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 6 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 5
