@@ -43,6 +43,10 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                                                                 (probe)
 19    top     run 18 continued             clock      -77.0      -474   -21.6   --        --   42,112  8,981.5
                                            tree
+20    top     run 19 continued             global     --         --     --      stopped   --   --      --
+                                           route
+21    top     run 19, commit 034b153 flow  global     -1047.1    -274k  -463.8  90,393    --   42,112  8,981.5
+                                           route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
 
 Notes on the runs:
@@ -81,3 +85,7 @@ Notes on the runs:
   flow and run 17 after the east strip was banded and widened. Run 18's overflow is the same probe
   on its own placement. Run 19's hold figure is after the tree's hold repair, with 2,103 hold
   buffers against run 14's 11,171.
+* Run 20 was stopped after 40 minutes, in its third batch of rounds (the router's own rounds after
+  each 15 clock nets lose their rule). Run 21 is ``flow/top/global_route.tcl`` on run 19's tree. Its
+  timing is with global-routing parasitics, which carry the clock trunk's detours over the
+  partitions.

@@ -127,7 +127,46 @@ top register latency at SS (branch means)  908 to 1,002 ps               675.6 t
 register clock spread a column at SS       --                            22, 39, 55, 42 ps
 =========================================  ============================  ===========================
 
+The same tree on the placement of run 18 (run 19, ``make top-cts``) gave setup -77.0 ps at SS
+(14 endpoints), hold -21.6 ps at FF (6 endpoints) after 2,103 hold buffers, the partition pins
+at 411.4 to 420.3 ps and every register tap's mean at 673.1 to 695.3 ps at SS, with 42,112
+cells. The scan shift simulation (``make scan-shift-top``) passed through all 36 chains on run 18's
+placed database (1,109 flops in each partition chain, 4,807, 4,807, 4,807 and 145 in the top's),
+on a copy with its nets renamed as ``flow/top/net_names.tcl`` does, and its bad input (chain 33 cut
+at its 50th flop) still failed as written.
+
+Global routing
+--------------
+
+The flow's global-routing step (run 20) never finished. After its congestion rounds the router
+drops the non-default rule of up to 15 clock nets and runs every round again (``GRT-0273``), and
+the tree had 263 such nets. ``pre_global_route.tcl`` now clears them first. The step's incremental
+round after power recovery then stopped on the overflow that the first round had been allowed to
+keep (``GRT-0116``), so the top routes globally in ``flow/top/global_route.tcl``, once, with six
+congestion rounds. It also renames the 1,364 ``scan_en`` tree nets that carried their buffer's
+name, which Verilog does not allow and the simulators rejected. The result (run 21)::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        724274   243709     33.65%       4 /  0 /   2026
+    M4        753720   285166     37.83%       5 /  0 /   2517
+    M6       1530854   724669     47.34%      15 /  0 /  85611
+    Total    8000089  2222647     27.78%      27 /  3 /  90393
+
+With global-routing parasitics the timing collapsed: setup -1,047.1 ps at SS (927 endpoints) and
+hold -463.8 ps at FF (10,708 endpoints). The clock trunk caused it. Its segments were routed
+around the congested spine, over the partitions: the 96 um segment after
+``clk_trunk_west_quarter`` has 99 um of M6, 40 um of M5 and 39 um of M7 in its guides, and the
+stages of the trunk took up to 177 ps each at FF. A probe with clock nets held to M5 to M7
+(``set_routing_layers -clock``) gave -1,023.1 ps and -384.3 ps, so the layers are not the cause.
+The trunk needs its route before the signals take the spine, or its non-default rule back.
+
 Not done
 --------
 
-* Global routing of the full flow has not converged on any placement here.
+* Global routing of the top still overflows (90,393 gcell-tracks, run 21), nearly all of it on M6
+  over the partitions near the spine. The router also counts only about 54% of M6's tracks over
+  the die, for a reason not found.
+* The clock trunk is not protected from detours, so the routed top's timing is far from closed.
+* The four rows between each partition and the die edge are cut and the ports have no buffers
+  (``DONT_BUFFER_PORTS``). Now that the east FIFOs' read logic is held in its bands, the rows and
+  the port buffers can come back.

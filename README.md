@@ -12,17 +12,19 @@ that each merge two ports, and the AXI4-Lite registers.
 ![Top after its clock tree](doc/images/mcrs_top_cts.png)
 
 The partition (181.44 x 86.4 um) routed, after the ECO of run 12 in the runs table, with its eight
-banks along the spine-side edge and the grant tables in the north corners, and the top (802.2 x 189 um)
-after its clock tree in run 14, with the eight partitions and the top's cells packed into the
-spine and the east strip. Both pictures are drawn by `flow/common/picture.py` (`make pictures`).
+banks along the spine-side edge and the grant tables in the north corners, and the top (813.5 x 189 um)
+after its clock tree in run 19, with the eight partitions, the top's registers along the spine and
+the four east FIFOs in their bands of the east strip. Both pictures are drawn by
+`flow/common/picture.py` (`make pictures`).
 
 **Status: not signed off.** The partition `mcrs_port` signs off: `signoff run
 signoff/mcrs_port.toml` gives SIGNOFF PASS on its routed database (run 12, commit eb472c5 flow). The
-top is placed with its own clock trunk and tree, but its global routing does not converge, so it
-has no routed database, no GDS and no extracted parasitics, and its `signoff run` fails on every
-layout check. Flat timing has run on the routed partition and the top's clock-tree database with
-estimated top parasitics. The rebudget and the RTL freeze wait for a routed top. Open items are
-listed in `signoff/pending`.
+top is placed, has its clock tree (setup -77.0 ps, hold -21.6 ps at FF, run 19) and is routed
+globally, but global routing keeps 90,393 gcell-tracks of overflow on M6 over the partitions near
+the spine, and the clock trunk is routed around the congested spine, which takes the timing to
+-1,047 ps (run 21). The top's flow therefore keeps the overflow, stops detailed routing after five
+rounds and goes on to GDS, so that every check runs on a dirty routed top. Open items are listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,10 +33,10 @@ listed in `signoff/pending`.
 | partition setup, SS with OCV | 941.18 ps, slack at least 0 | +62.2 ps (SIGNOFF PASS) | `signoff run`, routed partition, run 12 |
 | partition hold, FF with OCV | slack at least 0 | +2.8 ps | `signoff run`, run 12 |
 | partition cells | 25,000 planned, 50,000 ceiling | 29,471 at synthesis, 33,131 routed | run 12 |
-| top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis | CI top synthesis |
+| top cells | 16,000 planned, 32,000 ceiling | 29,926 at synthesis, 42,112 after the tree | CI top synthesis, run 19 |
 | partition utilization | 53% | 52.1% (cells, taps and macros over the core) | `flow/check/targets.py`, run 12 |
-| partition outline at 53% | reported at RTL freeze | 178.416 x 86.4 um (die 790.128 x 189 um) | doc/spec.rst, Floorplan |
-| SLVT share | at most 28% of cells | partition 9.6% (run 12), top 9.8% placed (run 13) | `targets.py`, runs/top-flow.rst |
+| partition outline at 53% | reported at RTL freeze | 178.416 x 86.4 um (die 801.360 x 189 um) | doc/spec.rst, Floorplan |
+| SLVT share | at most 28% of cells | partition 9.6% (run 12), top 10.2% placed (run 18) | `targets.py`, runs/top-route.rst |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `targets.py` |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
@@ -42,26 +44,25 @@ listed in `signoff/pending`.
 | top IR drop | 1.5% | not measured | no routed top |
 | flat timing, both modes and corners | pass for every instance | fails (estimate) | runs/flat-timing.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| mutants | 85% | partition 30 of 30, top 28 of 30 | CI |
+| mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
 ## What is open
 
-* The top's global routing does not converge: the overflow lies over the partitions and in the
-  east strip, nearly all of it horizontal (runs/top-flow.rst). Detailed routing, fill, GDS, the
-  top's sign-off, IR drop and extracted flat timing wait for it.
-* Flat timing with the top estimated fails at the top's own merge (clock-gate enables, -232 ps), on
-  the partitions' `scan_in` and `scan_out` ports in `func` (up to -420 ps, 700 um from the west
-  pins), on the reset from the spine (-114 ps), and on hold at decoder inputs (-43 ps). The clock at
-  the port registers differs from the spine registers' by -63 to +148 ps.
-* The rebudget of the partition ports has not been made, because the first flat timing with
-  extracted parasitics at both levels has not run. runs/flat-timing.rst has the budgets and the
-  first estimated slacks per instance and port group.
-* RTL freeze is not declared: the top's timing may still call for RTL changes (the merge's
-  clock-gate enables above).
-* The top's mutants: 28 of 30 are caught. The two survivors (a guard one EQ larger in one port, pool
-  entry 12 of one port) are described in signoff/pending.
-* The scan shift simulation of the top ran on a placed top of a working-tree run, not on a routed
-  one.
+* The top's global routing keeps 90,393 gcell-tracks of overflow, nearly all on M6 over the
+  partitions within 40 um of the spine, where the merges meet the partitions' egress pins and
+  about 650 nets cross each column boundary (runs/top-route.rst). Detailed routing is stopped after
+  five rounds, so the routed top carries the router's remaining violations.
+* The clock trunk is routed around the congested spine, over the partitions, and the routed top's
+  timing is far from closed (-1,047 ps setup at SS and -464 ps hold at FF with global-routing
+  parasitics, run 21). After the tree it was -77.0 ps and -21.6 ps (run 19).
+* After the tree the worst setup paths are the east output registers' clock-gate enables (-110.6 ps
+  with placement parasitics), which follow the raw `eg_ready` with its 612 ps input budget. That
+  calls for an RTL change (an enable mux in place of the clock gate), so RTL freeze is not declared.
+* The top's ports have no buffers (`DONT_BUFFER_PORTS`) and the rows between the partitions and the
+  die edge are cut, which sign-off's electrical check does not accept.
+* Flat timing with extracted parasitics at both levels, the rebudget of the partition ports and
+  the top's `signoff run` wait for the routed top; their state is in signoff/pending.
+* The scan shift simulation of the top passed on the placed top of run 18, not on a routed one.
 
 ## Layout of the repository
 
