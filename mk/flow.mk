@@ -161,6 +161,7 @@ pictures: $(PORT_FINAL_ODB)
 	mkdir -p $(FLOW_ROOT)/doc/images
 	$(PICTURE) $(PORT_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_routed.png
 	$(PICTURE) $(TOP_RESULTS)/4_cts.odb $(FLOW_ROOT)/doc/images/mcrs_top_cts.png
+	$(PICTURE) $(TOP_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_routed.png
 
 $(TOP_GP_ODB): $(TOP_ABSTRACT)
 	$(TOP_FLOW) 3_3_place_gp

@@ -7,47 +7,48 @@ memories) and 30 ps uncertainty, hold at FF. Placement figures use placement par
 clocks. Cells count everything placed but taps and fill. A dash means the stage did not produce the
 figure.
 
-====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
-run   level   source                       stage      setup WNS  TNS    hold    overflow  DRC  cells   cell area
-                                                      (ps)       (ps)   (ps)                           (um2)
-====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
-1     port    working tree 17:30           placed     +54.0      0      --      --        --   30,728  4,258.2
-2     port    working tree 18:10           placed     +49.7      0      --      --        --   29,506  4,106.9
-3     port    working tree 19:00           placed     +40.2      0      --      --        --   32,624  4,571.2
-4     top     working tree 18:30           global     --         --     --      0.193     --   29,656  --
+====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
+run   level   source                       stage      setup WNS  TNS    hold    overflow  DRC     cells   cell area
+                                                      (ps)       (ps)   (ps)                              (um2)
+====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
+1     port    working tree 17:30           placed     +54.0      0      --      --        --      30,728  4,258.2
+2     port    working tree 18:10           placed     +49.7      0      --      --        --      29,506  4,106.9
+3     port    working tree 19:00           placed     +40.2      0      --      --        --      32,624  4,571.2
+4     top     working tree 18:30           global     --         --     --      0.193     --      29,656  --
                                            placement
-5     top     working tree 18:40           global     --         --     --      0.099     --   29,656  --
+5     top     working tree 18:40           global     --         --     --      0.099     --      29,656  --
                                            placement
-6     port    working tree 19:50           global     --         --     --      4,700     --   --      --
+6     port    working tree 19:50           global     --         --     --      4,700     --      --      --
                                            route
-7     port    working tree 20:50           placed     +20.5      0      --      --        --   29,229  4,046.4
-8     port    run 7 continued              clock      +4.4       0      +7.2    --        --   32,901  4,410.2
+7     port    working tree 20:50           placed     +20.5      0      --      --        --      29,229  4,046.4
+8     port    run 7 continued              clock      +4.4       0      +7.2    --        --      32,901  4,410.2
                                            tree
-9     port    run 7 continued              global     +7.4       0      +9.0    0         --   33,043  4,421.5
+9     port    run 7 continued              global     +7.4       0      +9.0    0         --      33,043  4,421.5
                                            route
-10    port    commit 7cd41cd (CI)          placed     +20.5      0      --      --        --   30,513  4,083.9
-11    port    commit 702e64f               routed     +9.8       0      -1.8    0         0    33,043  4,421.5
-12    port    run 11 and ECO (a5eac2b)     routed     +14.9      0      +2.8    0         0    33,131  4,431.6
-13    top     working tree 00:30           placed     -331.6     -4792  +0.4    --        --   37,826  8,259.0
-14    top     run 13 continued             clock      -373.5     -15763 -218.8  --        --   52,298  9,654.5
+10    port    commit 7cd41cd (CI)          placed     +20.5      0      --      --        --      30,513  4,083.9
+11    port    commit 702e64f               routed     +9.8       0      -1.8    0         0       33,043  4,421.5
+12    port    run 11 and ECO (a5eac2b)     routed     +14.9      0      +2.8    0         0       33,131  4,431.6
+13    top     working tree 00:30           placed     -331.6     -4792  +0.4    --        --      37,826  8,259.0
+14    top     run 13 continued             clock      -373.5     -16k   -218.8  --        --      52,298  9,654.5
                                            tree
-15    top     run 14 continued             global     --         --     --      stopped   --   --      --
+15    top     run 14 continued             global     --         --     --      stopped   --      --      --
                                            route
-16    top     working tree 04:25           global     --         --     --      396,481   --   --      --
+16    top     working tree 04:25           global     --         --     --      396,481   --      --      --
                                            route
                                            probe
-17    top     working tree 06:10           global     --         --     --      102,381   --   --      --
+17    top     working tree 06:10           global     --         --     --      102,381   --      --      --
                                            route
                                            probe
-18    top     commit 19b2b50 flow          placed     -48.3      -54    -0.0    146,078   --   36,785  8,238.8
+18    top     commit 19b2b50 flow          placed     -48.3      -54    -0.0    146,078   --      36,785  8,238.8
                                                                                 (probe)
-19    top     run 18 continued             clock      -77.0      -474   -21.6   --        --   42,112  8,981.5
+19    top     run 18 continued             clock      -77.0      -474   -21.6   --        --      42,112  8,981.5
                                            tree
-20    top     run 19 continued             global     --         --     --      stopped   --   --      --
+20    top     run 19 continued             global     --         --     --      stopped   --      --      --
                                            route
-21    top     run 19, commit 034b153 flow  global     -1047.1    -274k  -463.8  90,393    --   42,112  8,981.5
+21    top     run 19, commit 034b153 flow  global     -1047.1    -274k  -463.8  90,393    --      42,112  8,981.5
                                            route
-====  ======  ===========================  =========  =========  =====  ======  ========  ===  ======  ===========
+22    top     run 21 continued             routed     -1165.4    -287k  -463.3  90,393    19,553  42,112  8,981.5
+====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
 
@@ -89,3 +90,7 @@ Notes on the runs:
   each 15 clock nets lose their rule). Run 21 is ``flow/top/global_route.tcl`` on run 19's tree. Its
   timing is with global-routing parasitics, which carry the clock trunk's detours over the
   partitions.
+* Run 22 is ``make top-route top-gds`` from run 21: detailed routing stopped after its bounded
+  rounds (0 to 5) with 19,553 violations (75,128 after round 0), then fill, the final report with
+  extracted parasitics, and the GDS merged with the partition's. Its DRC figure is the detailed
+  router's.

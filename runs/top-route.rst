@@ -160,6 +160,21 @@ stages of the trunk took up to 177 ps each at FF. A probe with clock nets held t
 (``set_routing_layers -clock``) gave -1,023.1 ps and -384.3 ps, so the layers are not the cause.
 The trunk needs its route before the signals take the spine, or its non-default rule back.
 
+Detailed routing and GDS
+------------------------
+
+``make top-route top-gds`` went on from run 21 (run 22). Detailed routing was bounded
+(``DETAILED_ROUTE_END_ITERATION = 5``, rounds 0 to 5) and left 19,553 violations::
+
+    round          0       1       2       3       4       5
+    violations  75,128  37,450  35,156  23,157  20,878  19,553
+
+Fill, the final report with extracted parasitics and the GDS merge with the partition's layout then
+ran. With extracted parasitics the routed top has setup -1,165.4 ps at SS (920 endpoints, TNS
+-287,409 ps) and hold -463.3 ps at FF (9,196 endpoints), the clock trunk's detours again
+(``flow/common/report_stage.tcl`` on ``6_final``). The picture of the routed database is
+doc/images/mcrs_top_routed.png.
+
 Not done
 --------
 

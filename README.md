@@ -11,9 +11,11 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Top after its clock tree](doc/images/mcrs_top_cts.png)
 
+![Routed top](doc/images/mcrs_top_routed.png)
+
 The partition (181.44 x 86.4 um) routed, after the ECO of run 12 in the runs table, with its eight
 banks along the spine-side edge and the grant tables in the north corners, and the top (813.5 x 189 um)
-after its clock tree in run 19, with the eight partitions, the top's registers along the spine and
+after its clock tree in run 19 and routed in run 22, with the eight partitions, the top's registers along the spine and
 the four east FIFOs in their bands of the east strip. Both pictures are drawn by
 `flow/common/picture.py` (`make pictures`).
 
@@ -22,8 +24,9 @@ signoff/mcrs_port.toml` gives SIGNOFF PASS on its routed database (run 12, commi
 top is placed, has its clock tree (setup -77.0 ps, hold -21.6 ps at FF, run 19) and is routed
 globally, but global routing keeps 90,393 gcell-tracks of overflow on M6 over the partitions near
 the spine, and the clock trunk is routed around the congested spine, which takes the timing to
--1,047 ps (run 21). The top's flow therefore keeps the overflow, stops detailed routing after five
-rounds and goes on to GDS, so that every check runs on a dirty routed top. Open items are listed
+-1,047 ps (run 21). The top's flow therefore keeps the overflow, bounds detailed routing and goes
+on to GDS, so that every check runs on a dirty routed top: run 22 has a routed database and a GDS
+with 19,553 router violations, setup -1,165.4 ps at SS and hold -463.3 ps at FF. Open items are listed
 in `signoff/pending`.
 
 ## Targets and results
