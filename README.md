@@ -44,8 +44,8 @@ in `signoff/pending`.
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | 0.45% (estimate, typical-only memory power) | `signoff run`, run 12 |
-| top IR drop | 1.5% | not measured | no routed top |
-| flat timing, both modes and corners | pass for every instance | fails (estimate) | runs/flat-timing.rst |
+| top IR drop | 1.5% | 10.6% on VDD (dirty routed top) | `signoff run`, run 22 |
+| flat timing, both modes and corners | pass for every instance | fails (extracted, run 22): setup -1,165 ps in the top | `make flat-timing`, signoff/pending |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
