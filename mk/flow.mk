@@ -39,7 +39,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLO
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-gds top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-gds top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -138,9 +138,17 @@ top-grt:
 
 top-route: top-grt
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco
+
+# Slew, capacitance, setup and hold repair on the routed top with extracted
+# parasitics, and a detailed route of the nets on the changed cells only
+# (ECO_REROUTE in the top's configuration); then the threshold-voltage ECO.
+top-eco:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
 	  REPORT_STAGE=5_route
-	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_4_report_top \
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_5_report_top \
 	  REPORT_STAGE=5_route
 
 # The top's layout holds the partition's, so its GDS waits for the routed

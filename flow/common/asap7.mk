@@ -37,4 +37,9 @@ export IO_PLACER_V = M5
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Repair on the routed database (flow/common/eco_timing.tcl) aims above zero,
+# since the detailed route that follows moved setup by 15 ps and hold by
+# 19 ps (partition run 25).
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 15
 export SKIP_REPORT_METRICS ?= 0

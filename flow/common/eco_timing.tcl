@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# The stage scripts set the cells that the repair may not use; this one must
+# too, or repair_design chose HB1xp67 as a wire buffer (a 98 ps stage with a
+# 217 ps slew into an egress output, run 25).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Both sign-off modes hold scan_en constant, so its setup is timed only here.
 # Left in, its paths held the repair's worst slack at -11 ps (run 24).
@@ -34,9 +38,11 @@ global_route -start_incremental
 # its flops' clock slew to 97 ps at TT. Each such leaf gets a second buffer
 # beside its own, on the same input net, that drives only the memories.
 set memory_buffers 0
+# The top has no memories.
+set memory_masters [expr { [env_var_exists_and_non_empty CTS_DETACHED_MASTERS] ? $::env(CTS_DETACHED_MASTERS) : {} }]
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni $::env(CTS_DETACHED_MASTERS) } {
+  if { [[$inst getMaster] getName] ni $memory_masters } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -82,17 +88,76 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Repeaters for the output ports
+# An output port's buffer that lies far from the cell driving it leaves that
+# cell, often an INVx1 after a register's QN, to drive the whole wire. At
+# the partition's spine-side edge the banks block M1 to M4, so the wire to a
+# buffer above a bank runs up to 70 um, and repair_timing could not buffer it
+# (RSZ-0075; eg_block[83] -47 ps against its margin, run 25). With
+# ECO_OUTPUT_REPEATERS = 1, each port buffer more than 20 um from its driver
+# gets a BUFx6f beside that driver, and is itself sized to BUFx4f.
+set repeaters {}
+set free [dict create]
+if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
+  set db [ord::get_db]
+  set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
+  set port_master [$db findMaster BUFx4f_ASAP7_75t_L]
+  set reach [ord::microns_to_dbu 20]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set port_driver [[$bterm getNet] getFirstOutput]
+    if { $port_driver == "NULL" } {
+      continue
+    }
+    set port_buffer [$port_driver getInst]
+    if { ![string match BUF* [[$port_buffer getMaster] getName]] } {
+      continue
+    }
+    set input [$port_buffer findITerm A]
+    set wire_net [$input getNet]
+    set source [$wire_net getFirstOutput]
+    if { $source == "NULL" } {
+      continue
+    }
+    lassign [[$source getInst] getLocation] sx sy
+    lassign [$port_buffer getLocation] bx by
+    if { abs($sx - $bx) + abs($sy - $by) <= $reach } {
+      continue
+    }
+    set index [llength $repeaters]
+    set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
+    set net [odb::dbNet_create $block eco_repeater_$index]
+    [$repeater findITerm A] connect $wire_net
+    $input disconnect
+    $input connect $net
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation $sx $sy
+    $repeater setPlacementStatus PLACED
+    $port_buffer swapMaster $port_master
+    lappend repeaters $repeater
+    dict set free $repeater 1
+    dict set free $port_buffer 1
+  }
+  global_connect
+  puts "ECO: [llength $repeaters] output repeaters beside their drivers"
+}
+
 # Repair
 # Only new and resized cells may move. The rest are locked through
 # legalisation so that their routes stay valid.
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![string match clkbuf_memory_* [$inst getName]] } {
+  if { [$inst getPlacementStatus] == "PLACED" && ![string match clkbuf_memory_* [$inst getName]]
+       && ![dict exists $free $inst] } {
     $inst setPlacementStatus LOCKED
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The new detailed route moves slack by up to 20 ps either way (run 25), so
+# the repair here aims ECO_SETUP_MARGIN and ECO_HOLD_MARGIN above zero.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # A resized cell may now overlap its neighbours, so it is freed to move too
 foreach inst [$block getInsts] {
@@ -110,8 +175,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Count of changed cells
+# Changed cells: added, moved or resized, and the nets on their pins
 set changed 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -119,20 +185,38 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-}
-puts "ECO: $changed cells added, moved or resized"
-global_route -end_incremental
-
-# Detailed route of the whole block
-# The detailed router does not route around the wires already in the
-# database. With only the changed nets torn up, it reported a million
-# violations after its first pass, so every signal wire is removed and the
-# block is routed again along the updated guides.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed_nets $net 1
+    }
   }
 }
+puts "ECO: $changed cells added, moved or resized, on [dict size $changed_nets] nets"
+global_route -end_incremental
+
+# Wires that the detailed router lays again
+# ECO_REROUTE = all: every signal wire is removed and the block is routed
+# again along the updated guides. The partition does so: with only the
+# changed nets torn up, the router reported a million violations after its
+# first pass there. ECO_REROUTE = changed: only the wires of the nets on
+# changed cells go, which a top of 50,000 cells needs, since its full route
+# takes hours.
+set reroute [expr { [env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "all" }]
+if { $reroute ni {all changed} } {
+  utl::error FLW 970 "ECO_REROUTE is $reroute, not all or changed."
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  if { $reroute == "all" || [dict exists $changed_nets $net] } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets removed for the detailed router ($reroute)"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {

@@ -8,6 +8,7 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 
 if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
   source $::env(PRE_GLOBAL_ROUTE_TCL)

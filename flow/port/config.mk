@@ -68,3 +68,7 @@ export TIMING_SDC = $(SDC_FILE)
 # detailed router clears. It runs once (flow/common/global_route.tcl), and
 # repair waits for the extracted parasitics of the ECO stage (make port-eco).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+
+# Post-route ECO (flow/common/eco_timing.tcl): a repeater beside the driver
+# of every output port whose buffer lies more than 20 um from it.
+export ECO_OUTPUT_REPEATERS = 1

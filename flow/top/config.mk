@@ -56,6 +56,10 @@ export GPL_TIMING_DRIVEN = 0
 # the stock step limit of 1.05. The first placement, without the pins, takes
 # its limit from GLOBAL_PLACEMENT_ARGS only.
 export MAX_PLACE_STEP_COEF = 1.02
+# The merge corners keep this share of their free sites in global placement
+# (merge_screen.tcl).
+export MERGE_CORNER_DENSITY = 50
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/pre_global_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
 # The spine is 40 rows tall, so the legalizer may move a cell up to 60 um
 # along it and 40 um across, where the stock 500 sites and 100 rows left 113
@@ -115,3 +119,7 @@ export TIMING_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export GRT_REPAIR = 1
+
+# Post-route ECO (make top-eco): only the nets on changed cells are routed
+# again (flow/common/eco_timing.tcl).
+export ECO_REROUTE = changed

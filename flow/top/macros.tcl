@@ -144,27 +144,36 @@ for { set stream 0 } { $stream < 4 } { incr stream } {
 }
 
 # Each merge at the corner east of its column
-# Ports k and k + 4 have their egress pins at the east end of their spine-side
-# edges, so merge k and its receive FIFOs take the east two thirds of column
-# k's spine and the middle of the channel east of it (the east strip for
-# column 3), where stream k then rises to its band. With the east half of the
-# spine and 45 um of channel either side, the spine part came to about 80%
-# after repair and legalization failed there (run 24).
+# Ports k and k + 4 have their egress pins at the east end of their
+# spine-side edges, so merge k and its receive FIFOs belong at the east end
+# of column k's spine and in the channel east of it (the east strip for
+# column 3), where stream k then rises to its band. The region takes in the
+# spine's east five sixths and the channel's full height (70 um either side
+# of the spine in the east strip), so that the merge has room to spread out
+# of its corner (merge_screen.tcl). With the east half of the spine and
+# 45 um of channel either side, legalization failed there (run 24). Placed
+# without a region, the merges scattered over the die and the top's global
+# placement did not converge in 5,000 iterations (run 26).
 set spine_low [[[dict get $partitions 4] getBBox] yMax]
 set spine_high [[[dict get $partitions 0] getBBox] yMin]
 set reach [ord::microns_to_dbu 70]
 for { set stream 0 } { $stream < 4 } { incr stream } {
   set column_box [[dict get $partitions $stream] getBBox]
-  set column_middle [expr { [$column_box xMin] + ([$column_box xMax] - [$column_box xMin]) / 3 }]
+  set column_width [expr { [$column_box xMax] - [$column_box xMin] }]
+  set region_west [expr { [$column_box xMin] + $column_width / 6 }]
   set channel_left [$column_box xMax]
   if { $stream < 3 } {
     set channel_right [[[dict get $partitions [expr { $stream + 1 }]] getBBox] xMin]
+    set channel_low [$core yMin]
+    set channel_high [$core yMax]
   } else {
     set channel_right [$core xMax]
+    set channel_low [expr { $spine_low - $reach }]
+    set channel_high [expr { $spine_high + $reach }]
   }
   set boxes [list \
-    [list $column_middle $spine_low $channel_left $spine_high] \
-    [list $channel_left [expr { $spine_low - $reach }] $channel_right [expr { $spine_high + $reach }]]]
+    [list $region_west $spine_low $channel_left $spine_high] \
+    [list $channel_left $channel_low $channel_right $channel_high]]
   pipeline_region merge$stream $boxes [list "g_stream\\\[$stream\\\].u_merge."]
   set group [lindex [[$block findRegion merge$stream] getGroups] 0]
   set added [add_input_cones $group 8]

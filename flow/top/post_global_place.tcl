@@ -1,3 +1,7 @@
+# Screens of the merge corners and their partition copies (merge_screen.tcl)
+source $::env(TOP_SCRIPTS)/merge_screen.tcl
+remove_merge_screens
+
 # Fence release after global placement
 # The detailed placer keeps every cell outside a group out of a region, while
 # the global placer let the east FIFOs' logic in with them. The region has

@@ -1,0 +1,154 @@
+# Screens of the merge corners
+# At the flow's density of 0.6 each merge's storage came to lie in the 60 um
+# of spine beside the egress pins, and the buffers of the design repair and
+# the tree took that part to 90% (run 24), where global routing overflowed
+# in both directions (about 69,000 GCell tracks, 99.8% of them at the
+# corners). Two causes:
+# - The placer of a region sees no fixed cell outside its own group, and it
+#   treats the whole bounding box of the merge's T-shaped region (macros.tcl)
+#   as free. It laid most of each merge over the column's two partitions,
+#   30 um into them, and legalization packed those cells into the spine
+#   beside the pins. Before global placement the two partitions' outlines
+#   join the merge's region, each covered by a fixed copy of the partition
+#   in the merge's group, so that the placer keeps the merge off them.
+# - The corner itself fills to the flow's density. Fixed spacer cells cover
+#   100 - MERGE_CORNER_DENSITY percent of the free sites of each corner: the
+#   east two thirds of the column's spine and, in channels 0 to 2, 70 um of
+#   the channel either side of the spine. They join the merge's group too,
+#   so the merge spreads into the spine's west part and the channel's full
+#   height. The east strip keeps every site for its bands.
+# Regions, copies and spacers go after global placement
+# (post_global_place.tcl), so that legalization, repair and the tree use
+# every site: kept through legalization, the spacers left 324 merge cells
+# without a site. Run 26 tried two other ways:
+# - A partial placement blockage: with one present, the placer of every
+#   region counted the whole die outside it as fixed and diverged.
+# - The copies without the outlines in the region: the placer counted them
+#   against the region's own area and diverged.
+# Placed without a region, the merges scattered over the die and the top's
+# global placement did not converge in 5,000 iterations.
+
+proc merge_corner_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set partitions [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "mcrs_port"
+         && [regexp {u_port([0-9]+)$} [$inst getName] -> port] } {
+      dict set partitions $port [$inst getBBox]
+    }
+  }
+  if { [dict size $partitions] != 8 } {
+    utl::error FLW 951 "Expected 8 partitions for the merge screens, found [dict size $partitions]."
+  }
+  set spine_low [[dict get $partitions 4] yMax]
+  set spine_high [[dict get $partitions 0] yMin]
+  set reach [ord::microns_to_dbu 70]
+  set corners {}
+  for { set stream 0 } { $stream < 4 } { incr stream } {
+    set column [dict get $partitions $stream]
+    set west [expr { [$column xMin] + ([$column xMax] - [$column xMin]) / 3 }]
+    set boxes [list [list $west $spine_low [$column xMax] $spine_high]]
+    if { $stream < 3 } {
+      set channel_right [[dict get $partitions [expr { $stream + 1 }]] xMin]
+      lappend boxes [list [$column xMax] [expr { $spine_low - $reach }] $channel_right \
+                       [expr { $spine_high + $reach }]]
+    }
+    lappend corners $stream $boxes
+  }
+  return $corners
+}
+
+proc add_merge_screens {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DECAPx10_ASAP7_75t_R]
+  set width [$master getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set kept [expr { $::env(MERGE_CORNER_DENSITY) / 100.0 }]
+  if { $kept <= 0 || $kept >= 1 } {
+    utl::error FLW 952 "MERGE_CORNER_DENSITY must lie between 0 and 100."
+  }
+  # One spacer every pitch sites along each row, shifted by half a pitch
+  # from one row to the next
+  set pitch [expr { int(ceil($width / (1.0 - $kept) / $site_width)) * $site_width }]
+  # Fixed cells already in the rows (taps), by row
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set count 0
+  foreach {stream boxes} [merge_corner_boxes] {
+    set group [$block findGroup merge$stream]
+    if { $group == "NULL" } {
+      utl::error FLW 953 "Region merge$stream is missing for its screen."
+    }
+    # The column's two partitions join the region, each under a fixed copy
+    # of itself in the merge's group
+    set region [$group getRegion]
+    foreach port [list $stream [expr { $stream + 4 }]] {
+      set partition [$block findInst u_port$port]
+      set box [$partition getBBox]
+      odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set copy [odb::dbInst_create $block [$partition getMaster] merge_screen_u_port$port]
+      $copy setOrient [$partition getOrient]
+      $copy setLocation {*}[$partition getLocation]
+      $copy setPlacementStatus FIRM
+      $group addInst $copy
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if { [$row_box yMin] < $y0 || [$row_box yMax] > $y1
+             || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
+          continue
+        }
+        set row_x [$row_box xMin]
+        set shift [expr { (([$row_box yMin] / [$row_box dy]) % 2) * $pitch / 2 }]
+        set first [expr { max($x0, $row_x) - $row_x + $shift }]
+        set first [expr { $row_x + (($first + $site_width - 1) / $site_width) * $site_width }]
+        set taken [expr { [dict exists $fixed [$row_box yMin]] ? [dict get $fixed [$row_box yMin]] : {} }]
+        for { set x $first } { $x + $width <= min($x1, [$row_box xMax]) } { incr x $pitch } {
+          set free 1
+          foreach span $taken {
+            if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
+              set free 0
+              break
+            }
+          }
+          if { !$free } {
+            continue
+          }
+          set inst [odb::dbInst_create $block $master merge_screen_${stream}_$count]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [$row_box yMin]
+          $inst setPlacementStatus FIRM
+          $group addInst $inst
+          incr count
+        }
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 954 "No merge screen cell was placed."
+  }
+  utl::info FLW 955 "Merge corners: $count spacer cells hold the placer to $::env(MERGE_CORNER_DENSITY)% of their sites, and 8 partition copies keep it off the partitions."
+}
+
+proc remove_merge_screens {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match merge_screen_* [$inst getName]] } {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 956 "No merge screen cell found to remove after global placement."
+  }
+  utl::info FLW 957 "Merge corners: $count spacer cells and partition copies removed after global placement."
+}
