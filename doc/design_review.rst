@@ -285,8 +285,11 @@ Floorplan chapter.
        and the decoders' registers sit on the same chip tree. The east registers are held by the
        skew limit between port registers, 47.1 ps (5% of the period).
      - top sign-off ``clocks`` and ``slack`` on the routed top, flat timing
-     - open: no routed top on the revision yet. After run 24's tree the east output registers
-       miss by 124.3 ps behind ``eg_ready``
+     - open: no routed top on the revision yet. After the tree the east output registers miss by
+       124.3 ps (run 24) and 90.4 to 121.7 ps (runs 26 and 27) behind ``eg_ready``. The 5%
+       derates leave a window of about 111 to 197 ps at SS for a path from ``eg_ready``, and the
+       tree step's hold repair put 130 ps of buffers on a branch whose logic already takes
+       114 ps (runs/top-floorplan-r3.rst)
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against
@@ -298,9 +301,12 @@ Floorplan chapter.
        400 to 500 ps at SS against about 760 ps.
      - a global-routing probe of the revised top that counts the nets across each cut and reports
        overflow by layer within 40 um of the spine, to pass at zero overflow
-     - not met in run 24 (runs/top-floorplan-r2.rst): crossing nets within 40 um of the spine
-       fall from 805 to 851 (run 23) to 410 to 705 in the middle of each column, but global
-       routing keeps 69,446 of overflow after ten rounds, at the merge corners
+     - not met. Run 24 (runs/top-floorplan-r2.rst): crossing nets within 40 um of the spine fall
+       from 805 to 851 (run 23) to 410 to 705 in the middle of each column, but global routing
+       keeps 69,446 of overflow after ten rounds, at the merge corners. With the merge corners
+       at half density and stream 1 off the spine (run 27, runs/top-floorplan-r3.rst) it keeps
+       834 after ten rounds, at column 3's east edge, where merge 3's write data enter the east
+       strip
    * - T3
      - The east strip holds about 5,900 flops in 6,861 um2, and its middle bands also take merge
        3, which brings them to 65 to 75%.
@@ -309,8 +315,9 @@ Floorplan chapter.
        grows. With run 23's cells, band 1 reaches 89% at weights of 10, 8, 6 and 4, and every band
        stays within 45 to 59% at 8, 12, 5 and 3.
      - the placed top's density by band, and its global-routing probe
-     - partly: run 24 placed the bands at 37.7, 59.9, 42.5 and 41.5% of their boxes, but its
-       global route overflows at the merge corners
+     - partly: run 24 placed the bands at 37.7, 59.9, 42.5 and 41.5% of their boxes and run 27
+       at 38.5, 68.7, 46.8 and 41.8%; run 27's remaining global overflow lies where merge 3 meets
+       the east strip
    * - T4
      - The egress pins at the east end of the partition's spine-side edge face channel 1's banks,
        which block M1 to M4.

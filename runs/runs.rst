@@ -64,6 +64,18 @@ run   level   source                       stage      setup WNS  TNS    hold    
 24    top     run 24 continued             global     --         --     --      69,446    --      49,972  9,619.5
 25    port    commit e1426b2 flow          clock      0.0        0      +8.0    --        --      32,342  4,351.4
 25    port    run 25 continued             global     -126.3     -6119  -2.3    13        --      32,342  4,351.4
+25    port    run 25 continued, first ECO  routed     -31.1      -34    -2.2    13        0       32,508  4,373.6
+26    top     commit a4e1f0a flow          placed     -61.1      -403   0.0     --        --      43,293  8,831.4
+26    top     run 26 continued             clock      -121.7     -41k   -13.1   --        --      49,613  9,672.2
+                                           tree
+26    top     run 26 continued             global     --         --     --      1,315     --      49,613  9,672.2
+                                           route
+27    top     run 26, stream 1's hops      placed     -46.2      -71    +0.1    --        --      43,353  8,841.4
+              beside the spine
+27    top     run 27 continued             clock      -90.4      -36k   -46.5   --        --      50,579  9,735.2
+                                           tree
+27    top     run 27 continued             global     --         --     --      834       --      50,579  9,735.2
+                                           route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -134,8 +146,14 @@ Notes on the runs:
 * Run 25 is the partition of run 24 from global placement on, with the port buffers of the pins
   under the banks moved above them (135 buffers), in its own build folder (``FLOW_BUILD``). Its
   detailed route converged to no violation in 49.5 minutes on 8 threads; the timing ECO started
-  from -123.2 ps setup and -4.0 ps hold with extracted parasitics and was still running at the end
-  of the session, so it has no routed figures and no sign-off.
+  from -123.2 ps setup and -4.0 ps hold with extracted parasitics. Its first ECO left -31.1 ps at
+  eg_block[33] and -2.2 ps of hold: the ECO script had not set the dont-use list, and the design
+  repair drove the wire from the egress register to the moved port buffer with HB1xp67 (98 ps,
+  217 ps of slew). The second ECO (dont-use list set, 15 ps margins, a repeater beside the driver
+  of every output port buffer more than 20 um from it) is recorded below.
+* Runs 26 and 27 are recorded in top-floorplan-r3.rst: the merge corners placed at half density,
+  then stream 1's hops out of the spine. Their global routes keep their overflow (run 26 stopped in
+  round 27, its figure from round 20; run 27's from round 10), so neither was detail-routed.
 
 RTL freeze
 ==========

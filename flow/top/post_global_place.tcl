@@ -119,11 +119,26 @@ set margin [ord::microns_to_dbu 1.2]
 # for the last), at the height of the stream's band, so that the stream runs
 # east on M6 over the partitions and only its register rows stand in the
 # channels.
+# Band 1 takes in the spine's height, and its middle lies in the spine, so
+# stream 1 ran along the spine through channel 2 and into the east strip,
+# where global routing overflowed at the corner of column 3 (run 26). A band
+# that takes in the spine puts its hops in its larger part beside it.
 source $::env(TOP_SCRIPTS)/east_bands.tcl
+set spine_low [lindex $partition_edges 1]
+set spine_high [lindex $partition_edges 2]
 set hops 0
 for { set stream 0 } { $stream < 3 } { incr stream } {
   lassign [east_band $stream] low high
-  set band_middle [ord::microns_to_dbu [expr { ($low + $high) / 2 }]]
+  set low [ord::microns_to_dbu $low]
+  set high [ord::microns_to_dbu $high]
+  set band_middle [expr { ($low + $high) / 2 }]
+  if { $low < $spine_high && $high > $spine_low } {
+    if { $high - $spine_high >= $spine_low - $low } {
+      set band_middle [expr { ($spine_high + $high) / 2 }]
+    } else {
+      set band_middle [expr { ($low + $spine_low) / 2 }]
+    }
+  }
   for { set hop 1 } { $hop <= 3 - $stream } { incr hop } {
     set column [expr { $stream + $hop }]
     set left [expr { [[[dict get $partitions $column] getBBox] xMax] + $margin }]
