@@ -305,8 +305,8 @@ Floorplan chapter.
        from 805 to 851 (run 23) to 410 to 705 in the middle of each column, but global routing
        keeps 69,446 of overflow after ten rounds, at the merge corners. With the merge corners
        at half density and stream 1 off the spine (run 27, runs/top-floorplan-r3.rst) it keeps
-       834 after ten rounds, at column 3's east edge, where merge 3's write data enter the east
-       strip
+       834 after ten rounds and 345 after forty, most of it at the die's north edge over columns 2
+       and 3
    * - T3
      - The east strip holds about 5,900 flops in 6,861 um2, and its middle bands also take merge
        3, which brings them to 65 to 75%.
@@ -326,8 +326,9 @@ Floorplan chapter.
      - the partition's floorplan check (pin sides and layers), and its global route
      - partly: run 24 passes the pin check and routes with no violation (11 GCells of global
        overflow at the bank edges, cleared by the detailed router), but three egress outputs miss
-       setup by up to 12.3 ps through port buffers left beside the banks (run 25 moves them
-       above the banks)
+       setup by up to 12.3 ps through port buffers left beside the banks. Run 25 moves the
+       buffers of pins under a bank above it; one output whose pin lies in a gap between two
+       banks still misses by 26.1 to 28.0 ps
 
 The same reading found these to hold: the die and gap arithmetic on the site grid (801.36 x 189 um,
 a spine of 44 rows, every gap at most 12 um), the M6 tracks of the narrowest stream band, the delay

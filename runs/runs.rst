@@ -74,7 +74,7 @@ run   level   source                       stage      setup WNS  TNS    hold    
               beside the spine
 27    top     run 27 continued             clock      -90.4      -36k   -46.5   --        --      50,579  9,735.2
                                            tree
-27    top     run 27 continued             global     --         --     --      834       --      50,579  9,735.2
+27    top     run 27 continued             global     --         --     --      345       --      50,579  9,735.2
                                            route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
@@ -149,11 +149,21 @@ Notes on the runs:
   from -123.2 ps setup and -4.0 ps hold with extracted parasitics. Its first ECO left -31.1 ps at
   eg_block[33] and -2.2 ps of hold: the ECO script had not set the dont-use list, and the design
   repair drove the wire from the egress register to the moved port buffer with HB1xp67 (98 ps,
-  217 ps of slew). The second ECO (dont-use list set, 15 ps margins, a repeater beside the driver
-  of every output port buffer more than 20 um from it) is recorded below.
+  217 ps of slew). Sign-off in full of that database: 25 checks pass (die-area goal, drc, lvs, ir,
+  gatesim, mutants among them); it fails on slack (-28.0 ps at eg_block[33], -2.2 ps hold at FF at
+  one scan input of the grant checker), electrical (6 pins, worst 0.4165 ns), routing (one M2
+  spacing error beside bank 3's low half, which the router did not report) and record. The second
+  ECO (commit a4e1f0a: dont-use list set, 15 ps margins, a repeater beside the driver of each of
+  102 output port buffers more than 20 um from it, 841 hold buffers) read -41.8 ps before its
+  threshold-voltage ECO and -26.1 ps and -1.5 ps hold after it, by its own extracted reports, and
+  its detailed route stopped after 64 rounds (2.5 hours on 8 threads) with 5 violations; it was not
+  signed off. Its miss is eg_block[83], whose pin lies in the 5 um gap between bank 2's halves: the
+  port buffer, upsized to BUFx12f beside the egress register, drives 38 fF of wire around the banks
+  (140 ps, 421 ps slew). The buffer move of run 25 covers only pins under a bank.
 * Runs 26 and 27 are recorded in top-floorplan-r3.rst: the merge corners placed at half density,
   then stream 1's hops out of the spine. Their global routes keep their overflow (run 26 stopped in
-  round 27, its figure from round 20; run 27's from round 10), so neither was detail-routed.
+  round 27, its figure from round 20; run 27 stopped in round 41, its figure from round 40), so neither
+  was detail-routed.
 
 RTL freeze
 ==========

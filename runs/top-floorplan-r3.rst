@@ -114,23 +114,31 @@ Global routing
 Overflow in GCell tracks, from the router's congestion reports (``congestion-N.rpt``), against
 run 24's:
 
-=====  ==========  ===========  ============================================================
-run    round 10    round 20     where (round 10)
-=====  ==========  ===========  ============================================================
-24     69,446      stopped      merge corners of columns 1 to 3 and the east strip, 99.8%
-                                within 40 um of the spine
-26     1,750       1,315        column 3's east end at the spine (x 755 to 765): stream 1's
-                                hop registers, at band 1's middle, which lies in the spine
-27     834         see below    x 762 to 764, column 3's east edge at the spine: merge 3's
-                                write data (308 nets) into the east strip
-=====  ==========  ===========  ============================================================
+=====  ========  ========  ========  ========  ===================================================
+run    round 10  round 20  round 30  round 40  where
+=====  ========  ========  ========  ========  ===================================================
+24     69,446    stopped   --        --        merge corners of columns 1 to 3 and the east strip,
+                                               99.8% within 40 um of the spine
+26     1,750     1,315     stopped   --        column 3's east end at the spine (x 755 to 765):
+                                               stream 1's hop registers, at band 1's middle,
+                                               which lies in the spine
+27     834       748       336       345       round 10: x 762 to 764, column 3's east edge at
+                                               the spine, merge 3's write data into the east
+                                               strip; round 40: 298 of 345 at the die's north
+                                               edge, 12 at column 3's east edge
+=====  ========  ========  ========  ========  ===================================================
 
-Run 26 was stopped in round 27. In run 26 stream 1 ran along the spine: its band of the east strip
+Run 26 was stopped in round 27 and run 27 in round 41, where its overflow no longer fell. In run 26 stream 1 ran along the spine: its band of the east strip
 takes in the spine's height, and the hops were placed at the band's middle, 94.5 um, inside the
 spine (88.56 to 100.44 um), in channel 2 and in the east strip. The specification has stream 1
 over the partitions beside the spine. Run 27 puts a band's hops in its larger part beside the
 spine when the band takes it in (``post_global_place.tcl``): stream 1's at 110.9 um.
 
-What is left in run 27 lies at column 3's east edge, where merge 3's receive FIFOs sit in the east
-strip, so that the 308 write-data nets from ports 3 and 7 cross into the strip within the spine's
-11.88 um. The merges of channels 0 to 2 spread along their channels and no longer overflow.
+In round 10 of run 27 most of what is left lies at column 3's east edge, where merge 3's receive
+FIFOs sit in the east strip, so that the 308 write-data nets from ports 3 and 7 cross into the
+strip within the spine's 11.88 um. By round 30 the router has cleared all but 13 there, and by
+round 40 298 of the 345 lie in the 2.16 um between the upper partitions and the die's north edge
+over columns 2 and 3 (mostly vertical, x 440 to 760, y 180 to 189), where the decoder ports and
+their buffers are. That is the next cause to work on. No repair with global-route parasitics, cut
+count (``spine_cuts.py``) or detailed route was reached. The merges
+of channels 0 to 2 spread along their channels and no longer overflow.

@@ -17,28 +17,32 @@ that each merge two ports, and the AXI4-Lite registers.
 
 From the top: the partition (178.416 x 86.4 um) routed in run 24 of the runs table, with its eight
 banks along the spine-side edge (bottom) and the grant tables in the north corners; the top
-(801.36 x 189 um) after its clock tree in run 24, with each merge at the corner east of its
-column and the hop registers in the channels; and the last routed top, run 23 (813.5 x 189 um, the
-floorplan before the revision), with its cells and with its M6 (blue) and M7 (orange) signal
-wires, brightness showing the share of tracks in use and white where both layers are full. The
-pictures are drawn by `flow/common/picture.py` (`make pictures`).
+(801.36 x 189 um) after its clock tree in run 27, each merge spread over its channel's height and
+the east end of its column's spine, and the hop registers in the channels; and the last routed
+top, run 23 (813.5 x 189 um, the floorplan before the revision), with its cells and with its M6
+(blue) and M7 (orange) signal wires, brightness showing the share of tracks in use and white where
+both layers are full. The pictures are drawn by `flow/common/picture.py` (`make pictures`).
 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
 (Floorplan) since run 24.
 
-* The partition routes with no violation on its 53% outline, and its full `signoff run` (run 24)
-  fails only on slack (one egress output at -7.1 ps, three grant inputs at -4.1 ps hold at FF),
-  electrical (16 pins over the 0.32 ns slew limit, worst 0.419 ns) and record (runs/signoff.csv
-  still holds run 12's figures); the other 26 checks pass, the die-area goal, drc, lvs, ir
-  (0.43%) and gatesim among them (signoff/pending).
-  The egress misses come from port buffers left beside the banks; run 25 moves them above the
-  banks and was routing at the end of the session.
-* The top places at -3.8 ps and its tree at -121.2 ps, and global routing no longer halves M6
-  over the partitions, but it does not converge: 69,446 of overflow after ten rounds, all at the
-  merge corners (runs/top-floorplan-r2.rst). The last routed top is still run 23, whose sign-off
-  failures stand in signoff/pending.
-* The top grid is rebuilt for the 1.5% share (specification, Top power grid) but has not been
-  through the flow; its drop is an OpenROAD estimate only.
+* The partition is on its 53% outline. Its last full `signoff run` is of run 25 after its first
+  ECO: 25 checks pass (the die-area goal, drc, lvs, ir, gatesim and mutants among them); it fails
+  on slack (-28.0 ps at the output `eg_block[33]`, -2.2 ps hold at one scan input at FF),
+  electrical (6 pins over the slew limit), one M2 spacing error beside a bank, and record
+  (signoff/pending). Run 24 had failed on slack (-7.1 ps) and electrical (16 pins) alone. The ECO
+  as now committed (second ECO of run 25) leaves one output at -26.1 ps and 5 router violations:
+  that pin lies between two banks, and its port buffer, not moved, drives about 200 um of wire.
+* The top's global-routing overflow falls from 69,446 after ten rounds (run 24) to 834 after ten
+  and 345 after forty (run 27): the merge corners are now placed at about half density, and
+  stream 1's hops sit beside the spine instead of in it (runs/top-floorplan-r3.rst). Most of what
+  is left lies between the upper partitions and the die's north edge, at the decoder ports. The top is not detail-routed on the revision, so its sign-off figures
+  are still those of run 23 (signoff/pending).
+* After the tree the top misses setup by 90.4 ps behind `eg_ready` (T1): the derates leave a
+  window of about 111 to 197 ps at SS for those paths, and hold repair puts its buffers on the
+  shared branch.
+* The top grid is rebuilt for the 1.5% share (specification, Top power grid) but no top with it
+  has been routed; its drop is an OpenROAD estimate only.
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
 checker's assertion support, which synthesis removes.
@@ -47,14 +51,14 @@ checker's assertion support, which synthesis removes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -7.1 ps at `eg_block[83]`, one endpoint (rebudgeted ports) | `signoff run`, routed partition, run 24 |
-| partition hold, FF with OCV | slack at least 0 | -4.1 ps at `grant_start[9]`, three endpoints | `signoff run`, run 24 |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -28.0 ps at `eg_block[33]`, one endpoint (rebudgeted ports); run 24 -7.1 ps | `signoff run`, routed partition, run 25 (first ECO) |
+| partition hold, FF with OCV | slack at least 0 | -2.2 ps at one scan input of the grant checker; run 24 -4.1 ps | `signoff run`, run 25 (first ECO) |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,485 routed | run 24 |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 49,972 after the tree | run 24 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (run 24, not routed); run 23 routed at 153,743 | runs 23 and 24 |
+| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 50,579 after the tree | run 27 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (runs 24 to 27, not routed); run 23 routed at 153,743 | runs 23 to 27 |
 | top setup and hold, extracted | slack at least 0 | -694.6 ps at SS, -287.4 ps at FF | `signoff run`, run 23 |
-| top routing | no violation | 10,483 router violations, 1,243 DRC, 236 shorts | run 23; run 24 not routed |
+| top routing | no violation | 10,483 router violations, 1,243 DRC, 236 shorts; global overflow 345 after forty rounds on the revision | run 23; run 27 |
 | partition utilization | 53% | 52.6% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 24 |
 | SLVT share | at most 28% of cells | partition 9.6% (run 12), top 18.5% (run 23) | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 23 |
@@ -69,17 +73,17 @@ checker's assertion support, which synthesis removes.
 
 ## What is open
 
-* The top's global routing does not converge on the revised floorplan: each merge's 2,050 flops and
-  read multiplexers need more wiring than the spine's east two thirds and the channel corner give
-  (runs/top-floorplan-r2.rst). No top has been routed on the revision, so the top's sign-off
-  figures are still those of run 23.
-* The partition misses setup on one egress output and hold on three grant inputs, and 16 pins are
-  over the slew limit (run 24).
-* The east output registers miss setup behind `eg_ready` by about 120 ps after the tree (T1 in the
-  design review), and the register bus between `axi_clk` and `clk` misses hold by up to 183 ps
-  before repair.
-* The top's post-route ECO stage is not written; repair before detailed routing runs with
-  global-route parasitics.
+* The top's global routing keeps 345 GCell tracks of overflow after forty rounds (run 27), 298 of
+  them between the upper partitions and the die's north edge over columns 2 and 3. No top has been routed on the
+  revision, so the top's sign-off figures are still those of run 23.
+* The partition misses setup on one egress output whose pin lies in the gap between two banks,
+  hold by 2.2 ps at one scan input, and the slew limit at 6 pins (run 25). The next step is to move
+  the port buffers of pins in the bank gaps above the banks too, as run 25 does for pins under a
+  bank.
+* The east output registers miss setup behind `eg_ready` by 90.4 ps after the tree (T1 in the
+  design review, run 27).
+* The top's post-route ECO stage (`make top-eco`: repair with extracted parasitics and a detailed
+  route of the changed nets only) is written but has not run, since no top is routed.
 * The control mutant `u_port0.u_egress.active` stuck at 1 survives at the top: `eg_complete` while
   the egress is idle is now specified as low, but no top pin can observe it, since the merge acts on
   it only while its FIFO holds part of an envelope. Catching it needs a check inside the partition.
