@@ -16,43 +16,13 @@ proc need_file { path } {
 }
 
 # Liberty of one corner
-# The memories have a typical view only, which serves at every corner.
 set corner $::env(FLAT_CORNER)
 if { $corner ni {SS FF TT} } {
   fail "FLAT_CORNER is '$corner', not SS, FF or TT"
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# The kit's clock gates pass the falling edge of GCLK only under the condition
-# ENA or SE. Where case analysis holds SE at 1 (scan shift), the timer then
-# passes no edge at all and leaves every gated register unclocked. A run-time
-# copy of the view without that condition serves in its place.
-proc sequential_view { path } {
-  global out
-  set source [open [need_file $path]]
-  set text [read $source]
-  close $source
-  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if { $count == 0 } {
-    return $path
-  }
-  file mkdir $out/liberty
-  set copy $out/liberty/[file tail $path]
-  set target [open $copy w]
-  puts -nonewline $target $text
-  close $target
-  return $copy
-}
-foreach vt {L R SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty [need_file $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_$date.lib.gz]
-  }
-  read_liberty [sequential_view $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
-}
+source [file join [file dirname [info script]] .. common kit_liberty.tcl]
+read_kit_liberty $corner $out/liberty
 set memories {fakeram7_256x34 fakeregfile_128x64}
-foreach memory $memories {
-  read_liberty [need_file $lib_dir/$memory.lib]
-}
 
 # Views of one level
 # Run in openroad on a level's database, this step writes its netlist and its

@@ -138,6 +138,12 @@ proc remove_dangling_driver { net } {
   if { $loads > 0 } {
     return
   }
+  # Stitched again, a port leaves the last flop of the old order, which stays.
+  foreach driver $drivers {
+    if { [[$driver getMaster] findMTerm SI] != "NULL" } {
+      return
+    }
+  }
   odb::dbNet_destroy $net
   foreach driver $drivers {
     set inputs {}

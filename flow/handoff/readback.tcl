@@ -16,17 +16,9 @@ proc need_file { path } {
   return $path
 }
 
-# The run-time copies of the sequential views are the ones that wrote the SDC.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty [need_file $lib_dir/asap7sc7p5t_${family}_${vt}VT_SS_nldm_$date.lib.gz]
-  }
-  read_liberty [need_file $views/work/liberty/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
-}
-foreach memory {fakeram7_256x34 fakeregfile_128x64} {
-  read_liberty [need_file $lib_dir/$memory.lib]
-}
+# Liberty at SS
+source [file join [file dirname [info script]] .. common kit_liberty.tcl]
+read_kit_liberty SS $views/work/liberty
 if { $level == "mcrs_top" } {
   read_liberty [need_file $views/mcrs_port/mcrs_port_SS.lib]
 }

@@ -3,7 +3,7 @@
 set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
-file mkdir $out $work/liberty
+file mkdir $out $work
 
 proc fail { message } {
   puts "HANDOFF FAILED: $message"
@@ -18,28 +18,8 @@ proc need_file { path } {
 }
 
 # Liberty at SS
-# The kit's clock gates pass the falling edge of GCLK only under ENA or SE,
-# so with scan_en held at 1 the timer leaves every gated register unclocked
-# and the mean clock arrival misses them. A run-time copy of the view without
-# that condition serves in its place, as in the flat timing.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty [need_file $lib_dir/asap7sc7p5t_${family}_${vt}VT_SS_nldm_$date.lib.gz]
-  }
-  set source [open [need_file $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]]
-  set text [read $source]
-  close $source
-  regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set copy $work/liberty/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-  set target [open $copy w]
-  puts -nonewline $target $text
-  close $target
-  read_liberty $copy
-}
-foreach memory {fakeram7_256x34 fakeregfile_128x64} {
-  read_liberty [need_file $lib_dir/$memory.lib]
-}
+source [file join [file dirname [info script]] .. common kit_liberty.tcl]
+read_kit_liberty SS $work/liberty
 if { $level == "mcrs_top" } {
   read_liberty [need_file $::env(HANDOFF_PORT_LIB)]
 }

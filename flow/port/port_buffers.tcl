@@ -12,6 +12,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A pin in the 5.4 um gap between two neighbouring banks is walled in the
+# same way: eg_block[83]'s buffer stayed beside its register, 65 um away,
+# and drove 38 fF around the banks (140 ps, 421 ps slew at SS, run 25).
+# Such a pin counts as under the bank to its west.
+set gap [ord::microns_to_dbu 6]
+proc bank_over { x banks gap } {
+  foreach bank $banks {
+    if { $x >= [$bank xMin] && $x <= [$bank xMax] } {
+      return $bank
+    }
+  }
+  foreach west $banks {
+    foreach east $banks {
+      if { $x > [$west xMax] && $x < [$east xMin]
+           && [$east xMin] - [$west xMax] <= $gap } {
+        return $west
+      }
+    }
+  }
+  return ""
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -27,17 +49,16 @@ foreach bterm [$block getBTerms] {
   if { [$box yMin] > 0 } {
     continue
   }
-  foreach bank $banks {
-    if { $x < [$bank xMin] || $x > [$bank xMax] } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr { $x - $width / 2 }] [expr { [$bank yMax] + 300 }]
-        incr moved
-      }
+  set bank [bank_over $x $banks $gap]
+  if { $bank == "" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr { $x - $width / 2 }] [expr { [$bank yMax] + 300 }]
+      incr moved
     }
   }
 }

@@ -68,7 +68,9 @@ export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
 export LEGALIZE_DISPLACEMENT = 60 40
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_DISPLACEMENT)}
 # Scan pins are on the west edge, so the chains run east and back along
-# horizontal stripes (SCAN_PORT_EDGE = west).
+# horizontal stripes (SCAN_PORT_EDGE = west). They are stitched again after
+# global placement, once the script has moved the registers
+# (post_global_place.tcl).
 export SCAN_PORT_EDGE = west
 export SCAN_GROUP_BY_GATE = 1
 export SCAN_PORTS = {scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}

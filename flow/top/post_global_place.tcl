@@ -247,4 +247,14 @@ for { set depth 0 } { $depth < 3 } { incr depth } {
 }
 utl::info FLW 946 "Moved $moved registers to the partition pins they drive, and $gates gates that feed only them."
 
+# Scan chains on the registers' final places
+# The chains of the first global placement jumped between the old and new
+# places of the registers moved above: 938 links over 50 um, 312 mm of chain
+# in all (run 27). They are stitched again here. The global placement still
+# needs the first chains: without them, the placers of merges 0 and 1 ran to
+# their 500-step limit and spread the merges over their columns (run 29).
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+source $::env(TOP_SCRIPTS)/hop_drivers.tcl
+
 source $::env(FLOW_SCRIPTS)/supplies.tcl
