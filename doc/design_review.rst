@@ -285,8 +285,8 @@ Floorplan chapter.
        and the decoders' registers sit on the same chip tree. The east registers are held by the
        skew limit between port registers, 47.1 ps (5% of the period).
      - top sign-off ``clocks`` and ``slack`` on the routed top, flat timing
-     - open: no routed top on the revision yet. After the tree the east output registers miss by
-       124.3 ps (run 24) and 90.4 to 121.7 ps (runs 26 and 27) behind ``eg_ready``. The 5%
+     - open. After the tree the east output registers miss by 124.3 ps (run 24), 90.4 to
+       121.7 ps (runs 26 and 27) and 106.3 ps (run 29) behind ``eg_ready``. The 5%
        derates leave a window of about 111 to 197 ps at SS for a path from ``eg_ready``, and the
        tree step's hold repair put 130 ps of buffers on a branch whose logic already takes
        114 ps (runs/top-floorplan-r3.rst)
@@ -306,7 +306,9 @@ Floorplan chapter.
        keeps 69,446 of overflow after ten rounds, at the merge corners. With the merge corners
        at half density and stream 1 off the spine (run 27, runs/top-floorplan-r3.rst) it keeps
        834 after ten rounds and 345 after forty, most of it at the die's north edge over columns 2
-       and 3
+       and 3. Met in run 29 (runs/top-hops.rst), with a driver beside each hop register and the
+       scan chains stitched after the registers move: no overflow after 33 rounds, and 330 to 442
+       nets cross the middle of each column within 40 um of the spine
    * - T3
      - The east strip holds about 5,900 flops in 6,861 um2, and its middle bands also take merge
        3, which brings them to 65 to 75%.
@@ -328,7 +330,9 @@ Floorplan chapter.
        overflow at the bank edges, cleared by the detailed router), but three egress outputs miss
        setup by up to 12.3 ps through port buffers left beside the banks. Run 25 moves the
        buffers of pins under a bank above it; one output whose pin lies in a gap between two
-       banks still misses by 26.1 to 28.0 ps
+       banks still misses by 26.1 to 28.0 ps. Run 28 moves the buffers of the gap pins too, and
+       every output meets setup at sign-off, but its ECO's detailed route leaves 4 violations at
+       bank 3's south edge, one a short between two egress outputs
 
 The same reading found these to hold: the die and gap arithmetic on the site grid (801.36 x 189 um,
 a spine of 44 rows, every gap at most 12 um), the M6 tracks of the narrowest stream band, the delay

@@ -864,7 +864,10 @@ rise in the channel
 =====================================  =========  ===========  ==========  ================  ==========
 
 A hop leaves more than 600 ps of the 941 ps period before clock skew, so one register a column is
-enough and stream 0 keeps its 13 cycles of latency.
+enough and stream 0 keeps its 13 cycles of latency. The flow places a BUFx4f beside every hop and
+merge output register whose loads lie more than 40 um away, as in this estimate. Without it, design
+repair cut each hop into segments whose buffers could only sit in the rows at the die's edges, and
+global routing overflowed there (run 29, runs/top-hops.rst).
 
 Top power grid
 --------------

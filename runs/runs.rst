@@ -76,6 +76,19 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 27    top     run 27 continued             global     --         --     --      345       --      50,579  9,735.2
                                            route
+28    port    run 25, buffers of the gap   clock      +0.3       0      +5.8    --        --      32,384  4,354.2
+              pins moved too               tree
+28    port    run 28 continued             global     -164.1     -4247  -4.0    8         --      32,384  4,354.2
+                                           route
+28    port    run 28 continued             detailed   --         --     --      8         0       32,384  4,354.2
+                                           route
+28    port    run 28 continued, ECO        routed     +0.1       0      -1.2    8         4       33,294  4,442.0
+29    top     run 27, hop drivers, chains  placed     -47.6      -165   +0.1    --        --      37,857  8,114.8
+              stitched again
+29    top     run 29 continued             clock      -106.3     -26k   -14.6   --        --      44,384  8,972.4
+                                           tree
+29    top     run 29 continued             global     -816.2     --     -287.9  0         --      44,384  8,972.4
+                                           route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -164,6 +177,25 @@ Notes on the runs:
   then stream 1's hops out of the spine. Their global routes keep their overflow (run 26 stopped in
   round 27, its figure from round 20; run 27 stopped in round 41, its figure from round 40), so neither
   was detail-routed.
+* Run 28 is the partition of run 25 from global placement on, with the port buffers of the pins in
+  the 5.4 um gaps between banks moved above the banks as well (214 buffers against 135). Its
+  detailed route converged to no violation in 55 minutes on 8 threads. Its timing ECO started from
+  -185.2 ps setup and -8.0 ps hold with extracted parasitics, added 151 output repeaters and 723
+  hold buffers, and its full detailed route again stalled at a few violations (4 after 64 rounds,
+  all beside bank 3 at the south edge, three of them shorts on M4). The repeaters' nets had the
+  names of their instances, so that the routed SPEF read back without their parasitics (STA-1652 on
+  151 nets); they were renamed in the routed database (``eco_timing.tcl`` now names them apart),
+  the routed report and the threshold-voltage ECO were run again, and the routed figures are from
+  that ECO's own extracted report. Sign-off of run 28 is in signoff/pending: setup holds everywhere,
+  hold misses by 1.2 ps at one scan input, one pin is 2.2 ps over the slew limit, and LVS finds the
+  short between two egress outputs (SIGNOFF FAIL on lvs; routing, slack, electrical and record
+  open; 24 checks pass, among them drc, ir at 0.44%, gatesim, mutants and the die-area goal).
+* Run 29 is recorded in top-hops.rst: run 27 from global placement on, with a BUFx4f beside each
+  hop and merge output register that drives a far load, and the scan chains stitched again after
+  the registers move. Its global route converged to no overflow, the top's first on the revision.
+  Its timing at global route is before repair, with global-route parasitics: the tree's balance,
+  made with the placement estimate, comes out up to 340 ps late on the branches with long star
+  nets. Its repair after global routing and its detailed route were both stopped unfinished.
 
 RTL freeze
 ==========

@@ -128,7 +128,9 @@ if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
     }
     set index [llength $repeaters]
     set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
-    set net [odb::dbNet_create $block eco_repeater_$index]
+    # A net named like its instance reads back from SPEF as that instance's
+    # pins, and the reader drops its parasitics (STA-1652, run 28).
+    set net [odb::dbNet_create $block eco_repeater_net_$index]
     [$repeater findITerm A] connect $wire_net
     $input disconnect
     $input connect $net

@@ -15,9 +15,9 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed top's signal wiring, run 23](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) routed in run 24 of the runs table, with its eight
+From the top: the partition (178.416 x 86.4 um) routed in run 28 of the runs table, with its eight
 banks along the spine-side edge (bottom) and the grant tables in the north corners; the top
-(801.36 x 189 um) after its clock tree in run 27, each merge spread over its channel's height and
+(801.36 x 189 um) after its clock tree in run 29, each merge spread over its channel's height and
 the east end of its column's spine, and the hop registers in the channels; and the last routed
 top, run 23 (813.5 x 189 um, the floorplan before the revision), with its cells and with its M6
 (blue) and M7 (orange) signal wires, brightness showing the share of tracks in use and white where
@@ -26,21 +26,24 @@ both layers are full. The pictures are drawn by `flow/common/picture.py` (`make 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
 (Floorplan) since run 24.
 
-* The partition is on its 53% outline. Its last full `signoff run` is of run 25 after its first
-  ECO: 25 checks pass (the die-area goal, drc, lvs, ir, gatesim and mutants among them); it fails
-  on slack (-28.0 ps at the output `eg_block[33]`, -2.2 ps hold at one scan input at FF),
-  electrical (6 pins over the slew limit), one M2 spacing error beside a bank, and record
-  (signoff/pending). Run 24 had failed on slack (-7.1 ps) and electrical (16 pins) alone. The ECO
-  as now committed (second ECO of run 25) leaves one output at -26.1 ps and 5 router violations:
-  that pin lies between two banks, and its port buffer, not moved, drives about 200 um of wire.
-* The top's global-routing overflow falls from 69,446 after ten rounds (run 24) to 834 after ten
-  and 345 after forty (run 27): the merge corners are now placed at about half density, and
-  stream 1's hops sit beside the spine instead of in it (runs/top-floorplan-r3.rst). Most of what
-  is left lies between the upper partitions and the die's north edge, at the decoder ports. The top is not detail-routed on the revision, so its sign-off figures
-  are still those of run 23 (signoff/pending).
-* After the tree the top misses setup by 90.4 ps behind `eg_ready` (T1): the derates leave a
-  window of about 111 to 197 ps at SS for those paths, and hold repair puts its buffers on the
-  shared branch.
+* The partition is on its 53% outline. Its last full `signoff run` is of run 28, which moves the
+  port buffers of the pins in the gaps between banks above the banks too: setup now holds at every
+  endpoint, and it misses hold by 1.2 ps at one scan input at FF and the slew limit at one pin
+  (0.3222 ns against 0.32 ns). The ECO's detailed route left 4 violations beside bank 3 at the
+  south edge, one of them a short between two egress outputs that sign-off's LVS finds. The
+  verdict is SIGNOFF FAIL on lvs, with routing, slack, electrical and record open and 24 checks
+  passing, IR drop (0.44%) and DRC among them (signoff/pending, runs/runs.rst).
+* The top's global routing converges with no overflow for the first time on the revision (run 29,
+  runs/top-hops.rst): the hop and merge output registers now drive their far loads through a
+  buffer beside them, as the specification's hop delay assumes, instead of leaving design repair
+  to cut those wires into segments whose buffers filled the rows at the die's north edge.
+* With global-route parasitics the top's clock tree comes out up to 340 ps late on the branches
+  behind long star nets (the gate taps of the east strip), so hold misses by 287.9 ps at FF and
+  setup by 816.2 ps before repair. The tree's balance is made with the placement estimate, which
+  does not hold for those nets. The top is not detail-routed on the revision, so its sign-off
+  figures are still those of run 23.
+* After the tree the top misses setup by 106.3 ps behind `eg_ready` (T1): the derates leave a
+  window of about 111 to 197 ps at SS for those paths.
 * The top grid is rebuilt for the 1.5% share (specification, Top power grid) but no top with it
   has been routed; its drop is an OpenROAD estimate only.
 
@@ -51,21 +54,22 @@ checker's assertion support, which synthesis removes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -28.0 ps at `eg_block[33]`, one endpoint (rebudgeted ports); run 24 -7.1 ps | `signoff run`, routed partition, run 25 (first ECO) |
-| partition hold, FF with OCV | slack at least 0 | -2.2 ps at one scan input of the grant checker; run 24 -4.1 ps | `signoff run`, run 25 (first ECO) |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every endpoint (rebudgeted ports); run 25 -28.0 ps at `eg_block[33]` | `signoff run`, routed partition, run 28 |
+| partition hold, FF with OCV | slack at least 0 | -1.2 ps at one scan input of the grant checker; run 25 -2.2 ps | `signoff run`, run 28 |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,485 routed | run 24 |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 50,579 after the tree | run 27 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (runs 24 to 27, not routed); run 23 routed at 153,743 | runs 23 to 27 |
+| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 33,294 routed | run 28 |
+| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 44,384 after the tree | run 29 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (runs 24 to 29, not detail-routed); run 23 routed at 153,743 | runs 23 to 29 |
 | top setup and hold, extracted | slack at least 0 | -694.6 ps at SS, -287.4 ps at FF | `signoff run`, run 23 |
-| top routing | no violation | 10,483 router violations, 1,243 DRC, 236 shorts; global overflow 345 after forty rounds on the revision | run 23; run 27 |
-| partition utilization | 53% | 52.6% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 24 |
+| top routing | no violation | 10,483 router violations, 1,243 DRC, 236 shorts; on the revision, global routing with no overflow | run 23; run 29 |
+| partition utilization | 53% | 53.1% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 28 |
+| partition routing and LVS | no violation | 4 router violations beside bank 3, one LVS short between two egress outputs | `signoff run`, run 28 |
 | SLVT share | at most 28% of cells | partition 9.6% (run 12), top 18.5% (run 23) | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 23 |
 | register clock skew across levels | at most 47.1 ps | -208.1 ps at SS (u_port1) | `make targets`, run 23 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | 0.43% (2.7 mV; estimate, typical-only memory power) | `signoff run`, run 24 |
+| partition IR drop | 1.0% | 0.44% (2.8 mV; estimate, typical-only memory power) | `signoff run`, run 28 |
 | top IR drop | 1.5% | VDD 10.58%, VSS 51.04% on run 23's grid; revised grid estimated at 0.96% (PDNSim) | `signoff run`, run 23; specification, Top power grid |
 | flat timing, both modes and corners | pass for every instance | fails: setup -694.6 ps in the top, -218.3 ps at u_port4's reset | `make flat-timing`, run 23 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
@@ -73,20 +77,25 @@ checker's assertion support, which synthesis removes.
 
 ## What is open
 
-* The top's global routing keeps 345 GCell tracks of overflow after forty rounds (run 27), 298 of
-  them between the upper partitions and the die's north edge over columns 2 and 3. No top has been routed on the
-  revision, so the top's sign-off figures are still those of run 23.
-* The partition misses setup on one egress output whose pin lies in the gap between two banks,
-  hold by 2.2 ps at one scan input, and the slew limit at 6 pins (run 25). The next step is to move
-  the port buffers of pins in the bank gaps above the banks too, as run 25 does for pins under a
-  bank.
-* The east output registers miss setup behind `eg_ready` by 90.4 ps after the tree (T1 in the
-  design review, run 27).
+* The top's clock tree: its gate taps drive star nets of up to 36 clock gates over 140 um, which
+  the balance times with the placement estimate (35 ps at FF to one gate) and the global route
+  with its own parasitics (204 ps). Each tap's net must become a tree before the top is routed
+  for sign-off (runs/top-hops.rst). No top has been detail-routed on the revision, so the top's
+  sign-off figures are still those of run 23.
+* The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
+  ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
+  converged to no violation before the ECO and stalled after it.
+* The east output registers miss setup behind `eg_ready` by 106.3 ps after the tree (T1 in the
+  design review, run 29).
 * The top's post-route ECO stage (`make top-eco`: repair with extracted parasitics and a detailed
   route of the changed nets only) is written but has not run, since no top is routed.
-* The control mutant `u_port0.u_egress.active` stuck at 1 survives at the top: `eg_complete` while
-  the egress is idle is now specified as low, but no top pin can observe it, since the merge acts on
-  it only while its FIFO holds part of an envelope. Catching it needs a check inside the partition.
+* The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
+  at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
+  observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
+  inside the partition through hierarchical references was tried and dropped, because the
+  sign-off's design check rejects a bench that reaches inside the design, and the mutant check
+  builds the bench against a flattened netlist. The mutant bars are met without it (top control
+  mutants 19 of 20 against 14).
 
 ## Layout of the repository
 
