@@ -1,5 +1,5 @@
 Hop drivers and scan chains after the moves (run 29)
-===================================================
+====================================================
 
 Run 29 is the top of run 27 from global placement on, with two changes in the hook after global
 placement (``flow/top/post_global_place.tcl``). It starts from run 27's floorplan and first
@@ -101,8 +101,8 @@ capture clock, stage by stage at FF:
 =======================================================  =========  ==============
 stage                                                    placement  global route
 =======================================================  =========  ==============
-``clk_gate_east`` (BUFx24, 36 loads over 80 x 40 um)     19.2 ps    17.4 ps
-delay stage of the entry's gate, wire from the tap in   35.4 ps    203.7 ps
+``clk_gate_east`` (BUFx24, 36 loads over 140 um)         19.2 ps    17.4 ps
+delay stage of the entry's gate, wire from the tap in    35.4 ps    203.7 ps
 leaf buffer of the entry's local tree                    17.9 ps    99.0 ps
 capture clock at the register                            507.3 ps   846.9 ps
 slack                                                    +18.9 ps   -287.9 ps
@@ -120,6 +120,24 @@ nets come out late once routed. This is the same -287 ps that run 23 showed afte
 is in yet. The next step is to build each tap's net as a tree (the first delay stage of each gate
 beside its tap, or a buffered tree under the tap), so that the placement estimate holds, and to
 check the balance again with global-route parasitics before detailed routing.
+
+A probe (not in the flow) built the tree again on run 29's placement with every delay stage of a
+clock gate placed beside its gate tap instead of beside the gate, so that the tap's net is short
+and each gate is reached by one point-to-point wire from its last stage. After the tree it read
+-107.4 ps setup and -43.8 ps hold with the placement estimate. Its global route again converged
+with no overflow (16 minutes on 8 threads), and with global-route parasitics, before repair:
+
+========================================  ==============  ==============
+global-route parasitics, before repair    run 29          probe
+========================================  ==============  ==============
+worst setup at SS                         -816.2 ps       -67.2 ps
+worst hold at FF                          -287.9 ps       -143.6 ps
+wire into the worst path's clock gate     204 ps (star)   97 ps (one wire)
+========================================  ==============  ==============
+
+The star nets account for about half of the hold miss. The rest is the wire from the tap to the
+gate, up to 140 um, which the placement estimate still takes too short. The tree should place
+repeated stages along that wire, or balance with global-route parasitics.
 
 The detailed route was started from the global route without repair, to see the routing and
 extracted timing of the revised floorplan. Its first round had reached 90% with 31,532 violations

@@ -79,8 +79,10 @@ checker's assertion support, which synthesis removes.
 
 * The top's clock tree: its gate taps drive star nets of up to 36 clock gates over 140 um, which
   the balance times with the placement estimate (35 ps at FF to one gate) and the global route
-  with its own parasitics (204 ps). Each tap's net must become a tree before the top is routed
-  for sign-off (runs/top-hops.rst). No top has been detail-routed on the revision, so the top's
+  with its own parasitics (204 ps). A probe with each gate's delay stages beside its tap halves
+  the hold miss at global route (-143.6 ps against -287.9 ps, setup -67.2 ps against -816.2 ps);
+  the wire from the tap to each gate still needs repeaters or a balance made with global-route
+  parasitics before the top is routed for sign-off (runs/top-hops.rst). No top has been detail-routed on the revision, so the top's
   sign-off figures are still those of run 23.
 * The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
   ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
