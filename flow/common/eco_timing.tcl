@@ -14,12 +14,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_false_path -setup -from [get_ports -quiet scan_en]
 
 # Extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-write_spef $spef
+# flow/common/eco_extract.tcl writes them in a session of its own, since
+# extraction here would reorder the wires that this stage keeps.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -198,12 +196,11 @@ puts "ECO: $changed cells added, moved or resized, on [dict size $changed_nets] 
 global_route -end_incremental
 
 # Wires that the detailed router lays again
+# ECO_REROUTE = changed: only the nets on changed cells are routed again;
+# the incremental global route has already removed their wires.
 # ECO_REROUTE = all: every signal wire is removed and the block is routed
-# again along the updated guides. The partition does so: with only the
-# changed nets torn up, the router reported a million violations after its
-# first pass there. ECO_REROUTE = changed: only the wires of the nets on
-# changed cells go, which a top of 50,000 cells needs, since its full route
-# takes hours.
+# again along the updated guides, which took 2.5 hours on the partition and
+# stalled at a few violations beside its banks (runs 25 and 28).
 set reroute [expr { [env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "all" }]
 if { $reroute ni {all changed} } {
   utl::error FLW 970 "ECO_REROUTE is $reroute, not all or changed."
@@ -218,7 +215,13 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "ECO: wires of $destroyed nets removed for the detailed router ($reroute)"
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+puts "ECO: wires of $destroyed nets removed here; $unrouted nets to route ($reroute)"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {

@@ -70,5 +70,9 @@ export TIMING_SDC = $(SDC_FILE)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Post-route ECO (flow/common/eco_timing.tcl): a repeater beside the driver
-# of every output port whose buffer lies more than 20 um from it.
+# of every output port whose buffer lies more than 20 um from it, and a
+# detailed route of the nets on changed cells only. The full route again of
+# runs 25 and 28 took 2.5 hours and stalled at a few violations beside the
+# banks.
 export ECO_OUTPUT_REPEATERS = 1
+export ECO_REROUTE = changed

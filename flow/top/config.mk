@@ -99,6 +99,9 @@ export CLOCK_PARTITION_BUFFER = BUFx24_ASAP7_75t_SL
 # SS ratio (0.55) lies nearer the local trees' than LVT BUFx2's (0.49), so
 # a branch with eleven stages and one with two stay together at FF too.
 export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+# Longest step from a gate tap to a group of clock gates, each step a
+# repeater of the delay stages' cell (flow/top/gate_feeds.tcl).
+export CLOCK_FEED_SPACING = 30
 # SLVT local trees too: the less of a register's clock path lies outside
 # the part it shares with its neighbours, the less the derates take from
 # hold.
@@ -114,13 +117,16 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
 
 # Routing
-# Global routing runs once (flow/common/global_route.tcl), repairs with its
-# own parasitics and routes the repaired nets again. It keeps any overflow
-# rather than stopping, so that a probe can count it by cut
-# (flow/check/spine_cuts.py). Detailed routing runs to convergence.
+# Global routing runs once (flow/common/global_route.tcl). It keeps any
+# overflow rather than stopping, so that a probe can count it by cut
+# (flow/check/spine_cuts.py). Detailed routing runs to convergence. Repair
+# waits for the post-route ECO's extracted parasitics, as in the partition:
+# the repair with global-route parasitics had not finished its first hold
+# round after 40 minutes (run 29), and the ECO routes only the nets it
+# changes.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
-export GRT_REPAIR = 1
+export GRT_REPAIR = 0
 
 # Post-route ECO (make top-eco): only the nets on changed cells are routed
 # again (flow/common/eco_timing.tcl).

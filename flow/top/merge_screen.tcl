@@ -13,10 +13,15 @@
 #   in the merge's group, so that the placer keeps the merge off them.
 # - The corner itself fills to the flow's density. Fixed spacer cells cover
 #   100 - MERGE_CORNER_DENSITY percent of the free sites of each corner: the
-#   east two thirds of the column's spine and, in channels 0 to 2, 70 um of
-#   the channel either side of the spine. They join the merge's group too,
-#   so the merge spreads into the spine's west part and the channel's full
-#   height. The east strip keeps every site for its bands.
+#   east two thirds of the column's spine and 70 um of the channel either
+#   side of the spine (of the east strip for merge 3). They join the merge's
+#   group too, so the merge spreads into the spine's west part and the
+#   channel's full height. Without them in the east strip, merge 3 filled
+#   the strip at the spine's height, where stream 1's east FIFO has its
+#   band, and neither group's placer saw the other: the 27 x 26 um there held
+#   83% of cells against the strip's 47%, and global routing kept 431 GCell
+#   tracks of overflow, all in the strip (run 31). The spacers leave the
+#   bands every site after global placement, when they go.
 # Regions, copies and spacers go after global placement
 # (post_global_place.tcl), so that legalization, repair and the tree use
 # every site: kept through legalization, the spacers left 324 merge cells
@@ -49,11 +54,9 @@ proc merge_corner_boxes {} {
     set column [dict get $partitions $stream]
     set west [expr { [$column xMin] + ([$column xMax] - [$column xMin]) / 3 }]
     set boxes [list [list $west $spine_low [$column xMax] $spine_high]]
-    if { $stream < 3 } {
-      set channel_right [[dict get $partitions [expr { $stream + 1 }]] xMin]
-      lappend boxes [list [$column xMax] [expr { $spine_low - $reach }] $channel_right \
-                       [expr { $spine_high + $reach }]]
-    }
+    set channel_right [expr { $stream < 3 ? [[dict get $partitions [expr { $stream + 1 }]] xMin] : [$core xMax] }]
+    lappend boxes [list [$column xMax] [expr { $spine_low - $reach }] $channel_right \
+                     [expr { $spine_high + $reach }]]
     lappend corners $stream $boxes
   }
   return $corners

@@ -108,6 +108,12 @@ proc branch { name loads registers target } {
     target $target stages 0 count 0 last 0.0 step 20.0]
 }
 
+# Repeaters from the gate taps to far clock gates, ahead of the balance
+source $::env(TOP_SCRIPTS)/gate_feeds.tcl
+gate_feeds
+detailed_placement
+estimate_parasitics -placement
+
 source $::env(TOP_SCRIPTS)/port_insertion.tcl
 lassign [port_insertion] insertion fast_insertion insertion_source
 set ::branches {}

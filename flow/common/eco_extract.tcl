@@ -1,0 +1,12 @@
+# Parasitics of the routed database for the timing ECO, in a session of its own
+#
+# Extraction reorders the wires that the database then keeps. The ECO keeps
+# every wire it does not change, and on wires reordered in its own session
+# the detailed router counted 1,372,907 violations after its first pass
+# (run 30), against 343 on the same database read without extraction.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
