@@ -127,6 +127,7 @@ top-cts: $(TOP_PLACED_ODB)
 # cut and overflow within 40 um of the spine. The check's verdict is kept in
 # its report and does not stop the route.
 TOP_REPORTS = $(FLOW_BUILD)/mcrs_top/reports/asap7/mcrs_top/$(FLOW_VARIANT)
+TOP_LOGS = $(FLOW_BUILD)/mcrs_top/logs/asap7/mcrs_top/$(FLOW_VARIANT)
 top-grt:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
@@ -134,7 +135,8 @@ top-grt:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_1_report_top \
 	  REPORT_STAGE=5_1_grt
 	-taskset -c $(FLOW_CPUS) python3 $(FLOW_ROOT)/flow/check/spine_cuts.py $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_RESULTS)/route.guide $(TOP_REPORTS)/congestion.rpt > $(TOP_REPORTS)/5_1_spine_cuts.rpt 2>&1; \
+	  $(TOP_RESULTS)/route.guide $(TOP_REPORTS)/congestion.rpt --log $(TOP_LOGS)/5_1_grt.log \
+	  > $(TOP_REPORTS)/5_1_spine_cuts.rpt 2>&1; \
 	  cat $(TOP_REPORTS)/5_1_spine_cuts.rpt
 
 top-route: top-grt
@@ -196,3 +198,20 @@ $(PORT_PLACED_ODB):
 
 $(PORT_FINAL_ODB): $(PORT_PLACED_ODB)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds
+
+# The spine-cut check on its bad inputs: with no congestion report, a log
+# whose final table shows overflow, and a log without a final table. The
+# database and guide arguments are only checked to exist before the verdict.
+SPINE_CASES = $(FLOW_ROOT)/tests/cases/spine_cuts
+.PHONY: spine-cuts-bad
+spine-cuts-bad:
+	@failed=0; \
+	for case in "grt_overflow.log:the router's final total overflow is 431" "grt_unfinished.log:no final congestion table"; do \
+	  log=$(SPINE_CASES)/$${case%%:*}; expected=$${case#*:}; \
+	  line=$$(python3 $(FLOW_ROOT)/flow/check/spine_cuts.py $$log $$log $(SPINE_CASES)/absent.rpt --log $$log 2>&1 | grep -e "$$expected" | head -n 1 || true); \
+	  case "$$line" in \
+	    FAIL*) echo "pass: $$line";; \
+	    *) echo "FAIL: no failing line '$$expected' for $$log"; failed=1;; \
+	  esac; \
+	done; \
+	exit $$failed

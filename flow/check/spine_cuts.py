@@ -95,15 +95,48 @@ def read_overflow(path, low, high, dbu):
     return totals, markers
 
 
+FINAL_TABLE = "Final congestion report:"
+TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
+
+
+def final_overflow(log_path):
+    """Total overflow in the router's last final congestion table of its log."""
+    total = None
+    seen = False
+    with open(log_path) as handle:
+        for line in handle:
+            if FINAL_TABLE in line:
+                seen, total = True, None
+                continue
+            if seen and line.startswith("Total"):
+                found = TOTAL.match(line.strip())
+                if not found:
+                    sys.exit(f"FAIL  unparsed total line in {log_path}: {line.strip()}")
+                total = int(found[3])
+                seen = False
+    if total is None:
+        sys.exit(f"FAIL  no final congestion table in {log_path}")
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="database of the global route (5_1_grt.odb)")
     parser.add_argument("guides", help="route guides written after global routing")
     parser.add_argument("congestion", help="the global router's congestion report")
+    parser.add_argument("--log", help="the global route's log; the router writes no congestion report "
+                        "when it ends without overflow, and its final table must then show none")
     args = parser.parse_args()
-    for path in (args.odb, args.guides, args.congestion):
+    for path in (args.odb, args.guides):
         if not os.path.isfile(path):
             sys.exit(f"FAIL  missing {path}")
+    no_report = not os.path.isfile(args.congestion)
+    if no_report:
+        if not args.log or not os.path.isfile(args.log):
+            sys.exit(f"FAIL  missing {args.congestion}")
+        total = final_overflow(args.log)
+        if total:
+            sys.exit(f"FAIL  missing {args.congestion}, and the router's final total overflow is {total}")
 
     dbu, (spine_low, spine_high), cuts = geometry(args.odb)
     band = int(BAND_UM * dbu)
@@ -130,7 +163,11 @@ def main():
         print(f"{name:24s} {len(spine_nets):10d} {len(band_nets):11d}   {layers}")
 
     # Overflow near the spine
-    totals, markers = read_overflow(args.congestion, low, high, dbu)
+    if no_report:
+        print(f"no congestion report: the router's final table in {os.path.basename(args.log)} shows no overflow")
+        totals, markers = {"Horizontal": 0, "Vertical": 0}, 0
+    else:
+        totals, markers = read_overflow(args.congestion, low, high, dbu)
     overflow = totals["Horizontal"] + totals["Vertical"]
     print(f"overflow within {BAND_UM:.0f} um of the spine: horizontal {totals['Horizontal']}, "
           f"vertical {totals['Vertical']} ({markers} congested GCells)")
