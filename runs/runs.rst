@@ -89,6 +89,16 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 29    top     run 29 continued             global     -816.2     --     -287.9  0         --      44,384  8,972.4
                                            route
+31    top     run 29's placement, gate     clock      -122.4     -41k   -48.1   --        --      45,947  9,081.1
+              feeds                        tree
+31    top     run 31 continued             global     -1273.8    -128k  -73.0   431       --      45,947  9,081.1
+                                           route
+32    top     run 31, merge 3's screen     placed     -86.7      -486   +0.1    --        --      37,840  8,112.6
+              over the east strip
+32    top     run 32 continued             clock      -155.4     -45k   -46.8   --        --      46,063  9,099.3
+                                           tree
+32    top     run 32 continued             global     -161.8     -56k   -38.4   0         --      46,063  9,099.3
+                                           route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -196,6 +206,12 @@ Notes on the runs:
   Its timing at global route is before repair, with global-route parasitics: the tree's balance,
   made with the placement estimate, comes out up to 340 ps late on the branches with long star
   nets. Its repair after global routing and its detailed route were both stopped unfinished.
+* Runs 31 and 32 are recorded in top-clock.rst. Run 31 builds the tree again on run 29's
+  placement with repeaters from each gate tap to its far clock gates: the hold miss before repair
+  at global route falls from -287.9 ps to -73.0 ps, but its global route keeps 431 GCell tracks of
+  overflow where the east strip meets the spine, and the detours there read -1,273.8 ps of setup.
+  Run 32 places again with merge 3's screen over the east strip: its global route has no overflow
+  after 9 rounds (3 minutes), and it reads -161.8 ps setup (T1) and -38.4 ps hold before repair.
 
 RTL freeze
 ==========

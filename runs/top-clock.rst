@@ -1,0 +1,96 @@
+Gate feeds and merge 3's screen (runs 31 and 32)
+================================================
+
+Runs 31 and 32 are tops on the revised floorplan, each in its own build folder, with the views of
+the partition's run 28. Run 31 builds the tree again on run 29's placement; run 32 places again
+from run 31's floorplan and first placement.
+
+Cause: the wires from the gate taps
+-----------------------------------
+
+Run 29's tree was balanced with the placement estimate and came out up to 340 ps late at global
+route on the branches behind the gate taps (top-hops.rst). A gate tap sits on the spine and drives
+the clock gates of its column or strip, which the tree builder moves to the middle of their
+registers. Measured on run 29's tree, 53 of the 72 clock gates had a wire of more than 40 um from
+the last buffer ahead of them, up to 137 um (column 1's gates in merge 1's receive FIFOs, 125 to
+133 um from their tap). A net into a clock gate ends on a leaf, so the global router gives it no
+clock layer range, and about half of the clock wiring lay on M2 and M3, while the balance times
+clock wires on M5.
+
+Fix: ``flow/top/gate_feeds.tcl``, called by ``post_cts.tcl`` before the balance. Each group of
+clock gates within 10 um of each other that lies more than ``CLOCK_FEED_SPACING`` (30 um) from its
+tap gets a chain of repeaters (the delay stages' BUFx4f) from the tap, along the spine and then up
+or down to the group, one at each step of at most 30 um, the last at the group's middle. A 30 um
+wire is timed nearly alike on any layer.
+
+Run 31: the tree again on run 29's placement
+--------------------------------------------
+
+The feeds took 24 repeaters for 8 groups. The latest branch, column 1's gates, now sets the
+registers' target at 765.0 ps at SS (run 29: 729.5 ps), and the balance added 547 delay buffers
+(409).
+
+=========================================  ============  ============
+figure                                     run 29        run 31
+=========================================  ============  ============
+setup after the tree (placement estimate)  -106.3 ps     -122.4 ps
+hold after the tree, FF                    -14.6 ps      -48.1 ps
+hold at global route, before repair        -287.9 ps     -73.0 ps
+setup at global route, before repair       -816.2 ps     -1,273.8 ps
+global-routing overflow                    0, 33 rounds  431, stopped
+=========================================  ============  ============
+
+With global-route parasitics the register branches' mean arrivals now lie within 53 ps of each
+other (832 to 885 ps at SS), against 758 to 786 ps by the placement estimate: the whole tree is
+later by its trunk, but the branches stay together, and the hold miss falls to a quarter.
+
+The global route did not converge. After 50 rounds it dropped the trunk's double spacing on
+``clk_trunk_east_1_out`` and ran 50 more, 77 minutes in all, and ended with 431 GCell tracks of
+overflow (M6 167, M4 124). All 70 congested GCells lie in the east strip, 37 of them at x 760 to
+780 um and y 80 to 100 um, where the strip meets the spine. The 27 x 26 um there held 584 um2 of
+cells (83%), against 47% for the whole strip: 222 um2 of stream 1's east FIFO, whose band lies at
+the spine's height, and 253 um2 of merge 3's two receive FIFOs. Run 29 had 579 um2 there and
+converged, with no margin. The setup figure comes from the router's detours around that corner:
+in merge 3, an OR4x1 drives 92.4 fF to a single load (2.1 ns of slew), on a path from
+``current_source`` to ``out_entry``.
+
+Merge 3's region takes in the east strip 70 um either side of the spine, and its placer sees no
+cell of the east FIFOs' groups, and they none of its. The merge screens (``merge_screen.tcl``)
+held merges 0 to 2 to half the sites of their channels, but the east strip was left without one,
+so that its bands kept every site.
+
+Run 32: merge 3's screen over the east strip
+--------------------------------------------
+
+Merge 3's screen now also covers the east strip 70 um either side of the spine, as the channels'
+screens do (20,091 spacer cells, against 12,185). The spacers are in merge 3's group only and go
+after global placement, so the bands keep every site.
+
+=================================================  ===========  ===========
+figure                                             run 31       run 32
+=================================================  ===========  ===========
+east strip's fullest 10 um band, legalized          79%          66%
+cells in the 27 x 26 um corner, legalized           567 um2      523 um2
+setup after placement (ideal clocks)                -47.6 ps     -86.7 ps
+setup after the tree (placement estimate)           -122.4 ps    -155.4 ps
+hold after the tree, FF                             -48.1 ps     -46.8 ps
+global-routing overflow                             431          0, 9 rounds
+global route's run time (8 threads)                 77 min       3 min 19 s
+global route's total demand (GCell tracks)          1,939,405    1,692,767
+setup at global route, before repair                -1,273.8 ps  -161.8 ps
+hold at global route, before repair, FF             -73.0 ps     -38.4 ps
+=================================================  ===========  ===========
+
+The feeds took 33 repeaters for 10 groups, the target is 766.1 ps and the balance added 539 delay
+buffers. At global route, before repair, the setup misses are T1 (``eg_ready`` into the east
+output registers, -161.8 ps at 528 endpoints) and register-bus paths into ``s_axi_rdata``
+(-118.6 ps); hold misses by -38.4 ps at one scan input and up to -25.1 ps on 156 partition outputs
+into merge 3's receive FIFOs (712 endpoints in all).
+
+The spine-cut check (``flow/check/spine_cuts.py``) passes on run 32: no overflow within 40 um of
+the spine, and within that band 236 to 366 nets cross the middle of each column and 316 to 458
+each channel. The router wrote no congestion report, since it ended without overflow, and the
+check reads its final table from the log.
+
+Run 32 goes on to detailed routing from this global route, with no repair before it: the
+post-route ECO repairs with extracted parasitics and routes only the nets it changes.
