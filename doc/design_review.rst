@@ -289,7 +289,8 @@ Floorplan chapter.
        121.7 ps (runs 26 and 27) and 106.3 ps (run 29) behind ``eg_ready``. The 5%
        derates leave a window of about 111 to 197 ps at SS for a path from ``eg_ready``, and the
        tree step's hold repair put 130 ps of buffers on a branch whose logic already takes
-       114 ps (runs/top-floorplan-r3.rst)
+       114 ps (runs/top-floorplan-r3.rst). With global-route parasitics, before repair, they
+       miss by 161.8 ps at 528 endpoints (run 32, runs/top-clock.rst)
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against
@@ -308,7 +309,9 @@ Floorplan chapter.
        834 after ten rounds and 345 after forty, most of it at the die's north edge over columns 2
        and 3. Met in run 29 (runs/top-hops.rst), with a driver beside each hop register and the
        scan chains stitched after the registers move: no overflow after 33 rounds, and 330 to 442
-       nets cross the middle of each column within 40 um of the spine
+       nets cross the middle of each column within 40 um of the spine. Met again in run 32
+       (runs/top-clock.rst): no overflow after 9 rounds, 236 to 366 nets across the column
+       middles
    * - T3
      - The east strip holds about 5,900 flops in 6,861 um2, and its middle bands also take merge
        3, which brings them to 65 to 75%.
@@ -319,7 +322,11 @@ Floorplan chapter.
      - the placed top's density by band, and its global-routing probe
      - partly: run 24 placed the bands at 37.7, 59.9, 42.5 and 41.5% of their boxes and run 27
        at 38.5, 68.7, 46.8 and 41.8%; run 27's remaining global overflow lies where merge 3 meets
-       the east strip
+       the east strip. Run 31 kept 431 GCell tracks of overflow there, all in the strip, where
+       27 x 26 um at the spine held 83% of cells (stream 1's east FIFO and merge 3's receive
+       FIFOs) against the strip's 47%. With merge 3's screen over the strip (run 32) the
+       strip's fullest 10 um band is 66% after legalization and global routing has no overflow
+       (runs/top-clock.rst)
    * - T4
      - The egress pins at the east end of the partition's spine-side edge face channel 1's banks,
        which block M1 to M4.

@@ -961,7 +961,10 @@ partition's abstract, and it is the same for all eight places.
 As built (``flow/top/clock_trunk.tcl`` and ``flow/top/post_cts.tcl``), the trunk has repeaters at
 most 96 um apart, and each column has one buffer for each partition pin, a tap for the registers
 and a tap for the clock gates, since the tree builder does not balance gated branches against free
-ones. After the tree, delay stages bring the partition pins to the latest of them and every
+ones. A gate tap reaches each group of clock gates more than 30 um away through repeaters at most
+30 um apart (``flow/top/gate_feeds.tcl``): a longer wire into a clock gate is routed on any layer,
+M2 and M3 among them, and the balance, which takes clock wires on M5, timed one of 140 um at 35 ps
+where global routing gave 204 ps (runs/top-hops.rst, runs/top-clock.rst). After the tree, delay stages bring the partition pins to the latest of them and every
 register tap and ``axi_clk`` to that arrival plus the insertion delay. In the first run the
 partition's port registers and the spine registers they meet were still -63 to +148 ps apart
 (runs/flat-timing.rst), so the balance is not finished.
