@@ -93,3 +93,34 @@ verdict                     FAIL       PASS        --
 
 ``signoff run signoff/mcrs_port.toml --record`` gave SIGNOFF PASS on run 12, with every check
 passing or not applicable, and wrote runs/signoff.csv.
+
+Runs 30 and 34: the ECO's route of changed nets only
+====================================================
+
+Runs 25 and 28 repaired the routed partition and then routed every net again along the updated
+guides: 2.5 hours on 8 threads each, stalling at 5 and 4 violations beside bank 3 at the south edge,
+among the egress pins, which lie 0.24 um apart on M5. Run 30 repaired run 28's first route again
+and routed only the nets on changed cells, as the top's ECO does.
+
+The first attempt counted 525,130 violations at 30% of the router's first pass and 1,372,907 at
+its end. A probe that loaded the same database, made no change and routed it read 343 violations
+after the first pass. The difference was the extraction that the ECO ran in its own session: it
+reorders the wires of the database, which the ECO then keeps: written out in DEF, the unchanged
+nets' wires came out in another order and form (18.4 MB for the whole DEF against 42.7 MB before
+the ECO). The same reordering had cost the threshold-voltage ECO vias and wires in its GDS before
+(run 12). The ECO now
+reads parasitics that ``flow/common/eco_extract.tcl`` extracts in a session of its own.
+
+With that, run 30's route of the 2,034 changed nets started at 7,651 violations after the first
+pass and 980 after the second, reached 22 in the 20th pass and stayed between 20 and 22 until it was
+stopped after the 36th (1 hour 46 minutes on 6 threads). The router reports its violations only at
+the end, so their places were not seen. The ECO resized every port buffer that received a repeater
+to BUFx4f and let it be legalized again, so the ports' own nets were routed again among the egress
+pins. Run 34 keeps the port buffers' cells and places, and holds the ports' nets and buffers out of
+the repair (``eco_timing.tcl``), so that the port nets keep their first route.
+
+Pins and straps: 16 of the 343 spine-side pins lie under an M5 supply strap (which starts 0.53 um
+from the edge) and 15 more touch one or lie one track from it, measured on run 28's database. Such
+a pin cannot leave on its own track and turns on M4 in the 1.2 um between the edge and the banks.
+The pin plan does not yet keep the pins off the straps; moving them changes the abstract and with
+it the top.

@@ -93,13 +93,16 @@ foreach inst [$block getInsts] {
 # buffer above a bank runs up to 70 um, and repair_timing could not buffer it
 # (RSZ-0075; eg_block[83] -47 ps against its margin, run 25). With
 # ECO_OUTPUT_REPEATERS = 1, each port buffer more than 20 um from its driver
-# gets a BUFx6f beside that driver, and is itself sized to BUFx4f.
+# gets a BUFx6f beside that driver. The port buffer keeps its cell and place,
+# so that the port's own net keeps the wiring of the first route: sized down
+# and legalized again, the port buffers' nets were routed again beside the
+# banks, where the pins are 0.24 um apart, and the router stalled there
+# (runs 25, 28 and 30).
 set repeaters {}
 set free [dict create]
 if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
   set db [ord::get_db]
   set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
-  set port_master [$db findMaster BUFx4f_ASAP7_75t_L]
   set reach [ord::microns_to_dbu 20]
   foreach bterm [$block getBTerms] {
     if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
@@ -135,10 +138,8 @@ if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
     [$repeater findITerm Y] connect $net
     $repeater setLocation $sx $sy
     $repeater setPlacementStatus PLACED
-    $port_buffer swapMaster $port_master
     lappend repeaters $repeater
     dict set free $repeater 1
-    dict set free $port_buffer 1
   }
   global_connect
   puts "ECO: [llength $repeaters] output repeaters beside their drivers"
@@ -153,11 +154,33 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# With ECO_OUTPUT_REPEATERS the ports' own nets and buffers are also held
+# through the repair, for the same reason as above.
+set held {}
+if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      lappend held [$iterm getInst]
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "ECO: [llength $held] port nets and port buffers held through the repair"
+}
 repair_design -slew_margin 10 -cap_margin 10
 # The new detailed route moves slack by up to 20 ps either way (run 25), so
 # the repair here aims ECO_SETUP_MARGIN and ECO_HOLD_MARGIN above zero.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # A resized cell may now overlap its neighbours, so it is freed to move too
 foreach inst [$block getInsts] {
