@@ -99,6 +99,7 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 32    top     run 32 continued             global     -161.8     -56k   -38.4   0         --      46,063  9,099.3
                                            route
+32    top     run 32 continued             routed     -155.1     -52k   -45.5   0         0       46,063  9,099.3
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -212,6 +213,9 @@ Notes on the runs:
   overflow where the east strip meets the spine, and the detours there read -1,273.8 ps of setup.
   Run 32 places again with merge 3's screen over the east strip: its global route has no overflow
   after 9 rounds (3 minutes), and it reads -161.8 ps setup (T1) and -38.4 ps hold before repair.
+  Its detailed route, from that global route without repair, converged to no violation after 16
+  passes (85 minutes on 8 threads): the top's first detailed route on the revision, and its first
+  without violations. Extracted, before the ECO, it reads -155.1 ps setup and -45.5 ps hold.
 
 RTL freeze
 ==========

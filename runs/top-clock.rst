@@ -92,5 +92,24 @@ the spine, and within that band 236 to 366 nets cross the middle of each column 
 each channel. The router wrote no congestion report, since it ended without overflow, and the
 check reads its final table from the log.
 
-Run 32 goes on to detailed routing from this global route, with no repair before it: the
-post-route ECO repairs with extracted parasitics and routes only the nets it changes.
+Detailed route
+--------------
+
+Run 32 went on to detailed routing from this global route, with no repair before it: the
+post-route ECO repairs with extracted parasitics and routes only the nets it changes. The router
+converged to no violation in 16 passes (30,080 after the first, 578 after the sixth, 2 after the
+fifteenth), in 85 minutes on 8 threads, with 977,921 um of wire and 676,887 vias. Run 23, the last
+routed top before the revision, had stopped at 10,483 violations after six bounded passes.
+
+==========================================  ==============  ============
+routed, extracted, no post-route repair     run 23          run 32
+==========================================  ==============  ============
+setup, SS                                   -694.6 ps       -155.1 ps
+hold, FF                                    -287.4 ps       -45.5 ps
+endpoints failing setup / hold              2,163 / 8,019   658 / 517
+router violations                           10,483          0
+==========================================  ==============  ============
+
+Run 23's figures are from its sign-off run, run 32's from the flow's report of the routed stage
+(``5_route``, extracted, SS and FF). The ECO's setup repair starts from the east output registers
+(``g_stream[2].u_east.eg_block[12]`` is its worst endpoint), behind ``eg_ready`` (T1).
