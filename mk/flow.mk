@@ -181,7 +181,6 @@ PICTURE = openroad -python -exit $(FLOW_ROOT)/flow/common/picture.py
 pictures: $(PORT_FINAL_ODB)
 	mkdir -p $(FLOW_ROOT)/doc/images
 	$(PICTURE) $(PORT_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_port_routed.png
-	$(PICTURE) $(TOP_RESULTS)/4_cts.odb $(FLOW_ROOT)/doc/images/mcrs_top_cts.png
 	$(PICTURE) $(TOP_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_routed.png
 	$(PICTURE) $(TOP_FINAL_ODB) $(FLOW_ROOT)/doc/images/mcrs_top_routed_wires.png --wires M6 M7
 

@@ -9,19 +9,18 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/mcrs_port_routed.png)
 
-![Top after its clock tree](doc/images/mcrs_top_cts.png)
+![Routed top, run 32](doc/images/mcrs_top_routed.png)
 
-![Routed top, run 23](doc/images/mcrs_top_routed.png)
-
-![Routed top's signal wiring, run 23](doc/images/mcrs_top_routed_wires.png)
+![Routed top's signal wiring, run 32](doc/images/mcrs_top_routed_wires.png)
 
 From the top: the partition (178.416 x 86.4 um) routed in run 28 of the runs table, with its eight
-banks along the spine-side edge (bottom) and the grant tables in the north corners; the top
-(801.36 x 189 um) after its clock tree in run 29, each merge spread over its channel's height and
-the east end of its column's spine, and the hop registers in the channels; and the last routed
-top, run 23 (813.5 x 189 um, the floorplan before the revision), with its cells and with its M6
-(blue) and M7 (orange) signal wires, brightness showing the share of tracks in use and white where
-both layers are full. The pictures are drawn by `flow/common/picture.py` (`make pictures`).
+banks along the spine-side edge (bottom) and the grant tables in the north corners; and the top
+(801.36 x 189 um) routed in run 32, before its ECO, each merge spread over its channel's height
+and the east end of its column's spine and the hop registers in the channels, with its cells and
+with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks in use and
+white where both layers are full. The pictures are drawn by `flow/common/picture.py`; `make pictures`
+draws them from each level's final database, and the top's two here are from run 32's routed
+database before its ECO (`5_3_fillcell.odb`).
 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
 (Floorplan) since run 24.
@@ -32,20 +31,24 @@ both layers are full. The pictures are drawn by `flow/common/picture.py` (`make 
   (0.3222 ns against 0.32 ns). The ECO's detailed route left 4 violations beside bank 3 at the
   south edge, one of them a short between two egress outputs that sign-off's LVS finds. The
   verdict is SIGNOFF FAIL on lvs, with routing, slack, electrical and record open and 24 checks
-  passing, IR drop (0.44%) and DRC among them (signoff/pending, runs/runs.rst).
-* The top's global routing converges with no overflow for the first time on the revision (run 29,
-  runs/top-hops.rst): the hop and merge output registers now drive their far loads through a
-  buffer beside them, as the specification's hop delay assumes, instead of leaving design repair
-  to cut those wires into segments whose buffers filled the rows at the die's north edge.
-* With global-route parasitics the top's clock tree comes out up to 340 ps late on the branches
-  behind long star nets (the gate taps of the east strip), so hold misses by 287.9 ps at FF and
-  setup by 816.2 ps before repair. The tree's balance is made with the placement estimate, which
-  does not hold for those nets. The top is not detail-routed on the revision, so its sign-off
-  figures are still those of run 23.
-* After the tree the top misses setup by 106.3 ps behind `eg_ready` (T1): the derates leave a
-  window of about 111 to 197 ps at SS for those paths.
-* The top grid is rebuilt for the 1.5% share (specification, Top power grid) but no top with it
-  has been routed; its drop is an OpenROAD estimate only.
+  passing, IR drop (0.44%) and DRC among them (signoff/pending, runs/runs.rst). The ECO now
+  reroutes only the nets it changes, with parasitics extracted in a session of their own (run 30
+  found that extraction in the ECO's own session reorders the wires it keeps); its detailed route
+  stalled at 20 violations in run 30 and at 9 in run 34, whose places the router reports only at
+  its end (runs/port-route.rst).
+* The top is detail-routed on the revision for the first time (run 32, runs/top-clock.rst), with
+  no router violation after 16 passes. Two changes brought it there: repeaters at most 30 um apart
+  from each gate tap to its far clock gates, so that the tree's balance, made with the placement
+  estimate, holds once routed (hold before repair at global route -73.0 ps against run 29's
+  -287.9 ps); and merge 3's screen over the east strip, which took the strip's fullest band from
+  79% to 66% and the global route from 431 GCell tracks of overflow to none. Extracted, before any
+  repair, it reads -155.1 ps setup and -45.5 ps hold (run 23: -694.6 ps and -287.4 ps). The top has
+  not yet been through `signoff run` on the revision, so the sign-off rows of the top below are
+  still those of run 23.
+* The top's setup misses are T1, behind `eg_ready`: the derates leave a window of about 111 to
+  197 ps at SS for those paths, and they miss by 155 to 162 ps in run 32 before repair.
+* The top grid is rebuilt for the 1.5% share (specification, Top power grid) and routed in run
+  32, but its drop has not been through sign-off; its figure is an OpenROAD estimate only.
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
 checker's assertion support, which synthesis removes.
@@ -58,10 +61,10 @@ checker's assertion support, which synthesis removes.
 | partition hold, FF with OCV | slack at least 0 | -1.2 ps at one scan input of the grant checker; run 25 -2.2 ps | `signoff run`, run 28 |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 33,294 routed | run 28 |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 44,384 after the tree | run 29 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (runs 24 to 29, not detail-routed); run 23 routed at 153,743 | runs 23 to 29 |
-| top setup and hold, extracted | slack at least 0 | -694.6 ps at SS, -287.4 ps at FF | `signoff run`, run 23 |
-| top routing | no violation | 10,483 router violations, 1,243 DRC, 236 shorts; on the revision, global routing with no overflow | run 23; run 29 |
+| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,063 routed | run 32 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2, routed in run 32 (not yet through `signoff run`); run 23 routed at 153,743 | runs 23, 32 |
+| top setup and hold, extracted | slack at least 0 | -694.6 ps at SS, -287.4 ps at FF; run 32 before its ECO -155.1 ps and -45.5 ps | `signoff run`, run 23; flow report, run 32 |
+| top routing | no violation | run 32: no router violation after 16 passes (DRC and LVS not yet run); run 23: 10,483 router violations, 1,243 DRC, 236 shorts | run 32; `signoff run`, run 23 |
 | partition utilization | 53% | 53.1% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 28 |
 | partition routing and LVS | no violation | 4 router violations beside bank 3, one LVS short between two egress outputs | `signoff run`, run 28 |
 | SLVT share | at most 28% of cells | partition 9.6% (run 12), top 18.5% (run 23) | `make targets` |
@@ -77,20 +80,17 @@ checker's assertion support, which synthesis removes.
 
 ## What is open
 
-* The top's clock tree: its gate taps drive star nets of up to 36 clock gates over 140 um, which
-  the balance times with the placement estimate (35 ps at FF to one gate) and the global route
-  with its own parasitics (204 ps). A probe with each gate's delay stages beside its tap halves
-  the hold miss at global route (-143.6 ps against -287.9 ps, setup -67.2 ps against -816.2 ps);
-  the wire from the tap to each gate still needs repeaters or a balance made with global-route
-  parasitics before the top is routed for sign-off (runs/top-hops.rst). No top has been detail-routed on the revision, so the top's
-  sign-off figures are still those of run 23.
+* The top's sign-off on the revision: run 32 is routed with no router violation, and its
+  post-route ECO, GDS and `signoff run` come next; until then the top's sign-off figures are run
+  23's (signoff/pending).
 * The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
   ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
-  converged to no violation before the ECO and stalled after it.
-* The east output registers miss setup behind `eg_ready` by 106.3 ps after the tree (T1 in the
-  design review, run 29).
-* The top's post-route ECO stage (`make top-eco`: repair with extracted parasitics and a detailed
-  route of the changed nets only) is written but has not run, since no top is routed.
+  converged to no violation before the ECO and stalled after it; so did the ECO's route of the
+  changed nets only (20 violations in run 30, 9 in run 34). 16 of the 343 spine-side pins lie
+  under an M5 supply strap and leave on M4 beside the banks; the pin plan does not keep them off
+  the straps yet (runs/port-route.rst).
+* The east output registers miss setup behind `eg_ready` by 155.1 ps on the routed top before its
+  ECO (T1 in the design review, run 32).
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
