@@ -89,6 +89,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 29    top     run 29 continued             global     -816.2     --     -287.9  0         --      44,384  8,972.4
                                            route
+30    port    run 28's first route, ECO    routed     --         --     --      8         20,     --      --
+              of changed nets only                                                      stopped
 31    top     run 29's placement, gate     clock      -122.4     -41k   -48.1   --        --      45,947  9,081.1
               feeds                        tree
 31    top     run 31 continued             global     -1273.8    -128k  -73.0   431       --      45,947  9,081.1

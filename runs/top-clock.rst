@@ -110,6 +110,24 @@ endpoints failing setup / hold              2,163 / 8,019   658 / 517
 router violations                           10,483          0
 ==========================================  ==============  ============
 
+Clock arrivals at SS on the routed top, extracted (``report_top.tcl``, whose routed-stage report
+now reads the extracted parasitics for each corner; before, it had left the slow corner's clock
+wires out):
+
+===============================  ============================
+branch                           mean arrival at SS
+===============================  ============================
+top registers, by tap or gate    743.9 to 774.1 ps
+partition ``clk`` pins           388.3 to 417.2 ps
+``axi_clk`` registers            751.1 ps
+===============================  ============================
+
+With the partition's insertion delay of 289.9 ps from its views, the partitions' registers come at
+about 678 to 707 ps, some 55 ps before the top's: the gate feeds made column 1's clock gates the
+latest branch, the registers' target rose to 766.1 ps, and the partition pins stayed balanced to
+the latest pin. ``post_cts.tcl`` now moves the partition pins' target with the registers' when a
+tap, a clock gate or ``axi_clk`` sets it; that change is written but has not yet run.
+
 Run 23's figures are from its sign-off run, run 32's from the flow's report of the routed stage
 (``5_route``, extracted, SS and FF). The ECO's setup repair starts from the east output registers
 (``g_stream[2].u_east.eg_block[12]`` is its worst endpoint), behind ``eg_ready`` (T1).

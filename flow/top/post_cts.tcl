@@ -195,6 +195,16 @@ if { [mean_arrival $axi_registers] > $target } {
   set target [mean_arrival $axi_registers]
   set target_source axi_clk
 }
+# When a tap, a clock gate or axi_clk sets the target, the partition pins
+# follow it, so that the partitions' registers stay with the top's: with the
+# pins left at the latest pin, the gate feeds' 36 ps put the top's registers
+# about 55 ps after the partitions' on run 32's routed top, against the
+# 47.1 ps allowed between port registers.
+if { $target_source != "the partitions" } {
+  dict for {buffer pin} $pins {
+    dict set ::branches $buffer target [expr { $target - $insertion }]
+  }
+}
 utl::info FLW 975 "Partition pins at [format %.1f $latest] ps, insertion [format %.1f $insertion] ps\
   from $insertion_source, register target [format %.1f $target] ps set by $target_source. At FF\
   the partitions' registers come at [format %.1f [expr { [fast_mean_arrival $latest_pin] + $fast_insertion }]] ps."

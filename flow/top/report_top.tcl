@@ -14,8 +14,16 @@ if { $built } {
 if { [string match 5_1_* $stage] } {
   estimate_parasitics -global_routing
 } elseif { [string match {[56]_*} $stage] } {
+  # Extracted once and read for each corner: extract_parasitics alone left
+  # the slow corner's clock arrivals without their wires (registers at 450 ps
+  # on run 32's routed top, against 850 ps with global-route parasitics).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/${stage}_top.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -97,7 +105,7 @@ proc arrival_figures { pins } {
 }
 
 if { $built } {
-  puts $report "Clock arrivals at SS, placement or global-route parasitics"
+  puts $report "Clock arrivals at SS, [expr { [string match 5_1_* $stage] ? "global-route" : ([string match {[56]_*} $stage] ? "extracted" : "placement") }] parasitics"
   foreach tap {west column0 column1 column2 column3 east} {
     foreach kind {tap gate} {
       set net [$block findNet clk_${kind}_${tap}_out]
