@@ -124,3 +124,11 @@ from the edge) and 15 more touch one or lie one track from it, measured on run 2
 a pin cannot leave on its own track and turns on M4 in the 1.2 um between the edge and the banks.
 The pin plan does not yet keep the pins off the straps; moving them changes the abstract and with
 it the top.
+
+Run 34 repaired run 28's first route with 151 output repeaters, 29 wire buffers, 198 resized
+cells and 720 hold buffers (1,000 cells changed, 92 setup endpoints found at its 15 ps margin, some
+left unrepaired), and routed the 1,904 nets on them. Its router counted 6,058 violations after the
+first pass, 875 after the third, 9 after the twelfth, 7 after the 21st and 5 from the 33rd on; it
+was still running at 5 when the session's runs were stopped, so it wrote no report, and its
+database, timing and places of the violations were not seen. The stall is smaller than run 30's
+(20) but of the same kind, so the port nets alone do not explain it.

@@ -102,6 +102,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
 32    top     run 32 continued             global     -161.8     -56k   -38.4   0         --      46,063  9,099.3
                                            route
 32    top     run 32 continued             routed     -155.1     -52k   -45.5   0         0       46,063  9,099.3
+34    port    run 28's first route, ECO    routed     --         --     --      8         5,      --      --
+              holding the port nets                                                     stopped
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -209,6 +211,9 @@ Notes on the runs:
   Its timing at global route is before repair, with global-route parasitics: the tree's balance,
   made with the placement estimate, comes out up to 340 ps late on the branches with long star
   nets. Its repair after global routing and its detailed route were both stopped unfinished.
+* Runs 30 and 34 are recorded in port-route.rst: the partition's ECO with only the changed nets
+  routed again, after parasitics extracted in a session of their own. Both routes stalled, at 20
+  and at 5 violations, and were stopped.
 * Runs 31 and 32 are recorded in top-clock.rst. Run 31 builds the tree again on run 29's
   placement with repeaters from each gate tap to its far clock gates: the hold miss before repair
   at global route falls from -287.9 ps to -73.0 ps, but its global route keeps 431 GCell tracks of

@@ -34,8 +34,8 @@ database before its ECO (`5_3_fillcell.odb`).
   passing, IR drop (0.44%) and DRC among them (signoff/pending, runs/runs.rst). The ECO now
   reroutes only the nets it changes, with parasitics extracted in a session of their own (run 30
   found that extraction in the ECO's own session reorders the wires it keeps); its detailed route
-  stalled at 20 violations in run 30 and at 9 in run 34, whose places the router reports only at
-  its end (runs/port-route.rst).
+  stalled at 20 violations in run 30 and at 5 in run 34, whose places the router reports only
+  at its end (runs/port-route.rst).
 * The top is detail-routed on the revision for the first time (run 32, runs/top-clock.rst), with
   no router violation after 16 passes. Two changes brought it there: repeaters at most 30 um apart
   from each gate tap to its far clock gates, so that the tree's balance, made with the placement
@@ -45,8 +45,9 @@ database before its ECO (`5_3_fillcell.odb`).
   repair, it reads -155.1 ps setup and -45.5 ps hold (run 23: -694.6 ps and -287.4 ps). The top has
   not yet been through `signoff run` on the revision, so the sign-off rows of the top below are
   still those of run 23.
-* The top's setup misses are T1, behind `eg_ready`: the derates leave a window of about 111 to
-  197 ps at SS for those paths, and they miss by 155 to 162 ps in run 32 before repair.
+* The top's worst setup misses are T1's, behind `eg_ready`: the derates leave a window of about
+  111 to 197 ps at SS for those paths, and they miss by 155 to 162 ps in run 32 before repair.
+  Register-bus paths into `s_axi_rdata` follow at about -119 ps (run 32, global route).
 * The top grid is rebuilt for the 1.5% share (specification, Top power grid) and routed in run
   32, but its drop has not been through sign-off; its figure is an OpenROAD estimate only.
 
@@ -86,7 +87,7 @@ checker's assertion support, which synthesis removes.
 * The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
   ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
   converged to no violation before the ECO and stalled after it; so did the ECO's route of the
-  changed nets only (20 violations in run 30, 9 in run 34). 16 of the 343 spine-side pins lie
+  changed nets only (20 violations in run 30, 5 in run 34). 16 of the 343 spine-side pins lie
   under an M5 supply strap and leave on M4 beside the banks; the pin plan does not keep them off
   the straps yet (runs/port-route.rst).
 * The east output registers miss setup behind `eg_ready` by 155.1 ps on the routed top before its
