@@ -838,15 +838,18 @@ A merge with its FIFOs needs 1,626 um2 at 60%, more than a corner of the channel
 also takes the spine's last 100 um of its column. Its storage is wiring-dense (each of 154 bits
 has 12 entries and a 12-way read multiplexer), so a merge's corner is placed at about half density:
 through global placement spacer cells take half the free sites of the spine's east two thirds and
-of the channel within 70 um of the spine, and the merge may spread over the spine's east five
-sixths and the channel's full height (runs/top-floorplan-r3.rst). The hops of stream 1 sit in band
+of the channel within 70 um of the spine (of the east strip for merge 3), and the merge may spread
+over the spine's east five sixths and the channel's full height (runs/top-floorplan-r3.rst,
+runs/top-clock.rst). The hops of stream 1 sit in band
 1's part above the spine, clear of merge 2's corner and of the east strip's spine height. Merge 3
 falls in band 1 of the east strip,
 which then reaches 89% of the area that the placer's 60% target allows. The two middle bands
 together are 68% full (design review T3). Band weights of 8, 12, 5 and 3 parts instead of 10, 8, 6
 and 4 would bring every band to 45 to 59% and still leave the narrowest stream band 472 free M6
 tracks. The flow keeps 10, 8, 6 and 4: placed in run 24, band 1 holds cells over 59.9% of its box
-and legalizes, and the overflow of that run lies at the merge corners, not in the bands.
+and legalizes, and the overflow of that run lies at the merge corners, not in the bands. Without
+merge 3's screen over the strip, the 27 x 26 um where band 1 meets the spine held 83% of cells and
+global routing overflowed there (run 31); with it the strip's fullest 10 um is 66% (run 32).
 
 Band hops
 ^^^^^^^^^
