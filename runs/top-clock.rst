@@ -131,3 +131,19 @@ tap, a clock gate or ``axi_clk`` sets it; that change is written but has not yet
 Run 23's figures are from its sign-off run, run 32's from the flow's report of the routed stage
 (``5_route``, extracted, SS and FF). The ECO's setup repair starts from the east output registers
 (``g_stream[2].u_east.eg_block[12]`` is its worst endpoint), behind ``eg_ready`` (T1).
+
+Post-route ECO
+--------------
+
+Run 32's ECO (``make top-eco``) read parasitics extracted in a session of their own
+(``eco_extract.tcl``) and repaired with them. Design repair inserted 311 buffers on 264 nets
+(298 slew and 3 capacitance violations). Setup repair took the worst setup from -155.1 ps to
+-75.6 ps by the resizer's own estimate (630 endpoints still failing, the worst at
+``g_stream[2].u_east.eg_block[122]``, T1). Hold repair found 6,550 endpoints within its 15 ps
+margin and inserted 6 buffers: the worst, -37.3 ps at ``g_stream[3].u_east.ready_q`` behind
+``eg_ready``, lies on paths that also miss setup (T1's window). 5,734 cells changed, and the
+detailed route of the 11,162 nets on them counted 47,341 violations after its first pass and
+13,610 after its second. In its third pass it stopped with DRT-1231: the scan-enable pin of
+``g_stream[1].u_merge.read_pointer[10]``, on a net that the ECO had not changed, had no access
+point left. The ECO wrote no database. The known remedy is to remove that net's wires too and route
+again; the ECO does not do so yet, and the top's ECO has to run again with it.
