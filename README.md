@@ -42,9 +42,11 @@ database before its ECO (`5_3_fillcell.odb`).
   estimate, holds once routed (hold before repair at global route -73.0 ps against run 29's
   -287.9 ps); and merge 3's screen over the east strip, which took the strip's fullest band from
   79% to 66% and the global route from 431 GCell tracks of overflow to none. Extracted, before any
-  repair, it reads -155.1 ps setup and -45.5 ps hold (run 23: -694.6 ps and -287.4 ps). The top has
-  not yet been through `signoff run` on the revision, so the sign-off rows of the top below are
-  still those of run 23.
+  repair, it reads -155.1 ps setup and -45.5 ps hold (run 23: -694.6 ps and -287.4 ps). Its
+  post-route ECO brought setup to -75.6 ps by the resizer's estimate, but its route of the changed
+  nets stopped with DRT-1231 (a scan-enable pin of an unchanged net left without an access point)
+  and wrote no database. The top has not yet been through `signoff run` on the revision, so the
+  sign-off rows of the top below are still those of run 23.
 * The top's worst setup misses are T1's, behind `eg_ready`: the derates leave a window of about
   111 to 197 ps at SS for those paths, and they miss by 155 to 162 ps in run 32 before repair.
   Register-bus paths into `s_axi_rdata` follow at about -119 ps (run 32, global route).
@@ -81,9 +83,10 @@ checker's assertion support, which synthesis removes.
 
 ## What is open
 
-* The top's sign-off on the revision: run 32 is routed with no router violation, and its
-  post-route ECO, GDS and `signoff run` come next; until then the top's sign-off figures are run
-  23's (signoff/pending).
+* The top's sign-off on the revision: run 32 is routed with no router violation. Its post-route
+  ECO stopped in its route with DRT-1231; it must also remove the wires of a net whose pin loses
+  its access point and route again, and then GDS and `signoff run` follow. Until then the top's
+  sign-off figures are run 23's (signoff/pending).
 * The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
   ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
   converged to no violation before the ECO and stalled after it; so did the ECO's route of the
