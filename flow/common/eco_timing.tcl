@@ -246,11 +246,36 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $destroyed nets removed here; $unrouted nets to route ($reroute)"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Detailed route
+# ECO_ROUTE_PASSES bounds each route's passes (unset: the router's own 64).
+# The router reports the places of its violations only at its end, and the
+# partition's ECO routes stalled at 5 to 22 of them for 20 to 40 passes
+# (runs 30 and 34), so every fifth pass's report is written as well.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+if { [env_var_exists_and_non_empty ECO_ROUTE_PASSES] } {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_PASSES)
+}
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+
+source [file join [file dirname [info script]] eco_route.tcl]
+
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set rounds [expr { [env_var_exists_and_non_empty ECO_RIPUP_ROUNDS] ? $::env(ECO_RIPUP_ROUNDS) : 0 }]
+set reach [expr { [env_var_exists_and_non_empty ECO_RIPUP_REACH] ? $::env(ECO_RIPUP_REACH) : 1.0 }]
+set limit [expr { [env_var_exists_and_non_empty ECO_RIPUP_LIMIT] ? $::env(ECO_RIPUP_LIMIT) : 100 }]
+for { set round 0 } { 1 } { incr round } {
+  file delete -force $report
+  eco_route $block $route_args
+  if { ![file exists $report] } {
+    utl::error FLW 974 "The detailed router wrote no report $report."
+  }
+  file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
+  if { $round >= $rounds || [eco_ripup $block $report $reach $limit] <= 0 } {
+    break
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill and supplies

@@ -76,3 +76,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # banks.
 export ECO_OUTPUT_REPEATERS = 1
 export ECO_REROUTE = changed
+# That changed-net route stalled at 5 violations from its 33rd pass (run 34).
+# Each route is held to 25 passes; what it leaves is ripped up with the nets
+# around it (1 um) and routed again, up to three times
+# (flow/common/eco_route.tcl).
+export ECO_ROUTE_PASSES = 25
+export ECO_RIPUP_ROUNDS = 3
+export ECO_RIPUP_REACH = 1.0

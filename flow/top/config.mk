@@ -129,5 +129,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export GRT_REPAIR = 0
 
 # Post-route ECO (make top-eco): only the nets on changed cells are routed
-# again (flow/common/eco_timing.tcl).
+# again (flow/common/eco_timing.tcl). The first detailed route converged
+# in 16 passes (run 32); each ECO route is held to 30, and what it leaves is
+# ripped up with the nets around it and routed again, up to twice
+# (flow/common/eco_route.tcl).
 export ECO_REROUTE = changed
+export ECO_ROUTE_PASSES = 30
+export ECO_RIPUP_ROUNDS = 2
+export ECO_RIPUP_REACH = 1.0
