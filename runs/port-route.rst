@@ -132,3 +132,24 @@ first pass, 875 after the third, 9 after the twelfth, 7 after the 21st and 5 fro
 was still running at 5 when the session's runs were stopped, so it wrote no report, and its
 database, timing and places of the violations were not seen. The stall is smaller than run 30's
 (20) but of the same kind, so the port nets alone do not explain it.
+
+Run 36: bounded routes and rip-up rounds
+========================================
+
+Run 36 repaired run 28's first route as run 34 did (the same 1,000 changed cells and 1,904 nets)
+with the route of ``flow/common/eco_route.tcl``: each route is held to 25 passes and writes the
+router's report every fifth pass, and what it leaves is ripped up, with every net on a cell and
+every route guide within 1 um of each violation, and routed again, up to three times. Its router
+counted 6,058 violations after the first pass, 9 from the 13th and 7 from the 22nd to the 25th.
+The report placed all seven at the banks' pin edges on M4 and M2: five at bank 1's low half, where
+its pins face east at x 52.13 um (three shorts and two spacing errors with the memory's pins, and
+one spacing error with VDD), and two at bank 3's low half, whose pins face west at x 126.14 um.
+Their nets are the resizer's (``net5253``, ``net6364``, ``net6384``, ``net7711``) and a repeater's,
+which reach the memories' pins through the 5.3 um channel between banks.
+
+The first rip-up took the wires of 145 nets; the route of those came back to 27 violations by the
+8th pass and 15 from the 12th to the 25th, at the same pins of bank 1's low half. The second took
+153 nets and counted 88 after four passes when the run was stopped (2 hours 45 minutes on 6
+threads), since it could not finish in the session and the rip-up had not cleared the place where
+the route stalls. So a new route of the same nets and their neighbours meets the same pins again:
+the stall lies in reaching the memory pins, not in the order of routing. Run 36 wrote no database.

@@ -2,15 +2,15 @@ name,figure,value
 mcrs_port,bench_channel_rate,0.3125
 mcrs_port,bench_latency_cycles,13
 mcrs_port,bench_lost_blocks,0
-mcrs_port,cell_area_um2,4431.56
-mcrs_port,core_area_um2,15406.7
-mcrs_port,die_area_um2,15676.4
+mcrs_port,cell_area_um2,4442.04
+mcrs_port,core_area_um2,15148.7
+mcrs_port,die_area_um2,15415.1
 mcrs_port,excepted_endpoints,0
 mcrs_port,exceptions,1
-mcrs_port,hold_slack_ns,0.002809
+mcrs_port,hold_slack_ns,-0.001236
 mcrs_port,period_ns,0.94118
-mcrs_port,power_mw,61.3257
-mcrs_port,setup_slack_ns,0.018634
+mcrs_port,power_mw,61.5113
+mcrs_port,setup_slack_ns,0.001061
 mcrs_port,synth_cells,28703
 mcrs_port,timed_endpoints,19240
-mcrs_port,wire_length_um,227696
+mcrs_port,wire_length_um,272577

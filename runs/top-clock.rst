@@ -147,3 +147,24 @@ detailed route of the 11,162 nets on them counted 47,341 violations after its fi
 ``g_stream[1].u_merge.read_pointer[10]``, on a net that the ECO had not changed, had no access
 point left. The ECO wrote no database. The known remedy is to remove that net's wires too and route
 again; the ECO does not do so yet, and the top's ECO has to run again with it.
+
+Run 35: the ECO again, with the route's retry
+---------------------------------------------
+
+Run 35 is run 32's ECO again on the same routed database and extracted parasitics, in its own build
+folder, with the route of ``flow/common/eco_route.tcl``: on DRT-1231 it removes the wires of the
+named pin's net and routes again. Its repair came out as run 32's (5,734 cells changed). The
+route of the changed nets stopped with DRT-1231 at the same pin in its third pass, and the retry,
+with ``scan_enable_1_0_1_1_0_net`` unrouted, counted 59,599 violations after its first pass and
+25,864 after its second (run 32: 47,341 and 13,610), and stopped in its third with DRT-1231 on the
+scan-enable pin of another of merge 1's registers (``g_stream[1].u_merge.g_receive[1]``), on
+``scan_enable_1_0_1_1_2_net``, which the ECO had not changed either. Each retry routes from the
+start, about 25 minutes to the place where it stopped.
+
+Both pins are scan-enable pins in merge 1, on nets whose wires run among the changed cells. The run
+was stopped and started again with every signal wire removed (``ECO_REROUTE = all``), so that the
+router finds every pin's access anew. That route counted 47,334, 20,891, 20,477 and 9,711
+violations after its first four passes (run 32's first detailed route: 30,080, 10,022, 9,627 and
+2,283), at 11 to 24 minutes a pass on 8 threads, and was stopped in its fifth pass, about 75
+minutes into the route, to give its cores to the sign-off runs of the session. It wrote no database. The top's routed
+database is therefore still run 32's, without the ECO: its sign-off run is in runs/runs.rst.
