@@ -34,34 +34,34 @@ database the current views come from.
    * - ``mcrs_port/mcrs_port.gds``
      - ``mcrs_port``
      - ``make port-gds`` (the flow's GDS merge)
-     - 12
+     - 28
      - DRC and LVS of the partition alone
    * - ``mcrs_port/mcrs_port.lef``
      - ``mcrs_port``
      - ``make port-abstract`` (``flow/port/abstract.tcl``)
-     - 12
+     - 28
      - placement of the partition, pins on M5, M1 to M5 obstructed
    * - ``mcrs_port/mcrs_port_SS.lib``, ``mcrs_port/mcrs_port_TT.lib``,
        ``mcrs_port/mcrs_port_FF.lib``
      - ``mcrs_port``
      - ``make port-abstract``, one corner a session, from the SDC without its driving cells
-     - 12
+     - 28
      - timing of the top with the partition as a cell
    * - ``mcrs_port/mcrs_port.v``
      - ``mcrs_port``
      - ``make port-gds`` (the flow's final report), without taps and fill
-     - 12
+     - 28
      - LVS, gate-level simulation, flat timing
    * - ``mcrs_port/mcrs_port_SS.spef``, ``mcrs_port/mcrs_port_TT.spef``,
        ``mcrs_port/mcrs_port_FF.spef``
      - ``mcrs_port``
      - ``make handoff`` (``flow/handoff/views.tcl``, OpenRCX)
-     - 12
+     - 28
      - flat timing, read once for each instance (``read_spef -path u_portN``)
    * - ``mcrs_port/mcrs_port_func.sdc``, ``mcrs_port/mcrs_port_shift.sdc``
      - ``mcrs_port``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 12
+     - 28
      - timing of the partition alone, with its rebudgeted ports
    * - ``mcrs_top/mcrs_top.gds``
      - ``mcrs_top``, 8 x ``mcrs_port``
@@ -71,12 +71,12 @@ database the current views come from.
    * - ``mcrs_top/mcrs_top.lef``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 23
+     - 32
      - placement of the block in the chip, M1 to M7 obstructed
    * - ``mcrs_top/mcrs_top.v``
      - ``mcrs_top``, 8 x ``mcrs_port``
      - ``make top-gds`` (the flow's final report), without taps and fill
-     - 23
+     - 32
      - timing and LVS with the partition as a cell
    * - ``mcrs_top/mcrs_top_flat.v``
      - ``mcrs_top``, 8 x ``mcrs_port``, module ``mcrs_port``
@@ -87,12 +87,12 @@ database the current views come from.
        ``mcrs_top/mcrs_top_FF.spef``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``, OpenRCX)
-     - 23
+     - 32
      - flat timing, read before the partitions' SPEF
    * - ``mcrs_top/mcrs_top_func.sdc``, ``mcrs_top/mcrs_top_shift.sdc``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 23
+     - 32
      - timing of the block in the chip, port budgets of the block's pins
    * - ``runs/rebudget.rst``, ``runs/rebudget-tables.rst``
      - --

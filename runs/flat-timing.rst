@@ -114,3 +114,37 @@ ps against 940 to 1,070 ps), because the trunk's routed detours delay the spine 
 than the partition pins. Shift mode meets setup everywhere and misses hold at the same places as ``func``.
 
 The tables are in build/flat/ of the run (``func_SS.txt`` and the others).
+
+
+Flat timing of run 28's partition and run 32's routed top
+=========================================================
+
+``make flat-timing`` on run 28's routed partition and run 32's routed top before its ECO, both
+extracted, clocks propagated, ``func`` mode. Each instance's figure is the worst endpoint in it and
+of the top endpoints whose worst path starts there; the top's row is its own paths.
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +37.0           -3.9            +311.6          -13.3
+u_port1   +37.1           -29.0           +322.6          -8.4
+u_port2   +37.1           -11.5           +308.6          -9.1
+u_port3   +30.6           +5.9            +301.7          -11.1
+u_port4   +37.0           +13.7           +313.5          -15.3
+u_port5   +37.1           -23.3           +321.6          -21.4
+u_port6   +37.1           -11.4           +308.7          -32.5
+u_port7   +31.1           -15.0           +301.4          -23.2
+top       -115.0          -69.7           +77.4           -84.9
+========  ==============  ==============  ==============  ==============
+
+Inside the partition every instance keeps +37.0 ps of setup at SS and misses hold by 0.3 ps at FF
+(the grant checker's scan input that sign-off of the partition alone reads at -1.2 ps). Every
+instance meets setup across its boundary; hold misses across ``egress_out`` by 3.9 to 32.5 ps,
+into the merges' receive FIFOs. The top misses setup by 115.0 ps in the register bus
+(``u_axi_regs.s_axi_rdata[9]``) and hold by 84.9 ps at FF at a scan input of the distributor
+(``u_distributor.west_grant_channel``). Shift mode meets setup (+823.4 ps at SS) and misses hold
+at the same places. ``make targets`` on the same databases reads the partitions' port registers
+107 to 126 ps before the spine registers that they meet at SS (89.1 ps at FF at ``u_port7``):
+the partition pins stayed balanced to the latest clock-gate branch (top-clock.rst). No rebudget
+figure is taken from this run, since it is not the closing one. The tables are in build/flat/
+(``func_SS.txt`` and the others).

@@ -104,6 +104,10 @@ run   level   source                       stage      setup WNS  TNS    hold    
 32    top     run 32 continued             routed     -155.1     -52k   -45.5   0         0       46,063  9,099.3
 34    port    run 28's first route, ECO    routed     --         --     --      8         5,      --      --
               holding the port nets                                                     stopped
+35    top     run 32's routed top, ECO     routed     --         --     --      0         9,711,  --      --
+              with the route's retry                                                    stopped
+36    port    run 28's first route, ECO    routed     --         --     --      8         88,     --      --
+              with rip-up rounds                                                        stopped
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -223,6 +227,24 @@ Notes on the runs:
   Its detailed route, from that global route without repair, converged to no violation after 16
   passes (85 minutes on 8 threads): the top's first detailed route on the revision, and its first
   without violations. Extracted, before the ECO, it reads -155.1 ps setup and -45.5 ps hold.
+* Run 35 is recorded in top-clock.rst: run 32's ECO again with the route's retry after DRT-1231.
+  The changed-net route stopped twice on scan-enable pins of unchanged nets in merge 1, and the
+  route of every net again was stopped in its fifth pass at about 9,000 violations. Run 36 is
+  recorded in port-route.rst: the partition's ECO with bounded routes and rip-up rounds, whose
+  violations stayed at the memory pins of banks 1 and 3 in each round. Neither wrote a database,
+  so the session's sign-off runs are of run 28's partition and run 32's routed top before its
+  ECO.
+* Sign-off runs of those two databases (``signoff run --release`` at each level). The partition
+  (run 28): 25 checks pass; it fails on routing, lvs, slack and electrical, with the figures of
+  its earlier full run; a ``--record`` run before it wrote its figures to runs/signoff.csv. The top
+  (run 32 before its ECO, the partition's run 28 views and GDS): 19 checks pass, among them
+  routing (no violation), ir (1.11% on VDD and 1.09% on VSS against 1.5%), the die-area goal,
+  gatesim and mutants; it fails on macros, drc, lvs, slack, clocks, electrical, levels and record
+  (signoff/pending). Its database carries the partition abstract that its floorplan stage read,
+  whose M1 to M4 obstructions end at 177.984 um, 0.432 um short of the partition's east edge,
+  where run 28's abstract ends at 178.121 um (the macros check), and its router laid M2 to M4
+  wires of 26 to 78 nets in that strip of each partition. That is the likely cause of its LVS
+  shorts, which the check does not place; it was not proven this session.
 
 RTL freeze
 ==========

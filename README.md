@@ -23,35 +23,38 @@ draws them from each level's final database, and the top's two here are from run
 database before its ECO (`5_3_fillcell.odb`).
 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
-(Floorplan) since run 24.
+(Floorplan) since run 24. The current databases are run 28's partition and run 32's routed top,
+which has not had its post-route ECO; both went through `signoff run --release`, and both verdicts
+are SIGNOFF FAIL (runs/runs.rst, signoff/pending).
 
-* The partition is on its 53% outline. Its last full `signoff run` is of run 28, which moves the
-  port buffers of the pins in the gaps between banks above the banks too: setup now holds at every
-  endpoint, and it misses hold by 1.2 ps at one scan input at FF and the slew limit at one pin
-  (0.3222 ns against 0.32 ns). The ECO's detailed route left 4 violations beside bank 3 at the
-  south edge, one of them a short between two egress outputs that sign-off's LVS finds. The
-  verdict is SIGNOFF FAIL on lvs, with routing, slack, electrical and record open and 24 checks
-  passing, IR drop (0.44%) and DRC among them (signoff/pending, runs/runs.rst). The ECO now
-  reroutes only the nets it changes, with parasitics extracted in a session of their own (run 30
-  found that extraction in the ECO's own session reorders the wires it keeps); its detailed route
-  stalled at 20 violations in run 30 and at 5 in run 34, whose places the router reports only
-  at its end (runs/port-route.rst).
-* The top is detail-routed on the revision for the first time (run 32, runs/top-clock.rst), with
-  no router violation after 16 passes. Two changes brought it there: repeaters at most 30 um apart
-  from each gate tap to its far clock gates, so that the tree's balance, made with the placement
-  estimate, holds once routed (hold before repair at global route -73.0 ps against run 29's
-  -287.9 ps); and merge 3's screen over the east strip, which took the strip's fullest band from
-  79% to 66% and the global route from 431 GCell tracks of overflow to none. Extracted, before any
-  repair, it reads -155.1 ps setup and -45.5 ps hold (run 23: -694.6 ps and -287.4 ps). Its
-  post-route ECO brought setup to -75.6 ps by the resizer's estimate, but its route of the changed
-  nets stopped with DRT-1231 (a scan-enable pin of an unchanged net left without an access point)
-  and wrote no database. The top has not yet been through `signoff run` on the revision, so the
-  sign-off rows of the top below are still those of run 23.
-* The top's worst setup misses are T1's, behind `eg_ready`: the derates leave a window of about
-  111 to 197 ps at SS for those paths, and they miss by 155 to 162 ps in run 32 before repair.
-  Register-bus paths into `s_axi_rdata` follow at about -119 ps (run 32, global route).
-* The top grid is rebuilt for the 1.5% share (specification, Top power grid) and routed in run
-  32, but its drop has not been through sign-off; its figure is an OpenROAD estimate only.
+* Partition, run 28: 25 checks pass, IR drop (0.44%), DRC, gatesim, mutants, the die-area goal
+  and the record among them. Setup holds at every endpoint; it misses hold by 1.2 ps at one scan
+  input at FF and the slew limit at one pin (0.3222 ns against 0.32 ns), and the ECO's detailed
+  route left 4 violations beside bank 3, one a short between two egress outputs that LVS finds.
+  Every attempt to route the ECO's changes has stalled at the banks' edges: the full reroutes of
+  runs 25 and 28 (5 and 4 violations), the changed nets only in runs 30 and 34 (20 and 5), and
+  run 36's bounded routes with rip-up rounds, whose 7 to 15 violations stayed at the memories'
+  pins of banks 1 and 3 (runs/port-route.rst).
+* Top, run 32 before its ECO: 19 checks pass, among them routing (no violation), IR drop (1.11%
+  on VDD and 1.09% on VSS against 1.5%, the revised grid's first sign-off figure), the die-area
+  goal, gatesim and mutants. It fails on slack (-155.5 ps setup at SS, T1 behind `eg_ready`;
+  -45.5 ps hold at FF), electrical (378 pins over the slew limit, no post-route repair), clocks
+  (port register skew 58.8 ps against 47.1 ps at one register; clock slew 114.8 ps at TT in the
+  register bus), DRC (4,898 violations in the windows checked, 4,794 of them V5 spacing), LVS
+  (21 shorts, VDD to VSS among them), macros, levels and record.
+* The top's database carries the partition abstract that its floorplan stage read, whose M1 to M4
+  obstructions stop 0.432 um short of the partition's east edge, and its router laid wires of 26
+  to 78 nets there in each partition, where run 28's partition has shapes up to 0.295 um from the
+  edge. That is the likely cause of the LVS shorts; the macros check finds the difference.
+* The top's post-route ECO (run 35, runs/top-clock.rst): its repair takes setup from -155.1 ps to
+  -75.6 ps by the resizer's estimate, but the route of its changes met DRT-1231 twice on unchanged
+  scan-enable nets in merge 1, and the route of every net again was stopped unconverged (9,711
+  violations after four passes) to leave the session's cores to the sign-off runs.
+* Flat timing on the same databases fails in both modes and corners (runs/flat-timing.rst):
+  inside the partition every instance keeps +37.0 ps of setup and -0.3 ps of hold; the top misses
+  setup by 115.0 ps in the register bus and hold by up to 84.9 ps, and egress outputs miss hold by
+  up to 32.5 ps into the merges' receive FIFOs. The partitions' registers come 107 to 126 ps
+  before the spine registers they meet (`make targets`).
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
 checker's assertion support, which synthesis removes.
@@ -65,36 +68,42 @@ checker's assertion support, which synthesis removes.
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 33,294 routed | run 28 |
 | top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,063 routed | run 32 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2, routed in run 32 (not yet through `signoff run`); run 23 routed at 153,743 | runs 23, 32 |
-| top setup and hold, extracted | slack at least 0 | -694.6 ps at SS, -287.4 ps at FF; run 32 before its ECO -155.1 ps and -45.5 ps | `signoff run`, run 23; flow report, run 32 |
-| top routing | no violation | run 32: no router violation after 16 passes (DRC and LVS not yet run); run 23: 10,483 router violations, 1,243 DRC, 236 shorts | run 32; `signoff run`, run 23 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run --release`, run 32 |
+| top setup and hold, extracted | slack at least 0 | -155.5 ps at SS (T1), -45.5 ps at FF, before any post-route repair; run 23 -694.6 ps and -287.4 ps | `signoff run --release`, run 32 |
+| top routing, DRC and LVS | no violation | routing clean; DRC 4,898 in the windows checked (V5 spacing 4,794); LVS 21 shorts; run 23: 13,945 routing, 1,243 DRC, 236 shorts | `signoff run --release`, run 32 |
 | partition utilization | 53% | 53.1% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 28 |
 | partition routing and LVS | no violation | 4 router violations beside bank 3, one LVS short between two egress outputs | `signoff run`, run 28 |
-| SLVT share | at most 28% of cells | partition 9.6% (run 12), top 18.5% (run 23) | `make targets` |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 23 |
-| register clock skew across levels | at most 47.1 ps | -208.1 ps at SS (u_port1) | `make targets`, run 23 |
+| SLVT share | at most 28% of cells | partition 7.7% (run 28), top 18.9% (run 32) | `make targets` |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 32 |
+| register clock skew across levels | at most 47.1 ps | -125.8 ps at SS, -89.1 ps at FF (u_port7); top port registers 58.8 ps | `make targets` and `signoff run --release`, runs 28 and 32 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | 0.44% (2.8 mV; estimate, typical-only memory power) | `signoff run`, run 28 |
-| top IR drop | 1.5% | VDD 10.58%, VSS 51.04% on run 23's grid; revised grid estimated at 0.96% (PDNSim) | `signoff run`, run 23; specification, Top power grid |
-| flat timing, both modes and corners | pass for every instance | fails: setup -694.6 ps in the top, -218.3 ps at u_port4's reset | `make flat-timing`, run 23 |
+| top IR drop | 1.5% | VDD 1.11%, VSS 1.09% (both levels 1.55% against 2.5%) | `signoff run --release`, run 32; `make targets` |
+| flat timing, both modes and corners | pass for every instance | fails: setup -115.0 ps in the top; hold -84.9 ps in the top and up to -32.5 ps at egress outputs; inside the partitions +37.0 ps and -0.3 ps | `make flat-timing`, runs 28 and 32 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
 ## What is open
 
-* The top's sign-off on the revision: run 32 is routed with no router violation. Its post-route
-  ECO stopped in its route with DRT-1231; it must also remove the wires of a net whose pin loses
-  its access point and route again, and then GDS and `signoff run` follow. Until then the top's
-  sign-off figures are run 23's (signoff/pending).
-* The partition misses hold by 1.2 ps at one scan input and the slew limit at one pin, and its
-  ECO's full detailed route leaves 4 violations beside bank 3 (run 28). Runs 25 and 28 both
-  converged to no violation before the ECO and stalled after it; so did the ECO's route of the
-  changed nets only (20 violations in run 30, 5 in run 34). 16 of the 343 spine-side pins lie
-  under an M5 supply strap and leave on M4 beside the banks; the pin plan does not keep them off
-  the straps yet (runs/port-route.rst).
-* The east output registers miss setup behind `eg_ready` by 155.1 ps on the routed top before its
-  ECO (T1 in the design review, run 32).
+Each item with its best figure; signoff/pending holds the sign-off misses row by row.
+
+* Top post-route ECO: its route must converge. The changed-net route met DRT-1231 on unchanged
+  scan-enable nets (runs 32 and 35), and the route of every net again was stopped unconverged.
+  Best routed top: run 32 before any repair (-155.5 ps setup, -45.5 ps hold, 378 slew pins).
+* Top abstract: the top must be rebuilt from the final partition abstract, and blocked on M1 to M4
+  over each partition's whole outline, so that no top wire lies inside a partition (the likely
+  cause of run 32's 21 LVS shorts and its macros miss).
+* Partition ECO route: three kinds of route (full, changed nets, changed nets with rip-up) stall
+  at the banks' edges; best is run 28 with 4 violations and one LVS short. The memories' pins of
+  banks 1 and 3 and 16 of the 343 spine-side pins that lie under M5 supply straps are where the
+  routes stall; neither the pin plan nor the repair keeps clear of them yet (runs/port-route.rst).
+* T1: the east output registers miss setup behind `eg_ready` by 155.5 ps (run 32, design review).
+* Clock across levels: the partitions' registers come 107 to 126 ps before the spine registers at
+  SS (run 32). `post_cts.tcl` now moves the partition pins' target with the registers', but no
+  tree has been built with that change.
+* The top's DRC: 4,898 violations of 4 rules in the 308 of 1,539 windows that the deck ran on,
+  4,794 of them V5 spacing (the first listed at 762.3, 119.5 um); their places were not read further.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
