@@ -290,7 +290,8 @@ Floorplan chapter.
        derates leave a window of about 111 to 197 ps at SS for a path from ``eg_ready``, and the
        tree step's hold repair put 130 ps of buffers on a branch whose logic already takes
        114 ps (runs/top-floorplan-r3.rst). With global-route parasitics, before repair, they
-       miss by 161.8 ps at 528 endpoints (run 32, runs/top-clock.rst)
+       miss by 161.8 ps at 528 endpoints (run 32, runs/top-clock.rst), and by 155.5 ps at 648
+       endpoints in sign-off of run 32's routed top, extracted, before any post-route repair
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against
@@ -345,4 +346,5 @@ The same reading found these to hold: the die and gap arithmetic on the site gri
 a spine of 44 rows, every gap at most 12 um), the M6 tracks of the narrowest stream band, the delay
 of a band hop over a partition, stream 0's latency of 13 cycles, the pin order of the mirrored row,
 and the area of a merge at its corner. The specification gives each of these figures. The reading
-did not check the top grid's drop, which the specification derives under Top power grid.
+did not check the top grid's drop, which the specification derives under Top power grid. Sign-off
+of run 32's routed top measured it at 1.11% on VDD and 1.09% on VSS, against 1.5%.

@@ -146,19 +146,20 @@ must fail for its own reason.
 
 ``make handoff-readback`` reads each level's netlist, Liberty, SS parasitics and each mode's SDC
 from the folder alone in OpenSTA, as an integrator would, and prints the worst slack at SS. It
-fails where a view does not read or leaves an endpoint unconstrained. On the views of runs 12 and
-23 it gave sign-off's own figures:
+fails where a view does not read or leaves an endpoint unconstrained. On the views of runs 28 and
+32 it gave sign-off's own figures at SS:
 
 =========  =====  ==================  =================
 level      mode   worst setup (ps)    worst hold (ps)
 =========  =====  ==================  =================
-partition  func   +18.6               +19.7
-partition  shift  +4,696.7            +19.7
-top        func   -694.6              -192.1
-top        shift  +506.4              -192.1
+partition  func   +1.1                +23.7
+partition  shift  +4,695.8            +23.7
+top        func   -155.5              -32.3
+top        shift  +823.4              -32.3
 =========  =====  ==================  =================
 
-Hold here is at SS. Sign-off's hold corner is FF, where the top misses by 287.4 ps (run 23).
+Hold here is at SS. Sign-off's hold corner is FF, where the partition misses by 1.2 ps and the top
+by 45.5 ps (runs 28 and 32).
 
 To check another folder, give it as ``HANDOFF``, for example
 ``make handoff-check HANDOFF=build/handoff-dev``. The inputs can be pointed at other copies of the

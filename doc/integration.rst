@@ -8,25 +8,25 @@ the spine, the channels between partitions and two strips at the west and east e
 you need to place it, feed it, clock it and time it is here. The views themselves and what each
 is for are listed in the Hand-off views document.
 
-Figures that will move with the closing runs are marked with the run that gave them (run 12 for
-the partition, run 23 for the top, both in the runs table). Figures that rest on the typical-only
+Figures that will move with the closing runs are marked with the run that gave them (run 28 for
+the partition, run 32 for the top, both in the runs table, and older runs where a figure was not
+measured again). Figures that rest on the typical-only
 views of the SRAM and the register file are marked as estimates.
 
 Outline
 =======
 
 ===================  ==================  ==================================================
-item                 revised outline     views of runs 12 and 23
+item                 outline             earlier views (runs 12 and 23)
 ===================  ==================  ==================================================
 die (``mcrs_top``)   801.36 x 189 um     813.456 x 189 um
 partition            178.416 x 86.4 um   181.44 x 86.4 um
 ===================  ==================  ==================================================
 
-The revised outline is the one that 53% utilization of the partition gives (specification, section
-Floorplan). It has not been routed yet. The views of runs 12 and 23 still have the older outline.
-At the next hand-off the die narrows by 12.096 um (3.024 um for each partition in a row), so the
-LEF, the GDS and the positions of the north, south and east pins will change, while the height
-stays.
+The outline is the one that 53% utilization of the partition gives (specification, section
+Floorplan), and the views of runs 28 and 32 have it. Against the earlier views of runs 12 and 23
+the die is 12.096 um narrower (3.024 um for each partition in a row), and the LEF, the GDS and the
+positions of the north, south and east pins changed, while the height stayed.
 
 The block is placed as drawn. Inside, ``u_port0`` to ``u_port3`` form the upper row west to east
 as drawn, and ``u_port4`` to ``u_port7`` the lower row mirrored about x, so that ports ``k`` and
@@ -39,7 +39,8 @@ The partitions route on M1 to M5, with their supply pins on M5. The top routes o
 M6 and M7 straps cross the partitions. The top's abstract obstructs M1 to M7 over the whole die,
 so the chip must not place cells inside the outline and may route over it only on M8 and M9.
 The block asks for no keep-out outside its outline. Signal pins sit on the die edge, and the
-supply pins are the M7 straps themselves (76 straps for each rail in run 23).
+supply pins are the M7 straps themselves (133 for each rail on the revised grid of run 32, 76 in
+run 23).
 
 Pins
 ====
@@ -89,12 +90,12 @@ registers on the same paths are clocked together.
 ==========================================  ===============  ==================================
 figure                                      value            source
 ==========================================  ===============  ==================================
-``clk`` mean register arrival, SS           890.4 ps         ``make handoff``, run 23
-``clk`` register skew, SS                   269.0 ps         ``signoff run``, run 23
-``axi_clk`` mean register arrival, SS       663.7 ps         ``make handoff``, run 23
-partition pins, SS                          552 to 654 ps    flat timing, run 23
-partition pins, FF                          429 to 528 ps    flat timing, run 23
-partition insertion delay, SS / FF          209 / 128 ps     flat timing, runs 12 and 23
+``clk`` mean register arrival, SS           709.1 ps         ``signoff run``, run 32
+``clk`` register skew, SS                   98.3 ps          ``signoff run``, run 32
+``axi_clk`` mean register arrival, SS       704.2 ps         ``signoff run``, run 32
+partition pins, SS                          391 to 420 ps    flat timing, runs 28 and 32
+partition pins, FF                          292 to 316 ps    flat timing, runs 28 and 32
+partition insertion delay, SS / FF          237.5 / 143.9 ps flat timing, runs 28 and 32
 ==========================================  ===============  ==================================
 
 These are the figures of a top whose clock trunk was routed around the congested spine, and
@@ -149,7 +150,7 @@ chip's grid above must feed the top from seven M8 rows, 24.57 um apart from y = 
 dropping onto every M7 strap of its rail that it crosses. The top's M7 straps are 0.544 um wide and
 run the whole height of the die, a VDD and a VSS strap every 6 um (VDD at x = 3.432 + 6 i, VSS 3 um
 east of it). ``flow/top/supply_points.py`` writes the points into the top's sign-off
-configuration, 931 a rail. This grid comes after run 23 and has not yet been through the flow.
+configuration, 931 a rail. Run 32 is the first top routed on this grid.
 
 =====  =====================================  ===========================  ======
 rail   x (um)                                 y (um)                       points
@@ -161,11 +162,11 @@ VSS    6.432 + 6 i, for i = 0 to 132          20.79 + 24.57 j, j = 0 to 6  931
 ================================================  ===========  =====================================
 figure                                            value        source
 ================================================  ===========  =====================================
-one partition, SS, ``func``, workload activity    61.3 mW      ``signoff run``, run 12 (estimate)
-top's own logic                                   25.9 mW      ``signoff run``, run 23
-block                                             516.3 mW     8 x 61.3 + 25.9 (estimate)
-block current at 0.63 V                           819.5 mA     (estimate)
-mean current a point                              0.88 mA      819.5 / 931 (estimate)
+one partition, SS, ``func``, workload activity    61.5 mW      ``signoff run``, run 28 (estimate)
+top's own logic                                   23.5 mW      ``signoff run``, run 32
+block                                             515.6 mW     8 x 61.5 + 23.5 (estimate)
+block current at 0.63 V                           818.4 mA     (estimate)
+mean current a point                              0.88 mA      818.4 / 931 (estimate)
 ================================================  ===========  =====================================
 
 These are means. How the current shares between the points depends on the grid. An OpenROAD
@@ -176,10 +177,9 @@ current spread evenly along the straps (specification, Top power grid).
 The static drop limit of 2.5% a rail (15.75 mV) is shared between the levels, 1.0% (6.3 mV) inside
 a partition and 1.5% (9.45 mV) in the top's grid from the points to the partitions' M5 pins. The
 drop in the chip's grid up to the points is outside both shares and is the chip's own. A partition
-measured 0.45% in run 12 (estimate). The top measured 10.58% on VDD and 51.04% on VSS in run 23.
-The VDD figure came from single feed points on a 54 um lattice, and the VSS figure from the top's
-M5 straps stopping at the row halo, which left the outer VSS rail of the rows beside each partition
-without vias; both are changed in the revised grid.
+measured 0.44% in run 28 (estimate). The top measures 1.11% on VDD (6.99 mV at a hop driver at
+580.4, 161.2 um) and 1.09% on VSS in run 32's sign-off, on the revised grid; run 23's grid had
+read 10.58% and 51.04%.
 
 Estimates
 =========
@@ -192,30 +192,32 @@ the partition and the block, the currents a point, and the partition's IR drop.
 Open items
 ==========
 
-The partition signs off on run 12. The top does not, and the chip should take these views for
-floorplanning and early timing only. The open items, from ``signoff/pending``:
+Neither level signs off yet (partition run 28, top run 32 before its post-route ECO), and the chip
+should take these views for floorplanning and early timing only. The open items, from
+``signoff/pending``:
 
 ========================  ====================================================================
-item                      figure (run 23 top, run 12 partition)
+item                      figure (run 32 top, run 28 partition)
 ========================  ====================================================================
-top setup                 -694.6 ps at SS (2,163 endpoints, merge output registers)
-top hold                  -287.4 ps at FF (8,019 endpoints, register bus and merge FIFOs)
-top outputs               setup -97.4 ps at ``scan_out[34]``, hold -200.8 ps at FF
-top electrical            4,219 pins over 0.32 ns slew at SS, worst 1.948 ns, 47 over
-                          92.16 fF, no repair after routing
-top routing               10,483 violations left by the detailed router, 13,945 in sign-off's
-                          routing check, global routing overflow 82,375
-top DRC and LVS           1,243 DRC violations, 236 shorts, among them VDD to VSS
-top IR drop               VDD 10.58%, VSS 51.04% against 1.5%
-top clocks                port register skew 143.9 ps at SS against 47.1 ps, clock slew
-                          100.2 ps at TT against 60 ps
-flat timing               fails in both modes and corners, setup -694.6 ps in the top,
-                          -218.3 ps at ``u_port4``'s reset, hold -75 to -209 ps into the
-                          merge FIFOs and register-bus return registers
-register skew             -208.1 ps at SS across levels (``u_port1``) against 47.1 ps
-partition utilization     52.1% routed, 49.4% at global placement where CI measures it,
+top setup                 -155.5 ps at SS (648 endpoints, east output registers behind
+                          ``eg_ready``)
+top hold                  -45.5 ps at FF (510 endpoints, merge 1's scan inputs)
+top outputs               setup -26.7 ps at ``eg_llid[88]`` (10 of 737)
+top electrical            378 pins over 0.32 ns slew at SS, worst 0.5005 ns; no repair after
+                          routing; ``scan_out[33]`` and ``scan_out[35]`` without a buffer
+top DRC and LVS           4,898 DRC violations in the windows checked (V5 spacing 4,794);
+                          21 shorts, among them VDD to VSS
+top clocks                port register skew 58.8 ps at SS against 47.1 ps (one register),
+                          clock slew 114.8 ps at TT against 60 ps (register bus)
+flat timing               fails in both modes and corners: setup -115.0 ps in the top's
+                          register bus, hold -84.9 ps in the top and -3.9 to -32.5 ps at the
+                          egress outputs into the merge FIFOs
+register skew             -125.8 ps at SS across levels (``u_port7``) against 47.1 ps
+partition                 hold -1.2 ps at one scan input at FF, one pin 0.3222 ns against
+                          0.32 ns, 4 routing violations and one LVS short beside bank 3
+partition utilization     53.1% routed, 50.0% at global placement where CI measures it,
                           against 53 +- 2%
 ========================  ====================================================================
 
-Shift mode meets setup everywhere (+506.4 ps at SS) but misses hold at the same places as
+Shift mode meets setup everywhere (+823.4 ps at SS in flat timing) but misses hold at the same places as
 ``func``, so these views are not safe for scan shift either.

@@ -944,7 +944,9 @@ With seven rows the top takes 0.96% of the 1.5%, 3.4 mV to spare. The last colum
 partition's current evenly along its straps instead of at their middle, which the drop analysis
 does not do. It is 1.8% with seven rows, by our estimate about 2.5 mV of it along the partitions'
 own M5 straps between the M6 pairs. Three rows leave the far ends of each partition 43 um from a feed row, and
-they reach 4.5% that way, although the drop analysis sees 1.0%.
+they reach 4.5% that way, although the drop analysis sees 1.0%. Sign-off of run 32, the first top
+routed on this grid, measures 1.11% on VDD (6.99 mV) and 1.09% on VSS with the partitions' own
+activity, against the 0.96% estimate.
 
 Clocks, modes and scan
 ======================

@@ -79,7 +79,8 @@ export ECO_REROUTE = changed
 # That changed-net route stalled at 5 violations from its 33rd pass (run 34).
 # Each route is held to 25 passes; what it leaves is ripped up with the nets
 # around it (1 um) and routed again, up to three times
-# (flow/common/eco_route.tcl).
+# (flow/common/eco_route.tcl). In run 36 the routes after each rip-up stalled
+# again at the same memory pins of banks 1 and 3 (7, then 15 violations).
 export ECO_ROUTE_PASSES = 25
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0

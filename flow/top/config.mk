@@ -132,7 +132,9 @@ export GRT_REPAIR = 0
 # again (flow/common/eco_timing.tcl). The first detailed route converged
 # in 16 passes (run 32); each ECO route is held to 30, and what it leaves is
 # ripped up with the nets around it and routed again, up to twice
-# (flow/common/eco_route.tcl).
+# (flow/common/eco_route.tcl). In run 35 the changed-net route stopped on
+# DRT-1231 twice, at scan-enable pins of unchanged nets in merge 1, and the
+# retry after each took about 25 minutes to reach the same pass again.
 export ECO_REROUTE = changed
 export ECO_ROUTE_PASSES = 30
 export ECO_RIPUP_ROUNDS = 2
