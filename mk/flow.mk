@@ -38,7 +38,7 @@ TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
-.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-gds port-abstract
+.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-gds top-checks ci-flow pictures
 
 port-synth:
@@ -77,6 +77,11 @@ port-eco:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
 	  REPORT_STAGE=5_route
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+
+# Repair of the last misses on the final database, and a route of the nets it
+# changes and of those around the router's last violations; then port-gds.
+port-eco-last:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last
 
 port-gds:
 	$(PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -153,3 +153,15 @@ The first rip-up took the wires of 145 nets; the route of those came back to 27 
 threads), since it could not finish in the session and the rip-up had not cleared the place where
 the route stalls. So a new route of the same nets and their neighbours meets the same pins again:
 the stall lies in reaching the memory pins, not in the order of routing. Run 36 wrote no database.
+
+Run 37: the last misses on the final database
+=============================================
+
+Run 37 starts from run 28's signed database (``6_final.odb`` with its own extracted parasitics)
+with ``flow/port/eco_last.tcl`` (``make port-eco-last``): design repair at a 2% slew margin and
+hold repair at 3 ps, then a route of the nets on the changed cells and of every net within 1 um
+of the four violations that run 28's ECO route left beside bank 3. The repair found one slew
+violation and inserted 7 hold buffers; 7 cells changed, and the wires of 94 nets were removed
+around the violations. The route counted 711 violations after its first pass, 408 after the
+second and 379 after the third, at 5 to 8 minutes a pass on 6 threads: far more than the four it
+started from, at the same bank edges.

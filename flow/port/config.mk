@@ -84,3 +84,8 @@ export ECO_REROUTE = changed
 export ECO_ROUTE_PASSES = 25
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0
+export ECO_RIPUP_LIMIT = 100
+# Last-violation ECO (flow/port/eco_last.tcl, make port-eco-last): slew 2%
+# and hold 3 ps margins, so that only the last misses change.
+export ECO_LAST_SLEW_MARGIN = 2
+export ECO_LAST_HOLD_MARGIN = 3

@@ -1,0 +1,95 @@
+# Last-violation ECO on the partition's final database
+# After the post-route ECO (eco_timing.tcl) and the threshold-voltage ECO
+# (eco_slew.tcl), a few misses are left: one hold endpoint, one pin over the
+# slew limit and the router's last violations beside the banks (run 28). This
+# stage repairs only those, on the final database with its own extracted
+# parasitics, routes again only the nets that it changes and the nets around
+# each violation of ECO_LAST_DRC_REPORT, and writes 5_route.odb for the GDS
+# stage (make port-gds).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_false_path -setup -from [get_ports -quiet scan_en]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Incremental global route, on the routing layers of the flow
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair with small margins, so that only the misses change
+repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_LAST_HOLD_MARGIN)
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    incr changed
+  }
+}
+puts "ECO: $changed cells added, moved or resized"
+global_route -end_incremental
+
+# The nets around the last violations of the earlier route
+# (the post-route ECO's report, unless ECO_LAST_DRC_REPORT names another)
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+set last_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
+                        : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
+if { ![file exists $last_report] } {
+  utl::error FLW 975 "No router report $last_report."
+}
+eco_ripup $block $last_report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)
+
+set report $::env(REPORTS_DIR)/5_4_eco_last_drc.rpt
+set route_args [list -output_drc $report -verbose 1 -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ECO_ROUTE_PASSES)]
+for { set round 0 } { 1 } { incr round } {
+  file delete -force $report
+  eco_route $block $route_args
+  if { ![file exists $report] } {
+    utl::error FLW 976 "The detailed router wrote no report $report."
+  }
+  file copy -force $report $::env(REPORTS_DIR)/5_4_eco_last_drc_round$round.rpt
+  if { $round >= $::env(ECO_RIPUP_ROUNDS) || [eco_ripup $block $report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)] <= 0 } {
+    break
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_last_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
