@@ -240,7 +240,7 @@ Notes on the runs:
   (run 32 before its ECO, the partition's run 28 views and GDS): 19 checks pass, among them
   routing (no violation), ir (1.11% on VDD and 1.09% on VSS against 1.5%), the die-area goal,
   gatesim and mutants; it fails on macros, drc, lvs, slack, clocks, electrical, levels and record
-  (signoff/pending). Its database carries the partition abstract that its floorplan stage read,
+  (signoff/pending), and a ``--record`` run after it wrote its figures to runs/signoff.csv. Its database carries the partition abstract that its floorplan stage read,
   whose M1 to M4 obstructions end at 177.984 um, 0.432 um short of the partition's east edge,
   where run 28's abstract ends at 178.121 um (the macros check), and its router laid M2 to M4
   wires of 26 to 78 nets in that strip of each partition. That is the likely cause of its LVS

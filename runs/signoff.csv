@@ -14,3 +14,19 @@ mcrs_port,setup_slack_ns,0.001061
 mcrs_port,synth_cells,28703
 mcrs_port,timed_endpoints,19240
 mcrs_port,wire_length_um,272577
+mcrs_top,bench_channel_rate,0.3125
+mcrs_top,bench_latency_cycles,13
+mcrs_top,bench_lost_blocks,0
+mcrs_top,cell_area_um2,9099.31
+mcrs_top,core_area_um2,150429
+mcrs_top,die_area_um2,151457
+mcrs_top,excepted_endpoints,8
+mcrs_top,exceptions,3
+mcrs_top,hold_slack_ns,-0.045495
+mcrs_top,max_delays_ns,0.94118
+mcrs_top,period_ns,0.94118
+mcrs_top,power_mw,515.618
+mcrs_top,setup_slack_ns,-0.155501
+mcrs_top,synth_cells,30951
+mcrs_top,timed_endpoints,64458
+mcrs_top,wire_length_um,977921

@@ -41,7 +41,8 @@ are SIGNOFF FAIL (runs/runs.rst, signoff/pending).
   -45.5 ps hold at FF), electrical (378 pins over the slew limit, no post-route repair), clocks
   (port register skew 58.8 ps against 47.1 ps at one register; clock slew 114.8 ps at TT in the
   register bus), DRC (4,898 violations in the windows checked, 4,794 of them V5 spacing), LVS
-  (21 shorts, VDD to VSS among them), macros, levels and record.
+  (21 shorts, VDD to VSS among them), macros, levels and record; a `--record` run then wrote
+  its figures to runs/signoff.csv.
 * The top's database carries the partition abstract that its floorplan stage read, whose M1 to M4
   obstructions stop 0.432 um short of the partition's east edge, and its router laid wires of 26
   to 78 nets there in each partition, where run 28's partition has shapes up to 0.295 um from the
