@@ -163,5 +163,9 @@ hold repair at 3 ps, then a route of the nets on the changed cells and of every 
 of the four violations that run 28's ECO route left beside bank 3. The repair found one slew
 violation and inserted 7 hold buffers; 7 cells changed, and the wires of 94 nets were removed
 around the violations. The route counted 711 violations after its first pass, 408 after the
-second and 379 after the third, at 5 to 8 minutes a pass on 6 threads: far more than the four it
-started from, at the same bank edges.
+second and 379 after the third, at 5 to 8 minutes a pass on 6 threads, then 34 and 24 from the
+tenth pass and 6 after the 25th. Those six are four shorts on M4 and M2 between egress outputs
+within 0.5 um of the south edge at x 140.3 to 149.0 um (``eg_block[10]`` with ``eg_block[54]``,
+``eg_block[6]`` with ``eg_block[13]`` among them), where the egress pins lie beside and under the
+M5 straps and turn on M4 below bank 3, and a spacing and an end-of-line error between bank 3's low
+half's pins and a repeater's net. The first rip-up round took the wires of 86 nets around them.

@@ -55,7 +55,10 @@ are SIGNOFF FAIL (runs/runs.rst, signoff/pending).
   inside the partition every instance keeps +37.0 ps of setup and -0.3 ps of hold; the top misses
   setup by 115.0 ps in the register bus and hold by up to 84.9 ps, and egress outputs miss hold by
   up to 32.5 ps into the merges' receive FIFOs. The partitions' registers come 107 to 126 ps
-  before the spine registers they meet (`make targets`).
+  before the spine registers they meet (`make targets`). The scan shift simulation of the final
+  partition database (all 4 chains, 256 of 256 bits each) and the four-state reset simulation
+  pass; the top's scan shift simulation on run 32 did not finish in the session. `make targets`
+  fails only on that skew.
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
 checker's assertion support, which synthesis removes.
@@ -95,8 +98,11 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
 * Top abstract: the top must be rebuilt from the final partition abstract, and blocked on M1 to M4
   over each partition's whole outline, so that no top wire lies inside a partition (the likely
   cause of run 32's 21 LVS shorts and its macros miss).
-* Partition ECO route: three kinds of route (full, changed nets, changed nets with rip-up) stall
-  at the banks' edges; best is run 28 with 4 violations and one LVS short. The memories' pins of
+* Partition ECO route: every kind of route tried (full, changed nets, changed nets with rip-up,
+  and run 37's repair of the last misses on run 28's final database) stalls at the banks' edges;
+  best is run 28 with 4 violations and one LVS short. Run 37 came to 6 violations, four of them
+  shorts between egress outputs at the south edge, and was still in its rip-up rounds when the
+  session's runs were stopped. The memories' pins of
   banks 1 and 3 and 16 of the 343 spine-side pins that lie under M5 supply straps are where the
   routes stall; neither the pin plan nor the repair keeps clear of them yet (runs/port-route.rst).
 * T1: the east output registers miss setup behind `eg_ready` by 155.5 ps (run 32, design review).
