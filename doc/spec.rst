@@ -690,15 +690,21 @@ time base and grants     ``time_base``, ``grant_*``                 98    2 to 6
 reset and scan           ``rst_n``, ``scan_en``, ``scan_in``,       10    64 to 86          2.2
                          ``scan_out``
 clock                    ``clk``                                    1     89.196 (middle)
-register bus             ``reg_*``                                  77    92 to 134         0.55
-egress and credit        ``eg_*``, ``eg_complete``, ``eg_credit``   157   136.4 to 176.4    0.25
+register bus             ``reg_*``                                  77    92 to 132         0.52
+egress and credit        ``eg_*``, ``eg_complete``, ``eg_credit``   157   134 to 176.4      0.27
 decoder (outer edge)     ``dec_*`` of both channels                 138   each its half
 =======================  =========================================  ====  ================  ===========
 
-Every pin is on M5, at least five M5 tracks (0.24 um) from the next. The egress group faces the
-corner where the top merges ports ``k`` and ``k + 4``. There it lies in front of channel 1's banks,
-which block M1 to M4 inside the partition, so those pins and their wires to the middle stay on M5
-(design review T4). Its 40 um hold 833 M5 tracks, 5.3 a pin.
+Every pin is on M5, at least five M5 tracks (0.24 um) from the next, and none lies under an M5
+supply strap or within two tracks of one. The straps come in VSS and VDD pairs 0.312 um wide every
+5.4 um, so each pair with its clearance takes 0.504 um, 9.3% of the edge, out of the pin slots. A
+pin under a strap cannot leave on M5 and jogs on M4 along the banks' edge, where the routes of
+runs 28 and 37 left shorts between egress outputs (runs/port-route.rst). The egress group faces
+the corner where the top merges ports ``k`` and ``k + 4``. There it lies in front of channel 1's
+banks, which block M1 to M4 inside the partition, so those pins and their wires to the middle stay
+on M5 (design review T4). At five tracks a pin, its 157 pins need 37.7 um of slots and, with the
+straps taken out, 41.5 um of edge; its 42.4 um, in the edge's east quarter, hold 883 M5 tracks,
+5.6 a pin.
 
 Die
 ---

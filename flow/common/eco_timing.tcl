@@ -168,10 +168,37 @@ if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
       lappend held [$iterm getInst]
     }
   }
-  foreach object $held {
-    $object setDoNotTouch 1
-  }
   puts "ECO: [llength $held] port nets and port buffers held through the repair"
+}
+# With ECO_HOLD_MEMORY_NETS = 1 the signal nets on the memories' pins, and
+# the cells on them, are held as well. Those wires reach the pins in the
+# 1.2 um between the banks and the edge, or in the channels between banks,
+# and the ECO routes that laid them again stalled there (run 36: 7 and then
+# 15 violations at the pins of banks 1 and 3).
+if { [env_var_equals ECO_HOLD_MEMORY_NETS 1] } {
+  set memory_nets 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $memory_masters } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      lappend held $net
+      incr memory_nets
+      foreach other [$net getITerms] {
+        if { [$other getInst] != $inst } {
+          lappend held [$other getInst]
+        }
+      }
+    }
+  }
+  puts "ECO: $memory_nets memory pin nets and the cells on them held through the repair"
+}
+foreach object $held {
+  $object setDoNotTouch 1
 }
 repair_design -slew_margin 10 -cap_margin 10
 # The new detailed route moves slack by up to 20 ps either way (run 25), so

@@ -20,15 +20,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair with global-route parasitics
-# The top's only repair before detailed routing: slew, capacitance, setup,
-# then hold at FF, with new and resized cells legalized and their nets
-# routed again incrementally.
-if { [env_var_equals GRT_REPAIR 1] } {
+# GRT_REPAIR = 1: slew, capacitance, setup, then hold at FF; GRT_REPAIR =
+# hold: slew, capacitance and hold only. New and resized cells are legalized
+# and their nets routed again incrementally.
+if { [env_var_equals GRT_REPAIR 1] || [env_var_equals GRT_REPAIR hold] } {
   report_worst_slack -max
   report_worst_slack -min
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  if { [env_var_equals GRT_REPAIR 1] } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement

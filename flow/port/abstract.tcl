@@ -48,6 +48,27 @@ if { $corner == "slow" } {
   if { ![regsub {\n    LAYER M5 ;\n(     RECT [^\n]*\n)+} $text "\n" text] } {
     utl::error FLW 960 "No M5 obstruction in $lef_file."
   }
+
+  # Each obstruction covers the whole outline. The writer bounds them by the
+  # block's shapes, which reach 177.984 um in x after placement and
+  # 178.121 um after routing (run 28): the top, made with the first, differed
+  # from the final abstract, and its router laid M2 to M4 wires in the strip
+  # between, over the partition's own (run 32). Bound by the outline, the
+  # abstract changes only with the pins, which are fixed at pin placement.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "     RECT  %s %s %s %s ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set obs_start [string first "\n  OBS\n" $text]
+  if { $obs_start < 0 } {
+    utl::error FLW 976 "No obstruction section in $lef_file."
+  }
+  set head [string range $text 0 $obs_start]
+  set obs [string range $text [expr { $obs_start + 1 }] end]
+  if { [regsub -all -line {^     RECT  .* ;$} $obs $outline obs] == 0 } {
+    utl::error FLW 977 "No obstruction rectangle in $lef_file."
+  }
+  set text $head$obs
   set lef [open $lef_file w]
   puts -nonewline $lef $text
   close $lef

@@ -35,6 +35,9 @@ export PDN_TCL = $(PORT_SCRIPTS)/pdn.tcl
 # routing overflowed where they meet channel 1's banks, under which only M5 is
 # free.
 export PLACE_PINS_ARGS = -min_distance 5 -min_distance_in_tracks
+# Pin slots clear of the M5 straps by two tracks on either side
+export PRE_IO_PLACEMENT_TCL = $(PORT_SCRIPTS)/pin_slots.tcl
+export PIN_STRAP_CLEARANCE = 0.096
 export MAX_ROUTING_LAYER = M5
 
 # Placement
@@ -82,6 +85,9 @@ export ECO_REROUTE = changed
 # (flow/common/eco_route.tcl). In run 36 the routes after each rip-up stalled
 # again at the same memory pins of banks 1 and 3 (7, then 15 violations).
 export ECO_ROUTE_PASSES = 25
+# The memories' signal nets and the cells on them are held through the
+# repair (run 38 on), so that no ECO route reaches the memory pins again.
+export ECO_HOLD_MEMORY_NETS = 1
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0
 export ECO_RIPUP_LIMIT = 100

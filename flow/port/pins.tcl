@@ -35,12 +35,15 @@ set_io_pin_constraint -pin_names [lindex $channel_pins 1] \
 # grants, reset and scan, the register bus, then egress and credit at the east
 # end. The top's merge for ports k and k+4 sits at the corner east of the
 # column, so the egress pins face it. They face channel 1's banks there, which
-# block M1 to M4, so they stay on M5 (IO_PLACER_V).
+# block M1 to M4, so they stay on M5 (IO_PLACER_V). The 157 egress pins,
+# five tracks apart and clear of the straps (pin_slots.tcl), need about
+# 41.5 um of the edge: 40 um left them 152 slots, and 42.4 um, still in the
+# edge's east quarter, holds them all.
 set spine_groups {
   {^(time_base|grant_)}       2.0  62.0
   {^(rst_n|scan_)}           64.0  86.0
-  {^reg_}                    92.0 134.0
-  {^eg_}                    136.4 176.4
+  {^reg_}                    92.0 132.0
+  {^eg_}                    134.0 176.4
 }
 foreach {pattern low high} $spine_groups {
   set pins {}

@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X = 1.0
 # decoder ports in the rows between the partitions and the die edge.
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 
@@ -53,14 +54,17 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 # The regions of the egress pipeline (macros.tcl) made the placer diverge at
-# the stock step limit of 1.05. The first placement, without the pins, takes
-# its limit from GLOBAL_PLACEMENT_ARGS only.
-export MAX_PLACE_STEP_COEF = 1.02
+# the stock step limit of 1.05. At 1.02 the top-level region diverged at
+# 49% overflow once the partition's pins had moved clear of its straps
+# (run 39: fell back to 23% overflow, 431 cells left unplaced); at 1.01 it
+# converged to 10% in 1,580 iterations (probe on run 39's pins). The first
+# placement, without the pins, takes its limit from GLOBAL_PLACEMENT_ARGS only.
+export MAX_PLACE_STEP_COEF = 1.01
 # The merge corners keep this share of their free sites in global placement
 # (merge_screen.tcl).
 export MERGE_CORNER_DENSITY = 50
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/pre_global_place.tcl
-export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
+export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.01
 # The spine is 40 rows tall, so the legalizer may move a cell up to 60 um
 # along it and 40 um across, where the stock 500 sites and 100 rows left 113
 # cells of the merge corners unplaced (run 24).
@@ -119,14 +123,17 @@ export TIMING_SDC = $(SDC_FILE)
 # Routing
 # Global routing runs once (flow/common/global_route.tcl). It keeps any
 # overflow rather than stopping, so that a probe can count it by cut
-# (flow/check/spine_cuts.py). Detailed routing runs to convergence. Repair
-# waits for the post-route ECO's extracted parasitics, as in the partition:
-# the repair with global-route parasitics had not finished its first hold
-# round after 40 minutes (run 29), and the ECO routes only the nets it
-# changes.
+# (flow/check/spine_cuts.py). Detailed routing runs to convergence.
+# Slew, capacitance and hold are repaired with global-route parasitics
+# before it (GRT_REPAIR = hold): the routed top of run 32 had 378 pins over
+# the slew limit and -45.5 ps of hold, and each ECO route after detailed
+# routing stopped on a pin that a new cell left without access (run 35).
+# Setup is not repaired there: its misses are T1's, and the full repair with
+# global-route parasitics had not finished its first hold round after 40
+# minutes (run 29, from -287.9 ps of hold against run 32's -38.4 ps).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
-export GRT_REPAIR = 0
+export GRT_REPAIR = hold
 
 # Post-route ECO (make top-eco): only the nets on changed cells are routed
 # again (flow/common/eco_timing.tcl). The first detailed route converged

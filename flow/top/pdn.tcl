@@ -11,6 +11,25 @@ set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+# M5 over the partitions
+# The partition's abstract has no M5 obstruction (flow/port/abstract.tcl), so
+# the core grid's M5 straps ran on across every partition, 1.3 um off its own
+# straps, over its M5 wires and pins, with V5 cuts of both grids stacked where
+# they met M6 (run 32: LVS shorts with VDD and VSS, 4,794 V5 spacing errors).
+# While the grid is built, M5 is blocked over each partition's outline, so the
+# straps stop at its edges. The flow's pdngen follows this script, and
+# flow/top/post_pdn.tcl then removes the blockages; global routing blocks M5
+# over the partitions again (flow/top/pre_global_route.tcl).
+set m5 [[ord::get_db_tech] findLayer M5]
+set ::grid_blockages {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "mcrs_port" } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend ::grid_blockages [odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # Standard cell rails and straps
 # Every stripe set starts with VDD, so VSS lies above or east of its VDD.
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
@@ -71,3 +90,4 @@ set halo_y [expr { $::env(MACRO_ROWS_HALO_Y) / 2 }]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcrs_port \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.064 0.08}
+
