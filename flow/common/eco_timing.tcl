@@ -154,13 +154,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# With ECO_OUTPUT_REPEATERS the ports' own nets and buffers are also held
-# through the repair, for the same reason as above.
+# With ECO_OUTPUT_REPEATERS the output ports' own nets and buffers are also
+# held through the repair, for the same reason as above. Input ports' nets
+# are not: the tree stage's hold repair puts buffers on them, which the
+# legalizer places in the channels between the banks up to 25 um from the
+# pin, and with those held the repair could not win back their delay
+# (run 38: -114.2 ps at in_time_base[7], 33 time-base and grant inputs).
 set held {}
 if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { $net == "NULL" || [$net isSpecial] } {
+    if { $net == "NULL" || [$net isSpecial] || [$bterm getIoType] != "OUTPUT" } {
       continue
     }
     lappend held $net
@@ -168,7 +172,7 @@ if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
       lappend held [$iterm getInst]
     }
   }
-  puts "ECO: [llength $held] port nets and port buffers held through the repair"
+  puts "ECO: [llength $held] output port nets and port buffers held through the repair"
 }
 # With ECO_HOLD_MEMORY_NETS = 1 the signal nets on the memories' pins, and
 # the cells on them, are held as well. Those wires reach the pins in the

@@ -72,7 +72,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Input ports' nets are held through the repair, so that hold buffers go
+# behind each port buffer rather than between it and the pin. In front of it
+# the legalizer put them in the channels between the banks, up to 25 um from
+# the pin, and the detour cost the time-base and grant inputs up to 161 ps of
+# setup that the post-route repair could not win back (run 38).
+set input_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] == "INPUT" && $net != "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend input_nets $net
+  }
+}
 repair_timing_helper
+foreach net $input_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -61,12 +61,12 @@ if { $corner == "slow" } {
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
   set obs_start [string first "\n  OBS\n" $text]
   if { $obs_start < 0 } {
-    utl::error FLW 976 "No obstruction section in $lef_file."
+    utl::error FLW 984 "No obstruction section in $lef_file."
   }
   set head [string range $text 0 $obs_start]
   set obs [string range $text [expr { $obs_start + 1 }] end]
   if { [regsub -all -line {^     RECT  .* ;$} $obs $outline obs] == 0 } {
-    utl::error FLW 977 "No obstruction rectangle in $lef_file."
+    utl::error FLW 985 "No obstruction rectangle in $lef_file."
   }
   set text $head$obs
   set lef [open $lef_file w]

@@ -25,7 +25,7 @@ foreach net [$block getNets] {
   }
 }
 if { [llength $intervals] == 0 } {
-  utl::error FLW 975 "No M5 strap found before pin placement."
+  utl::error FLW 983 "No M5 strap found before pin placement."
 }
 
 # Overlapping intervals merged, west to east
