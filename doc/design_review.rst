@@ -291,7 +291,11 @@ Floorplan chapter.
        tree step's hold repair put 130 ps of buffers on a branch whose logic already takes
        114 ps (runs/top-floorplan-r3.rst). With global-route parasitics, before repair, they
        miss by 161.8 ps at 528 endpoints (run 32, runs/top-clock.rst), and by 155.5 ps at 648
-       endpoints in sign-off of run 32's routed top, extracted, before any post-route repair
+       endpoints in sign-off of run 32's routed top, extracted, before any post-route repair.
+       In sign-off of run 39's routed top the window shows as hold: each stream's
+       ``u_east.ready_q`` behind ``eg_ready`` misses by up to 84.4 ps at SS, and the hold repair
+       at global route put no buffer there, since the same input buffer feeds paths that miss
+       both setup and hold (runs/top-grid.rst)
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against

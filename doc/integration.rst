@@ -193,8 +193,8 @@ Open items
 ==========
 
 Neither level signs off yet (partition run 28, top run 32 before its post-route ECO), and the chip
-should take these views for floorplanning and early timing only. The open items, from
-``signoff/pending``:
+should take these views for floorplanning and early timing only. The open items of these views,
+as ``signoff/pending`` held them when they were written:
 
 ========================  ====================================================================
 item                      figure (run 32 top, run 28 partition)
@@ -221,3 +221,9 @@ partition utilization     53.1% routed, 50.0% at global placement where CI measu
 
 Shift mode meets setup everywhere (+823.4 ps at SS in flat timing) but misses hold at the same places as
 ``func``, so these views are not safe for scan shift either.
+
+Runs 38 (partition) and 39 (top), built after these views were written, have no views yet. On
+them sign-off finds no LVS short and no routing violation at either level, the top's port
+register skew within its limit and its abstract the final one, while the partition lacks its
+post-route ECO (outputs -57.4 ps) and the top still misses setup by 137.7 ps and hold by 84.4 ps
+at SS behind ``eg_ready``. The README and ``signoff/pending`` hold their figures.

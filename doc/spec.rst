@@ -916,8 +916,8 @@ M6         VDD and VSS pairs, 0.544 um, 0.072 um apart, straddling each  12.285 
            partition row's middle (45.36 and 143.64 um), 15 pairs from
            y = 8.197 um
 M6         a 0.288 um pair in the rows by each die edge                  -            -
-M5         the top's own straps, 0.12 um, stopping 0.27 um from a        5.4          -
-           partition
+M5         the top's own straps, 0.12 um, stopping 0.52 um (VSS) and     5.4          -
+           0.79 um (VDD) from a partition
 V5         two columns of cuts at 0.064 x 0.08 um on every partition     -            -
            strap, 14 cuts a crossing
 V6         cuts at 0.08 x 0.08 um, 49 at a crossing of two 0.544 um      -            -
@@ -927,8 +927,11 @@ V6         cuts at 0.08 x 0.08 um, 49 at a crossing of two 0.544 um      -      
 The M6 pitch is an eighth of the 98.28 um between the two row middles, so one pair also falls in the
 middle of the spine, and no pair lies over a partition's spine-side edge, where its pins are. A pair
 straddles each row's middle because that is where the drop analysis takes the partition's current.
-The top's M5 straps run 0.27 um into the rows' halo, so that every rail of the rows beside a
-partition has its vias.
+The top's M5 straps stop where the partition's outline begins, less their spacing, which still
+takes them over the outer rail (VSS) of the row beside each partition, so that every rail has its
+vias. M5 is blocked over each partition while the grid is built: with nothing on M5 in the
+partition's abstract, run 32's straps ran on across the partitions, over their M5 wires and pins
+(runs/top-grid.rst).
 
 We checked the grid with OpenROAD's own analysis (PDNSim) on a floorplan of the revised top, with
 each partition a 61.3 mW sink at its M5 straps and the top's 25.9 mW shared over the tap cells of

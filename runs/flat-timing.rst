@@ -148,3 +148,34 @@ at the same places. ``make targets`` on the same databases reads the partitions'
 the partition pins stayed balanced to the latest clock-gate branch (top-clock.rst). No rebudget
 figure is taken from this run, since it is not the closing one. The tables are in build/flat/
 (``func_SS.txt`` and the others).
+
+Flat timing of run 38's partition and run 39's routed top
+=========================================================
+
+``make flat-timing`` on run 38's partition as routed, before its post-route ECO, and run 39's routed
+top, which has had no repair after detailed routing; both extracted, clocks propagated, ``func``
+mode. Figures as in the table above.
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +35.8           +18.0           +327.8          -6.8
+u_port1   +35.8           +18.0           +330.4          -9.9
+u_port2   +35.8           +10.7           +331.2          -10.6
+u_port3   +35.8           +18.0           +328.1          -7.1
+u_port4   +35.8           +18.0           +326.5          -5.2
+u_port5   +35.8           +18.0           +329.2          -8.4
+u_port6   +35.8           +18.0           +330.9          -10.4
+u_port7   +35.8           +18.0           +328.3          -7.2
+top       -137.7          -126.5          +93.3           -101.7
+========  ==============  ==============  ==============  ==============
+
+Inside the partition every instance keeps +35.8 ps of setup at SS and misses hold by 1.5 ps at FF.
+Every instance meets setup across its boundary at both corners and hold at SS. At FF the decoder
+inputs miss hold by 5.2 to 10.6 ps at ``in_block[57]`` in every instance, and ``egress_out`` by
+9.6 ps (``u_port2``) and 3.2 ps (``u_port4``), against 3.9 to 32.5 ps in the last run. The top
+misses setup by 137.7 ps in the register bus (``u_axi_regs.reg_addr[18]``, 176 endpoints) and hold
+by 126.5 ps at SS and 101.7 ps at FF at stream 3's ``u_east.ready_q`` behind ``eg_ready[3]``
+(top-grid.rst). Shift mode meets setup (+722.7 ps at SS) and misses hold at the same places. No
+rebudget figure is taken from this run, since it is not the closing one. The tables are in
+build/flat-run39/ (``func_SS.txt`` and the others).

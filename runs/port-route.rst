@@ -169,3 +169,48 @@ within 0.5 um of the south edge at x 140.3 to 149.0 um (``eg_block[10]`` with ``
 ``eg_block[6]`` with ``eg_block[13]`` among them), where the egress pins lie beside and under the
 M5 straps and turn on M4 below bank 3, and a spacing and an end-of-line error between bank 3's low
 half's pins and a repeater's net. The first rip-up round took the wires of 86 nets around them.
+
+Run 38: pins clear of the straps, memory nets held
+==================================================
+
+Run 38 is the partition from its floorplan on, in its own build folder, on run 28's synthesis.
+
+Pins. ``flow/port/pin_slots.tcl`` takes each M5 strap pair, with two tracks (0.096 um) either side,
+out of the pin slots of both edges (33 intervals, 0.504 um each). Within the egress group's old
+40 um the pin placer found 152 slots for 157 pins, so the group now runs from 134 to 176.4 um (still
+in the edge's east quarter, which the floorplan check asks for) and the register bus from 92 to
+132 um. No pin lies within two tracks of a strap (run 28: 16 under one, 15 more touching or a track
+away). The abstract written after pin placement is the one the top of run 39 was built with
+(top-grid.rst).
+
+First tree. Global routing had no overflow (run 28: 8 GCells) and the detailed route converged to
+none in 46 minutes on 7 threads (run 28: 53 minutes on 8). With extracted parasitics the block read
+-161.2 ps of setup at ``in_time_base[7]``: the input port's wire runs 31.5 fF to a hold buffer that
+the tree stage's repair had put on the port's net, and that the legalizer had placed in the channel
+between banks at (55.0, 25.7) um, 18 um east of the pin and 18 um below the port buffer that its
+net comes back to (137.1 ps for the buffer, 113.6 ps at the pin). Run 28 has the same detour
+(``hold6385`` at (57.6, 22.4) um). Holding every port net through the ECO's repair, as runs 34 to
+36 did, left it at -114.2 ps (33 time-base and grant inputs); holding only the output ports' nets,
+-40.3 ps at ``in_grant_start[22]``. Both ECOs were stopped in their routes.
+
+Second tree. ``flow/common/post_cts.tcl`` now holds the input ports' nets through the tree stage's
+repair, so that hold buffers go behind the port buffers. At global route the block read -47.9 ps of
+setup (111 endpoints) and -4.2 ps of hold, against -175.4 ps and -3.8 ps with the first tree.
+The detailed route converged to none after 9 passes in 50 minutes on 7 threads. With extracted
+parasitics the block then read -53.0 ps of setup and -2.2 ps of hold (run 25's first route:
+-123.2 ps and -4.0 ps). The ECO (output ports' nets, memory pin
+nets and the cells on them held: 386 and 1,040 nets) met setup at every endpoint with its 15 ps
+margin, with 90 resized cells, and inserted 851 hold buffers; 1,098 cells changed, on 2,090 nets.
+The route of those nets counted 5,497 violations after its first pass, 127 after the fourth and 70
+after the sixth and seventh, 22 after the ninth and 11 after the thirteenth, when it was stopped to
+give its cores to the sign-off runs. The report of the fifth pass puts all 70 along the banks' north edge
+(y 42.0 to 43.5 um), where the pins' edges of bank 1's low half (x 52 um), bank 3's low half
+(x 126 um) and bank 3's high half (x 140 um) meet the open core: 26 shorts, 22 end-of-line
+keep-outs and 11 spacing errors, most on the nets of the output repeaters that the ECO adds
+(``eco_repeater_net_*``) and on memory read-data nets, which the repair does not touch. The
+memory nets held, the ECO's own repeaters now meet the banks' pins where they leave the banks'
+edges. The tenth pass's report puts all 15 of its violations at bank 3's low half, x 125.0 to
+126.3 um and y 36.5 to 44.2 um, 9 of them against the memory's own shapes; the places of the last
+11 were not written (the next report was due after the fifteenth pass). Run 38's sign-off is therefore on its route before the ECO (``5_route.odb`` of the detailed
+route, in a folder of its own), with GDS and abstract written from it; that abstract is the same
+file as the one written after pin placement, which run 39 was built with.

@@ -108,6 +108,17 @@ run   level   source                       stage      setup WNS  TNS    hold    
               with the route's retry                                                    stopped
 36    port    run 28's first route, ECO    routed     --         --     --      8         88,     --      --
               with rip-up rounds                                                        stopped
+38    port    commit 5a451fe flow, pins    clock      +0.2       0      +7.9    --        --      --      --
+              clear of the straps          tree
+38    port    run 38 continued             global     -47.9      -1421  -4.2    0         --      32,462  4,361.1
+                                           route
+39    top     commit ee5ef48 flow, run     placed     -1.9       -5     +0.4    --        --      37,840  8,100.1
+              38's abstract
+39    top     run 39 continued             clock      -47.9      -13k   -74.5   --        --      44,565  8,960.2
+                                           tree
+39    top     run 39 continued, hold       global     -88.9      -21k   -76.9   0         --      45,428  9,041.1
+              repair                       route
+39    top     run 39 continued             routed     -137.7     -21k   -71.9   0         0       45,428  9,041.1
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -245,6 +256,24 @@ Notes on the runs:
   where run 28's abstract ends at 178.121 um (the macros check), and its router laid M2 to M4
   wires of 26 to 78 nets in that strip of each partition. That is the likely cause of its LVS
   shorts, which the check does not place; it was not proven this session.
+* The LVS shorts and V5 errors of run 32 had a second cause, found by reading the first DRC marker:
+  the top's core M5 straps ran across every partition, over its own M5 wires (top-grid.rst).
+* Run 38 is recorded in port-route.rst: the partition from its floorplan with pins clear of the M5
+  straps. Its first tree (hold buffers on the input ports' nets) was routed and its ECO stopped
+  twice; the rows are its second tree. Its ECO's route was stopped at 11 violations after 13
+  passes, and its sign-off (``signoff run --record``) is on its route before the ECO, in
+  build/flow38r: 23 checks pass, routing and LVS with no violation among them; it misses output
+  setup, hold, slew and clock slew, the post-route ECO's work.
+* Run 39 is recorded in top-grid.rst: the top from its synthesis database with run 38's abstract,
+  whose obstructions cover the outline, and the core grid's M5 kept off the partitions. Its
+  first placement diverged; the rows are with the step limit at 1.01. It routed to no violation in
+  14 passes (74 minutes on 8 threads), and its sign-off (``signoff run --record``, with run 38's
+  GDS and views) passes LVS, macros, routing, ir, gatesim and the port register skew, and misses
+  slack, electrical, clock slew at TT and levels (signoff/pending).
+* Run 40 is run 39's post-route ECO in its own build folder: the repair took setup from -137.7 ps
+  to -62.3 ps by the resizer's estimate and hold to -68.5 ps with 82 hold buffers, and its route of
+  6,599 nets was stopped in its first pass to give its cores to the sign-off runs. It wrote no
+  database.
 
 RTL freeze
 ==========

@@ -1,0 +1,117 @@
+The top on the final abstract, with its grid kept off the partitions (run 39)
+==============================================================================
+
+Run 39 is the top from its synthesis database on, in its own build folder, with the abstract of
+the partition's run 38 (pins clear of the M5 straps, port-route.rst). It was built side by side
+with run 38, from the abstract that run 38 writes right after its pin placement.
+
+Cause: the core grid's M5 straps over the partitions
+----------------------------------------------------
+
+Sign-off of run 32 (runs.rst) found 4,794 V5 spacing errors and 21 LVS shorts, VDD to VSS among
+them. The first V5 marker (762.3, 119.5 um) lies inside ``u_port3``, 2.8 um from its east edge, on
+two stacked cut arrays of VSS: ``VIA56_7_2_80_64`` of the partitions' grid and ``VIA56_8_2_66_58``
+of the core grid. Under them runs a core M5 strap from y 0.5 to 188.5 um, across ``u_port3`` and
+``u_port7``. A read of run 32's database found 58 or 59 core M5 straps over each partition, at
+partition x 1.968 and 2.160 um plus multiples of 5.4 um, where the partition's own straps lie at
+0.672 and 0.864 um: every one crosses the partition's M5 wires and pins, and each gets V5 cuts
+where it meets an M6 pair. The partition's abstract has no M5 obstruction (it was taken out so
+that the global router keeps M6 over the partitions, grt-m6.rst), so pdngen saw nothing on M5 to
+stop at; the top blocks M5 over each partition only at global routing.
+
+Fix: ``flow/top/pdn.tcl`` blocks M5 over each partition's outline while the grid is built, and
+``flow/top/post_pdn.tcl`` removes those blockages after it. On run 32's floorplan database the
+rebuilt grid has no M5 wire over a partition, and 882 cuts of V5 and V6 over each partition
+against 1,694 before.
+
+The abstract's obstructions now cover the partition's whole outline on M1 to M4 and the implant
+layers (``flow/port/abstract.tcl``). They had been bounded by the block's shapes: 177.984 um in x
+in the abstract that the top's synthesis database was made with, 178.121 um in run 28's final one
+(the macros miss of run 32's sign-off), and the top's router laid M2 to M4 wires of 26 to 78 nets
+into that strip. The abstract written from run 38's pin placement and the final one are then the
+same file, as long as the pins do not move. The top's synthesis database holds the LEF it was
+made with (ORFS's ``1_synth`` step reads it), so run 39 starts there.
+
+Global placement: the step limit
+--------------------------------
+
+Run 39's first placement (with ``-max_phi_coef 1.02``, as run 32) diverged: the top-level region's
+overflow went from 49% at iteration 600 to 65% at 620 while its wirelength doubled, with no event
+in the log, and the placer fell back to its snapshot at 23% overflow. Design repair then inserted
+20,509 buffers (run 32: 2,496), and detailed placement left 431 of them unplaced. Run 32's placement
+had passed the same iterations at 48% to 47%. A probe of the same step at 1.01 converged to 10% in
+1,580 iterations, and run 39 placed with it:
+
+==========================================  ==========  ==========
+figure                                      run 32      run 39
+==========================================  ==========  ==========
+global placement, iterations                1,069       1,587
+design repair buffers                       2,496       2,465
+placed setup (ideal clocks), SS             -86.7 ps    -1.9 ps
+placed hold, FF                             +0.1 ps     +0.4 ps
+setup after the tree                        -155.4 ps   -47.9 ps
+hold after the tree, FF                     -46.8 ps    -74.5 ps
+global overflow                             0           0
+==========================================  ==========  ==========
+
+Tree and global route
+---------------------
+
+``post_cts.tcl``'s partition target ran in a tree for the first time: the partition pins at
+422.0 ps with the views' insertion of 289.9 ps, against a register target of 753.1 ps set by
+column 2's clock gate. With global-route parasitics the pins come at 473.9 to 478.3 ps and the
+registers' means at 771.0 to 795.4 ps at SS (``5_1_report_top.log``).
+
+The global route repaired slew, capacitance and hold (``GRT_REPAIR = hold``): 90 buffers on 75
+nets for 115 slew and 6 capacitance violations. Hold repair found 1,121 endpoints and inserted
+nothing ("Unable to repair all hold checks within margin"): its worst endpoint is stream 3's
+``u_east.ready_q`` behind ``eg_ready[3]``, at -93.5 ps at SS. That path is the port, its input
+buffer and the register's D pin, 27.3 ps; the input delay of 0 ps counts from the mean clock
+arrival, which the early derate puts at 686.4 ps, while the register's clock comes at 794.3 ps
+with the late one. The register itself has 154.3 ps of setup slack, but the input buffer's net
+also feeds ``_29165_``, through which ``eg_block[13]`` misses setup by 57.6 ps and ``eg_block[0]``
+misses hold by 21.9 ps at SS: T1's window, too narrow for both. The repair put no buffer on that
+net, not even on the register's own pin (a probe on the global-route database). Before detailed routing the top read
+-88.9 ps setup (627 endpoints) and -76.9 ps hold at FF, -93.5 ps at SS; the spine-cut check passes
+with no overflow.
+
+Detailed route
+--------------
+
+The detailed route converged to no violation after 14 passes (29,958 after the first, 2,532 after
+the fourth, 31 after the eleventh), in 74 minutes on 8 threads (run 32: 16 passes, 85 minutes).
+With extracted parasitics the routed top read -137.7 ps of setup (632 endpoints) and -71.9 ps of
+hold at FF, -85.2 ps at SS (``5_3_report.log``); run 32 read -155.1 ps and -45.5 ps.
+
+Run 40: the post-route ECO
+--------------------------
+
+Run 40 is ``make top-eco`` on a copy of run 39's routed database. Design repair inserted 207
+buffers on 186 nets and resized 4 cells; setup repair took the worst slack from -137.7 ps to
+-62.3 ps by the resizer's estimate (566 endpoints at its end, the worst at stream 2's
+``u_east.eg_block[119]``), with 683 resized cells, 56 clones and 387 pin swaps; hold repair put in
+82 buffers and stopped at -68.5 ps at stream 0's ``ready_q``. 3,115 cells changed, on 5,917 nets,
+and 6,599 nets were left to route. The route was stopped in its first pass, to give its cores to
+the sign-off runs; it wrote no database.
+
+Sign-off of run 39
+------------------
+
+``signoff run --record`` on run 39's routed top, before any post-route repair, with run 38's GDS
+and views (the partition's route before its ECO, port-route.rst): 22 checks pass. LVS finds no
+short (run 32: 21, VDD to VSS among them), the macros check finds the abstract that the top was
+built with (run 32: 10 obstructions differ), and DRC, in the 308 of 1,539 windows that the deck
+runs on, finds 4 M5 width errors (M5.W.3) at partition edges, at (487.07, 88.56), (487.07, 88.18)
+and (109.50, 100.82) um and one more, where run 32 had 4,898 (4,794 V5 spacing). IR drop is 0.94%
+on VDD and 0.98% on VSS (run 32: 1.11% and 1.09%, with its M5 straps over the partitions), and the
+port register skew 30.9 ps. It misses setup (-137.7 ps, register bus), output setup (-58.7 ps,
+one output), hold (-84.4 ps at SS at ``ready_q``), slew (189 pins at SS, worst 0.652 ns), clock
+slew at TT (96.9 ps at 130 pins) and levels (signoff/pending).
+
+``make targets`` on the same databases reads the partitions' port registers 44.1 to 87.6 ps before
+the spine registers they meet at SS, and 40.0 to 56.2 ps at FF (run 32: up to 125.8 and 89.1 ps).
+The tree set the partition pins' target from the insertion delay in the partition's views, 289.9
+ps at SS (``post_cts.tcl``'s FLW-0975 line), while flat timing measures 234.6 ps from the clk pin
+to the port registers of run 38's partition (237.4 ps for run 28's, ``make targets`` of run 32).
+The views overstate the insertion by about 55 ps in both runs, about the skew that remains; why
+they do was not found this session.

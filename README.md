@@ -9,56 +9,50 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/mcrs_port_routed.png)
 
-![Routed top, run 32](doc/images/mcrs_top_routed.png)
+![Routed top, run 39](doc/images/mcrs_top_routed.png)
 
-![Routed top's signal wiring, run 32](doc/images/mcrs_top_routed_wires.png)
+![Routed top's signal wiring, run 39](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) routed in run 28 of the runs table, with its eight
-banks along the spine-side edge (bottom) and the grant tables in the north corners; and the top
-(801.36 x 189 um) routed in run 32, before its ECO, each merge spread over its channel's height
-and the east end of its column's spine and the hop registers in the channels, with its cells and
-with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks in use and
-white where both layers are full. The pictures are drawn by `flow/common/picture.py`; `make pictures`
-draws them from each level's final database, and the top's two here are from run 32's routed
-database before its ECO (`5_3_fillcell.odb`).
+From the top: the partition (178.416 x 86.4 um) routed in run 38 of the runs table, before its
+post-route ECO, with its eight banks along the spine-side edge (bottom) and the grant tables in the
+north corners; and the top (801.36 x 189 um) routed in run 39, each merge spread over its channel's
+height and the east end of its column's spine and the hop registers in the channels, with its
+cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
+in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
+`make pictures` draws them from each level's final database (`6_final.odb`), here those of
+runs 38 and 39.
 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
-(Floorplan) since run 24. The current databases are run 28's partition and run 32's routed top,
-which has not had its post-route ECO; both went through `signoff run --release`, and both verdicts
-are SIGNOFF FAIL (runs/runs.rst, signoff/pending).
+(Floorplan) since run 24. The current databases are run 38's partition, as routed before its
+post-route ECO, and run 39's routed top, built on run 38's abstract, which has had no repair after
+detailed routing. Both went through `signoff run` (with `--record`); both verdicts are SIGNOFF FAIL
+(runs/runs.rst, signoff/pending).
 
-* Partition, run 28: 25 checks pass, IR drop (0.44%), DRC, gatesim, mutants, the die-area goal
-  and the record among them. Setup holds at every endpoint; it misses hold by 1.2 ps at one scan
-  input at FF and the slew limit at one pin (0.3222 ns against 0.32 ns), and the ECO's detailed
-  route left 4 violations beside bank 3, one a short between two egress outputs that LVS finds.
-  Every attempt to route the ECO's changes has stalled at the banks' edges: the full reroutes of
-  runs 25 and 28 (5 and 4 violations), the changed nets only in runs 30 and 34 (20 and 5), and
-  run 36's bounded routes with rip-up rounds, whose 7 to 15 violations stayed at the memories'
-  pins of banks 1 and 3 (runs/port-route.rst).
-* Top, run 32 before its ECO: 19 checks pass, among them routing (no violation), IR drop (1.11%
-  on VDD and 1.09% on VSS against 1.5%, the revised grid's first sign-off figure), the die-area
-  goal, gatesim and mutants. It fails on slack (-155.5 ps setup at SS, T1 behind `eg_ready`;
-  -45.5 ps hold at FF), electrical (378 pins over the slew limit, no post-route repair), clocks
-  (port register skew 58.8 ps against 47.1 ps at one register; clock slew 114.8 ps at TT in the
-  register bus), DRC (4,898 violations in the windows checked, 4,794 of them V5 spacing), LVS
-  (21 shorts, VDD to VSS among them), macros, levels and record; a `--record` run then wrote
-  its figures to runs/signoff.csv.
-* The top's database carries the partition abstract that its floorplan stage read, whose M1 to M4
-  obstructions stop 0.432 um short of the partition's east edge, and its router laid wires of 26
-  to 78 nets there in each partition, where run 28's partition has shapes up to 0.295 um from the
-  edge. That is the likely cause of the LVS shorts; the macros check finds the difference.
-* The top's post-route ECO (run 35, runs/top-clock.rst): its repair takes setup from -155.1 ps to
-  -75.6 ps by the resizer's estimate, but the route of its changes met DRT-1231 twice on unchanged
-  scan-enable nets in merge 1, and the route of every net again was stopped unconverged (9,711
-  violations after four passes) to leave the session's cores to the sign-off runs.
-* Flat timing on the same databases fails in both modes and corners (runs/flat-timing.rst):
-  inside the partition every instance keeps +37.0 ps of setup and -0.3 ps of hold; the top misses
-  setup by 115.0 ps in the register bus and hold by up to 84.9 ps, and egress outputs miss hold by
-  up to 32.5 ps into the merges' receive FIFOs. The partitions' registers come 107 to 126 ps
-  before the spine registers they meet (`make targets`). The scan shift simulation of the final
-  partition database (all 4 chains, 256 of 256 bits each) and the four-state reset simulation
-  pass; the top's scan shift simulation on run 32 did not finish in the session. `make targets`
-  fails only on that skew.
+* Partition, run 38: pins clear of the M5 straps, and the tree stage's hold buffers kept off the
+  input ports' nets. 23 checks pass, among them routing (no violation), LVS (no short; run 28 had
+  one), DRC, IR drop, gatesim, mutants and the die-area goal. It misses output setup by 57.4 ps at
+  85 of 193 outputs, hold by 2.2 ps at 6 endpoints, the slew limit at 10 pins (0.3589 ns) and the
+  clock slew limit at TT at 12 pins (83.7 ps against 60 ps): the post-route ECO that adds the
+  output repeaters, hold buffers and memory clock buffers is not in. That ECO met setup at every
+  endpoint with its 15 ps margin, but its route was stopped at 11 violations along the banks'
+  north edge at bank 3 (runs/port-route.rst).
+* Top, run 39: the core grid's M5 straps no longer cross the partitions (run 32's crossed every
+  one, over the partitions' own M5 wires), and the abstract's obstructions cover the whole
+  outline, so the top's database now carries the final abstract. LVS (run 32: 21 shorts), macros,
+  routing (no violation), IR drop, the port register skew, gatesim and power pass, and DRC finds 4
+  M5 width errors at partition edges in the windows it checks (run 32: 4,898, 4,794 of them V5
+  spacing). It misses setup by 137.7 ps at SS at 637 endpoints, the worst in the register bus
+  (`u_axi_regs.reg_addr[18]`), output setup by 58.7 ps at one output, hold by 84.4 ps at SS
+  behind `eg_ready` (T1's window), the slew limit at 189 pins and clock slew at TT (96.9 ps at
+  130 pins); the partition's level is not signed off. Its post-route ECO (run 40) took setup from
+  -137.7 ps to -62.3 ps by the resizer's estimate and was stopped in its route for the sign-off
+  runs (runs/top-grid.rst).
+* Flat timing on the same databases fails in both modes and corners (runs/flat-timing.rst): inside
+  the partition every instance keeps +35.8 ps of setup and misses hold by 1.5 ps at FF; across the
+  boundaries only the decoder inputs (5.2 to 10.6 ps) and two egress outputs (9.6 and 3.2 ps) miss
+  hold at FF; the top misses setup by 137.7 ps and hold by 126.5 ps at `ready_q`. `make targets`
+  fails only on the register skew across levels (-87.6 ps at SS); utilization, gaps, SLVT share,
+  IR drop (1.56% for both levels against 2.5%), latency and rate pass.
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
 checker's assertion support, which synthesis removes.
@@ -67,24 +61,24 @@ checker's assertion support, which synthesis removes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every endpoint (rebudgeted ports); run 25 -28.0 ps at `eg_block[33]` | `signoff run`, routed partition, run 28 |
-| partition hold, FF with OCV | slack at least 0 | -1.2 ps at one scan input of the grant checker; run 25 -2.2 ps | `signoff run`, run 28 |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every internal endpoint; outputs -57.4 ps at 85 of 193 before the post-route ECO (run 28, after its ECO: met) | `signoff run`, run 38 |
+| partition hold, FF with OCV | slack at least 0 | -2.2 ps at 6 endpoints before the post-route ECO; run 28 -1.2 ps | `signoff run`, run 38 |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 33,294 routed | run 28 |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,063 routed | run 32 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run --release`, run 32 |
-| top setup and hold, extracted | slack at least 0 | -155.5 ps at SS (T1), -45.5 ps at FF, before any post-route repair; run 23 -694.6 ps and -287.4 ps | `signoff run --release`, run 32 |
-| top routing, DRC and LVS | no violation | routing clean; DRC 4,898 in the windows checked (V5 spacing 4,794); LVS 21 shorts; run 23: 13,945 routing, 1,243 DRC, 236 shorts | `signoff run --release`, run 32 |
-| partition utilization | 53% | 53.1% routed (cells, taps and macros over the 15,149 um2 core) | `signoff run`, run 28 |
-| partition routing and LVS | no violation | 4 router violations beside bank 3, one LVS short between two egress outputs | `signoff run`, run 28 |
-| SLVT share | at most 28% of cells | partition 7.7% (run 28), top 18.9% (run 32) | `make targets` |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 32 |
-| register clock skew across levels | at most 47.1 ps | -125.8 ps at SS, -89.1 ps at FF (u_port7); top port registers 58.8 ps | `make targets` and `signoff run --release`, runs 28 and 32 |
+| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,462 routed before the ECO | run 38 |
+| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 45,428 routed | run 39 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 39 |
+| top setup and hold, extracted | slack at least 0 | -137.7 ps at SS (register bus), -84.4 ps hold at SS behind `eg_ready` (T1), no post-route repair; run 32 -155.5 ps and -45.5 ps | `signoff run`, run 39 |
+| top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked; run 32: 4,898 DRC (V5 spacing 4,794) and 21 shorts | `signoff run`, run 39 |
+| partition utilization | 53% | 52.6% routed before the post-route ECO (cells, taps and macros over the 15,149 um2 core; run 28 after its ECO: 53.1%) | `signoff run`, run 38 |
+| partition routing and LVS | no violation | none (run 28: 4 router violations and one short) | `signoff run`, run 38 |
+| SLVT share | at most 28% of cells | partition 7.7% (run 38), top 19.0% (run 39) | `make targets` |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 39 |
+| register clock skew across levels | at most 47.1 ps | -87.6 ps at SS (u_port2), -56.2 ps at FF (u_port4); top port registers 30.9 ps; run 32: -125.8 ps and -89.1 ps | `make targets` and `signoff run`, runs 38 and 39 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | 0.44% (2.8 mV; estimate, typical-only memory power) | `signoff run`, run 28 |
-| top IR drop | 1.5% | VDD 1.11%, VSS 1.09% (both levels 1.55% against 2.5%) | `signoff run --release`, run 32; `make targets` |
-| flat timing, both modes and corners | pass for every instance | fails: setup -115.0 ps in the top; hold -84.9 ps in the top and up to -32.5 ps at egress outputs; inside the partitions +37.0 ps and -0.3 ps | `make flat-timing`, runs 28 and 32 |
+| partition IR drop | 1.0% | 0.57% (3.6 mV; estimate, typical-only memory power) | `signoff run`, run 38 |
+| top IR drop | 1.5% | VDD 0.94%, VSS 0.98% (run 32: 1.11% and 1.09%, with its M5 straps over the partitions) | `signoff run`, run 39 |
+| flat timing, both modes and corners | pass for every instance | fails: setup -137.7 ps in the top; hold -126.5 ps in the top (`ready_q`), -5.2 to -10.6 ps at decoder inputs and up to -9.6 ps at egress outputs at FF; inside the partitions +35.8 ps and -1.5 ps | `make flat-timing`, runs 38 and 39 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
@@ -92,25 +86,27 @@ checker's assertion support, which synthesis removes.
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* Top post-route ECO: its route must converge. The changed-net route met DRT-1231 on unchanged
-  scan-enable nets (runs 32 and 35), and the route of every net again was stopped unconverged.
-  Best routed top: run 32 before any repair (-155.5 ps setup, -45.5 ps hold, 378 slew pins).
-* Top abstract: the top must be rebuilt from the final partition abstract, and blocked on M1 to M4
-  over each partition's whole outline, so that no top wire lies inside a partition (the likely
-  cause of run 32's 21 LVS shorts and its macros miss).
-* Partition ECO route: every kind of route tried (full, changed nets, changed nets with rip-up,
-  and run 37's repair of the last misses on run 28's final database) stalls at the banks' edges;
-  best is run 28 with 4 violations and one LVS short. Run 37 came to 6 violations, four of them
-  shorts between egress outputs at the south edge, and was still in its rip-up rounds when the
-  session's runs were stopped. The memories' pins of
-  banks 1 and 3 and 16 of the 343 spine-side pins that lie under M5 supply straps are where the
-  routes stall; neither the pin plan nor the repair keeps clear of them yet (runs/port-route.rst).
-* T1: the east output registers miss setup behind `eg_ready` by 155.5 ps (run 32, design review).
-* Clock across levels: the partitions' registers come 107 to 126 ps before the spine registers at
-  SS (run 32). `post_cts.tcl` now moves the partition pins' target with the registers', but no
-  tree has been built with that change.
-* The top's DRC: 4,898 violations of 4 rules in the 308 of 1,539 windows that the deck ran on,
-  4,794 of them V5 spacing (the first listed at 762.3, 119.5 um); their places were not read further.
+* Partition post-route ECO route: its repair now meets setup at every endpoint (run 38, output
+  ports' nets and memory pin nets held), but its route of the changed nets stopped at 11
+  violations along the banks' north edge at bank 3, on the nets of the ECO's own output repeaters
+  and the memories' read data (runs/port-route.rst). Run 38's sign-off is therefore on its route
+  before the ECO: outputs -57.4 ps, hold -2.2 ps, 10 slew pins, clock slew 83.7 ps at TT.
+* Top post-route ECO: no run has finished. Run 40 (on run 39) repaired setup from -137.7 ps to
+  -62.3 ps by the resizer's estimate, with 82 hold buffers and 207 wire buffers, and was stopped in
+  its route of 6,599 nets for the sign-off runs; run 35 (on run 32) met DRT-1231 twice.
+* T1 and `eg_ready`: hold at each stream's `u_east.ready_q` misses by up to 84.4 ps at SS, because
+  the input delay of 0 ps counts from the mean clock arrival with the early derate while the
+  register is clocked with the late one; the global route's hold repair inserted nothing, since
+  the same input buffer also feeds paths that miss both setup and hold (runs/top-grid.rst).
+* The top's register bus misses setup by 137.7 ps (`u_axi_regs.reg_addr[18]`); its paths were
+  not read this time.
+* Clock across levels: the partitions' port registers come 44 to 88 ps before the spine registers
+  they meet at SS (run 39, against 107 to 126 ps in run 32). The top's tree takes the partition's
+  insertion delay from its views, 289.9 ps at SS, where flat timing measures 234.6 ps (run 38;
+  237.4 ps in run 28): the views overstate it by about 55 ps, and why was not found.
+* The top's clock slew at TT: 96.9 ps at 130 register pins, and the partition's 83.7 ps at 12.
+* The top's DRC: 4 M5 width errors (M5.W.3) at partition edges, at (487.07, 88.56) um and
+  (109.50, 100.82) um among them, in the 308 of 1,539 windows that the deck ran on.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
