@@ -35,7 +35,8 @@ detailed routing. Both went through `signoff run` (with `--record`); both verdic
   clock slew limit at TT at 12 pins (83.7 ps against 60 ps): the post-route ECO that adds the
   output repeaters, hold buffers and memory clock buffers is not in. That ECO met setup at every
   endpoint with its 15 ps margin, but its route was stopped at 11 violations along the banks'
-  north edge at bank 3 (runs/port-route.rst).
+  north edge at bank 3 (runs/port-route.rst). The scan shift simulation of its final database
+  passes (`make scan-shift-port`: 4 chains of 1,109 flops, 256 of 256 pattern bits each).
 * Top, run 39: the core grid's M5 straps no longer cross the partitions (run 32's crossed every
   one, over the partitions' own M5 wires), and the abstract's obstructions cover the whole
   outline, so the top's database now carries the final abstract. LVS (run 32: 21 shorts), macros,
