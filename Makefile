@@ -33,7 +33,7 @@ ci:
 ci-checks:
 	$(MAKE) fourstate fourstate-bad
 	$(MAKE) scan-shift-port scan-shift-port-bad
-	$(MAKE) targets-bad rebudget-bad handoff-check-bad spine-cuts-bad
+	$(MAKE) targets-bad rebudget-bad handoff-check-bad spine-cuts-bad tb-bridge-bad
 
 # Floorplan and scan targets on the placed partition
 .PHONY: floorplan-check

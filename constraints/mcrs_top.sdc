@@ -112,3 +112,18 @@ set_output_delay -min 0 {*}$outside $scan_outputs
 set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_max_delay 941.18 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Register bus requests, two clk cycles
+# The AXI side sets a request (request_write, the held address, w_data and
+# w_strb) at an axi_clk edge and holds it until the access ends. The bridge
+# raises bus_valid only at the clk edge between two axi_clk edges, and the
+# spine registers take the request with reg_valid at the axi_clk edge after
+# it, two clk cycles after the request was set. What they take at the edge
+# between is ignored, since reg_valid is low after it. The bridge's
+# request_two_cycles assertion checks that bus_valid is high only at
+# axi_clk edges.
+set request_registers [get_cells {u_axi_regs.request_write* u_axi_regs.aw_addr* u_axi_regs.ar_addr* u_axi_regs.w_data* u_axi_regs.w_strb*}]
+set bus_registers [get_cells {u_axi_regs.reg_write* u_axi_regs.reg_addr* u_axi_regs.reg_wdata* u_axi_regs.reg_strb* u_axi_regs.reg_valid*}]
+set_multicycle_path -setup 2 -from $request_registers -to $bus_registers
+# Hold stays at the launching edge.
+set_multicycle_path -hold 1 -from $request_registers -to $bus_registers

@@ -59,3 +59,20 @@ tb-scan-bad:
 	  || ! grep -q '^ERROR cycle [0-9]*: scan_out_gated: ' $(SIMS_BUILD)/tb_scan_bad.log; then \
 	  echo "$(SIMS_BUILD)/tb_scan_bad.log: the check did not fail as expected"; exit 1; fi; \
 	echo "failed as expected: scan_out_gated"
+
+# The bridge's request_two_cycles assertion, which the register bus's
+# multicycle paths rest on, on a bridge that raises bus_valid a cycle early
+.PHONY: tb-bridge-bad
+tb-bridge-bad:
+	rm -rf $(SIMS_BUILD)/tb_bridge_bad
+	mkdir -p $(SIMS_BUILD)/tb_bridge_bad
+	patch -s -o - rtl/mcrs_axi_regs.sv tests/cases/tb_bridge/bus_valid_off_phase.patch \
+	  > $(SIMS_BUILD)/tb_bridge_bad/mcrs_axi_regs.sv
+	verilator --binary --timing -j 4 -Wno-fatal --top-module mcrs_tb -Irtl --Mdir $(SIMS_BUILD)/tb_bridge_bad \
+	  $(filter-out rtl/mcrs_axi_regs.sv,$(BENCH_SOURCES)) $(SIMS_BUILD)/tb_bridge_bad/mcrs_axi_regs.sv $(BENCH_CELLS) \
+	  > $(SIMS_BUILD)/tb_bridge_bad/build.log 2>&1
+	status=0; $(SIMS_BUILD)/tb_bridge_bad/Vmcrs_tb +test=registers +period_ns=0.94118 > $(SIMS_BUILD)/tb_bridge_bad.log 2>&1 \
+	  || status=$$?; tail -n 3 $(SIMS_BUILD)/tb_bridge_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'Assertion failed in mcrs_tb.dut.u_axi_regs.request_two_cycles' $(SIMS_BUILD)/tb_bridge_bad.log; then \
+	  echo "$(SIMS_BUILD)/tb_bridge_bad.log: the assertion did not fail as expected"; exit 1; fi; \
+	echo "failed as expected: request_two_cycles"

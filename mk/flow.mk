@@ -16,7 +16,8 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/port/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_port
 PORT_RESULTS = $(FLOW_BUILD)/mcrs_port/results/asap7/mcrs_port/$(FLOW_VARIANT)
 PORT_ABSTRACT = $(PORT_RESULTS)/mcrs_port.lef $(PORT_RESULTS)/mcrs_port_slow.lib \
-                $(PORT_RESULTS)/mcrs_port_typ.lib $(PORT_RESULTS)/mcrs_port_fast.lib
+                $(PORT_RESULTS)/mcrs_port_typ.lib $(PORT_RESULTS)/mcrs_port_fast.lib \
+                $(PORT_RESULTS)/mcrs_port_slow.insertion $(PORT_RESULTS)/mcrs_port_fast.insertion
 
 PORT_GP_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
 PORT_PLACED_ODB = $(PORT_RESULTS)/3_6_place_repair_timing.odb
@@ -31,7 +32,8 @@ TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 # The top reads the partition's abstract from its own run unless it is
 # pointed at another copy, which then has no rule to rebuild it.
 PORT_ABSTRACT_DIR ?= $(PORT_RESULTS)
-TOP_ABSTRACT = $(addprefix $(PORT_ABSTRACT_DIR)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib)
+TOP_ABSTRACT = $(addprefix $(PORT_ABSTRACT_DIR)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib \
+  mcrs_port_slow.insertion mcrs_port_fast.insertion)
 
 TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 
@@ -96,7 +98,7 @@ ABSTRACT_STAGE ?= 6_final
 ABSTRACT_ODB = $(PORT_RESULTS)/$(ABSTRACT_STAGE).odb
 ABSTRACT_RUN = ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/abstract.tcl
 
-$(PORT_ABSTRACT) &: $(ABSTRACT_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl
+$(PORT_ABSTRACT) &: $(ABSTRACT_ODB) $(FLOW_ROOT)/flow/port/abstract.tcl $(FLOW_ROOT)/flow/common/port_registers.tcl
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_slow CORNERS=slow
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_typ CORNERS=typ
 	$(ABSTRACT_RUN) RUN_LOG_NAME_STEM=7_abstract_fast CORNERS=fast

@@ -347,4 +347,11 @@ module mcrs_axi_regs (
     end
   end
 
+  // The top's constraints time the request into the spine registers over two
+  // clk cycles. That holds because bus_valid is high only at an axi_clk edge,
+  // so the request the spine registers take with reg_valid was set at the
+  // axi_clk edge before at the latest.
+  request_two_cycles: assert property (@(posedge clk) disable iff (!(bridge_rst_n && reset_seen))
+    bus_valid |-> axi_edge_next);
+
 endmodule

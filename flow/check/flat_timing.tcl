@@ -398,50 +398,7 @@ foreach instance $instances {
 # arrivals, and the insertion delay runs from the instance's clk pin to its
 # own port registers. With ideal clocks the timer still adds up the delays of
 # the unbuffered clock nets at the clock pins, so nothing is measured then.
-proc clock_pins { pins } {
-  set found {}
-  foreach pin $pins {
-    if { [get_property $pin is_port] } {
-      continue
-    }
-    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [dict values $found]
-}
-
-# Only the clock's own paths count at a clock pin. Data that reaches it
-# through a clock gate's enable carries a data tag.
-proc late_arrival { pin } {
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![string match "*(clock *" [$path tag]] } {
-      continue
-    }
-    set arrival [sta::time_sta_ui [$path arrival]]
-    if { $latest == "" || $arrival > $latest } {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival { pins } {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [late_arrival $pin]
-    if { $arrival != "" } {
-      set total [expr { $total + $arrival }]
-      incr count
-    }
-  }
-  return [list $count [expr { $count ? $total / $count : "" }]]
-}
+source [file join [file dirname [info script]] .. common port_registers.tcl]
 
 set clock_csv [open $out/${tag}_clock.csv w]
 puts $clock_csv "mode,corner,parasitics,clocks,instance,port_registers,port_arrival_ps,top_registers,top_arrival_ps,skew_ps,clk_pin_arrival_ps,insertion_ps"

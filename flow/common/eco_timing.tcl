@@ -30,55 +30,11 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# Memory clock buffers
-# post_cts.tcl hangs each memory clock pin on the nearest register leaf,
-# which can lie 45 um away across the banks. Three memories on one leaf took
-# its flops' clock slew to 97 ps at TT. Each such leaf gets a second buffer
-# beside its own, on the same input net, that drives only the memories.
-set memory_buffers 0
-# The top has no memories.
+# Memory clock buffers and output repeaters (route_prep.tcl)
+source [file join [file dirname [info script]] route_prep.tcl]
+set memory_buffers [memory_clock_buffers $block]
+puts "ECO: [llength $memory_buffers] memory clock buffers"
 set memory_masters [expr { [env_var_exists_and_non_empty CTS_DETACHED_MASTERS] ? $::env(CTS_DETACHED_MASTERS) : {} }]
-set memory_clock_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni $memory_masters } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] != "NULL" } {
-      lappend memory_clock_pins $iterm
-    }
-  }
-}
-foreach clock_pin $memory_clock_pins {
-  set leaf [$clock_pin getNet]
-  set driver [$leaf getFirstOutput]
-  if { $driver == "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)
-       || [string match clkbuf_memory_* [[$driver getInst] getName]] } {
-    continue
-  }
-  set moved {}
-  foreach iterm [$leaf getITerms] {
-    if { [lsearch -exact $memory_clock_pins $iterm] >= 0 } {
-      lappend moved $iterm
-    }
-  }
-  set leaf_buffer [$driver getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$memory_buffers]
-  set net [odb::dbNet_create $block clknet_memory_$memory_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lassign [$leaf_buffer getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr memory_buffers
-}
-puts "ECO: $memory_buffers memory clock buffers"
-global_connect
 
 # Cells before the repair
 set before [dict create]
@@ -87,61 +43,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repeaters for the output ports
-# An output port's buffer that lies far from the cell driving it leaves that
-# cell, often an INVx1 after a register's QN, to drive the whole wire. At
-# the partition's spine-side edge the banks block M1 to M4, so the wire to a
-# buffer above a bank runs up to 70 um, and repair_timing could not buffer it
-# (RSZ-0075; eg_block[83] -47 ps against its margin, run 25). With
-# ECO_OUTPUT_REPEATERS = 1, each port buffer more than 20 um from its driver
-# gets a BUFx6f beside that driver. The port buffer keeps its cell and place,
-# so that the port's own net keeps the wiring of the first route: sized down
-# and legalized again, the port buffers' nets were routed again beside the
-# banks, where the pins are 0.24 um apart, and the router stalled there
-# (runs 25, 28 and 30).
+# With ECO_OUTPUT_REPEATERS = 1, each output port buffer far from its driver
+# gets a repeater beside that driver, unless the repair at global route has
+# already given it one.
 set repeaters {}
 set free [dict create]
+foreach buffer $memory_buffers {
+  dict set free $buffer 1
+}
 if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
-  set db [ord::get_db]
-  set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
-  set reach [ord::microns_to_dbu 20]
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
-      continue
-    }
-    set port_driver [[$bterm getNet] getFirstOutput]
-    if { $port_driver == "NULL" } {
-      continue
-    }
-    set port_buffer [$port_driver getInst]
-    if { ![string match BUF* [[$port_buffer getMaster] getName]] } {
-      continue
-    }
-    set input [$port_buffer findITerm A]
-    set wire_net [$input getNet]
-    set source [$wire_net getFirstOutput]
-    if { $source == "NULL" } {
-      continue
-    }
-    lassign [[$source getInst] getLocation] sx sy
-    lassign [$port_buffer getLocation] bx by
-    if { abs($sx - $bx) + abs($sy - $by) <= $reach } {
-      continue
-    }
-    set index [llength $repeaters]
-    set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
-    # A net named like its instance reads back from SPEF as that instance's
-    # pins, and the reader drops its parasitics (STA-1652, run 28).
-    set net [odb::dbNet_create $block eco_repeater_net_$index]
-    [$repeater findITerm A] connect $wire_net
-    $input disconnect
-    $input connect $net
-    [$repeater findITerm Y] connect $net
-    $repeater setLocation $sx $sy
-    $repeater setPlacementStatus PLACED
-    lappend repeaters $repeater
+  set repeaters [output_repeaters $block eco]
+  foreach repeater $repeaters {
     dict set free $repeater 1
   }
-  global_connect
   puts "ECO: [llength $repeaters] output repeaters beside their drivers"
 }
 
@@ -149,29 +63,19 @@ if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
 # Only new and resized cells may move. The rest are locked through
 # legalisation so that their routes stay valid.
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![string match clkbuf_memory_* [$inst getName]]
-       && ![dict exists $free $inst] } {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $free $inst] } {
     $inst setPlacementStatus LOCKED
   }
 }
 # With ECO_OUTPUT_REPEATERS the output ports' own nets and buffers are also
-# held through the repair, for the same reason as above. Input ports' nets
-# are not: the tree stage's hold repair puts buffers on them, which the
-# legalizer places in the channels between the banks up to 25 um from the
-# pin, and with those held the repair could not win back their delay
-# (run 38: -114.2 ps at in_time_base[7], 33 time-base and grant inputs).
+# held through the repair (route_prep.tcl). Input ports' nets are not: the
+# tree stage's hold repair puts buffers on them, which the legalizer places
+# in the channels between the banks up to 25 um from the pin, and with those
+# held the repair could not win back their delay (run 38: -114.2 ps at
+# in_time_base[7], 33 time-base and grant inputs).
 set held {}
 if { [env_var_equals ECO_OUTPUT_REPEATERS 1] } {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net == "NULL" || [$net isSpecial] || [$bterm getIoType] != "OUTPUT" } {
-      continue
-    }
-    lappend held $net
-    foreach iterm [$net getITerms] {
-      lappend held [$iterm getInst]
-    }
-  }
+  set held [hold_port_nets $block 1 0]
   puts "ECO: [llength $held] output port nets and port buffers held through the repair"
 }
 # With ECO_HOLD_MEMORY_NETS = 1 the signal nets on the memories' pins, and
@@ -190,28 +94,33 @@ if { [env_var_equals ECO_HOLD_MEMORY_NETS 1] } {
       if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
         continue
       }
+      if { [$net isDoNotTouch] } {
+        continue
+      }
+      $net setDoNotTouch 1
       lappend held $net
       incr memory_nets
       foreach other [$net getITerms] {
-        if { [$other getInst] != $inst } {
-          lappend held [$other getInst]
+        set cell [$other getInst]
+        if { $cell != $inst && ![$cell isDoNotTouch] } {
+          $cell setDoNotTouch 1
+          lappend held $cell
         }
       }
     }
   }
   puts "ECO: $memory_nets memory pin nets and the cells on them held through the repair"
 }
-foreach object $held {
-  $object setDoNotTouch 1
-}
 repair_design -slew_margin 10 -cap_margin 10
 # The new detailed route moves slack by up to 20 ps either way (run 25), so
 # the repair here aims ECO_SETUP_MARGIN and ECO_HOLD_MARGIN above zero.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-foreach object $held {
-  $object setDoNotTouch 0
+if { [env_var_exists_and_non_empty HOLD_CHAIN_PINS] } {
+  source [file join [file dirname [info script]] hold_chains.tcl]
+  puts "ECO: [hold_chains eco $::env(ECO_HOLD_MARGIN)] hold chain buffers"
 }
+release_held $held
 
 # A resized cell may now overlap its neighbours, so it is freed to move too
 foreach inst [$block getInsts] {

@@ -14,6 +14,35 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Port registers
+# The view's max_clock_tree_path is the latest arrival at any register
+# (298.1 ps at SS in run 38), where the top's registers meet only the port
+# registers: the first behind an input and the last ahead of an output,
+# 234.6 ps on average in flat timing. The top's tree balanced the partition
+# pins with the first and missed the skew limit across levels by 55 ps
+# (run 39). The file written below gives the mean late arrival at the port
+# registers, measured as flat timing measures it
+# (flow/common/port_registers.tcl).
+source $::env(PROJECT_ROOT)/flow/common/port_registers.tcl
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  if { [get_full_name $port] in {clk scan_en} } {
+    continue
+  }
+  # The supply ports are neither; the fanin search crashed on them
+  # (findFaninPins, signal 11).
+  set direction [get_property $port direction]
+  if { $direction == "input" } {
+    lappend inputs $port
+  } elseif { $direction == "output" } {
+    lappend outputs $port
+  }
+}
+set port_registers [clock_pins [concat \
+  [get_fanin -to $outputs -startpoints_only -flat] \
+  [get_fanout -from $inputs -endpoints_only -flat]]]
+
 # A routed partition is extracted. CI builds the top from the placed one,
 # which has no wires yet, so its nets are estimated from placement.
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -28,8 +57,22 @@ if { $::env(ABSTRACT_STAGE) == "6_final" } {
 }
 
 set corner $::env(CORNERS)
+# The arrivals exist only once the timer has run.
+report_worst_slack -max
+lassign [mean_arrival $port_registers] count insertion
+if { $count == 0 } {
+  utl::error FLW 986 "No clock arrival at the partition's port registers."
+}
+set insertion_file [open $::env(RESULTS_DIR)/mcrs_port_$corner.insertion w]
+puts $insertion_file "# Written by flow/port/abstract.tcl: mean late clock arrival at the $count port\
+  registers from the clk pin, ps, at the $corner corner"
+puts $insertion_file [format %.2f $insertion]
+close $insertion_file
+utl::info FLW 987 "Port register insertion delay at $corner: [format %.1f $insertion] ps over $count registers."
+
 write_timing_model -scene $corner -library_name mcrs_port_$corner \
   $::env(RESULTS_DIR)/mcrs_port_$corner.lib
+
 if { $corner == "slow" } {
   set lef_file $::env(RESULTS_DIR)/mcrs_port.lef
   write_abstract_lef -bloat_occupied_layers $lef_file

@@ -68,9 +68,17 @@ export TIMING_SDC = $(SDC_FILE)
 # Routing
 # Global routing keeps a few GCells of overflow where the spine-side pins meet
 # the banks' edges (10 in run 24, each one net over capacity), which the
-# detailed router clears. It runs once (flow/common/global_route.tcl), and
-# repair waits for the extracted parasitics of the ECO stage (make port-eco).
+# detailed router clears. It runs once (flow/common/global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Repair at global route (run 41 on): memory clock buffers, output repeaters,
+# slew, capacitance, setup with 10 ps to spare, and hold, so that the first
+# detailed route lays the repair's cells and nets. Left to the post-route
+# ECO, that repair changed 2,097 nets and their route stalled at 11
+# violations along the banks' north edge (run 38). Setup at global route read
+# -47.9 ps where the extracted route read -53.0 ps (run 38).
+export GRT_REPAIR = 1
+export GRT_PORT_PREP = 1
+export GRT_SETUP_MARGIN = 10
 
 # Post-route ECO (flow/common/eco_timing.tcl): a repeater beside the driver
 # of every output port whose buffer lies more than 20 um from it, and a
@@ -88,6 +96,12 @@ export ECO_ROUTE_PASSES = 25
 # The memories' signal nets and the cells on them are held through the
 # repair (run 38 on), so that no ECO route reaches the memory pins again.
 export ECO_HOLD_MEMORY_NETS = 1
+# With the repair done at global route, the ECO mends what extraction shows
+# and routes only its own changes, which move slack little: 5 ps margins.
+# With 15 ps, run 38's ECO put in 851 hold buffers where sign-off saw 6
+# endpoints miss, by 2.2 ps at worst.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0
 export ECO_RIPUP_LIMIT = 100

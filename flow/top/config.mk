@@ -111,9 +111,9 @@ export CLOCK_FEED_SPACING = 30
 # hold.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
-# The partition's insertion delay in ps at SS and FF, read from its views
-# when empty. A view of the placed partition has no tree, so it must be
-# given with one.
+# The partition's insertion delay to its port registers in ps at SS and FF,
+# read from the files beside its views when empty. A view of the placed
+# partition has no tree, so it must be given with one.
 export PORT_CLOCK_INSERTION ?=
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -134,6 +134,15 @@ export TIMING_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export GRT_REPAIR = hold
+# Each stream's ready_q takes eg_ready through the input buffer that also
+# feeds the output registers' load enables, so the hold repair leaves it
+# (design review T1; -84.4 ps at SS in run 39). It gets a chain of its own
+# (flow/common/hold_chains.tcl) at global route and in the ECO.
+export HOLD_CHAIN_PINS = g_stream*.u_east.ready_q*/D
+export HOLD_CHAIN_CELL = BUFx2_ASAP7_75t_R
+export HOLD_CHAIN_STEP = 15
+export HOLD_CHAIN_SETUP_FLOOR = 10
+export HOLD_CHAIN_STAGES = 12
 
 # Post-route ECO (make top-eco): only the nets on changed cells are routed
 # again (flow/common/eco_timing.tcl). The first detailed route converged

@@ -1,16 +1,24 @@
 # Partition insertion delay
-# The partition's Liberty views give it as the clk pin's clock tree path, at
-# SS and at FF. A view written before the partition has a tree gives the
-# delay of one unbuffered net instead, so PORT_CLOCK_INSERTION (SS and FF,
-# in ps) then stands in for it.
+# The partition's abstract gives it beside each timing view
+# (mcrs_port_CORNER.insertion, flow/port/abstract.tcl): the mean late clock
+# arrival at its port registers, which the top's registers meet. The views'
+# own clock tree path is the latest arrival at any register, 55 ps later at
+# SS (run 38), and the top balanced to it missed the skew limit across
+# levels (run 39). An abstract written before the partition has a tree gives
+# the delay of one unbuffered net instead, so PORT_CLOCK_INSERTION (SS and
+# FF, in ps) then stands in for it.
 
 proc view_insertion { view_file } {
-  set view [open $view_file]
-  set text [read $view]
-  close $view
-  if { ![regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-    $text -> insertion] } {
-    utl::error FLW 973 "No clock tree path on the partition's clk pin in $view_file."
+  set insertion_file "[file rootname $view_file].insertion"
+  if { ![file isfile $insertion_file] } {
+    utl::error FLW 973 "No port register insertion delay $insertion_file beside the view $view_file."
+  }
+  set file [open $insertion_file]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set insertion [lindex $lines end]
+  if { ![string is double -strict $insertion] } {
+    utl::error FLW 988 "No insertion delay on the last line of $insertion_file."
   }
   return $insertion
 }
