@@ -47,6 +47,13 @@ database the current views come from.
      - ``make port-abstract``, one corner a session, from the SDC without its driving cells
      - 28
      - timing of the top with the partition as a cell
+   * - ``mcrs_port/mcrs_port_SS.insertion``, ``mcrs_port/mcrs_port_TT.insertion``,
+       ``mcrs_port/mcrs_port_FF.insertion``
+     - ``mcrs_port``
+     - ``make port-abstract``, with the Liberty view of each corner
+     - 41
+     - the chip's clock tree: the partition's mean clock arrival at its port registers, to which
+       the ``clk`` pin is brought early
    * - ``mcrs_port/mcrs_port.v``
      - ``mcrs_port``
      - ``make port-gds`` (the flow's final report), without taps and fill

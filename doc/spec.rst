@@ -256,7 +256,14 @@ AXI phase, so the bridge acts once per AXI cycle and holds each response for a w
 The register bus carries one access at a time. An access and its answer each pass a register in
 the spine at the port's column, and the bridge sends the next access only once the answer is back.
 The partition answers each access with one cycle of ``reg_ack``, two cycles after the access is at
-its pins, and ``reg_rdata`` is valid with it (zero for a write). An answer is back at the bridge
+its pins, and ``reg_rdata`` is valid with it (zero for a write). The bridge raises ``bus_valid`` only at the
+``clk`` edge between two ``axi_clk`` edges, so the spine registers take a request with
+``reg_valid`` two ``clk`` cycles after the AXI side set it. The top's constraints time the request
+registers into the spine registers over those two cycles (a multicycle path), which gives the
+request 1.88 ns to cross from the west strip to column 3. In one cycle that path missed setup by
+137.7 ps at SS on the routed top (run 39). The bridge's ``request_two_cycles`` assertion checks
+that ``bus_valid`` is high only at ``axi_clk`` edges; it fails on a bridge that raises it a cycle
+early (``make tb-bridge-bad``). An answer is back at the bridge
 within 8 ``clk`` cycles (4 ``axi_clk`` cycles) of the access leaving it. The top's own registers
 (``ID``, ``SCRATCH`` and ``STATUS``) are held in the AXI slave and do not use the bus.
 
@@ -970,7 +977,12 @@ The top's ``clk`` runs as a trunk along the spine with a tap at each column. Eac
 ends in the east strip. Each partition builds its own tree from its pin. The top tree is built to
 arrive at each partition pin early by the partition's insertion delay, so that a partition's
 registers and the top's registers are clocked together. The insertion delay is taken from the
-partition's abstract, and it is the same for all eight places.
+partition's abstract, and it is the same for all eight places. It is the mean late arrival at the
+partition's port registers, the first behind an input and the last ahead of an output, which the
+abstract writes beside each timing view (``mcrs_port_slow.insertion`` and so on) and measures as
+flat timing does: 233.7 ps at SS on run 38, where flat timing read 234.6 ps. The views' own clock
+tree path is the latest arrival at any register (298.1 ps), and a top balanced to it (run 39)
+clocked the partitions' port registers 44 to 88 ps before the spine registers they meet.
 
 As built (``flow/top/clock_trunk.tcl`` and ``flow/top/post_cts.tcl``), the trunk has repeaters at
 most 96 um apart, and each column has one buffer for each partition pin, a tap for the registers

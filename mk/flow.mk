@@ -17,7 +17,8 @@ PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/port/config.mk WORK_HOME=$(F
 PORT_RESULTS = $(FLOW_BUILD)/mcrs_port/results/asap7/mcrs_port/$(FLOW_VARIANT)
 PORT_ABSTRACT = $(PORT_RESULTS)/mcrs_port.lef $(PORT_RESULTS)/mcrs_port_slow.lib \
                 $(PORT_RESULTS)/mcrs_port_typ.lib $(PORT_RESULTS)/mcrs_port_fast.lib \
-                $(PORT_RESULTS)/mcrs_port_slow.insertion $(PORT_RESULTS)/mcrs_port_fast.insertion
+                $(PORT_RESULTS)/mcrs_port_slow.insertion $(PORT_RESULTS)/mcrs_port_typ.insertion \
+                $(PORT_RESULTS)/mcrs_port_fast.insertion
 
 PORT_GP_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
 PORT_PLACED_ODB = $(PORT_RESULTS)/3_6_place_repair_timing.odb

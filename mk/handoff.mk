@@ -19,7 +19,8 @@ handoff:
 	for file in $(addprefix $(HANDOFF_PORT)/,6_final.odb 6_final.gds 6_final.v) $(addprefix $(HANDOFF_TOP)/,6_final.odb 6_final.gds 6_final.v); do \
 	  [ -s $$file ] || { echo "missing $$file: run make layouts"; exit 1; }; \
 	done
-	for file in $(addprefix $(HANDOFF_PORT)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib); do \
+	for file in $(addprefix $(HANDOFF_PORT)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib \
+	  mcrs_port_slow.insertion mcrs_port_typ.insertion mcrs_port_fast.insertion); do \
 	  [ $$file -nt $(HANDOFF_PORT)/6_final.odb ] || { echo "$$file is missing or older than 6_final.odb: run make port-abstract"; exit 1; }; \
 	done
 
@@ -29,6 +30,9 @@ handoff:
 	cp $(HANDOFF_PORT)/mcrs_port_slow.lib $(HANDOFF)/mcrs_port/mcrs_port_SS.lib
 	cp $(HANDOFF_PORT)/mcrs_port_typ.lib $(HANDOFF)/mcrs_port/mcrs_port_TT.lib
 	cp $(HANDOFF_PORT)/mcrs_port_fast.lib $(HANDOFF)/mcrs_port/mcrs_port_FF.lib
+	cp $(HANDOFF_PORT)/mcrs_port_slow.insertion $(HANDOFF)/mcrs_port/mcrs_port_SS.insertion
+	cp $(HANDOFF_PORT)/mcrs_port_typ.insertion $(HANDOFF)/mcrs_port/mcrs_port_TT.insertion
+	cp $(HANDOFF_PORT)/mcrs_port_fast.insertion $(HANDOFF)/mcrs_port/mcrs_port_FF.insertion
 	cp $(HANDOFF_PORT)/6_final.v $(HANDOFF)/mcrs_port/mcrs_port.v
 	HANDOFF_STEP=extract HANDOFF_LEVEL=mcrs_port HANDOFF_ODB=$(HANDOFF_PORT)/6_final.odb \
 	  HANDOFF_OUT=$(HANDOFF)/mcrs_port HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_VIEWS) \
@@ -148,6 +152,8 @@ handoff-check-bad:
 	  rm mcrs_port/mcrs_port_shift.sdc; \
 	check unlisted "mcrs_top.spef: written but not in the manifest table" yes \
 	  cp mcrs_top/mcrs_top_SS.spef mcrs_top/mcrs_top.spef; \
+	check insertion_text "mcrs_port_TT.insertion: last line 'ps' is no insertion delay" yes \
+	  "echo ps >> mcrs_port/mcrs_port_TT.insertion"; \
 	check stale_list "mcrs_top.v: differs from the file recorded in views.json" no \
 	  "sed -i 's/u_port3/u_port9/' mcrs_top/mcrs_top.v"; \
 	exit $$failed

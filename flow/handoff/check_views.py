@@ -168,7 +168,22 @@ def gds_view(path, expected):
     return ", ".join(found)
 
 
-KINDS = {".lef": lef_view, ".lib": liberty_view, ".v": verilog_view, ".spef": spef_view,
+# Insertion delay to the port registers: a header naming the cell and the
+# figure in ps on the last line
+def insertion_view(path, expected):
+    lines = [line.strip() for line in open(path, errors="replace") if line.strip()]
+    if not lines or not lines[0].startswith(f"# {expected['cell']}:"):
+        raise Fault(f"no header line for {expected['cell']}")
+    try:
+        value = float(lines[-1])
+    except ValueError:
+        raise Fault(f"last line '{lines[-1]}' is no insertion delay")
+    if not 0 < value < 1000:
+        raise Fault(f"insertion delay {value} ps out of range")
+    return f"insertion {value} ps"
+
+
+KINDS = {".insertion": insertion_view, ".lef": lef_view, ".lib": liberty_view, ".v": verilog_view, ".spef": spef_view,
          ".sdc": sdc_view, ".gds": gds_view}
 
 

@@ -64,8 +64,8 @@ if { $count == 0 } {
   utl::error FLW 986 "No clock arrival at the partition's port registers."
 }
 set insertion_file [open $::env(RESULTS_DIR)/mcrs_port_$corner.insertion w]
-puts $insertion_file "# Written by flow/port/abstract.tcl: mean late clock arrival at the $count port\
-  registers from the clk pin, ps, at the $corner corner"
+puts $insertion_file "# mcrs_port: mean late clock arrival at its $count port registers from the clk pin,\
+  ps, at the $corner corner (written by flow/port/abstract.tcl)"
 puts $insertion_file [format %.2f $insertion]
 close $insertion_file
 utl::info FLW 987 "Port register insertion delay at $corner: [format %.1f $insertion] ps over $count registers."
