@@ -352,6 +352,6 @@ module mcrs_axi_regs (
   // so the request the spine registers take with reg_valid was set at the
   // axi_clk edge before at the latest.
   request_two_cycles: assert property (@(posedge clk) disable iff (!(bridge_rst_n && reset_seen))
-    bus_valid |-> axi_edge_next);
+    !bus_valid || axi_edge_next);
 
 endmodule

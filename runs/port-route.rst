@@ -214,3 +214,38 @@ edges. The tenth pass's report puts all 15 of its violations at bank 3's low hal
 11 were not written (the next report was due after the fifteenth pass). Run 38's sign-off is therefore on its route before the ECO (``5_route.odb`` of the detailed
 route, in a folder of its own), with GDS and abstract written from it; that abstract is the same
 file as the one written after pin placement, which run 39 was built with.
+
+Run 41: the repair moved to global route
+========================================
+
+Run 41 starts from run 38's second tree (``4_cts.odb``, in its own build folder) with the global
+route stage of ``flow/common/global_route.tcl`` changed (``GRT_REPAIR = 1``, ``GRT_PORT_PREP = 1``).
+Before the first global route the stage now adds what run 38's ECO added after detailed routing:
+7 memory clock buffers and 159 output repeaters beside their drivers
+(``flow/common/route_prep.tcl``, shared with the ECO). After it, slew, capacitance, setup (10 ps
+margin) and hold are repaired with global-route parasitics, with the input ports' nets held, so
+that the one full detailed route lays every repair cell.
+
+The first attempt held the output port buffers too, and global route then left 15 egress outputs
+2 to 44 ps short. With the output ports free the repair inserted 30 slew buffers and 34 setup
+buffers, resized 362 cells and left setup at -19.3 ps (11 egress outputs and 4 scan-enable pins
+of the grant checker) and hold at +9.5 ps:
+
+.. code-block:: text
+
+   worst slack max -80.70     before repair
+   worst slack max -19.25     after
+   eg_block[41] (output)      509.01  528.26  -19.25 (VIOLATED)
+
+The worst output's path runs through the repeater (``grt_repeater_67``, BUFx6f) over 24.7 fF of
+wire to the port buffer (BUFx2, 104.3 ps); the bank between driver and pin leaves no place for a
+second repeater.
+
+The detailed route took 55 minutes on 7 threads (run 38: 50) and ended with one violation after
+its 64 passes, an M2 spacing error between ``grt_repeater_net_81`` and bank 3's low half at
+(126.13, 17.35) um. With extracted parasitics the routed block read -11.4 ps of setup and +5.1 ps
+of hold (run 38's route: -53.0 ps and -2.2 ps). The ECO, now at 5 ps margins, added one output
+repeater, mended 5 slew violations and 12 setup endpoints in part (RSZ-0062, the egress outputs
+again), needed no hold buffer, and changed 14 cells on 26 nets (run 38: 1,098 cells and 2,090
+nets). Its route of 30 nets came down from 785 violations to the same single spacing error by its
+fifth pass.

@@ -115,3 +115,52 @@ ps at SS (``post_cts.tcl``'s FLW-0975 line), while flat timing measures 234.6 ps
 to the port registers of run 38's partition (237.4 ps for run 28's, ``make targets`` of run 32).
 The views overstate the insertion by about 55 ps in both runs, about the skew that remains; why
 they do was not found this session.
+
+Run 42: the tree balanced to the port registers, the register bus over two cycles
+-----------------------------------------------------------------------------------
+
+Three causes from run 39 were mended before run 42, which starts from run 39's placement
+(``3_6_place_repair_timing.odb``, in its own build folder) with run 38's final views.
+
+* The views overstate the insertion delay because the tree read it from the Liberty view's
+  ``max_clock_tree_path``, which ``write_timing_model`` gives as the latest arrival at any of the
+  partition's registers (298.1 ps at SS for run 38), while the top's registers meet only the
+  partition's port registers. The abstract now writes the mean late arrival at the port
+  registers beside each view, measured as flat timing measures it
+  (``flow/common/port_registers.tcl``): 233.7 ps at SS and 142.2 ps at FF over 477 registers,
+  against 234.6 ps in flat timing. The tree put the partition pins at 511 to 523 ps and the top's
+  register groups at 746 to 760 ps (placement parasitics, ``4_2_report_top``), so the partitions'
+  port registers come with them (run 39: pins at 422 ps for 289.9 ps of insertion).
+* The register bus (``u_axi_regs.reg_addr[18]``, -137.7 ps) runs from the AXI side's request
+  registers to the spine registers at each column, 650 um to column 3, with the ``axi_clk`` tree
+  150 ps later than column 3's ``clk`` tap. The spine registers take a request only with
+  ``reg_valid``, two ``clk`` cycles after the AXI side set it, so the top's constraints now time
+  those paths over two cycles. The bridge's ``request_two_cycles`` assertion holds in all 12 bench
+  runs and fails on a bridge that raises ``bus_valid`` a cycle early (``make tb-bridge-bad``).
+* Each stream's ``ready_q`` gets a delay chain at global route and in the ECO
+  (``flow/common/hold_chains.tcl``), since the hold repair leaves it (T1).
+
+The tree stage read -49.5 ps of setup (602 endpoints) and -72.8 ps of hold at FF (run 39: -47.9 ps
+and -74.5 ps). At global route the repair inserted 95 slew buffers and the chains 14 buffers, which
+took ``ready_q`` from -65.6 to -79.7 ps of hold to -4.7 to -17.3 ps, each chain stopping where its
+setup slack (-2.2 to 17.5 ps) would fall below its hold slack: ``ready_q``'s window for both is
+closed by about 20 ps. Global routing had no overflow near the spine, and the spine-cut check
+passes. The detailed route converged to no violation in 83 minutes on 8 threads. Extracted, before
+its ECO:
+
+============================  ==================  ==================
+figure                        run 39              run 42
+============================  ==================  ==================
+setup, SS                     -137.7 ps (637)     -91.9 ps (629)
+worst setup endpoint          register bus        ``eg_block`` load enables (T1)
+hold, FF                      -45.5 ps            -12.0 ps (7)
+hold, SS                      -84.4 ps            -5.3 ps (1)
+============================  ==================  ==================
+
+The setup misses are now T1's other half: ``eg_ready`` reaches the 155 output registers of its
+stream through its load enable, 232 ps of logic at SS (``input1130``, NOR2, AOI21, two buffers,
+OA21, OA211, AOI22), and the input delay of 612 ps counts from a register at 808.7 ps (late) while
+the east output registers are clocked at 693.1 ps (early). The ECO's setup repair took it only to
+-80.4 ps by its estimate. At its 15 ps hold margin the same ECO put in 2,556 hold buffers for the 7
+endpoints that missed, leaving 5,744 nets to route; it was stopped, and runs again at 5 ps
+margins (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).

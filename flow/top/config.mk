@@ -152,6 +152,11 @@ export HOLD_CHAIN_STAGES = 12
 # DRT-1231 twice, at scan-enable pins of unchanged nets in merge 1, and the
 # retry after each took about 25 minutes to reach the same pass again.
 export ECO_REROUTE = changed
+# Margins of 5 ps, as for the partition: at 15 ps the repair put in 2,556
+# hold buffers against 7 endpoints that missed (-12.0 ps at FF), and 5,744
+# nets would have been routed again (run 42).
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 30
 export ECO_RIPUP_ROUNDS = 2
 export ECO_RIPUP_REACH = 1.0
