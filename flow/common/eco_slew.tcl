@@ -83,11 +83,13 @@ proc swap_flavour { inst direction } {
 }
 
 # Setup
-# Every cell on a failing path at SS moves to a faster flavour, up to three
-# rounds.
+# Every cell on a path at SS with less than ECO_SLEW_SETUP_MARGIN ps (default
+# 0) moves to a faster flavour, up to three rounds. Sign-off's extraction
+# read outputs 6.6 ps worse than this stage's parasitics (run 41).
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SLEW_SETUP_MARGIN] ? $::env(ECO_SLEW_SETUP_MARGIN) : 0 }]
 for { set round 1 } { $round <= 3 } { incr round } {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $setup_margin]
   set cells [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -102,7 +104,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   foreach inst [dict keys $cells] {
     incr swapped [swap_flavour $inst faster]
   }
-  puts "ECO: setup round $round, [llength $paths] failing endpoints, $swapped cells moved to a faster flavour"
+  puts "ECO: setup round $round, [llength $paths] endpoints under $setup_margin ps, $swapped cells moved to a faster flavour"
   if { $swapped == 0 } {
     break
   }

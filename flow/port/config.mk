@@ -109,3 +109,10 @@ export ECO_RIPUP_LIMIT = 100
 # and hold 3 ps margins, so that only the last misses change.
 export ECO_LAST_SLEW_MARGIN = 2
 export ECO_LAST_HOLD_MARGIN = 3
+# Repeaters whose output nets the router left against a bank are moved above
+# the banks (run 41's grt_repeater_net_81, flow/port/eco_last.tcl).
+export ECO_LAST_LIFT_REPEATERS = 1
+# The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
+# within 10 ps of setup at SS: at 0 it left 6 outputs 4.9 ps short at
+# sign-off (run 41).
+export ECO_SLEW_SETUP_MARGIN = 10

@@ -34,6 +34,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Repeaters whose nets the router cannot lay beside a bank
+# In run 41 the post-route ECO's three rip-up rounds left four spacing errors
+# between grt_repeater_net_81 and bank 3's low half, where the repeater's
+# output runs up the channel along the bank's edge on its way to the port
+# buffer above the banks. With ECO_LAST_LIFT_REPEATERS = 1, each repeater
+# whose output net the last report names against a memory is moved above the
+# banks' north edge, over its old place, so that its output runs above the
+# banks and its input takes the channel instead.
+set memory_top 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set memory_top [expr { max($memory_top, [[$inst getBBox] yMax]) }]
+  }
+}
+set lift_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
+                        : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
+if { [env_var_equals ECO_LAST_LIFT_REPEATERS 1] && [file exists $lift_report] } {
+  set lifted {}
+  set stream [open $lift_report r]
+  while { [gets $stream line] >= 0 } {
+    if { ![regexp {^\s*srcs:.*inst:\S+ net:(\S+)_repeater_net_([0-9]+)} $line -> prefix index] } {
+      continue
+    }
+    set repeater [$block findInst ${prefix}_repeater_$index]
+    if { $repeater == "NULL" || [lsearch -exact $lifted $repeater] >= 0 } {
+      continue
+    }
+    lassign [$repeater getLocation] x y
+    $repeater setPlacementStatus PLACED
+    $repeater setLocation $x [expr { $memory_top + [ord::microns_to_dbu 1.08] }]
+    lappend lifted $repeater
+    puts "ECO: [$repeater getName] lifted from y [ord::dbu_to_microns $y] um above the banks"
+  }
+  close $stream
+}
+
 # Repair with small margins, so that only the misses change
 repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_LAST_HOLD_MARGIN)
