@@ -82,9 +82,13 @@ port-eco:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 
 # Repair of the last misses on the final database, and a route of the nets it
-# changes and of those around the router's last violations; then port-gds.
+# changes and of those around the router's last violations; then the
+# threshold-voltage ECO on its extracted parasitics, and port-gds.
 port-eco-last:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_6_report \
+	  REPORT_STAGE=5_route
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_7_eco_slew
 
 port-gds:
 	$(PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -203,8 +207,12 @@ ci-flow: port-gp
 $(PORT_PLACED_ODB):
 	$(PORT_FLOW) place_repair_timing
 
+# The partition's final database: the first GDS and its abstract come from
+# the post-route ECO's database, whose router report the last-violation ECO
+# reads, and the final ones after it (run 41).
 $(PORT_FINAL_ODB): $(PORT_PLACED_ODB)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds port-eco-last
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-gds
 
 # The spine-cut check on its bad inputs: with no congestion report, a log
 # whose final table shows overflow, and a log without a final table. The
