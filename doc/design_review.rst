@@ -295,7 +295,12 @@ Floorplan chapter.
        In sign-off of run 39's routed top the window shows as hold: each stream's
        ``u_east.ready_q`` behind ``eg_ready`` misses by up to 84.4 ps at SS, and the hold repair
        at global route put no buffer there, since the same input buffer feeds paths that miss
-       both setup and hold (runs/top-grid.rst)
+       both setup and hold (runs/top-grid.rst). In run 42, with the tree balanced to the
+       partition's port registers and a delay chain in front of each ``ready_q``
+       (``flow/common/hold_chains.tcl``), ``ready_q`` misses hold by 4.7 to 17.3 ps at global route
+       and its chains stop where setup would fall below hold, since its window is closed by about
+       20 ps. The routed top misses hold by 12.0 ps at FF and setup by 91.9 ps at SS, at the output
+       registers' load enables behind ``eg_ready`` (232 ps of logic against about 150 ps)
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against

@@ -85,7 +85,10 @@ paths, which carry only the block's 30 ps setup and 8 ps hold uncertainty.
 
 Since the budgets count from the registers' mean clock arrival, the chip's clock must reach the
 ``clk`` pin early by the block's insertion delay, so that the block's registers and the chip's
-registers on the same paths are clocked together.
+registers on the same paths are clocked together. The partition's insertion delay to its port
+registers comes with its views (``mcrs_port_SS.insertion`` and the others, one figure in ps per
+corner). Its Liberty views' own clock tree path is the latest arrival at any of its registers,
+about 60 ps more, and a tree balanced to that clocks the partition's port registers early.
 
 ==========================================  ===============  ==================================
 figure                                      value            source
@@ -96,6 +99,7 @@ figure                                      value            source
 partition pins, SS                          391 to 420 ps    flat timing, runs 28 and 32
 partition pins, FF                          292 to 316 ps    flat timing, runs 28 and 32
 partition insertion delay, SS / FF          237.5 / 143.9 ps flat timing, runs 28 and 32
+partition port-register insertion, SS / FF  234.1 / 142.5 ps ``mcrs_port_SS.insertion``, run 41e
 ==========================================  ===============  ==================================
 
 These are the figures of a top whose clock trunk was routed around the congested spine, and

@@ -249,3 +249,43 @@ repeater, mended 5 slew violations and 12 setup endpoints in part (RSZ-0062, the
 again), needed no hold buffer, and changed 14 cells on 26 nets (run 38: 1,098 cells and 2,090
 nets). Its route of 30 nets came down from 785 violations to the same single spacing error by its
 fifth pass.
+
+After its fifth pass the ECO's route stayed at that one error through its 25 passes, and its three
+rip-up rounds (8, then 29 nets around the error) came back with 2, 3 and 4 errors, every one an M2
+spacing error between ``grt_repeater_net_81`` and bank 3's low half's west edge (x 126.13 um, y 18.0
+and 30.5 um). The repeater stands beside its driver in the channel west of bank 3
+(112.9, 13.5 um), and its output runs up the channel along the bank to the port buffer above the
+banks at (144.6, 43.7 um). The threshold-voltage ECO then read +1.7 ps of setup and -6.5 ps of
+hold at FF. ``signoff run --record`` on that database (run 41's GDS and abstract, the port-register
+insertion 234.3 ps at SS): 24 checks pass, among them LVS, DRC, IR drop (0.42% on VDD and 0.56% on
+VSS), the clock slew limit at TT and the slew limit (run 38: 12 and 10 pins over them), gatesim,
+mutants and the die-area goal. It misses routing (one M2 spacing error of that net, at
+(126.14, 30.47) um), output setup by 4.9 ps at 6 of 193 outputs (``eg_block[105]``; run 38: 57.4 ps
+at 85) and hold by 6.5 ps at one endpoint.
+
+Run 41e: the last misses
+------------------------
+
+Run 41e is ``make port-eco-last`` on a copy of run 41's final database
+(``flow/port/eco_last.tcl``). It now lifts each repeater whose output net the last router report
+names against a memory above the banks' north edge, over its old place
+(``ECO_LAST_LIFT_REPEATERS``), so that the long net runs above the banks and only the short input
+net takes the channel. With ``grt_repeater_81`` lifted and one hold buffer, the route of 28 nets
+around the old errors came down from 526 violations to none. The threshold-voltage ECO then swapped
+22 cells on paths within 10 ps of setup (``ECO_SLEW_SETUP_MARGIN``, new) and read -0.7 ps of setup
+and +4.5 ps of hold; the final report, with fill, read -6.5 ps of setup at 18 endpoints, the egress
+outputs, whose port buffers the ECOs hold.
+
+``signoff run --record`` on run 41e's final database (its GDS and abstract; the port-register
+insertion 234.1 ps at SS and 142.5 ps at FF): every check passes but output setup, which misses
+by 7.8 ps at ``eg_block[54]`` and one more output (2 of 193, 11.7 ps in all). Routing has no
+violation, hold holds at every endpoint, and the slew and clock slew limits hold, so their pending
+rows were removed. This run was made from a worktree of commit 7d74728 whose build folder links
+run 41e, which has no copy of the lock beside it, so its lock check reads N/A; ``signoff lock`` in
+the project passes.
+
+Run 41g repeats the last-violation ECO on run 41e with setup repaired by sizing at a 12 ps margin
+(``ECO_LAST_SETUP_MARGIN``; rebuffering a routed net stopped the repair with RSZ-0074): it resized
+10 cells, 6 of them up, and left 6 endpoints under its margin, the worst at +3.2 ps by its own
+parasitics. Its route of the 8 changed cells' nets was at 144 violations after its second pass
+when these records were written, so it has no sign-off.

@@ -119,6 +119,15 @@ run   level   source                       stage      setup WNS  TNS    hold    
 39    top     run 39 continued, hold       global     -88.9      -21k   -76.9   0         --      45,428  9,041.1
               repair                       route
 39    top     run 39 continued             routed     -137.7     -21k   -71.9   0         0       45,428  9,041.1
+41    port    commit 904acc1, run 38's     global     -19.2      -115   +9.5    0         --      32,807  4,413.8
+              tree, repair at global route route
+41    port    run 41 continued             routed     -11.4      --     +5.1    0         1       32,807  4,413.8
+41    port    run 41 continued, ECO        routed     -6.9       -67    -6.5    0         4       32,813  4,415.1
+42    top     commit 904acc1, run 39's     clock      -49.5      -14k   -72.8   --        --      46,323  9,076.1
+              placement                    tree
+42    top     run 42 continued             global     -79.6      -32k   -22.7   0         --      46,976  9,142.1
+                                           route
+42    top     run 42 continued             routed     -91.9      -37k   -12.0   0         0       46,976  9,142.1
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -274,12 +283,34 @@ Notes on the runs:
   to -62.3 ps by the resizer's estimate and hold to -68.5 ps with 82 hold buffers, and its route of
   6,599 nets was stopped in its first pass to give its cores to the sign-off runs. It wrote no
   database.
+* Run 41 is recorded in port-route.rst: run 38's second tree, with the post-route ECO's memory
+  clock buffers and output repeaters added before global routing and slew, capacitance, setup and
+  hold repaired there, so that the first detailed route laid them. Extracted before its ECO it read
+  -11.4 ps of setup and +5.1 ps of hold (run 38: -53.0 and -2.2 ps); its ECO changed 14 cells, and
+  its route stalled at one repeater net against bank 3. Its sign-off (``--record``) passes 24
+  checks and misses routing (that net), output setup (-4.9 ps at 6 outputs) and hold (-6.5 ps at
+  one endpoint).
+* Run 41e is the last-violation ECO on run 41's final database, in its own build folder: the
+  repeater lifted above the banks, one hold buffer, and a route of 28 nets to no violation. Run
+  41g is the same stage again on run 41e, with setup repaired by sizing (the port buffers free),
+  against two egress outputs 7.8 ps short at run 41e's sign-off.
+* Run 42 is recorded in top-grid.rst: run 39's placement with the tree balanced to the partition's
+  port-register insertion (233.7 ps at SS instead of the views' 298.1 ps), the register bus
+  timed over two cycles and delay chains in front of ``ready_q``. Routed and extracted it reads
+  -91.9 ps of setup (T1's load enables behind ``eg_ready``) and -12.0 ps of hold at FF (run 39:
+  -137.7 ps and -45.5 ps). Its post-route ECO at 15 ps margins put in 2,556 hold buffers and was
+  stopped; at 5 ps margins (16 hold buffers, 906 nets) its route met DRT-1231 on three D pins of
+  the east storage and was at 11,782 violations in its second pass when it was stopped for the
+  sign-off runs, which are of its route before the ECO.
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit e3a821c, the last RTL change that these runs called for (the east
 output register's enable multiplexer, from run 19's clock-gate enable miss). Every later change is
-in the flow, the constraints or the checks. The partition outline that 53% utilization gives is
+in the flow, the constraints or the checks, except two that add no logic: the grant checker's
+reset-seen logic for its assertions, and the bridge's ``request_two_cycles`` assertion (commit
+904acc1), on which the register bus's two-cycle constraint rests (run 39's -137.7 ps at
+``reg_addr[18]``). The partition outline that 53% utilization gives is
 178.416 x 86.4 um (15,415 um2) and the die 801.360 x 189 um (151,457 um2), derived in the
 specification's Floorplan section. The flow uses them from run 24 on.

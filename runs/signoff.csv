@@ -2,31 +2,32 @@ name,figure,value
 mcrs_port,bench_channel_rate,0.3125
 mcrs_port,bench_latency_cycles,13
 mcrs_port,bench_lost_blocks,0
-mcrs_port,cell_area_um2,4361.08
+mcrs_port,cell_area_um2,4415.16
 mcrs_port,core_area_um2,15148.7
 mcrs_port,die_area_um2,15415.1
 mcrs_port,excepted_endpoints,0
 mcrs_port,exceptions,1
-mcrs_port,hold_slack_ns,-0.00224
+mcrs_port,hold_slack_ns,0.004488
 mcrs_port,period_ns,0.94118
-mcrs_port,power_mw,61.4014
-mcrs_port,setup_slack_ns,-0.057441
+mcrs_port,power_mw,61.5428
+mcrs_port,setup_slack_ns,-0.007788
 mcrs_port,synth_cells,28703
 mcrs_port,timed_endpoints,19240
-mcrs_port,wire_length_um,264395
+mcrs_port,wire_length_um,265783
 mcrs_top,bench_channel_rate,0.3125
 mcrs_top,bench_latency_cycles,13
 mcrs_top,bench_lost_blocks,0
-mcrs_top,cell_area_um2,9041.09
+mcrs_top,cell_area_um2,9142.13
 mcrs_top,core_area_um2,150429
 mcrs_top,die_area_um2,151457
-mcrs_top,excepted_endpoints,8
-mcrs_top,exceptions,3
-mcrs_top,hold_slack_ns,-0.084425
+mcrs_top,excepted_endpoints,728
+mcrs_top,exceptions,5
+mcrs_top,hold_slack_ns,-0.025449
 mcrs_top,max_delays_ns,0.94118
+mcrs_top,multicycles,3
 mcrs_top,period_ns,0.94118
-mcrs_top,power_mw,23.3764
-mcrs_top,setup_slack_ns,-0.137699
+mcrs_top,power_mw,515.798
+mcrs_top,setup_slack_ns,-0.071724
 mcrs_top,synth_cells,30951
 mcrs_top,timed_endpoints,64458
-mcrs_top,wire_length_um,934531
+mcrs_top,wire_length_um,930214

@@ -164,3 +164,21 @@ the east output registers are clocked at 693.1 ps (early). The ECO's setup repai
 -80.4 ps by its estimate. At its 15 ps hold margin the same ECO put in 2,556 hold buffers for the 7
 endpoints that missed, leaving 5,744 nets to route; it was stopped, and runs again at 5 ps
 margins (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+
+The ECO at 5 ps margins resized 301 cells and cloned 21 for setup (-91.9 to -80.4 ps by its
+estimate), inserted 16 hold buffers and changed 375 cells on 692 nets. Its route of 906 nets met
+DRT-1231 on three D pins of stream 0's and stream 1's east storage (``entry[130]``, ``[131]``,
+``[153]``), each cleared by the retry that removes the pin's net's wires, and then counted 16,710
+violations after its first pass and 11,782 at 70% of its second, about 20 minutes a pass; it was
+stopped for the sign-off runs and wrote no database.
+
+Sign-off of run 42
+------------------
+
+``signoff run --record`` on run 42's routed top before its ECO, with run 41's partition views and
+GDS. LVS, macros, routing, IR drop, power, equivalence, gatesim and mutants pass, and the port
+register skew holds. It misses setup by 71.7 ps at SS at 624 endpoints, every one an east output
+register behind ``eg_ready`` (run 39: 137.7 ps, register bus), output setup by 4.4 ps at one
+output, hold by 7.4 ps at SS (``scan_in[35]``), 17.2 ps at TT and 25.4 ps at FF at
+``eg_valid[1]`` behind ``eg_ready`` (run 39: 84.4 ps at SS at ``ready_q``), the slew limit at 150
+pins at SS and the clock slew limit at TT (95.3 ps at 167 pins), which the ECO would repair.

@@ -109,6 +109,7 @@ export ECO_RIPUP_LIMIT = 100
 # and hold 3 ps margins, so that only the last misses change.
 export ECO_LAST_SLEW_MARGIN = 2
 export ECO_LAST_HOLD_MARGIN = 3
+export ECO_LAST_SETUP_MARGIN = 12
 # Repeaters whose output nets the router left against a bank are moved above
 # the banks (run 41's grt_repeater_net_81, flow/port/eco_last.tcl).
 export ECO_LAST_LIFT_REPEATERS = 1

@@ -72,6 +72,15 @@ if { [env_var_equals ECO_LAST_LIFT_REPEATERS 1] && [file exists $lift_report] } 
 
 # Repair with small margins, so that only the misses change
 repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
+# With ECO_LAST_SETUP_MARGIN set, setup too. The post-route ECO holds the
+# output ports' buffers, and run 41e kept two egress outputs 7.8 ps short at
+# sign-off, where this stage's parasitics read the worst -0.7 ps; here they
+# may be resized, with a margin for that difference.
+if { [env_var_exists_and_non_empty ECO_LAST_SETUP_MARGIN] } {
+  # Sizing only: rebuffering a routed net stopped the repair (RSZ-0074).
+  repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $::env(ECO_LAST_HOLD_MARGIN)
 
 foreach inst [$block getInsts] {

@@ -9,76 +9,66 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/mcrs_port_routed.png)
 
-![Routed top, run 39](doc/images/mcrs_top_routed.png)
+![Routed top, run 42](doc/images/mcrs_top_routed.png)
 
-![Routed top's signal wiring, run 39](doc/images/mcrs_top_routed_wires.png)
+![Routed top's signal wiring, run 42](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) routed in run 38 of the runs table, before its
-post-route ECO, with its eight banks along the spine-side edge (bottom) and the grant tables in the
-north corners; and the top (801.36 x 189 um) routed in run 39, each merge spread over its channel's
+From the top: the partition (178.416 x 86.4 um) of run 41e of the runs table, with its eight banks along the spine-side edge (bottom) and the grant tables in the
+north corners; and the top (801.36 x 189 um) routed in run 42, before its post-route ECO, each merge spread over its channel's
 height and the east end of its column's spine and the hop registers in the channels, with its
 cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
 in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
 `make pictures` draws them from each level's final database (`6_final.odb`), here those of
-runs 38 and 39.
+runs 41e and 42.
 
 **Status: not signed off.** Both levels are on the revised floorplan of the specification
-(Floorplan) since run 24. The current databases are run 38's partition, as routed before its
-post-route ECO, and run 39's routed top, built on run 38's abstract, which has had no repair after
-detailed routing. Both went through `signoff run` (with `--record`); both verdicts are SIGNOFF FAIL
+(Floorplan) since run 24. The current databases are run 41e's partition (run 41 and its
+last-violation ECO) and run 42's routed top, built on run 38's views and signed with run 41's, before
+its post-route ECO. Both went through `signoff run --record`; both verdicts are SIGNOFF FAIL
 (runs/runs.rst, signoff/pending).
 
-* Partition, run 38: pins clear of the M5 straps, and the tree stage's hold buffers kept off the
-  input ports' nets. 23 checks pass, among them routing (no violation), LVS (no short; run 28 had
-  one), DRC, IR drop, gatesim, mutants and the die-area goal. It misses output setup by 57.4 ps at
-  85 of 193 outputs, hold by 2.2 ps at 6 endpoints, the slew limit at 10 pins (0.3589 ns) and the
-  clock slew limit at TT at 12 pins (83.7 ps against 60 ps): the post-route ECO that adds the
-  output repeaters, hold buffers and memory clock buffers is not in. That ECO met setup at every
-  endpoint with its 15 ps margin, but its route was stopped at 11 violations along the banks'
-  north edge at bank 3 (runs/port-route.rst). The scan shift simulation of its final database
-  passes (`make scan-shift-port`: 4 chains of 1,109 flops, 256 of 256 pattern bits each).
-* Top, run 39: the core grid's M5 straps no longer cross the partitions (run 32's crossed every
-  one, over the partitions' own M5 wires), and the abstract's obstructions cover the whole
-  outline, so the top's database now carries the final abstract. LVS (run 32: 21 shorts), macros,
-  routing (no violation), IR drop, the port register skew, gatesim and power pass, and DRC finds 4
-  M5 width errors at partition edges in the windows it checks (run 32: 4,898, 4,794 of them V5
-  spacing). It misses setup by 137.7 ps at SS at 637 endpoints, the worst in the register bus
-  (`u_axi_regs.reg_addr[18]`), output setup by 58.7 ps at one output, hold by 84.4 ps at SS
-  behind `eg_ready` (T1's window), the slew limit at 189 pins and clock slew at TT (96.9 ps at
-  130 pins); the partition's level is not signed off. Its post-route ECO (run 40) took setup from
-  -137.7 ps to -62.3 ps by the resizer's estimate and was stopped in its route for the sign-off
-  runs (runs/top-grid.rst).
-* Flat timing on the same databases fails in both modes and corners (runs/flat-timing.rst): inside
-  the partition every instance keeps +35.8 ps of setup and misses hold by 1.5 ps at FF; across the
-  boundaries only the decoder inputs (5.2 to 10.6 ps) and two egress outputs (9.6 and 3.2 ps) miss
-  hold at FF; the top misses setup by 137.7 ps and hold by 126.5 ps at `ready_q`. `make targets`
-  fails only on the register skew across levels (-87.6 ps at SS); utilization, gaps, SLVT share,
-  IR drop (1.56% for both levels against 2.5%), latency and rate pass.
+* Partition, run 41e: the post-route ECO's repeaters, memory clock buffers and repair now go in at
+  global route, so the first detailed route lays them (run 38's ECO route stalled on them), and the
+  last-violation ECO lifted the one repeater whose net the router left against bank 3. In sign-off
+  every check passes but output setup: 2 of 193 egress outputs miss by up to 7.8 ps at SS
+  (`eg_block[54]`; run 38: 85 outputs, 57.4 ps), and the routing check was still running when
+  these figures were taken (see signoff/pending). Hold, slew, clock slew, LVS, DRC, IR drop (0.42%
+  and 0.56%), gatesim, mutants and the die-area goal pass. Run 41g resizes the last outputs' port
+  buffers (runs/port-route.rst).
+* Top, run 42: the tree now balances the partition pins to the partition's port-register insertion
+  (233.7 ps at SS, written with the views) instead of the views' latest register (298.1 ps), the
+  register bus is timed over its two clk cycles, and each `ready_q` gets a delay chain. LVS,
+  macros, routing and power pass. It misses setup by 71.7 ps at 624 endpoints, all at the east
+  output registers' load enables behind `eg_ready` (T1; run 39: 137.7 ps, register bus), output
+  setup by 4.4 ps at one output, hold by up to 25.4 ps at FF behind `eg_ready` (run 39: 84.4 ps at
+  SS) and the slew limit at 150 pins; its post-route ECO did not finish (runs/top-grid.rst).
 
-**RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL change is to the grant
-checker's assertion support, which synthesis removes.
+**RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL changes add no logic: the grant
+checker's assertion support, and the bridge's `request_two_cycles` assertion, on which the
+register bus's two-cycle constraint rests (seen failing on an off-phase bridge by
+`make tb-bridge-bad`).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every internal endpoint; outputs -57.4 ps at 85 of 193 before the post-route ECO (run 28, after its ECO: met) | `signoff run`, run 38 |
-| partition hold, FF with OCV | slack at least 0 | -2.2 ps at 6 endpoints before the post-route ECO; run 28 -1.2 ps | `signoff run`, run 38 |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every internal endpoint; outputs -7.8 ps at 2 of 193 (run 38 before its ECO: -57.4 ps at 85) | `signoff run`, run 41e |
+| partition hold, FF with OCV | slack at least 0 | met (run 41 before its last ECO: -6.5 ps at one endpoint) | `signoff run`, run 41e |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,462 routed before the ECO | run 38 |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 45,428 routed | run 39 |
-| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 39 |
-| top setup and hold, extracted | slack at least 0 | -137.7 ps at SS (register bus), -84.4 ps hold at SS behind `eg_ready` (T1), no post-route repair; run 32 -155.5 ps and -45.5 ps | `signoff run`, run 39 |
-| top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked; run 32: 4,898 DRC (V5 spacing 4,794) and 21 shorts | `signoff run`, run 39 |
+| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,814 routed | run 41e |
+| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,976 routed | run 42 |
+| top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
+| top setup and hold, extracted | slack at least 0 | -71.7 ps setup at SS (east output registers behind `eg_ready`, T1), -25.4 ps hold at FF behind `eg_ready`, before the post-route ECO; run 39: -137.7 ps (register bus) and -84.4 ps | `signoff run`, run 42 |
+| top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked, as in run 39 | `signoff run`, run 42 |
 | partition utilization | 53% | 52.6% routed before the post-route ECO (cells, taps and macros over the 15,149 um2 core; run 28 after its ECO: 53.1%) | `signoff run`, run 38 |
-| partition routing and LVS | no violation | none (run 28: 4 router violations and one short) | `signoff run`, run 38 |
+| partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run`, run 41e |
 | SLVT share | at most 28% of cells | partition 7.7% (run 38), top 19.0% (run 39) | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 39 |
 | register clock skew across levels | at most 47.1 ps | -87.6 ps at SS (u_port2), -56.2 ps at FF (u_port4); top port registers 30.9 ps; run 32: -125.8 ps and -89.1 ps | `make targets` and `signoff run`, runs 38 and 39 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | 0.57% (3.6 mV; estimate, typical-only memory power) | `signoff run`, run 38 |
-| top IR drop | 1.5% | VDD 0.94%, VSS 0.98% (run 32: 1.11% and 1.09%, with its M5 straps over the partitions) | `signoff run`, run 39 |
+| partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run`, run 41 |
+| top IR drop | 1.5% | VDD 1.09%, VSS 1.04% (run 39: 0.94% and 0.98%) | `signoff run`, run 42 |
 | flat timing, both modes and corners | pass for every instance | fails: setup -137.7 ps in the top; hold -126.5 ps in the top (`ready_q`), -5.2 to -10.6 ps at decoder inputs and up to -9.6 ps at egress outputs at FF; inside the partitions +35.8 ps and -1.5 ps | `make flat-timing`, runs 38 and 39 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
@@ -87,27 +77,22 @@ checker's assertion support, which synthesis removes.
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* Partition post-route ECO route: its repair now meets setup at every endpoint (run 38, output
-  ports' nets and memory pin nets held), but its route of the changed nets stopped at 11
-  violations along the banks' north edge at bank 3, on the nets of the ECO's own output repeaters
-  and the memories' read data (runs/port-route.rst). Run 38's sign-off is therefore on its route
-  before the ECO: outputs -57.4 ps, hold -2.2 ps, 10 slew pins, clock slew 83.7 ps at TT.
-* Top post-route ECO: no run has finished. Run 40 (on run 39) repaired setup from -137.7 ps to
-  -62.3 ps by the resizer's estimate, with 82 hold buffers and 207 wire buffers, and was stopped in
-  its route of 6,599 nets for the sign-off runs; run 35 (on run 32) met DRT-1231 twice.
-* T1 and `eg_ready`: hold at each stream's `u_east.ready_q` misses by up to 84.4 ps at SS, because
-  the input delay of 0 ps counts from the mean clock arrival with the early derate while the
-  register is clocked with the late one; the global route's hold repair inserted nothing, since
-  the same input buffer also feeds paths that miss both setup and hold (runs/top-grid.rst).
-* The top's register bus misses setup by 137.7 ps (`u_axi_regs.reg_addr[18]`); its paths were
-  not read this time.
-* Clock across levels: the partitions' port registers come 44 to 88 ps before the spine registers
-  they meet at SS (run 39, against 107 to 126 ps in run 32). The top's tree takes the partition's
-  insertion delay from its views, 289.9 ps at SS, where flat timing measures 234.6 ps (run 38;
-  237.4 ps in run 28): the views overstate it by about 55 ps, and why was not found.
-* The top's clock slew at TT: 96.9 ps at 130 register pins, and the partition's 83.7 ps at 12.
-* The top's DRC: 4 M5 width errors (M5.W.3) at partition edges, at (487.07, 88.56) um and
-  (109.50, 100.82) um among them, in the 308 of 1,539 windows that the deck ran on.
+* Partition output setup: 2 of 193 egress outputs miss by up to 7.8 ps at SS (run 41e). The
+  post-route ECOs hold the output port buffers, whose nets run beside the banks' pins, and the
+  last repeater stands beside its driver because the bank between driver and pin leaves no place
+  for a second one. The stage's own parasitics read these outputs about 7 ps better than
+  sign-off's extraction. Run 41g sizes the port buffers in the last-violation ECO.
+* T1 behind `eg_ready` at the top: the east output registers' load enables take 232 ps of logic
+  after `eg_ready`, whose input delay of 612 ps counts from a register 115 ps later (late) than
+  those registers (early), and `ready_q`'s window for setup and hold is closed by about 20 ps with
+  the 5% derates on 700 to 800 ps of clock latency. Run 42 misses setup by 71.7 ps (624 endpoints)
+  and hold by 25.4 ps at FF (40 endpoints). Closing it needs a change to the design or to the
+  `eg_ready` budget, neither of which was made.
+* Top post-route ECO: no run has finished. Run 42's, at 5 ps margins, changed 375 cells (906
+  nets); its route met DRT-1231 on three D pins of the east storage, retried each, and was at
+  11,782 violations in its second pass when it was stopped for the sign-off runs. The sign-off
+  of the top is therefore on its route before the ECO: 150 slew pins at SS and the hold misses
+  above are the ECO's work.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
@@ -115,6 +100,8 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   sign-off's design check rejects a bench that reaches inside the design, and the mutant check
   builds the bench against a flattened netlist. The mutant bars are met without it (top control
   mutants 19 of 20 against 14).
+* The hand-off views (`make handoff`) are still those of runs 28 and 32, and release 1.0 has not
+  been made.
 
 ## Layout of the repository
 
