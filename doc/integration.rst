@@ -226,8 +226,9 @@ partition utilization     53.1% routed, 50.0% at global placement where CI measu
 Shift mode meets setup everywhere (+823.4 ps at SS in flat timing) but misses hold at the same places as
 ``func``, so these views are not safe for scan shift either.
 
-Runs 38 (partition) and 39 (top), built after these views were written, have no views yet. On
-them sign-off finds no LVS short and no routing violation at either level, the top's port
-register skew within its limit and its abstract the final one, while the partition lacks its
-post-route ECO (outputs -57.4 ps) and the top still misses setup by 137.7 ps and hold by 84.4 ps
-at SS behind ``eg_ready``. The README and ``signoff/pending`` hold their figures.
+The later databases, run 41e (partition) and run 42 (top), have no hand-off views yet. In
+sign-off the partition passes every check but output setup (2 of 193 egress outputs 7.8 ps short
+at SS), and the top finds no LVS short and no routing violation, keeps its port register skew and
+its IR drop (1.09% and 1.04%) within their limits, and misses setup by 71.7 ps and hold by 25.4 ps
+behind ``eg_ready`` before its post-route ECO. The README and ``signoff/pending`` hold their
+figures.

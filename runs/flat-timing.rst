@@ -179,3 +179,43 @@ by 126.5 ps at SS and 101.7 ps at FF at stream 3's ``u_east.ready_q`` behind ``e
 (top-grid.rst). Shift mode meets setup (+722.7 ps at SS) and misses hold at the same places. No
 rebudget figure is taken from this run, since it is not the closing one. The tables are in
 build/flat-run39/ (``func_SS.txt`` and the others).
+
+Flat timing of run 41e's partition and run 42's routed top
+==========================================================
+
+``make flat-timing`` on run 41e's partition and run 42's routed top before its post-route ECO,
+both extracted, clocks propagated, ``func`` mode (tables in build/flat-run42/).
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +31.0           +22.2           +306.8          -5.0
+u_port1   +31.0           +22.2           +315.5          -13.3
+u_port2   +31.0           +19.9           +301.5          -2.5
+u_port3   +31.0           +22.2           +304.2          +2.7
+u_port4   +31.0           +22.2           +306.4          -4.5
+u_port5   +31.0           +22.2           +317.6          -14.0
+u_port6   +31.0           +22.2           +301.2          +4.2
+u_port7   +31.0           +22.2           +304.1          +4.5
+top       -68.4           -13.7           +76.3           -33.3
+========  ==============  ==============  ==============  ==============
+
+Inside the partition every instance keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF (run
+38: +35.8 and -1.5 ps). Every port group meets setup at both corners and hold at SS. At FF the
+decoder inputs miss hold in five instances, by up to 14.0 ps (``u_port5``, 110 endpoints), and
+``egress_out`` by 2.5 ps at ``u_port2``. The top misses setup by 68.4 ps at the east output
+registers behind ``eg_ready`` (624 endpoints), hold by 13.7 ps at SS at ``u_axi_regs.w_data[22]``
+from ``scan_in[35]`` and by 33.3 ps at FF at ``eg_valid[1]`` behind ``eg_ready``. Shift mode
+meets setup (+717.3 ps at SS) and misses hold at the same places.
+
+The port registers now meet the spine registers within the skew limit: 
+
+======  ========================  ========================
+corner  partition minus top (ps)  insertion, clk pin to
+                                  port registers (ps)
+======  ========================  ========================
+SS      -27.0 to +8.4             235.2
+FF      -22.2 to -7.1             142.0
+======  ========================  ========================
+
+against -87.6 to -44.1 ps at SS in run 39, whose tree balanced to the views' latest register.

@@ -42,6 +42,12 @@ its post-route ECO. Both went through `signoff run --record`; both verdicts are 
   output registers' load enables behind `eg_ready` (T1; run 39: 137.7 ps, register bus), output
   setup by 4.4 ps at one output, hold by up to 25.4 ps at FF behind `eg_ready` (run 39: 84.4 ps at
   SS) and the slew limit at 150 pins; its post-route ECO did not finish (runs/top-grid.rst).
+* Flat timing on the same databases (runs/flat-timing.rst): inside the partitions every instance
+  keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF; across the boundaries every port group
+  meets setup, and at FF the decoder inputs of four instances miss hold by up to 14.0 ps; the top
+  misses setup by 68.4 ps and hold by 33.3 ps at FF, both behind `eg_ready`. `make targets` passes
+  for the first time: the partitions' port registers now meet the spine registers within -27.0 to
+  +8.4 ps at SS (run 39: up to -87.6 ps).
 
 **RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL changes add no logic: the grant
 checker's assertion support, and the bridge's `request_two_cycles` assertion, on which the
@@ -60,16 +66,16 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
 | top setup and hold, extracted | slack at least 0 | -71.7 ps setup at SS (east output registers behind `eg_ready`, T1), -25.4 ps hold at FF behind `eg_ready`, before the post-route ECO; run 39: -137.7 ps (register bus) and -84.4 ps | `signoff run`, run 42 |
 | top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked, as in run 39 | `signoff run`, run 42 |
-| partition utilization | 53% | 52.6% routed before the post-route ECO (cells, taps and macros over the 15,149 um2 core; run 28 after its ECO: 53.1%) | `signoff run`, run 38 |
+| partition utilization | 53% | 52.9% routed (cells, taps and macros over the 15,149 um2 core) | `make targets`, run 41e |
 | partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run`, run 41e |
-| SLVT share | at most 28% of cells | partition 7.7% (run 38), top 19.0% (run 39) | `make targets` |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 39 |
-| register clock skew across levels | at most 47.1 ps | -87.6 ps at SS (u_port2), -56.2 ps at FF (u_port4); top port registers 30.9 ps; run 32: -125.8 ps and -89.1 ps | `make targets` and `signoff run`, runs 38 and 39 |
+| SLVT share | at most 28% of cells | partition 8.1% (run 41e), top 18.2% (run 42) | `make targets` |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 42 |
+| register clock skew across levels | at most 47.1 ps | -27.0 ps at SS (u_port2), -22.2 ps at FF (u_port7); top port registers within 47.1 ps; run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41e and 42 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run`, run 41 |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.04% (run 39: 0.94% and 0.98%) | `signoff run`, run 42 |
-| flat timing, both modes and corners | pass for every instance | fails: setup -137.7 ps in the top; hold -126.5 ps in the top (`ready_q`), -5.2 to -10.6 ps at decoder inputs and up to -9.6 ps at egress outputs at FF; inside the partitions +35.8 ps and -1.5 ps | `make flat-timing`, runs 38 and 39 |
+| flat timing, both modes and corners | pass for every instance | fails: setup -68.4 ps in the top (T1); hold -33.3 ps at FF in the top (T1), -2.5 to -14.0 ps at decoder inputs of four instances at FF; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41e and 42 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
