@@ -51,7 +51,7 @@ database the current views come from.
        ``mcrs_port/mcrs_port_FF.insertion``
      - ``mcrs_port``
      - ``make port-abstract``, with the Liberty view of each corner
-     - 41
+     - 41e, not yet in a hand-off
      - the chip's clock tree: the partition's mean clock arrival at its port registers, to which
        the ``clk`` pin is brought early
    * - ``mcrs_port/mcrs_port.v``
