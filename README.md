@@ -31,9 +31,8 @@ its post-route ECO. Both went through `signoff run --record`; both verdicts are 
   global route, so the first detailed route lays them (run 38's ECO route stalled on them), and the
   last-violation ECO lifted the one repeater whose net the router left against bank 3. In sign-off
   every check passes but output setup: 2 of 193 egress outputs miss by up to 7.8 ps at SS
-  (`eg_block[54]`; run 38: 85 outputs, 57.4 ps), and the routing check was still running when
-  these figures were taken (see signoff/pending). Hold, slew, clock slew, LVS, DRC, IR drop (0.42%
-  and 0.56%), gatesim, mutants and the die-area goal pass. Run 41g resizes the last outputs' port
+  (`eg_block[54]`; run 38: 85 outputs, 57.4 ps). Routing (no violation), hold, slew, clock slew,
+  LVS, DRC, IR drop (0.42% and 0.56%), gatesim, mutants and the die-area goal pass. Run 41g resizes the last outputs' port
   buffers (runs/port-route.rst).
 * Top, run 42: the tree now balances the partition pins to the partition's port-register insertion
   (233.7 ps at SS, written with the views) instead of the views' latest register (298.1 ps), the
