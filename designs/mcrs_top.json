@@ -18,6 +18,7 @@
     "rtl/mcrs_egress_hop.sv",
     "rtl/mcrs_distributor.sv",
     "rtl/mcrs_egress_merge.sv",
+    "rtl/mcrs_ready_select.sv",
     "rtl/mcrs_egress_east.sv",
     "rtl/mcrs_axi_regs.sv",
     "rtl/mcrs_top.sv"

@@ -240,9 +240,14 @@ Every registered hop uses credits. Each port has a receive FIFO at the merge, si
 loop, which is also the spine's receive register. The merged stream goes east through at most one
 pipeline register per column crossed into a FIFO in the east strip, sized to the stream's round
 trip, and then to the output register. The output register loads on the raw ``eg_ready`` through
-an enable multiplexer on each bit. A clock gate there would need its enable before the gate's own
-clock edge, which comes earlier than the registers' and leaves too little of the cycle after
-``eg_ready``. FIFOs pass data straight through when empty.
+a multiplexer on each bit. A clock gate there would need its enable before the gate's own clock
+edge, which comes earlier than the registers' and leaves too little of the cycle after
+``eg_ready``. Each bit's next value is formed twice from registers and the FIFO, once for
+``eg_ready`` high and once for it low, and ``eg_ready`` only selects between the two in
+``mcrs_ready_select``, which synthesis keeps as a module of its own. Its path to each register is
+then the fanout of the pin and one gate. As a load enable it had two gates before the fanout and
+two after, 232 ps at SS where 150 to 190 ps are left (design review T1). FIFOs pass data straight
+through when empty.
 
 Registers
 ---------

@@ -5,7 +5,11 @@
 // takes it straight from the input when nothing older is waiting.
 // The output register loads through an enable multiplexer rather than a clock gate: a gate's
 // enable would have to settle before the gate's own early clock, which the raw eg_ready, 612 ps
-// into the cycle, cannot do.
+// into the cycle, cannot do. Each output bit's next value is formed twice ahead of eg_ready, once
+// for eg_ready high and once for it low, and eg_ready only selects between the two at the
+// register's input (mcrs_ready_select): its path is then its fanout and one gate, where a load
+// enable built from it put two gates before the fanout and two after (232 ps at SS against 150
+// to 190 ps of room).
 module mcrs_egress_east #(
   parameter int unsigned DEPTH = 3
 ) (
@@ -44,8 +48,21 @@ module mcrs_egress_east #(
   logic ready_q;
   logic candidate_valid_q;
   logic output_empty_q;
-  logic output_load;
-  logic output_enable;
+  logic load_waiting;
+  logic enable_ready;
+  logic enable_waiting;
+  logic [1:0] valid_next;
+  logic [1:0] valid_ready;
+  logic [1:0] valid_waiting;
+  logic [5:0] control;
+  logic [5:0] control_next;
+  logic [5:0] control_ready;
+  logic [5:0] control_waiting;
+  logic [147:0] data;
+  logic [147:0] data_next;
+  logic [147:0] data_ready;
+  logic [147:0] data_waiting;
+  logic [155:0] output_next;
 
   // Move at the last edge, from registered copies
   assign consumed = candidate_valid_q && (ready_q || output_empty_q);
@@ -100,38 +117,39 @@ module mcrs_egress_east #(
   end
 
   // Output register, loaded on the raw eg_ready
-  assign output_load = eg_ready || !eg_valid[0];
+  // It loads with eg_ready high or while it holds nothing (eg_valid[0] low): eg_valid takes the
+  // candidate's valid bits, and the other outputs take a new entry only with a valid one. The
+  // next values below are those with eg_ready high (*_ready) and low (*_waiting), from registers
+  // and the FIFO only, and mcrs_ready_select picks one of them.
+  assign load_waiting = !eg_valid[0];
+  assign enable_ready = candidate_valid;
+  assign enable_waiting = load_waiting && candidate_valid;
+
+  assign valid_next = {candidate_valid && candidate[136], candidate_valid};
+  assign valid_ready = rst_n ? valid_next : 2'b00;
+  assign valid_waiting = !rst_n ? 2'b00 : load_waiting ? valid_next : eg_valid;
+
+  assign control = {eg_source, eg_first, eg_last, eg_error};
+  assign control_next = {candidate[154], candidate[137], candidate[135:134], candidate[133:132]};
+  assign control_ready = !rst_n ? 6'd0 : enable_ready ? control_next : control;
+  assign control_waiting = !rst_n ? 6'd0 : enable_waiting ? control_next : control;
+
+  assign data = {eg_llid, eg_block};
+  assign data_next = {candidate[153:138], candidate[131:0]};
+  assign data_ready = enable_ready ? data_next : data;
+  assign data_waiting = enable_waiting ? data_next : data;
+
+  mcrs_ready_select #(
+    .WIDTH(156)
+  ) u_select (
+    .ready(eg_ready),
+    .when_ready({valid_ready, control_ready, data_ready}),
+    .when_waiting({valid_waiting, control_waiting, data_waiting}),
+    .selected(output_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eg_valid <= 2'b00;
-    end else if (output_load) begin
-      eg_valid <= {candidate_valid && candidate[136], candidate_valid};
-    end
-  end
-
-  // The data outputs take a new entry only with a valid one
-  assign output_enable = output_load && candidate_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eg_first <= 1'b0;
-      eg_last <= 2'b00;
-      eg_error <= 2'b00;
-      eg_source <= 1'b0;
-    end else if (output_enable) begin
-      eg_first <= candidate[137];
-      eg_last <= candidate[135:134];
-      eg_error <= candidate[133:132];
-      eg_source <= candidate[154];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_enable) begin
-      eg_block <= candidate[131:0];
-      eg_llid <= candidate[153:138];
-    end
+    {eg_valid, eg_source, eg_first, eg_last, eg_error, eg_llid, eg_block} <= output_next;
   end
 
   // Reset seen, for the checks
