@@ -5,22 +5,18 @@
 # of itself, with the same footprint and pins, so no wire changes: faster for
 # slew and setup, slower for hold.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# Parasitics of the routed stage, as its report extracted them
+# Extraction in this session would reorder the wires that the database then
+# keeps: a database written after it lost vias and wires in the GDS, and
+# sign-off found thousands of spacing and enclosure errors.
+set eco_odb 5_route.odb
+set eco_spef $::env(RESULTS_DIR)/5_route_report.spef
+source [file join [file dirname [info script]] eco_load.tcl]
 set db [ord::get_db]
 
 # Both sign-off modes hold scan_en constant, so its setup is timed only here.
 # Left in, its paths held the repair's worst slack at -11 ps (run 24).
 set_false_path -setup -from [get_ports -quiet scan_en]
-
-# Parasitics of the routed stage, as its report extracted them
-# Extraction in this session would reorder the wires that the database then
-# keeps: a database written after it lost vias and wires in the GDS, and
-# sign-off found thousands of spacing and enclosure errors.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_report.spef
-}
 
 # Pins within 10% of the limit
 # The SDC sets no transition limit, so the Liberty limit of 320 ps holds.

@@ -1,8 +1,11 @@
 # Timing ECO on the routed database
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# Extracted parasitics
+# flow/common/eco_extract.tcl writes them in a session of its own, since
+# extraction here would reorder the wires that this stage keeps.
+set eco_odb 5_3_fillcell.odb
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
 # The stage scripts set the cells that the repair may not use; this one must
 # too, or repair_design chose HB1xp67 as a wire buffer (a 98 ps stage with a
@@ -13,12 +16,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Left in, its paths held the repair's worst slack at -11 ps (run 24).
 set_false_path -setup -from [get_ports -quiet scan_en]
 
-# Extracted parasitics, read for each corner
-# flow/common/eco_extract.tcl writes them in a session of its own, since
-# extraction here would reorder the wires that this stage keeps.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 

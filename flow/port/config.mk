@@ -105,14 +105,19 @@ export ECO_HOLD_MARGIN = 5
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0
 export ECO_RIPUP_LIMIT = 100
-# Last-violation ECO (flow/port/eco_last.tcl, make port-eco-last): slew 2%
-# and hold 3 ps margins, so that only the last misses change.
+# Last-violation ECO (flow/port/eco_last.tcl, make port-eco-last): slew 2%,
+# hold 3 ps and setup 3 ps margins, so that only the last misses change. It
+# times the port budgets as sign-off does (flow/common/eco_load.tcl), where
+# the stage's SDC had read run 41e's outputs 7.1 ps better.
 export ECO_LAST_SLEW_MARGIN = 2
 export ECO_LAST_HOLD_MARGIN = 3
-export ECO_LAST_SETUP_MARGIN = 12
+export ECO_LAST_SETUP_MARGIN = 3
 # Repeaters whose output nets the router left against a bank are moved above
 # the banks (run 41's grt_repeater_net_81, flow/port/eco_last.tcl).
 export ECO_LAST_LIFT_REPEATERS = 1
+# The repeaters of outputs that miss setup go half way along their wires
+# (run 41e: eg_block[1] 3.9 ps short behind 113 um). At 15 ps, 50 moved.
+export ECO_LAST_REPEATER_SLACK = 0
 # The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
 # within 10 ps of setup at SS: at 0 it left 6 outputs 4.9 ps short at
 # sign-off (run 41).

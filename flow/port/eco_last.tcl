@@ -7,15 +7,12 @@
 # each violation of ECO_LAST_DRC_REPORT, and writes 5_route.odb for the GDS
 # stage (make port-gds).
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+set eco_odb 6_final.odb
+set eco_spef $::env(RESULTS_DIR)/6_final.spef
+source [file join [file dirname [info script]] .. common eco_load.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_false_path -setup -from [get_ports -quiet scan_en]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -34,6 +31,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Top of the macros that start below a height
+# Only the banks count for a cell low in the channels: the grant tables
+# stand above them at the north edge, and run 41e, which took the highest of
+# every macro, put grt_repeater_81 at the north edge, 72 um above its
+# driver and 42 um above its port buffer (eg_block[54], -7.8 ps at
+# sign-off).
+proc macro_top_below { block y } {
+  set top 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMin] < $y } {
+      set top [expr { max($top, [$box yMax]) }]
+    }
+  }
+  return $top
+}
+
 # Repeaters whose nets the router cannot lay beside a bank
 # In run 41 the post-route ECO's three rip-up rounds left four spacing errors
 # between grt_repeater_net_81 and bank 3's low half, where the repeater's
@@ -42,32 +59,76 @@ foreach inst [$block getInsts] {
 # whose output net the last report names against a memory is moved above the
 # banks' north edge, over its old place, so that its output runs above the
 # banks and its input takes the channel instead.
-set memory_top 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set memory_top [expr { max($memory_top, [[$inst getBBox] yMax]) }]
-  }
-}
 set lift_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
                         : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
+set moved_repeaters {}
 if { [env_var_equals ECO_LAST_LIFT_REPEATERS 1] && [file exists $lift_report] } {
-  set lifted {}
   set stream [open $lift_report r]
   while { [gets $stream line] >= 0 } {
     if { ![regexp {^\s*srcs:.*inst:\S+ net:(\S+)_repeater_net_([0-9]+)} $line -> prefix index] } {
       continue
     }
     set repeater [$block findInst ${prefix}_repeater_$index]
-    if { $repeater == "NULL" || [lsearch -exact $lifted $repeater] >= 0 } {
+    if { $repeater == "NULL" || [lsearch -exact $moved_repeaters $repeater] >= 0 } {
       continue
     }
+    # The driver's place, since the repeater may have been lifted before
+    set driver [[[$repeater findITerm A] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [$repeater getLocation] x y
+    set lifted_y [expr { [macro_top_below $block $driver_y] + [ord::microns_to_dbu 1.08] }]
     $repeater setPlacementStatus PLACED
-    $repeater setLocation $x [expr { $memory_top + [ord::microns_to_dbu 1.08] }]
-    lappend lifted $repeater
-    puts "ECO: [$repeater getName] lifted from y [ord::dbu_to_microns $y] um above the banks"
+    $repeater setLocation $x $lifted_y
+    lappend moved_repeaters $repeater
+    puts "ECO: [$repeater getName] moved from y [ord::dbu_to_microns $y] to [ord::dbu_to_microns $lifted_y] um, above the banks"
   }
   close $stream
+}
+
+# Output repeaters half way along their wire
+# output_repeaters (route_prep.tcl) puts each repeater beside the port
+# buffer's driver, which leaves it the whole wire to the buffer above the
+# banks. Run 41e kept eg_block[1] 3.9 ps short at sign-off behind a repeater
+# that drove 113 um. With ECO_LAST_REPEATER_SLACK set (ps), the repeater of
+# each output with less setup slack is moved to the middle of the wire's
+# Manhattan path, going up from the driver first and then along the row of
+# the port buffer, as the router lays it beside the banks.
+if { [env_var_exists_and_non_empty ECO_LAST_REPEATER_SLACK] } {
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set slack [get_property [get_ports [$bterm getName]] slack_max]
+    if { $slack >= $::env(ECO_LAST_REPEATER_SLACK) } {
+      continue
+    }
+    set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+    set repeater_pin [[[$port_buffer findITerm A] getNet] getFirstOutput]
+    if { $repeater_pin == "NULL" || ![string match *_repeater_* [[$repeater_pin getInst] getName]] } {
+      continue
+    }
+    set repeater [$repeater_pin getInst]
+    if { [lsearch -exact $moved_repeaters $repeater] >= 0 } {
+      continue
+    }
+    set driver [[[$repeater findITerm A] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$port_buffer getLocation] buffer_x buffer_y
+    set rise [expr { abs($buffer_y - $driver_y) }]
+    set half [expr { ($rise + abs($buffer_x - $driver_x)) / 2 }]
+    if { $half <= $rise } {
+      set x $driver_x
+      set y [expr { $driver_y + ($buffer_y > $driver_y ? $half : -$half) }]
+    } else {
+      set x [expr { $driver_x + ($buffer_x > $driver_x ? 1 : -1) * ($half - $rise) }]
+      set y $buffer_y
+    }
+    $repeater setPlacementStatus PLACED
+    $repeater setLocation [expr { int($x) }] [expr { int($y) }]
+    lappend moved_repeaters $repeater
+    puts "ECO: [$repeater getName] of [$bterm getName] ([format %.1f $slack] ps) moved to\
+      [ord::dbu_to_microns [expr { int($x) }]] [ord::dbu_to_microns [expr { int($y) }]] um"
+  }
 }
 
 # Repair with small margins, so that only the misses change
