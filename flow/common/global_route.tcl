@@ -38,7 +38,8 @@ estimate_parasitics -global_routing
 # GRT_REPAIR = 1: slew, capacitance, setup, then hold at FF; GRT_REPAIR =
 # hold: slew, capacitance and hold only. New and resized cells are legalized
 # and their nets routed again incrementally. Setup aims GRT_SETUP_MARGIN
-# (default SETUP_SLACK_MARGIN) above zero.
+# (default SETUP_SLACK_MARGIN) above zero, and slew GRT_SLEW_MARGIN percent
+# below its limit (default 10).
 # GRT_PORT_PREP = 1 also holds the input ports' nets through the repair
 # (route_prep.tcl).
 if { [env_var_equals GRT_REPAIR 1] || [env_var_equals GRT_REPAIR hold] } {
@@ -50,7 +51,8 @@ if { [env_var_equals GRT_REPAIR 1] || [env_var_equals GRT_REPAIR hold] } {
     set held [hold_port_nets $block 0 1]
     puts "GRT: [llength $held] input port nets held through the repair"
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  set slew_margin [expr { [env_var_exists_and_non_empty GRT_SLEW_MARGIN] ? $::env(GRT_SLEW_MARGIN) : 10 }]
+  repair_design -slew_margin $slew_margin -cap_margin 10
   if { [env_var_equals GRT_REPAIR 1] } {
     set setup_margin [expr { [env_var_exists_and_non_empty GRT_SETUP_MARGIN] ?
       $::env(GRT_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN) }]

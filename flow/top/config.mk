@@ -110,7 +110,12 @@ export CLOCK_FEED_SPACING = 30
 # the part it shares with its neighbours, the less the derates take from
 # hold.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
+# Leaf clusters of at most 25 um: the receive FIFOs' gated entries, spread
+# over the merge corners at half density, had leaves of 14 flops over 53 um
+# and reached 95.3 ps of clock slew at TT against 60 ps (run 42, 167 pins,
+# all in merge receive FIFOs).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_SL
 # The partition's insertion delay to its port registers in ps at SS and FF,
 # read from the files beside its views when empty. A view of the placed
 # partition has no tree, so it must be given with one.
@@ -124,16 +129,22 @@ export TIMING_SDC = $(SDC_FILE)
 # Global routing runs once (flow/common/global_route.tcl). It keeps any
 # overflow rather than stopping, so that a probe can count it by cut
 # (flow/check/spine_cuts.py). Detailed routing runs to convergence.
-# Slew, capacitance and hold are repaired with global-route parasitics
-# before it (GRT_REPAIR = hold): the routed top of run 32 had 378 pins over
-# the slew limit and -45.5 ps of hold, and each ECO route after detailed
-# routing stopped on a pin that a new cell left without access (run 35).
-# Setup is not repaired there: its misses are T1's, and the full repair with
-# global-route parasitics had not finished its first hold round after 40
-# minutes (run 29, from -287.9 ps of hold against run 32's -38.4 ps).
+# Slew, capacitance, setup and hold are repaired with global-route
+# parasitics before it (GRT_REPAIR = 1): the routed top of run 32 had 378
+# pins over the slew limit and -45.5 ps of hold, and each ECO route after
+# detailed routing stopped on a pin that a new cell left without access
+# (run 35). Runs 32 to 42 left setup out, since its misses were T1's and the
+# full repair had not finished its first hold round after 40 minutes (run 29,
+# from -287.9 ps of hold); with the output registers selected by eg_ready
+# (mcrs_ready_select) it goes in, 10 ps above zero as at the partition.
+# Slew aims 30% below the limit: at 10%, 150 pins were over it after routing,
+# most at the ends of 200 um hops driven by a BUFx4f (up to 0.59 ns at SS,
+# run 42), which global-route parasitics had put under it.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
-export GRT_REPAIR = hold
+export GRT_REPAIR = 1
+export GRT_SETUP_MARGIN = 10
+export GRT_SLEW_MARGIN = 30
 # Each stream's ready_q takes eg_ready through the input buffer that also
 # feeds the output registers' load enables, so the hold repair leaves it
 # (design review T1; -84.4 ps at SS in run 39). It gets a chain of its own
@@ -152,6 +163,9 @@ export HOLD_CHAIN_STAGES = 12
 # DRT-1231 twice, at scan-enable pins of unchanged nets in merge 1, and the
 # retry after each took about 25 minutes to reach the same pass again.
 export ECO_REROUTE = changed
+# The ECOs read the project's SDC again (flow/common/eco_load.tcl), and the
+# flow's own exceptions with it.
+export ECO_SDC_EXTRA = $(TOP_SCRIPTS)/flow_exceptions.tcl
 # Margins of 5 ps, as for the partition: at 15 ps the repair put in 2,556
 # hold buffers against 7 endpoints that missed (-12.0 ps at FF), and 5,744
 # nets would have been routed again (run 42).
