@@ -239,12 +239,33 @@ foreach ports $chains {
   if { $out_term == "NULL" } {
     utl::error FLW 932 "Scan port $scan_out is missing."
   }
+  # Stitched again after global placement, a chain keeps the buffer that the
+  # placement step put at its port, which then takes the new last flop. The
+  # top's scan_out[33] lost it in run 42 when the port was joined straight to
+  # the new last flop (sign-off's port buffer check).
   set old_net [$out_term getNet]
-  if { $old_net != "NULL" } {
-    $out_term disconnect
-    remove_dangling_driver $old_net
+  set port_buffer NULL
+  if { $old_net != "NULL" && [llength [$old_net getITerms]] == 1 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { [string match BUF* [[$driver getMaster] getName]] && [$driver findITerm A] != "NULL" } {
+      set port_buffer $driver
+    }
   }
-  $out_term connect $previous
+  if { $port_buffer != "NULL" } {
+    set input [$port_buffer findITerm A]
+    set stale [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if { $stale != "NULL" } {
+      remove_dangling_driver $stale
+    }
+  } else {
+    if { $old_net != "NULL" } {
+      $out_term disconnect
+      remove_dangling_driver $old_net
+    }
+    $out_term connect $previous
+  }
 
   utl::info FLW 933 "Chain $scan_in -> $scan_out on $clock: [llength $order] flops, last [[lindex $order end] getName]."
   incr chain_index
