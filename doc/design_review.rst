@@ -279,11 +279,15 @@ Floorplan chapter.
      - ``eg_block`` must reach its pin 299 ps after the clock edge at the ``clk`` pin, but the
        balanced tree clocks the east output registers 628 to 695 ps after it, so every east
        output misses by about 400 ps, and ``eg_ready`` and ``dec_*`` miss hold.
-     - reported serious, does not hold
-     - None needed. Port budgets count from the mean clock arrival at the registers (the
-       constraints' ``at_mean_arrival``, which is sign-off's convention), because the classifier's
-       and the decoders' registers sit on the same chip tree. The east registers are held by the
-       skew limit between port registers, 47.1 ps (5% of the period).
+     - reported serious; the case does not hold, but the runs found a fault behind it
+     - Port budgets count from the mean clock arrival at the registers (the constraints'
+       ``at_mean_arrival``, which is sign-off's convention), because the classifier's and the
+       decoders' registers sit on the same chip tree, and the east registers are held by the
+       skew limit between port registers, 47.1 ps (5% of the period). What the runs found is the
+       load enable: with the 5% derates on about 700 ps of latency, a path from ``eg_ready`` has
+       about 150 to 190 ps at SS, and its enable took 232 ps. RTL change after freeze:
+       ``eg_ready`` only selects between next values formed ahead of it (``mcrs_ready_select``,
+       kept whole in synthesis), so its path is its fanout and one gate.
      - top sign-off ``clocks`` and ``slack`` on the routed top, flat timing
      - open. After the tree the east output registers miss by 124.3 ps (run 24), 90.4 to
        121.7 ps (runs 26 and 27) and 106.3 ps (run 29) behind ``eg_ready``. The 5%

@@ -273,8 +273,9 @@ names against a memory above the banks' north edge, over its old place
 net takes the channel. With ``grt_repeater_81`` lifted and one hold buffer, the route of 28 nets
 around the old errors came down from 526 violations to none. The threshold-voltage ECO then swapped
 22 cells on paths within 10 ps of setup (``ECO_SLEW_SETUP_MARGIN``, new) and read -0.7 ps of setup
-and +4.5 ps of hold; the final report, with fill, read -6.5 ps of setup at 18 endpoints, the egress
-outputs, whose port buffers the ECOs hold.
+and +4.5 ps of hold; the final report, with fill, read -6.5 ps of setup at 18 endpoints. Those
+are ``scan_en``'s paths to scan-enable pins, which the stage report times in ``func`` and both
+sign-off modes hold by case analysis (read again in run 41h).
 
 ``signoff run --record`` on run 41e's final database (its GDS and abstract; the port-register
 insertion 234.1 ps at SS and 142.5 ps at FF): every check passes but output setup, which misses
@@ -289,3 +290,47 @@ Run 41g repeats the last-violation ECO on run 41e with setup repaired by sizing 
 10 cells, 6 of them up, and left 6 endpoints under its margin, the worst at +3.2 ps by its own
 parasitics. Its route of the 8 changed cells' nets was at 144 violations after its second pass
 when these records were written, so it has no sign-off.
+
+Run 41h: the budgets as sign-off times them
+-------------------------------------------
+
+Sign-off of run 41e and the ECOs' own timing differed by 7.1 ps at the egress outputs with the
+same data path (488.7 ps to ``eg_block[54]``). The output delays count from the register nearest
+the mean clock arrival: the stage's SDC kept the one that the tree stage chose
+(``u_tracker.g_pool[3].position[12]``, clocked at 265.5 ps at SS), and sign-off took
+``u_tracker.store_position[45]`` at 258.4 ps on its own extraction. The ECOs now read the project's
+SDC again once the extracted parasitics are in (``flow/common/eco_load.tcl``), which replaces each
+port's delays, and their slack at the start equals sign-off's (-7.79 ps at ``eg_block[54]``).
+
+The same reading showed why ``eg_block[54]`` was the worst output. Run 41e's lift had taken the top
+of every macro, the grant tables' at the north edge among them, and put ``grt_repeater_81`` at
+y 85.6 um: its INVx1 driver at y 13.5 um drove 72 um up to it, and it drove 42 um back down to the
+port buffer above the banks. The lift now takes the top of the macros that start below the
+driver, the banks (43.7 um). And the repeater of each output that misses setup goes half way along
+its wire's Manhattan path, up from the driver and then along the port buffer's row
+(``ECO_LAST_REPEATER_SLACK``): ``grt_repeater_43`` of ``eg_block[1]`` (-3.9 ps), a BUFx12f that
+drove 113 um from beside its driver, now stands at (116.1, 43.7) um. At a 15 ps threshold, 50
+repeaters moved and the resizer, which has no parasitics for the moved nets, read up to -10.1 ps
+after them, so that run was stopped and the threshold is 0. The setup repair then resized one
+cell at a 3 ps margin.
+
+Run 41h is ``make port-eco-last port-gds port-abstract`` on a copy of run 41e's final database. Its
+route of 29 nets came down from 499 violations after the first pass to none after the seventh
+(28 minutes on 7 threads). The threshold-voltage ECO, now on the same budgets, moved 44 cells
+to a faster flavour and read +2.8 ps of setup at SS and +4.5 ps of hold at FF. The port-register
+insertion is 234.2 ps at SS and 142.5 ps at FF.
+
+``signoff run --record``: 27 checks pass. Setup holds at every endpoint, outputs included
+(+4.2 ps), and hold too (+4.5 ps); the only failure was the pending row for output setup, under
+which nothing failed any more, so the row was removed.
+
+=========================  =========  ==========
+figure (sign-off)          run 41e    run 41h
+=========================  =========  ==========
+setup slack, SS            -7.8 ps    +4.2 ps
+outputs missing setup      2 of 193   0
+hold slack, FF             +4.5 ps    +4.5 ps
+cell area                  4,415.2    4,415.2 um2
+power (workload, SS)       61.5 mW    61.6 mW
+=========================  =========  ==========
+

@@ -128,6 +128,14 @@ run   level   source                       stage      setup WNS  TNS    hold    
 42    top     run 42 continued             global     -79.6      -32k   -22.7   0         --      46,976  9,142.1
                                            route
 42    top     run 42 continued             routed     -91.9      -37k   -12.0   0         0       46,976  9,142.1
+41h   port    commit 2b7c92c, run 41e's    routed     +4.2       0      +4.5    0         0       32,814  4,415.2
+              final database, last ECO
+43    top     commit 2798f31 RTL, run 41e  placed     -1.2       -2     +0.4    --        --      41,081  8,382.5
+              views
+43    top     run 43 continued             clock      -10.1      -45    -54.8   --        --      48,631  9,255.9
+                                           tree
+43    top     run 43 continued, setup      global     -2.5       -12    -22.2   0         --      49,785  9,401.4
+              and hold repair              route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -302,15 +310,32 @@ Notes on the runs:
   stopped; at 5 ps margins (16 hold buffers, 906 nets) its route met DRT-1231 on three D pins of
   the east storage and was at 11,782 violations in its second pass when it was stopped for the
   sign-off runs, which are of its route before the ECO.
+* Run 41h is recorded in port-route.rst: the last-violation ECO again on a copy of run 41e, with
+  the port budgets timed as sign-off times them, the lifted repeater placed at the banks' top and
+  ``eg_block[1]``'s repeater half way along its wire. Its figures are sign-off's
+  (``signoff run --record``): every check passes, setup +4.2 ps and hold +4.5 ps.
+* Run 43 is the top from synthesis on the RTL with the east output registers selected by
+  ``eg_ready`` (``mcrs_ready_select``, design review T1), run 41e's views, setup repaired at global
+  route, slew aimed 30% under its limit there and leaf clusters of at most 25 um. After the tree it
+  reads -10.1 ps of setup at 11 endpoints (run 42: -49.5 ps at 602). At global route the setup
+  repair reached +10.2 ps by its own count, and the hold repair put in no buffer against 984
+  endpoints (RSZ-0064); those figures use the tree stage's reference register for the port
+  budgets, which a probe with placement parasitics found clocked 106 ps before the east output
+  registers at FF.
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit e3a821c, the last RTL change that these runs called for (the east
 output register's enable multiplexer, from run 19's clock-gate enable miss). Every later change is
-in the flow, the constraints or the checks, except two that add no logic: the grant checker's
+in the flow, the constraints or the checks, except three. Two add no logic: the grant checker's
 reset-seen logic for its assertions, and the bridge's ``request_two_cycles`` assertion (commit
 904acc1), on which the register bus's two-cycle constraint rests (run 39's -137.7 ps at
-``reg_addr[18]``). The partition outline that 53% utilization gives is
+``reg_addr[18]``). The third is a change after freeze for design review T1 (commit 2798f31): the
+east output registers take the value that ``eg_ready`` selects between two formed ahead of it
+(``mcrs_ready_select``), where the load enable built from ``eg_ready`` missed setup by 71.7 ps in
+run 42's sign-off. It changes no function; the top's bench, coverage and mutants passed on it
+again (``signoff run --only lock,design,bench,coverage,mutants``), with the same survivor as
+before. The partition outline that 53% utilization gives is
 178.416 x 86.4 um (15,415 um2) and the die 801.360 x 189 um (151,457 um2), derived in the
 specification's Floorplan section. The flow uses them from run 24 on.

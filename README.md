@@ -13,27 +13,26 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed top's signal wiring, run 42](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) of run 41e of the runs table, with its eight banks along the spine-side edge (bottom) and the grant tables in the
+From the top: the partition (178.416 x 86.4 um) of run 41h of the runs table, with its eight banks along the spine-side edge (bottom) and the grant tables in the
 north corners; and the top (801.36 x 189 um) routed in run 42, before its post-route ECO, each merge spread over its channel's
 height and the east end of its column's spine and the hop registers in the channels, with its
 cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
 in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
 `make pictures` draws them from each level's final database (`6_final.odb`), here those of
-runs 41e and 42.
+runs 41h and 42.
 
-**Status: not signed off.** Both levels are on the revised floorplan of the specification
-(Floorplan) since run 24. The current databases are run 41e's partition (run 41 and its
-last-violation ECO) and run 42's routed top, built on run 38's views and signed with run 41's, before
-its post-route ECO. Both went through `signoff run --record`; both verdicts are SIGNOFF FAIL
-(runs/runs.rst, signoff/pending).
+**Status: the partition is signed off, the top is not.** Both levels are on the revised floorplan
+of the specification (Floorplan) since run 24. The partition's database is run 41h (run 41 and its
+last-violation ECOs): `signoff run --release` gives SIGNOFF PASS on it
+(runs/data/port_signoff_run41h.txt). The top's signed database is still run 42's route, before its
+post-route ECO (SIGNOFF FAIL, runs/runs.rst, signoff/pending).
 
-* Partition, run 41e: the post-route ECO's repeaters, memory clock buffers and repair now go in at
-  global route, so the first detailed route lays them (run 38's ECO route stalled on them), and the
-  last-violation ECO lifted the one repeater whose net the router left against bank 3. In sign-off
-  every check passes but output setup: 2 of 193 egress outputs miss by up to 7.8 ps at SS
-  (`eg_block[54]`; run 38: 85 outputs, 57.4 ps). Routing (no violation), hold, slew, clock slew,
-  LVS, DRC, IR drop (0.42% and 0.56%), gatesim, mutants and the die-area goal pass. Run 41g resizes the last outputs' port
-  buffers (runs/port-route.rst).
+* Partition, run 41h: the ECOs now time the port budgets from the register that sign-off takes for
+  them (`flow/common/eco_load.tcl`), where the stage's SDC had read the outputs 7.1 ps better, and
+  the last-violation ECO put the two slowest outputs' repeaters half way along their wires. Every
+  check passes: setup +4.2 ps at SS (run 41e: -7.8 ps at 2 of 193 outputs), hold +4.5 ps at FF,
+  routing, LVS and DRC without a violation, slew and clock slew, IR drop 0.42% and 0.56%, gatesim,
+  mutants and the die-area goal (runs/port-route.rst).
 * Top, run 42: the tree now balances the partition pins to the partition's port-register insertion
   (233.7 ps at SS, written with the views) instead of the views' latest register (298.1 ps), the
   register bus is timed over its two clk cycles, and each `ready_q` gets a delay chain. LVS,
@@ -57,22 +56,22 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | met at every internal endpoint; outputs -7.8 ps at 2 of 193 (run 38 before its ECO: -57.4 ps at 85) | `signoff run`, run 41e |
-| partition hold, FF with OCV | slack at least 0 | met (run 41 before its last ECO: -6.5 ps at one endpoint) | `signoff run`, run 41e |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +4.2 ps, outputs included (run 41e: -7.8 ps at 2 of 193 outputs) | `signoff run --release`, run 41h |
+| partition hold, FF with OCV | slack at least 0 | +4.5 ps (run 41 before its last ECO: -6.5 ps at one endpoint) | `signoff run --release`, run 41h |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,814 routed | run 41e |
+| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,814 routed | run 41h |
 | top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,976 routed | run 42 |
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
 | top setup and hold, extracted | slack at least 0 | -71.7 ps setup at SS (east output registers behind `eg_ready`, T1), -25.4 ps hold at FF behind `eg_ready`, before the post-route ECO; run 39: -137.7 ps (register bus) and -84.4 ps | `signoff run`, run 42 |
 | top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked, as in run 39 | `signoff run`, run 42 |
 | partition utilization | 53% | 52.9% routed (cells, taps and macros over the 15,149 um2 core) | `make targets`, run 41e |
-| partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run`, run 41e |
+| partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run --release`, run 41h |
 | SLVT share | at most 28% of cells | partition 8.1% (run 41e), top 18.2% (run 42) | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 42 |
 | register clock skew across levels | at most 47.1 ps | -27.0 ps at SS (u_port2), -22.2 ps at FF (u_port7); top port registers within 47.1 ps; run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41e and 42 |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run`, run 41 |
+| partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run --release`, run 41h |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.04% (run 39: 0.94% and 0.98%) | `signoff run`, run 42 |
 | flat timing, both modes and corners | pass for every instance | fails: setup -68.4 ps in the top (T1); hold -33.3 ps at FF in the top (T1), -2.5 to -14.0 ps at decoder inputs of four instances at FF; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41e and 42 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
@@ -82,11 +81,6 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* Partition output setup: 2 of 193 egress outputs miss by up to 7.8 ps at SS (run 41e). The
-  post-route ECOs hold the output port buffers, whose nets run beside the banks' pins, and the
-  last repeater stands beside its driver because the bank between driver and pin leaves no place
-  for a second one. The stage's own parasitics read these outputs about 7 ps better than
-  sign-off's extraction. Run 41g sizes the port buffers in the last-violation ECO.
 * T1 behind `eg_ready` at the top: the east output registers' load enables take 232 ps of logic
   after `eg_ready`, whose input delay of 612 ps counts from a register 115 ps later (late) than
   those registers (early), and `ready_q`'s window for setup and hold is closed by about 20 ps with
