@@ -136,6 +136,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 43    top     run 43 continued, setup      global     -2.5       -12    -22.2   0         --      49,785  9,401.4
               and hold repair              route
+44    top     run 43's tree, SDC read      global     -5.0       -6     -26.7   0         --      49,859  9,405.6
+              again at global route        route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -319,9 +321,11 @@ Notes on the runs:
   route, slew aimed 30% under its limit there and leaf clusters of at most 25 um. After the tree it
   reads -10.1 ps of setup at 11 endpoints (run 42: -49.5 ps at 602). At global route the setup
   repair reached +10.2 ps by its own count, and the hold repair put in no buffer against 984
-  endpoints (RSZ-0064); those figures use the tree stage's reference register for the port
-  budgets, which a probe with placement parasitics found clocked 106 ps before the east output
-  registers at FF.
+  endpoints (RSZ-0064): the misses lie behind ``eg_ready``, on paths that setup leaves no room to
+  slow (T1). Run 44 is a probe of the same global route with the SDC read again before the
+  repair, so that the port budgets count from the register that sign-off would take: 2 hold
+  buffers, and -5.0 ps of setup and -26.7 ps of hold at FF after the repair (574 endpoints). It
+  was not routed.
 
 RTL freeze
 ==========

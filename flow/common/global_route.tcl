@@ -34,6 +34,19 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Port budgets from the mean register arrival on global-route parasitics
+# The tree stage's SDC keeps the reference register that it chose on
+# placement parasitics, and sign-off takes the register nearest the mean at
+# each corner on its own extraction. Read again here, the SDC replaces each
+# port's delays with ones from the register now nearest the mean, so that
+# the repair sees the budgets as sign-off will: hold at FF read -26.7 ps
+# after the repair where the kept reference read -22.2 ps (run 44's probe
+# against run 43).
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # Repair with global-route parasitics
 # GRT_REPAIR = 1: slew, capacitance, setup, then hold at FF; GRT_REPAIR =
 # hold: slew, capacitance and hold only. New and resized cells are legalized
