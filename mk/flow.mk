@@ -42,7 +42,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLO
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-gds top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-slew top-gds top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -161,6 +161,15 @@ top-route: top-grt
 top-eco:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
+	  REPORT_STAGE=5_route
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_5_report_top \
+	  REPORT_STAGE=5_route
+
+# The threshold-voltage ECO alone on the routed top: cells change flavour in
+# place, so no wire changes and no route follows (run 43e).
+top-eco-slew:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
 	  REPORT_STAGE=5_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew

@@ -163,6 +163,9 @@ export HOLD_CHAIN_STAGES = 12
 # DRT-1231 twice, at scan-enable pins of unchanged nets in merge 1, and the
 # retry after each took about 25 minutes to reach the same pass again.
 export ECO_REROUTE = changed
+# The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
+# within 5 ps of setup at SS.
+export ECO_SLEW_SETUP_MARGIN = 5
 # The ECOs read the project's SDC again (flow/common/eco_load.tcl), and the
 # flow's own exceptions with it.
 export ECO_SDC_EXTRA = $(TOP_SCRIPTS)/flow_exceptions.tcl
