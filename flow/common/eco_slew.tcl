@@ -130,8 +130,16 @@ foreach name [lsort -unique $drivers] {
   }
 }
 puts "ECO: [llength $drivers] hold endpoints failing at FF, $swapped drivers moved to a slower flavour"
+# Worst of every path group; the first path that find_timing_paths returns
+# is the first group's (axi_clk at the top, +617.5 ps in run 43e).
 foreach {delay corner} {max slow min fast} {
-  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0] slack]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
   puts [format "ECO: worst %s slack at %s %.1f ps" $delay $corner $worst]
 }
 
