@@ -219,3 +219,37 @@ FF      -22.2 to -7.1             142.0
 ======  ========================  ========================
 
 against -87.6 to -44.1 ps at SS in run 39, whose tree balanced to the views' latest register.
+
+Flat timing of run 41h's partition and run 43's routed top
+==========================================================
+
+``make flat-timing`` on run 41h's signed-off partition and run 43's routed top, before its
+threshold-voltage ECO (run 43e), both extracted, clocks propagated (tables in build/flat/ of that
+run, ``flat_timing.csv`` and ``flat_clock.csv``).
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +31.0           +22.7           +321.8          +1.1
+u_port1   +31.0           +22.7           +323.4          -3.9
+u_port2   +31.0           +22.7           +321.8          -1.3
+u_port3   +31.0           +22.7           +324.7          -2.0
+u_port4   +31.0           +22.7           +320.6          +1.0
+u_port5   +31.0           +22.7           +323.0          -2.7
+u_port6   +31.0           +22.7           +321.4          -1.3
+u_port7   +31.0           +22.7           +324.4          -1.6
+top       -38.8           +7.1            +123.8          -26.2
+========  ==============  ==============  ==============  ==============
+
+Every instance keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF inside, and every port
+group meets setup at both corners and hold at SS. At FF the decoder inputs still miss hold in six
+instances, by 1.3 to 3.9 ps (run 42: up to 14.0 ps in five), and ``egress_out`` now holds by
+16.0 ps or more (run 42: -2.5 ps at ``u_port2``). The top no longer misses setup behind
+``eg_ready``: its worst setup is the distributor's buffered bus into ``time_base[4]`` (-38.8 ps,
+12 endpoints), which run 43e's threshold-voltage ECO addresses. It misses hold by 26.2 ps at FF at
+``g_stream[3].u_east.eg_block[0]`` from ``eg_ready[3]`` (T1). Shift mode meets setup everywhere
+and misses hold at FF in the top by 33.5 ps at ``u_axi_regs.reg_wdata[8]``, and at the same
+decoder inputs.
+
+The port registers meet the spine registers within -19.7 to +0.2 ps at SS and -23.7 to -2.1 ps
+at FF; the partition's insertion is 235.3 ps at SS and 142.1 ps at FF.

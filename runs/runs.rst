@@ -136,6 +136,9 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            tree
 43    top     run 43 continued, setup      global     -2.5       -12    -22.2   0         --      49,785  9,401.4
               and hold repair              route
+43    top     run 43 continued             routed     -38.8      -164   -19.5   0         0       49,785  9,401.4
+43e   top     run 43, threshold-voltage    routed     +5.3       0      -19.2   0         0       49,785  9,401.4
+              ECO
 44    top     run 43's tree, SDC read      global     -5.0       -6     -26.7   0         --      49,859  9,405.6
               again at global route        route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
@@ -326,6 +329,10 @@ Notes on the runs:
   repair, so that the port budgets count from the register that sign-off would take: 2 hold
   buffers, and -5.0 ps of setup and -26.7 ps of hold at FF after the repair (574 endpoints). It
   was not routed.
+* Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
+  ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
+  ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under
+  which nothing failed any more, left signoff/pending.
 
 RTL freeze
 ==========

@@ -182,3 +182,55 @@ register behind ``eg_ready`` (run 39: 137.7 ps, register bus), output setup by 4
 output, hold by 7.4 ps at SS (``scan_in[35]``), 17.2 ps at TT and 25.4 ps at FF at
 ``eg_valid[1]`` behind ``eg_ready`` (run 39: 84.4 ps at SS at ``ready_q``), the slew limit at 150
 pins at SS and the clock slew limit at TT (95.3 ps at 167 pins), which the ECO would repair.
+
+Run 43: the output registers selected by eg_ready
+--------------------------------------------------
+
+Run 42's setup misses were the east output registers' load enable: ``eg_ready`` went through two
+gates, a fanout of about 160 and two more gates to each register, 232 ps at SS where a path from
+``eg_ready`` has about 150 to 190 ps. The RTL now forms each output bit's next value twice ahead of
+``eg_ready``, for it high and for it low, and ``eg_ready`` only selects between the two in
+``mcrs_ready_select``, which synthesis keeps as a module of its own. Written as a multiplexer or as
+AND-OR inside ``mcrs_egress_east`` the selection was folded back into a shared enable (the synthesized
+netlist again had NOR2 and OA21 on ``eg_ready``); kept whole it maps to one AO21 a bit, with an
+AND2 on the low side. The top's bench, coverage and mutants pass on it (19 of 20 control mutants,
+the same survivor).
+
+Run 43 is the top from synthesis on that RTL with run 41e's views, in its own build folder, with
+setup repaired at global route (10 ps margin), slew aimed 30% under its limit there, and leaf
+clusters of at most 25 um. The synthesized top has 34,079 cells (run 42: 30,951), about 3,100 of them the second next value and the selection. Placement
+read -1.2 ps, the tree -10.1 ps at 11 endpoints (run 42: -49.5 ps at 602). At global route the
+setup repair reached +10.2 ps; the hold repair put in no buffer against 984 endpoints, since the
+misses behind ``eg_ready`` have no setup room at the global-route estimate. The detailed route
+converged to no violation after 22 passes (about 95 minutes on 8 threads); its last three
+errors, M3 spacing to the east strip's rails, held for three passes.
+
+Sign-off of the routed run 43 (stopped once the figures below were in) found setup met behind
+``eg_ready``; the worst setup was now the distributor's bus into ``time_base[4]``, -38.8 ps at 18
+endpoints, through eleven LVT BUFx6f repeaters. Run 43e is ``make top-eco-slew`` on it: the
+threshold-voltage ECO alone, which moved 85 slew drivers and 147 cells on paths within 5 ps to a
+faster flavour and 158 hold drivers to a slower one, with no cell moved and no wire changed, then
+``make top-gds`` with run 41h's partition layout.
+
+``signoff run --record`` on run 43e, with run 41h's views and GDS:
+
+==============================  ==================  ==================
+figure                          run 42              run 43e
+==============================  ==================  ==================
+setup, SS                       -71.7 ps (624)      met
+output setup, SS                -4.4 ps (1)         met
+hold, FF                        -25.4 ps (40)       -19.2 ps (246)
+hold, TT                        -17.2 ps (3)        -8.5 ps (32)
+hold, shift FF                  -25.4 ps            -33.5 ps (273)
+slew pins over, SS              150                 37
+clock slew, TT                  95.3 ps (167)       117.0 ps (162)
+==============================  ==================  ==================
+
+Every hold miss in ``func`` is an east output register behind ``eg_ready``; ``shift`` adds the
+register bus's two-cycle paths into ``reg_wdata``. At FF the reference register of the port
+budgets is an east storage register on the gated branch, clocked 68 ps before the output
+registers with the derates, and the path from ``eg_ready`` takes 63.5 ps: ``eg_block[0]`` of stream
+3 misses hold by 19.2 ps with +42.1 ps of setup at SS, so a hold buffer at its input would fit,
+while stream 2's worst output register keeps only +5.3 ps of setup. The clock slew limit is still
+missed at the merges' receive FIFOs (stream 1 now) and at the register bus's return registers
+(117.0 ps at ``u_axi_regs.return_rdata[5]``): the smaller leaf clusters did not cure it.

@@ -9,23 +9,24 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/mcrs_port_routed.png)
 
-![Routed top, run 42](doc/images/mcrs_top_routed.png)
+![Routed top, run 43e](doc/images/mcrs_top_routed.png)
 
-![Routed top's signal wiring, run 42](doc/images/mcrs_top_routed_wires.png)
+![Routed top's signal wiring, run 43e](doc/images/mcrs_top_routed_wires.png)
 
 From the top: the partition (178.416 x 86.4 um) of run 41h of the runs table, with its eight banks along the spine-side edge (bottom) and the grant tables in the
-north corners; and the top (801.36 x 189 um) routed in run 42, before its post-route ECO, each merge spread over its channel's
+north corners; and the top (801.36 x 189 um) routed in run 43e, each merge spread over its channel's
 height and the east end of its column's spine and the hop registers in the channels, with its
 cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
 in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
 `make pictures` draws them from each level's final database (`6_final.odb`), here those of
-runs 41h and 42.
+runs 41h and 43e.
 
 **Status: the partition is signed off, the top is not.** Both levels are on the revised floorplan
 of the specification (Floorplan) since run 24. The partition's database is run 41h (run 41 and its
 last-violation ECOs): `signoff run --release` gives SIGNOFF PASS on it
-(runs/data/port_signoff_run41h.txt). The top's signed database is still run 42's route, before its
-post-route ECO (SIGNOFF FAIL, runs/runs.rst, signoff/pending).
+(runs/data/port_signoff_run41h.txt). The top's database is run 43e, from synthesis on the RTL
+with the east output registers selected by `eg_ready` (design review T1); its sign-off is SIGNOFF
+OPEN, every failure on a pending row (runs/top-grid.rst, signoff/pending).
 
 * Partition, run 41h: the ECOs now time the port budgets from the register that sign-off takes for
   them (`flow/common/eco_load.tcl`), where the stage's SDC had read the outputs 7.1 ps better, and
@@ -33,24 +34,29 @@ post-route ECO (SIGNOFF FAIL, runs/runs.rst, signoff/pending).
   check passes: setup +4.2 ps at SS (run 41e: -7.8 ps at 2 of 193 outputs), hold +4.5 ps at FF,
   routing, LVS and DRC without a violation, slew and clock slew, IR drop 0.42% and 0.56%, gatesim,
   mutants and the die-area goal (runs/port-route.rst).
-* Top, run 42: the tree now balances the partition pins to the partition's port-register insertion
-  (233.7 ps at SS, written with the views) instead of the views' latest register (298.1 ps), the
-  register bus is timed over its two clk cycles, and each `ready_q` gets a delay chain. LVS,
-  macros, routing and power pass. It misses setup by 71.7 ps at 624 endpoints, all at the east
-  output registers' load enables behind `eg_ready` (T1; run 39: 137.7 ps, register bus), output
-  setup by 4.4 ps at one output, hold by up to 25.4 ps at FF behind `eg_ready` (run 39: 84.4 ps at
-  SS) and the slew limit at 150 pins; its post-route ECO did not finish (runs/top-grid.rst).
-* Flat timing on the same databases (runs/flat-timing.rst): inside the partitions every instance
-  keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF; across the boundaries every port group
-  meets setup, and at FF the decoder inputs of four instances miss hold by up to 14.0 ps; the top
-  misses setup by 68.4 ps and hold by 33.3 ps at FF, both behind `eg_ready`. `make targets` passes
-  for the first time: the partitions' port registers now meet the spine registers within -27.0 to
-  +8.4 ps at SS (run 39: up to -87.6 ps).
+* Top, run 43e: `eg_ready` now only selects between next values formed ahead of it, where its
+  load enable took 232 ps of logic, setup is repaired at global route, and the threshold-voltage
+  ECO alone (`make top-eco-slew`, no wire changed) took the distributor's bus from -38.8 ps to
+  met. Setup and output setup are met at SS for the first time (run 42: -71.7 ps at 624
+  endpoints). LVS, macros, routing, IR drop, power, equivalence, bench and gatesim pass. It
+  misses hold at FF by 19.2 ps at 246 east output registers behind `eg_ready` (33.5 ps in
+  `shift`, with the register bus's two-cycle paths), the slew limit at 37 pins (run 42: 150),
+  the clock slew limit at TT (117.0 ps at 162 pins) and the buffer at `scan_out[33]`
+  (runs/top-grid.rst).
+* Flat timing on runs 41h and 43, before run 43e's ECO (runs/flat-timing.rst): inside the
+  partitions every instance keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF; every port
+  group meets setup at both corners and hold at SS, and at FF the decoder inputs of six instances
+  miss hold by 1.3 to 3.9 ps (run 42: up to 14.0 ps). The top misses setup by 38.8 ps on the
+  distributor's bus, which run 43e mends, and hold by 26.2 ps at FF behind `eg_ready`.
+  `make targets` on runs 41h and 43e: the partitions' port registers meet the spine registers
+  within -19.7 to +0.2 ps at SS.
 
-**RTL freeze:** commit e3a821c (runs/runs.rst). The only later RTL changes add no logic: the grant
+**RTL freeze:** commit e3a821c (runs/runs.rst). Two later RTL changes add no logic: the grant
 checker's assertion support, and the bridge's `request_two_cycles` assertion, on which the
 register bus's two-cycle constraint rests (seen failing on an off-phase bridge by
-`make tb-bridge-bad`).
+`make tb-bridge-bad`). One changes the logic but not the function, for design review T1 (commit
+2798f31): the east output registers take the value that `eg_ready` selects in
+`mcrs_ready_select`. The top's bench, coverage and mutants were run again on it and pass.
 
 ## Targets and results
 
@@ -60,20 +66,20 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 | partition hold, FF with OCV | slack at least 0 | +4.5 ps (run 41 before its last ECO: -6.5 ps at one endpoint) | `signoff run --release`, run 41h |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,814 routed | run 41h |
-| top cells | 16,000 planned, 60,000 ceiling | 30,951 at synthesis, 46,976 routed | run 42 |
+| top cells | 16,000 planned, 60,000 ceiling | 34,079 at synthesis, 49,785 routed | run 43e |
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
-| top setup and hold, extracted | slack at least 0 | -71.7 ps setup at SS (east output registers behind `eg_ready`, T1), -25.4 ps hold at FF behind `eg_ready`, before the post-route ECO; run 39: -137.7 ps (register bus) and -84.4 ps | `signoff run`, run 42 |
+| top setup and hold, extracted | slack at least 0 | setup met at SS, outputs included (run 42: -71.7 ps behind `eg_ready`); hold -19.2 ps at FF behind `eg_ready` (246 endpoints), -33.5 ps in `shift` at FF | `signoff run`, run 43e |
 | top routing, DRC and LVS | no violation | routing and LVS clean; DRC 4 (M5 width, at partition edges) in the windows checked, as in run 39 | `signoff run`, run 42 |
 | partition utilization | 53% | 52.9% routed (cells, taps and macros over the 15,149 um2 core) | `make targets`, run 41e |
 | partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run --release`, run 41h |
-| SLVT share | at most 28% of cells | partition 8.1% (run 41e), top 18.2% (run 42) | `make targets` |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 42 |
-| register clock skew across levels | at most 47.1 ps | -27.0 ps at SS (u_port2), -22.2 ps at FF (u_port7); top port registers within 47.1 ps; run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41e and 42 |
+| SLVT share | at most 28% of cells | partition 8.2% (run 41h), top 19.7% (run 43e) | `make targets` |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 43e |
+| register clock skew across levels | at most 47.1 ps | -19.7 ps at SS (u_port4), -23.7 ps at FF (u_port7); top port registers within 47.1 ps; run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41h, 43 and 43e |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run --release`, run 41h |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.04% (run 39: 0.94% and 0.98%) | `signoff run`, run 42 |
-| flat timing, both modes and corners | pass for every instance | fails: setup -68.4 ps in the top (T1); hold -33.3 ps at FF in the top (T1), -2.5 to -14.0 ps at decoder inputs of four instances at FF; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41e and 42 |
+| flat timing, both modes and corners | pass for every instance | fails: setup -38.8 ps in the top (distributor bus, mended in run 43e); hold -26.2 ps at FF in the top (T1), -1.3 to -3.9 ps at decoder inputs of six instances at FF; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41h and 43 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
@@ -81,17 +87,19 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* T1 behind `eg_ready` at the top: the east output registers' load enables take 232 ps of logic
-  after `eg_ready`, whose input delay of 612 ps counts from a register 115 ps later (late) than
-  those registers (early), and `ready_q`'s window for setup and hold is closed by about 20 ps with
-  the 5% derates on 700 to 800 ps of clock latency. Run 42 misses setup by 71.7 ps (624 endpoints)
-  and hold by 25.4 ps at FF (40 endpoints). Closing it needs a change to the design or to the
-  `eg_ready` budget, neither of which was made.
-* Top post-route ECO: no run has finished. Run 42's, at 5 ps margins, changed 375 cells (906
-  nets); its route met DRT-1231 on three D pins of the east storage, retried each, and was at
-  11,782 violations in its second pass when it was stopped for the sign-off runs. The sign-off
-  of the top is therefore on its route before the ECO: 150 slew pins at SS and the hold misses
-  above are the ECO's work.
+* T1's hold side at the top: at FF the reference register of the port budgets, an east storage
+  register on the gated branch, is clocked 68 ps before the east output registers (early against
+  late, with the 5% derates on about 480 ps of latency), and the path from `eg_ready` takes
+  63.5 ps, so 246 of them miss hold by up to 19.2 ps (run 43e). The
+  hold repair at global route put no buffer on them, because its estimate left no setup room. In
+  the routed top stream 3's worst one has +42.1 ps of setup at SS, room for a hold buffer, but
+  stream 2's has only +5.3 ps. A post-route hold ECO was not run this time: the top's post-route
+  ECO route has never converged (runs 35, 40, 42).
+* Top slew and clock slew: 37 pins over the slew limit at SS, at the ends of long hop nets, and
+  the clock slew limit at TT at 162 register pins of the merges' receive FIFOs and the register
+  bus's return registers (117.0 ps); the smaller leaf clusters of run 43 did not cure it.
+* `scan_out[33]` meets its chain's last flop without a port buffer: the scan stitch now keeps the
+  buffer (commit 7745ae7), which run 43 predates.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
