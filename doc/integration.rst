@@ -8,8 +8,8 @@ the spine, the channels between partitions and two strips at the west and east e
 you need to place it, feed it, clock it and time it is here. The views themselves and what each
 is for are listed in the Hand-off views document.
 
-Figures that will move with the closing runs are marked with the run that gave them (run 28 for
-the partition, run 32 for the top, both in the runs table, and older runs where a figure was not
+Figures that will move with the closing runs are marked with the run that gave them (run 41h for
+the partition, run 43e for the top, both in the runs table, and older runs where a figure was not
 measured again). Figures that rest on the typical-only
 views of the SRAM and the register file are marked as estimates.
 
@@ -24,7 +24,7 @@ partition            178.416 x 86.4 um   181.44 x 86.4 um
 ===================  ==================  ==================================================
 
 The outline is the one that 53% utilization of the partition gives (specification, section
-Floorplan), and the views of runs 28 and 32 have it. Against the earlier views of runs 12 and 23
+Floorplan), and the views of runs 41h and 43e have it. Against the earlier views of runs 12 and 23
 the die is 12.096 um narrower (3.024 um for each partition in a row), and the LEF, the GDS and the
 positions of the north, south and east pins changed, while the height stayed.
 
@@ -39,8 +39,8 @@ The partitions route on M1 to M5, with their supply pins on M5. The top routes o
 M6 and M7 straps cross the partitions. The top's abstract obstructs M1 to M7 over the whole die,
 so the chip must not place cells inside the outline and may route over it only on M8 and M9.
 The block asks for no keep-out outside its outline. Signal pins sit on the die edge, and the
-supply pins are the M7 straps themselves (133 for each rail on the revised grid of run 32, 76 in
-run 23).
+supply pins are the M7 straps themselves (133 for each rail on the revised grid since run 32, 76
+in run 23).
 
 Pins
 ====
@@ -90,20 +90,20 @@ registers comes with its views (``mcrs_port_SS.insertion`` and the others, one f
 corner). Its Liberty views' own clock tree path is the latest arrival at any of its registers,
 about 60 ps more, and a tree balanced to that clocks the partition's port registers early.
 
-==========================================  ===============  ==================================
-figure                                      value            source
-==========================================  ===============  ==================================
-``clk`` mean register arrival, SS           709.1 ps         ``signoff run``, run 32
-``clk`` register skew, SS                   98.3 ps          ``signoff run``, run 32
-``axi_clk`` mean register arrival, SS       704.2 ps         ``signoff run``, run 32
-partition pins, SS                          391 to 420 ps    flat timing, runs 28 and 32
-partition pins, FF                          292 to 316 ps    flat timing, runs 28 and 32
-partition insertion delay, SS / FF          237.5 / 143.9 ps flat timing, runs 28 and 32
-partition port-register insertion, SS / FF  234.1 / 142.5 ps ``mcrs_port_SS.insertion``, run 41e
-==========================================  ===============  ==================================
+=============================================  ===============  ==================================
+figure                                         value            source
+=============================================  ===============  ==================================
+``clk`` mean arrival at port registers, SS     656.8 ps         ``signoff run``, run 43e
+``clk`` port register skew, SS / FF            21.5 / 10.3 ps   ``signoff run``, run 43e
+``axi_clk`` mean arrival at port registers, SS 640.5 ps         ``signoff run``, run 43e
+partition pins, SS                             451 to 466 ps    flat timing, runs 41h and 43
+partition pins, FF                             335 to 346 ps    flat timing, runs 41h and 43
+partition insertion delay, SS / FF             235.3 / 142.1 ps flat timing, runs 41h and 43
+partition port-register insertion, SS / FF     234.2 / 142.5 ps ``mcrs_port_SS.insertion``, run 41h
+=============================================  ===============  ==================================
 
-These are the figures of a top whose clock trunk was routed around the congested spine, and
-they will change once the trunk is routed first in the spine.
+The partitions' port registers meet the spine registers within -19.7 to +0.2 ps at SS and -23.7
+to -2.1 ps at FF (``make targets``, runs 41h and 43).
 
 In ``shift`` both clock pins run at 100 MHz (10 ns).
 
@@ -166,11 +166,12 @@ VSS    6.432 + 6 i, for i = 0 to 132          20.79 + 24.57 j, j = 0 to 6  931
 ================================================  ===========  =====================================
 figure                                            value        source
 ================================================  ===========  =====================================
-one partition, SS, ``func``, workload activity    61.5 mW      ``signoff run``, run 28 (estimate)
+one partition, SS, ``func``, workload activity    61.6 mW      ``signoff run``, run 41h (estimate)
 top's own logic                                   23.5 mW      ``signoff run``, run 32
-block                                             515.6 mW     8 x 61.5 + 23.5 (estimate)
-block current at 0.63 V                           818.4 mA     (estimate)
-mean current a point                              0.88 mA      818.4 / 931 (estimate)
+block                                             516.3 mW     8 x 61.6 + 23.5 (estimate)
+block, as the top's sign-off takes it             514.7 mW     ``signoff run``, run 43e (estimate)
+block current at 0.63 V                           819.5 mA     516.3 / 0.63 (estimate)
+mean current a point                              0.88 mA      819.5 / 931 (estimate)
 ================================================  ===========  =====================================
 
 These are means. How the current shares between the points depends on the grid. An OpenROAD
@@ -181,9 +182,10 @@ current spread evenly along the straps (specification, Top power grid).
 The static drop limit of 2.5% a rail (15.75 mV) is shared between the levels, 1.0% (6.3 mV) inside
 a partition and 1.5% (9.45 mV) in the top's grid from the points to the partitions' M5 pins. The
 drop in the chip's grid up to the points is outside both shares and is the chip's own. A partition
-measured 0.44% in run 28 (estimate). The top measures 1.11% on VDD (6.99 mV at a hop driver at
-580.4, 161.2 um) and 1.09% on VSS in run 32's sign-off, on the revised grid; run 23's grid had
-read 10.58% and 51.04%.
+measures 0.42% on VDD and 0.56% on VSS in run 41h (estimate). The top measures 1.09% on VDD
+(6.85 mV at ``u_port5``, 296.4, 45.4 um) and 1.01% on VSS in run 43e's sign-off, 1.64% on the
+worse rail with the partition's share added (``make targets``); run 23's grid had read 10.58% and
+51.04%.
 
 Estimates
 =========
@@ -196,39 +198,29 @@ the partition and the block, the currents a point, and the partition's IR drop.
 Open items
 ==========
 
-Neither level signs off yet (partition run 28, top run 32 before its post-route ECO), and the chip
-should take these views for floorplanning and early timing only. The open items of these views,
-as ``signoff/pending`` held them when they were written:
+The partition is signed off (run 41h, ``signoff run --release``: SIGNOFF PASS). The top is not
+(run 43e, SIGNOFF OPEN), and the chip should take these views for floorplanning and timing with
+its open items in mind. As ``signoff/pending`` held them when the views were written:
 
 ========================  ====================================================================
-item                      figure (run 32 top, run 28 partition)
+item                      figure (run 43e top, run 41h partition)
 ========================  ====================================================================
-top setup                 -155.5 ps at SS (648 endpoints, east output registers behind
-                          ``eg_ready``)
-top hold                  -45.5 ps at FF (510 endpoints, merge 1's scan inputs)
-top outputs               setup -26.7 ps at ``eg_llid[88]`` (10 of 737)
-top electrical            378 pins over 0.32 ns slew at SS, worst 0.5005 ns; no repair after
-                          routing; ``scan_out[33]`` and ``scan_out[35]`` without a buffer
-top DRC and LVS           4,898 DRC violations in the windows checked (V5 spacing 4,794);
-                          21 shorts, among them VDD to VSS
-top clocks                port register skew 58.8 ps at SS against 47.1 ps (one register),
-                          clock slew 114.8 ps at TT against 60 ps (register bus)
-flat timing               fails in both modes and corners: setup -115.0 ps in the top's
-                          register bus, hold -84.9 ps in the top and -3.9 to -32.5 ps at the
-                          egress outputs into the merge FIFOs
-register skew             -125.8 ps at SS across levels (``u_port7``) against 47.1 ps
-partition                 hold -1.2 ps at one scan input at FF, one pin 0.3222 ns against
-                          0.32 ns, 4 routing violations and one LVS short beside bank 3
-partition utilization     53.1% routed, 50.0% at global placement where CI measures it,
+top hold                  -19.2 ps at FF (246 endpoints) and -8.5 ps at TT (32), all east
+                          output registers behind ``eg_ready``; -33.5 ps at FF in ``shift``,
+                          with the register bus's two-cycle paths into ``reg_wdata``
+top electrical            37 pins over 0.32 ns slew at SS, worst 0.4304 ns; ``scan_out[33]``
+                          without a port buffer
+top clocks                clock slew 117.0 ps at TT against 60 ps at 162 register pins (merge
+                          receive FIFOs, register bus return registers)
+top DRC                   4 M5.W.3 errors at partition edges in the windows checked
+flat timing               hold at FF: -26.2 ps in the top behind ``eg_ready``, -1.3 to -3.9 ps
+                          at the decoder inputs of six instances; setup -38.8 ps on the
+                          distributor's bus before run 43e's ECO (runs 41h and 43)
+partition utilization     52.9% routed, 50.0% at global placement where CI measures it,
                           against 53 +- 2%
 ========================  ====================================================================
 
-Shift mode meets setup everywhere (+823.4 ps at SS in flat timing) but misses hold at the same places as
-``func``, so these views are not safe for scan shift either.
-
-The later databases, run 41e (partition) and run 42 (top), have no hand-off views yet. In
-sign-off the partition passes every check but output setup (2 of 193 egress outputs 7.8 ps short
-at SS), and the top finds no LVS short and no routing violation, keeps its port register skew and
-its IR drop (1.09% and 1.04%) within their limits, and misses setup by 71.7 ps and hold by 25.4 ps
-behind ``eg_ready`` before its post-route ECO. The README and ``signoff/pending`` hold their
-figures.
+Setup is met at both levels, and so is every output budget. An ``eg_ready`` that arrives at the
+earliest allowed time (0 ps after the mean clock arrival) can reach up to 246 east output
+registers 19.2 ps too early at FF, so the chip should not drive ``eg_ready`` faster than its
+budget assumes until the hold side of design review T1 is closed.
