@@ -304,7 +304,11 @@ Floorplan chapter.
        (``flow/common/hold_chains.tcl``), ``ready_q`` misses hold by 4.7 to 17.3 ps at global route
        and its chains stop where setup would fall below hold, since its window is closed by about
        20 ps. The routed top misses hold by 12.0 ps at FF and setup by 91.9 ps at SS, at the output
-       registers' load enables behind ``eg_ready`` (232 ps of logic against about 150 ps)
+       registers' load enables behind ``eg_ready`` (232 ps of logic against about 150 ps). With
+       the RTL change, run 43e meets setup at every endpoint at SS (the worst behind
+       ``eg_ready`` +5.3 ps) and misses hold by up to 19.2 ps at FF at 246 east output registers,
+       whose path from ``eg_ready`` (63.5 ps) is shorter than the derated skew to the budgets'
+       reference register (68 ps); run 42 missed setup by 71.7 ps (runs/top-grid.rst)
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against

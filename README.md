@@ -107,8 +107,9 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   sign-off's design check rejects a bench that reaches inside the design, and the mutant check
   builds the bench against a flattened netlist. The mutant bars are met without it (top control
   mutants 19 of 20 against 14).
-* The hand-off views (`make handoff`) are still those of runs 28 and 32, and release 1.0 has not
-  been made.
+* Release 1.0 has not been made: it is the commit whose `make signoff` from a clean checkout the
+  README quotes, and that closing run (hours long) was not started. `make handoff` was run on
+  runs 41h and 43e and `make handoff-check` passes on its 27 files; the views are not committed.
 
 ## Layout of the repository
 
