@@ -213,9 +213,9 @@ top electrical            37 pins over 0.32 ns slew at SS, worst 0.4304 ns; ``sc
 top clocks                clock slew 117.0 ps at TT against 60 ps at 162 register pins (merge
                           receive FIFOs, register bus return registers)
 top DRC                   4 M5.W.3 errors at partition edges in the windows checked
-flat timing               hold at FF: -26.2 ps in the top behind ``eg_ready``, -1.3 to -3.9 ps
-                          at the decoder inputs of six instances; setup -38.8 ps on the
-                          distributor's bus before run 43e's ECO (runs 41h and 43)
+flat timing               hold at FF: -26.0 ps in the top behind ``eg_ready`` (-33.5 ps in
+                          ``shift``), -1.0 to -3.7 ps at the decoder inputs of six instances;
+                          setup and SS hold met (runs 41h and 43e)
 partition utilization     52.9% routed, 50.0% at global placement where CI measures it,
                           against 53 +- 2%
 ========================  ====================================================================

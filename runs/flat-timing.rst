@@ -253,3 +253,27 @@ decoder inputs.
 
 The port registers meet the spine registers within -19.7 to +0.2 ps at SS and -23.7 to -2.1 ps
 at FF; the partition's insertion is 235.3 ps at SS and 142.1 ps at FF.
+
+Flat timing of run 41h's partition and run 43e's routed top
+===========================================================
+
+The same on run 43e, after the threshold-voltage ECO (tables in build/flat43e/ of that run).
+``func`` and ``shift`` at SS pass for the first time.
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +31.0           +22.7           +322.2          +1.4
+u_port1   +31.0           +22.7           +323.8          -3.7
+u_port2   +31.0           +22.7           +322.2          -1.0
+u_port3   +31.0           +22.7           +325.1          -1.7
+u_port4   +31.0           +22.7           +320.9          +1.2
+u_port5   +31.0           +22.7           +323.3          -2.5
+u_port6   +31.0           +22.7           +321.8          -1.1
+u_port7   +31.0           +22.7           +324.7          -1.4
+top       +6.6            +7.4            +124.3          -26.0
+========  ==============  ==============  ==============  ==============
+
+The misses are hold at FF only: the decoder inputs of six instances by 1.0 to 3.7 ps, which the
+partition's own sign-off meets against its budget, and in the top the east output registers behind
+``eg_ready`` (-26.0 ps) and, in ``shift``, the register bus's ``reg_wdata`` (-33.5 ps).

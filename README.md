@@ -43,11 +43,11 @@ OPEN, every failure on a pending row (runs/top-grid.rst, signoff/pending).
   `shift`, with the register bus's two-cycle paths), the slew limit at 37 pins (run 42: 150),
   the clock slew limit at TT (117.0 ps at 162 pins) and the buffer at `scan_out[33]`
   (runs/top-grid.rst).
-* Flat timing on runs 41h and 43, before run 43e's ECO (runs/flat-timing.rst): inside the
-  partitions every instance keeps +31.0 ps of setup at SS and +4.5 ps of hold at FF; every port
-  group meets setup at both corners and hold at SS, and at FF the decoder inputs of six instances
-  miss hold by 1.3 to 3.9 ps (run 42: up to 14.0 ps). The top misses setup by 38.8 ps on the
-  distributor's bus, which run 43e mends, and hold by 26.2 ps at FF behind `eg_ready`.
+* Flat timing on runs 41h and 43e (runs/flat-timing.rst) passes in `func` and `shift` at SS for
+  the first time: inside the partitions every instance keeps +31.0 ps of setup at SS and +4.5 ps
+  of hold at FF, every port group meets setup at both corners, and the top meets setup by
+  +6.6 ps. At FF it misses hold only: the decoder inputs of six instances by 1.0 to 3.7 ps (run
+  42: up to 14.0 ps), and the top by 26.0 ps behind `eg_ready` (33.5 ps in `shift`).
   `make targets` on runs 41h and 43e: the partitions' port registers meet the spine registers
   within -19.7 to +0.2 ps at SS.
 
@@ -79,7 +79,7 @@ register bus's two-cycle constraint rests (seen failing on an off-phase bridge b
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run --release`, run 41h |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.04% (run 39: 0.94% and 0.98%) | `signoff run`, run 42 |
-| flat timing, both modes and corners | pass for every instance | fails: setup -38.8 ps in the top (distributor bus, mended in run 43e); hold -26.2 ps at FF in the top (T1), -1.3 to -3.9 ps at decoder inputs of six instances at FF; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41h and 43 |
+| flat timing, both modes and corners | pass for every instance | passes at SS in both modes; fails at FF on hold: -26.0 ps in the top (T1), -33.5 ps in `shift`, -1.0 to -3.7 ps at decoder inputs of six instances; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41h and 43e |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
 
