@@ -234,3 +234,7 @@ registers with the derates, and the path from ``eg_ready`` takes 63.5 ps: ``eg_b
 while stream 2's worst output register keeps only +5.3 ps of setup. The clock slew limit is still
 missed at the merges' receive FIFOs (stream 1 now) and at the register bus's return registers
 (117.0 ps at ``u_axi_regs.return_rdata[5]``): the smaller leaf clusters did not cure it.
+
+``signoff run --release`` on run 43e afterwards: SIGNOFF FAIL, 26 checks passed, levels among
+them; drc, slack, clocks and electrical failed with the figures above, each on its pending row
+(runs/data/top_signoff_run43e.txt).

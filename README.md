@@ -25,8 +25,10 @@ runs 41h and 43e.
 of the specification (Floorplan) since run 24. The partition's database is run 41h (run 41 and its
 last-violation ECOs): `signoff run --release` gives SIGNOFF PASS on it
 (runs/data/port_signoff_run41h.txt). The top's database is run 43e, from synthesis on the RTL
-with the east output registers selected by `eg_ready` (design review T1); its sign-off is SIGNOFF
-OPEN, every failure on a pending row (runs/top-grid.rst, signoff/pending).
+with the east output registers selected by `eg_ready` (design review T1). Its `--release` run is
+SIGNOFF FAIL on four checks, each on a pending row: drc, slack (hold), clocks (clock slew) and
+electrical; 26 checks pass (runs/data/top_signoff_run43e.txt, runs/top-grid.rst,
+signoff/pending).
 
 * Partition, run 41h: the ECOs now time the port budgets from the register that sign-off takes for
   them (`flow/common/eco_load.tcl`), where the stage's SDC had read the outputs 7.1 ps better, and
