@@ -144,7 +144,8 @@ without pipeline registers, and it is timed as an ordinary input against ``clk``
 takes 4,807 shift cycles, 48.07 us at 100 MHz. While ``scan_en`` is low the top holds
 ``scan_out[31:0]`` and the partitions' ``scan_in`` low, so the partitions' chains carry nothing in
 ``func``. The top's own chains (32 to 35) are not gated. The scan shift simulation of run 23's
-routed netlist passes 256 of 256 pattern bits on every chain.
+routed netlist passes 256 of 256 pattern bits on every chain, and so does that of run 41h's
+partition on its four chains; the top's on run 43e has no result yet.
 
 Power
 =====

@@ -318,7 +318,10 @@ Notes on the runs:
 * Run 41h is recorded in port-route.rst: the last-violation ECO again on a copy of run 41e, with
   the port budgets timed as sign-off times them, the lifted repeater placed at the banks' top and
   ``eg_block[1]``'s repeater half way along its wire. Its figures are sign-off's
-  (``signoff run --record``): every check passes, setup +4.2 ps and hold +4.5 ps.
+  (``signoff run --record``): every check passes, setup +4.2 ps and hold +4.5 ps. The scan shift
+  simulation of its final database (``make scan-shift-port``) passes: 4 chains of 1,109 flops,
+  256 of 256 pattern bits each. The top's (``make scan-shift-top`` on runs 43e and 41h) was
+  still simulating after 45 minutes when these records were written, and has no result.
 * Run 43 is the top from synthesis on the RTL with the east output registers selected by
   ``eg_ready`` (``mcrs_ready_select``, design review T1), run 41e's views, setup repaired at global
   route, slew aimed 30% under its limit there and leaf clusters of at most 25 um. After the tree it
