@@ -125,5 +125,9 @@ set_false_path -hold -from $reset_inputs
 set request_registers [get_cells {u_axi_regs.request_write* u_axi_regs.aw_addr* u_axi_regs.ar_addr* u_axi_regs.w_data* u_axi_regs.w_strb*}]
 set bus_registers [get_cells {u_axi_regs.reg_write* u_axi_regs.reg_addr* u_axi_regs.reg_wdata* u_axi_regs.reg_strb* u_axi_regs.reg_valid*}]
 set_multicycle_path -setup 2 -from $request_registers -to $bus_registers
-# Hold stays at the launching edge.
-set_multicycle_path -hold 1 -from $request_registers -to $bus_registers
+# Hold stays at the launching edge. Both counts are in clk cycles (-end): a
+# hold count on the launching clock (the default) moved the hold edge one
+# axi_clk period back, to -941 ps, where func saw +907.6 ps at
+# reg_wdata[8] and shift, with both clocks at 10 ns, saw the true
+# launching edge and -33.5 ps at FF (run 43e).
+set_multicycle_path -hold -end 1 -from $request_registers -to $bus_registers

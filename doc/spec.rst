@@ -708,7 +708,9 @@ decoder (outer edge)     ``dec_*`` of both channels                 138   each i
 =======================  =========================================  ====  ================  ===========
 
 Every pin is on M5, at least five M5 tracks (0.24 um) from the next, and none lies under an M5
-supply strap or within two tracks of one. The straps come in VSS and VDD pairs 0.312 um wide every
+supply strap or within two tracks of one. The clock pin is drawn at M5's minimum width, 0.024 um by
+0.384 um; drawn 0.048 um wide, twice the minimum, it broke M5.W.3 in every instance (runs 39 to
+43e). The straps come in VSS and VDD pairs 0.312 um wide every
 5.4 um, so each pair with its clearance takes 0.504 um, 9.3% of the edge, out of the pin slots. A
 pin under a strap cannot leave on M5 and jogs on M4 along the banks' edge, where the routes of
 runs 28 and 37 left shorts between egress outputs (runs/port-route.rst). The egress group faces

@@ -41,7 +41,7 @@ TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
-.PHONY: port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
+.PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-slew top-gds top-checks ci-flow pictures
 
 port-synth:
@@ -95,6 +95,13 @@ port-gds:
 	$(PORT_FLOW) do-gds
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_2_report \
 	  REPORT_STAGE=6_final
+
+# The clock pin redrawn at M5's minimum width on a final database placed
+# before flow/port/pins.tcl drew it so (flow/port/clock_pin.tcl), then its GDS;
+# port-abstract follows, since the database is newer than the views.
+port-clock-pin:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/clock_pin.tcl RUN_LOG_NAME_STEM=6_3_clock_pin
+	$(PORT_FLOW) do-gds
 
 # Timing views of the partition, one corner a session, from the SDC without
 # its driving cells. They come from the routed database; CI, which stops at

@@ -238,3 +238,46 @@ missed at the merges' receive FIFOs (stream 1 now) and at the register bus's ret
 ``signoff run --release`` on run 43e afterwards: SIGNOFF FAIL, 26 checks passed, levels among
 them; drc, slack, clocks and electrical failed with the figures above, each on its pending row
 (runs/data/top_signoff_run43e.txt).
+
+The causes of run 43e's misses
+------------------------------
+
+Read from run 43e's sign-off reports and from probes of its routed database with the project's
+SDC and the routed extraction (``flow/common/eco_load.tcl``):
+
+* Clock slew. The tree stage builds each tap's tree with BUFx12 levels whose nets reach leaf
+  buffers and registers up to 115 um away: ``clknet_2_3_0_clk_tap_column1_out`` reaches seven
+  leaf buffers 78 to 99 um from its driver, with 183 to 205 ps at their inputs at SS, and
+  ``clknet_2_2_0_clk_tap_column1_out`` reaches ``u_axi_regs.return_rdata[5]`` 103 um away
+  (124 ps at SS, 117.0 ps at TT). The edge is set by the wire, so it reads about the same at TT
+  as at SS, and a leaf buffer with a slow input edge slows its own registers' edges too (the
+  merges' receive FIFOs of stream 1). Smaller leaf clusters (run 43) could not touch it, since
+  the long nets are the levels above the leaves.
+* Slew. The 37 pins are the inputs at the far end of hop nets, each driven by a BUFx4f
+  (``hop_driver_242`` into ``_28153_``, 0.430 ns at SS): global-route parasitics had put them
+  under the limit with its 30% margin.
+* ``scan_out[33]``: the port sits on the net of its chain's last flop
+  (``u_distributor.west_time[6]``), since run 43 was placed before the scan stitch kept the
+  port buffer.
+* M5.W.3. All four markers are the partition's clock pin: an M5 rectangle 0.048 um wide and
+  0.384 um long at x 89.196 um of the partition's south edge (u_port6 mirrored, u_port0 as
+  drawn). 0.048 um is twice M5's minimum width, which the rule forbids;
+  ``flow/port/pins.tcl`` had drawn it so. The same pin is in every instance; the deck ran on
+  308 of the die's 1,539 windows and met it twice.
+* Hold in ``shift`` at ``reg_wdata``. The register bus's two-cycle requests set their hold
+  count on the launching clock, the SDC's default for ``-hold``: with ``axi_clk`` at twice the
+  period, that moved the hold edge in ``func`` to -941 ps (+907.6 ps at ``reg_wdata[8]``), where
+  the intended edge is the launching one. In ``shift`` both clocks run at 10 ns and the same
+  count lands on the launching edge, which shows the true miss: -33.5 ps at FF, with
+  ``axi_clk``'s tree reaching ``w_data`` 127 ps before ``clk`` reaches the spine register. The
+  count is now in ``clk`` cycles (``-end``), so ``func`` times the same edge.
+* T1's hold side. Every east output register behind ``eg_ready`` has its own path, and the
+  misses and setup slacks per register give the window. At FF the budgets' reference register
+  (``g_stream[1].u_east.u_storage.g_entry[0].entry[99]``, the register nearest the mean arrival)
+  is clocked at 433.5 ps early and ``eg_block[0]`` of stream 3 at 501.3 ps late; 39 ps of the
+  68 ps between them lie on the trunk that both share as far as ``clk_trunk_east``, which an
+  input's reference pin earns no common-path credit for. Per register, the hold miss at FF
+  and the setup slack at SS are -19.7 and +40.7 ps for stream 3's worst, -10.8 and +21.9 ps for
+  stream 1's; a cell's delay is 2.2 to 2.5 times as long at SS as at FF, so a delay that ends the
+  hold miss of 74 of stream 3's and 24 of stream 1's registers takes all of their setup slack
+  or more.

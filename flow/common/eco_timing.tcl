@@ -108,6 +108,53 @@ if { [env_var_equals ECO_HOLD_MEMORY_NETS 1] } {
   }
   puts "ECO: $memory_nets memory pin nets and the cells on them held through the repair"
 }
+# Clock nets with a slow edge at their far loads (clock_split.tcl)
+# ECO_CLOCK_SPLIT_SLEW: limits (ps at the slow corner) for the nets into
+# clock buffers and for the rest; ECO_CLOCK_SPLIT_REACH (um)
+if { [env_var_exists_and_non_empty ECO_CLOCK_SPLIT_SLEW] } {
+  source [file join [file dirname [info script]] clock_split.tcl]
+  lassign $::env(ECO_CLOCK_SPLIT_SLEW) tree_limit leaf_limit
+  set split [clock_split $block $tree_limit $leaf_limit $::env(ECO_CLOCK_SPLIT_REACH) $::env(CTS_BUF_LIST)]
+  puts "ECO: $split clock split buffers"
+}
+
+# Output ports that a register drives without a buffer between
+# A port on its register's own net has no buffer of its own (sign-off's
+# electrical check); scan_out[33] lost its buffer when the chain was stitched
+# again after global placement (run 43). With ECO_PORT_BUFFERS = 1 each such
+# port gets ECO_PORT_BUFFER_CELL beside its pin.
+if { [env_var_equals ECO_PORT_BUFFERS 1] } {
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || [string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ base
+    set port_net [odb::dbNet_create $block "${base}port_buffer_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER_CELL)] "${base}port_buffer"]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    incr port_buffers
+    puts "ECO: port buffer for [$bterm getName], driven by [$driver getName]"
+  }
+  puts "ECO: $port_buffers port buffers"
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 # The new detailed route moves slack by up to 20 ps either way (run 25), so
 # the repair here aims ECO_SETUP_MARGIN and ECO_HOLD_MARGIN above zero.

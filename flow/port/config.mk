@@ -21,6 +21,8 @@ export DIE_AREA = 0 0 178.416 86.400
 export CORE_AREA = 0.432 0.540 177.984 85.860
 export MACRO_PLACEMENT_TCL = $(PORT_SCRIPTS)/macros.tcl
 export IO_CONSTRAINTS = $(PORT_SCRIPTS)/pins.tcl
+# M5's minimum width; an even multiple of it breaks M5.W.3
+export CLOCK_PIN_WIDTH = 0.024
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # The x halo is half the 5.326 um channel between neighbouring banks, so
 # those channels get no rows. They carry each bank's pins up to the open core

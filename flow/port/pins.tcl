@@ -56,7 +56,9 @@ foreach {pattern low high} $spine_groups {
     -region bottom:[expr { $die_left + $low }]-[expr { $die_left + $high }]
 }
 
-# Clock at the middle of the south edge, on a vertical M5 track
+# Clock at the middle of the south edge, on a vertical M5 track, at the
+# layer's minimum width (CLOCK_PIN_WIDTH): at twice it, M5.W.3 failed at
+# every partition's clock pin in the top (runs 39 to 43e).
 set clock_x [expr { round(($middle - 0.012) / 0.048) * 0.048 + 0.012 }]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] \
-  -pin_size {0.048 0.384} -force_to_die_boundary
+  -pin_size [list $::env(CLOCK_PIN_WIDTH) 0.384] -force_to_die_boundary

@@ -149,7 +149,13 @@ export GRT_SLEW_MARGIN = 30
 # feeds the output registers' load enables, so the hold repair leaves it
 # (design review T1; -84.4 ps at SS in run 39). It gets a chain of its own
 # (flow/common/hold_chains.tcl) at global route and in the ECO.
-export HOLD_CHAIN_PINS = g_stream*.u_east.ready_q*/D
+# The register bus's two-cycle requests keep their hold check at the
+# launching edge (constraints/mcrs_top.sdc); with it counted in clk cycles,
+# the spine registers' D pins miss hold by up to 41.1 ps at FF, and the ECO's
+# hold repair put no buffer on them (run 45's first attempt), so they get
+# chains too, with over 1.5 ns of setup to spare.
+export HOLD_CHAIN_PINS = g_stream*.u_east.ready_q*/D u_axi_regs.reg_write*/D u_axi_regs.reg_addr*/D \
+  u_axi_regs.reg_wdata*/D u_axi_regs.reg_strb*/D u_axi_regs.reg_valid*/D
 export HOLD_CHAIN_CELL = BUFx2_ASAP7_75t_R
 export HOLD_CHAIN_STEP = 15
 export HOLD_CHAIN_SETUP_FLOOR = 10
@@ -166,6 +172,15 @@ export ECO_REROUTE = changed
 # The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
 # within 5 ps of setup at SS.
 export ECO_SLEW_SETUP_MARGIN = 5
+# Hold: up to six cells back along each failing path, where setup at SS keeps
+# 10 ps (T1's east output registers, run 43e); and the paths into the
+# partitions' decoder inputs one or two flavours slower where setup keeps
+# 40 ps, for the flat design's hold (flat timing of runs 41h and 43e: -1.0 to
+# -3.7 ps at FF, with +172 ps of setup at SS).
+export ECO_SLEW_HOLD_DEPTH = 6
+export ECO_SLEW_HOLD_FLOOR = 10
+export ECO_SLEW_SLOWER_PINS = u_port*/dec_*
+export ECO_SLEW_SLOWER_FLOOR = 40
 # The ECOs read the project's SDC again (flow/common/eco_load.tcl), and the
 # flow's own exceptions with it.
 export ECO_SDC_EXTRA = $(TOP_SCRIPTS)/flow_exceptions.tcl
@@ -177,3 +192,15 @@ export ECO_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 30
 export ECO_RIPUP_ROUNDS = 2
 export ECO_RIPUP_REACH = 1.0
+# Clock nets split at their far loads in the ECO (flow/common/clock_split.tcl):
+# the tap trees' BUFx12 levels reach leaves and registers up to 115 um away,
+# and their edges reached 205 ps at SS at leaf inputs and 117.0 ps at TT at
+# register pins against 60 ps (run 43e). Wire-limited edges read about the
+# same at TT as at SS. Loads over 80 ps at SS on nets into leaf buffers,
+# then register pins over 60 ps, are split off in groups of at most 30 um.
+export ECO_CLOCK_SPLIT_SLEW = 80 60
+export ECO_CLOCK_SPLIT_REACH = 30
+# Output ports driven by a register with no buffer between get one in the
+# ECO (scan_out[33] in run 43).
+export ECO_PORT_BUFFERS = 1
+export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
