@@ -165,6 +165,8 @@ top-route: top-grt
 # Slew, capacitance, setup and hold repair on the routed top with extracted
 # parasitics, and a detailed route of the nets on the changed cells only
 # (ECO_REROUTE in the top's configuration); then the threshold-voltage ECO.
+# ECO_INPUT_ODB=5_route.odb repairs a database that an ECO has already
+# written, in place of the fill-cell stage's.
 top-eco:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco

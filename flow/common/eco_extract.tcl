@@ -6,7 +6,10 @@
 # (run 30), against 343 on the same database read without extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# ECO_INPUT_ODB: the routed database to repair (default the fill-cell
+# stage's; a second ECO takes the first one's 5_route.odb)
+set eco_input [expr { [env_var_exists_and_non_empty ECO_INPUT_ODB] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
+load_design $eco_input 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef

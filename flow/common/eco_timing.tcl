@@ -3,7 +3,7 @@
 # Extracted parasitics
 # flow/common/eco_extract.tcl writes them in a session of its own, since
 # extraction here would reorder the wires that this stage keeps.
-set eco_odb 5_3_fillcell.odb
+set eco_odb [expr { [env_var_exists_and_non_empty ECO_INPUT_ODB] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
@@ -162,7 +162,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 if { [env_var_exists_and_non_empty HOLD_CHAIN_PINS] } {
   source [file join [file dirname [info script]] hold_chains.tcl]
-  puts "ECO: [hold_chains eco $::env(ECO_HOLD_MARGIN)] hold chain buffers"
+  # ECO_HOLD_CHAIN_FAILING = 1: every endpoint still under the margin too
+  puts "ECO: [hold_chains eco $::env(ECO_HOLD_MARGIN) [env_var_equals ECO_HOLD_CHAIN_FAILING 1]] hold chain buffers"
 }
 release_held $held
 

@@ -22,13 +22,36 @@ proc worst_path_slack { pin delay } {
   return $worst
 }
 
-proc hold_chains { prefix margin } {
+proc hold_chains { prefix margin { failing 0 } } {
   set block [ord::get_db_block]
   set floor $::env(HOLD_CHAIN_SETUP_FLOOR)
   set stages $::env(HOLD_CHAIN_STAGES)
   set pins [get_pins $::env(HOLD_CHAIN_PINS)]
   if { [llength $pins] == 0 } {
     utl::error FLW 989 "HOLD_CHAIN_PINS ($::env(HOLD_CHAIN_PINS)) matches no pin."
+  }
+  # With failing = 1 every other endpoint under the margin gets a
+  # chain too, on the same terms. The resizer's hold repair inserted no buffer
+  # against 457 failing endpoints in run 45's ECO (RSZ-0064), and the clock
+  # nets split there left scan paths between split and unsplit registers
+  # 20.7 ps short of hold, each with over 750 ps of setup.
+  if { $failing } {
+    set named [dict create]
+    foreach pin $pins {
+      dict set named [get_full_name $pin] 1
+    }
+    set failing 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set end [get_property $path endpoint]
+      if { [get_property $end is_port] || [dict exists $named [get_full_name $end]] } {
+        continue
+      }
+      dict set named [get_full_name $end] 1
+      lappend pins $end
+      incr failing
+    }
+    utl::info FLW 993 "$failing more endpoints under the $margin ps hold margin get chains."
   }
   set inserted 0
   foreach pin $pins {

@@ -204,3 +204,7 @@ export ECO_CLOCK_SPLIT_REACH = 30
 # ECO (scan_out[33] in run 43).
 export ECO_PORT_BUFFERS = 1
 export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+# Every endpoint that the ECO's hold repair leaves under its margin gets a
+# chain where setup allows (flow/common/hold_chains.tcl): in run 45 the repair
+# inserted none, and the split clock nets left scan paths 20.7 ps short.
+export ECO_HOLD_CHAIN_FAILING = 1
