@@ -42,7 +42,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLO
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-slew top-gds top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-slew top-gds top-relink top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -184,6 +184,12 @@ top-eco-slew:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_5_report_top \
 	  REPORT_STAGE=5_route
+
+# The top's final database read again from its DEF with the partition's
+# current LEF, after a partition view changed inside the old one
+# (flow/top/relink_port.tcl; run 41i's clock pin under run 45's top).
+top-relink:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/relink_port.tcl RUN_LOG_NAME_STEM=6_3_relink
 
 # The top's layout holds the partition's, so its GDS waits for the routed
 # partition.

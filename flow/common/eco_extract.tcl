@@ -8,7 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_INPUT_ODB: the routed database to repair (default the fill-cell
 # stage's; a second ECO takes the first one's 5_route.odb)
-set eco_input [expr { [env_var_exists_and_non_empty ECO_INPUT_ODB] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
+set eco_input [expr { [info exists ::env(ECO_INPUT_ODB)] && $::env(ECO_INPUT_ODB) ne "" ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
 load_design $eco_input 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -3,7 +3,7 @@
 # Extracted parasitics
 # flow/common/eco_extract.tcl writes them in a session of its own, since
 # extraction here would reorder the wires that this stage keeps.
-set eco_odb [expr { [env_var_exists_and_non_empty ECO_INPUT_ODB] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
+set eco_odb [expr { [info exists ::env(ECO_INPUT_ODB)] && $::env(ECO_INPUT_ODB) ne "" ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb" }]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 source [file join [file dirname [info script]] eco_load.tcl]
 set block [ord::get_db_block]
