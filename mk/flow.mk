@@ -42,7 +42,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLO
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-slew top-gds top-relink top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-slew top-gds top-relink top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -165,11 +165,23 @@ top-route: top-grt
 # Slew, capacitance, setup and hold repair on the routed top with extracted
 # parasitics, and a detailed route of the nets on the changed cells only
 # (ECO_REROUTE in the top's configuration); then the threshold-voltage ECO.
-# ECO_INPUT_ODB=5_route.odb repairs a database that an ECO has already
-# written, in place of the fill-cell stage's.
 top-eco:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
+	  REPORT_STAGE=5_route
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_5_report_top \
+	  REPORT_STAGE=5_route
+
+# A second ECO on the routed top that an ECO has written, for hold only: the
+# same stages as top-eco from its 5_route.odb, with setup left to the
+# threshold-voltage ECO (run 46).
+top-eco-hold:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_INPUT_ODB=5_route.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT_ODB=5_route.odb ECO_SETUP_REPAIR=0
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
 	  REPORT_STAGE=5_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew

@@ -141,6 +141,12 @@ run   level   source                       stage      setup WNS  TNS    hold    
               ECO
 44    top     run 43's tree, SDC read      global     -5.0       -6     -26.7   0         --      49,859  9,405.6
               again at global route        route
+41i   port    run 41h, clock pin at M5's   routed     +4.2       0      +4.5    0         0       32,814  4,415.2
+              minimum width
+43f   top     run 43e, threshold-voltage   routed     -2.2       -18    -33.5   0         --      49,785  9,401.4
+              ECO along hold paths
+45    top     run 43, post-route ECO and   routed     +1.8       0      -20.7   0         0       50,319  9,448.4
+              threshold-voltage ECO
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -332,6 +338,19 @@ Notes on the runs:
   repair, so that the port budgets count from the register that sign-off would take: 2 hold
   buffers, and -5.0 ps of setup and -26.7 ps of hold at FF after the repair (574 endpoints). It
   was not routed.
+* Run 41i is ``make port-clock-pin port-abstract`` on a copy of run 41h: the clock pin redrawn at
+  M5's minimum width (0.024 um, from 0.048 um), which M5.W.3 had flagged at every instance in
+  the top; its GDS and views differ from run 41h's only there. ``signoff run --release``:
+  SIGNOFF PASS, 29 checks (runs/data/port_signoff_run41i.txt).
+* Run 43f is ``make top-eco-slew`` on a copy of run 43e with hold swaps along whole paths (six
+  cells deep, 10 ps setup floor) and slower cells into the partitions' decoder inputs; timed by
+  ``signoff run --only slack,clocks,electrical`` with the register bus's hold counted in
+  ``clk`` cycles. Behind ``eg_ready`` the worst hold miss fell from 19.7 to 13.2 ps (stream 3),
+  setup fell to -2.2 ps at 17 endpoints, and the register bus's -33.5 ps now showed in ``func``
+  too; in flat timing the decoder inputs missed by at most 1.8 ps (run 43e: 3.7 ps). It was
+  not routed further; run 45 took its settings.
+* Run 45 is ``make top-eco`` on a copy of run 43 (top-grid.rst), then ``make top-gds`` with run
+  41i's partition and ``make top-relink``; its figures are from ``signoff run --record``.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

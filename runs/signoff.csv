@@ -17,17 +17,17 @@ mcrs_port,wire_length_um,265691
 mcrs_top,bench_channel_rate,0.3125
 mcrs_top,bench_latency_cycles,13
 mcrs_top,bench_lost_blocks,0
-mcrs_top,cell_area_um2,9401.43
+mcrs_top,cell_area_um2,9448.41
 mcrs_top,core_area_um2,150429
 mcrs_top,die_area_um2,151457
 mcrs_top,excepted_endpoints,728
 mcrs_top,exceptions,5
-mcrs_top,hold_slack_ns,-0.033546
+mcrs_top,hold_slack_ns,-0.020686
 mcrs_top,max_delays_ns,0.94118
 mcrs_top,multicycles,3
 mcrs_top,period_ns,0.94118
-mcrs_top,power_mw,514.658
-mcrs_top,setup_slack_ns,0.005285
+mcrs_top,power_mw,514.893
+mcrs_top,setup_slack_ns,0.001765
 mcrs_top,synth_cells,34079
 mcrs_top,timed_endpoints,64458
-mcrs_top,wire_length_um,918540
+mcrs_top,wire_length_um,923024

@@ -158,7 +158,13 @@ if { [env_var_equals ECO_PORT_BUFFERS 1] } {
 repair_design -slew_margin 10 -cap_margin 10
 # The new detailed route moves slack by up to 20 ps either way (run 25), so
 # the repair here aims ECO_SETUP_MARGIN and ECO_HOLD_MARGIN above zero.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# ECO_SETUP_REPAIR = 0 leaves setup alone (make top-eco-hold): behind eg_ready
+# a faster path is a shorter one for hold, and the clone that took stream 2's
+# worst setup from -1.4 to +0.2 ps by this stage's estimate, where sign-off
+# read +1.8 ps, took its east output registers' hold from met to -17.5 ps.
+if { ![env_var_equals ECO_SETUP_REPAIR 0] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 if { [env_var_exists_and_non_empty HOLD_CHAIN_PINS] } {
   source [file join [file dirname [info script]] hold_chains.tcl]

@@ -187,7 +187,12 @@ export ECO_SDC_EXTRA = $(TOP_SCRIPTS)/flow_exceptions.tcl
 # Margins of 5 ps, as for the partition: at 15 ps the repair put in 2,556
 # hold buffers against 7 endpoints that missed (-12.0 ps at FF), and 5,744
 # nets would have been routed again (run 42).
-export ECO_SETUP_MARGIN = 5
+# Setup is repaired to zero only: every path that the repair speeds up behind
+# eg_ready takes the same time from its hold (design review T1). At 5 ps, a
+# second ECO on run 45 took stream 2's worst setup from -1.4 to +4.2 ps by
+# its estimate, where sign-off read +1.8 ps, and its east output registers'
+# hold from met to -17.5 ps; make top-eco-hold leaves setup out.
+export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 30
 export ECO_RIPUP_ROUNDS = 2
