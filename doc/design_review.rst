@@ -308,7 +308,17 @@ Floorplan chapter.
        the RTL change, run 43e meets setup at every endpoint at SS (the worst behind
        ``eg_ready`` +5.3 ps) and misses hold by up to 19.2 ps at FF at 246 east output registers,
        whose path from ``eg_ready`` (63.5 ps) is shorter than the derated skew to the budgets'
-       reference register (68 ps); run 42 missed setup by 71.7 ps (runs/top-grid.rst)
+       reference register (68 ps); run 42 missed setup by 71.7 ps (runs/top-grid.rst). Per
+       register the window is closed: 39 of those 68 ps lie on the trunk that the reference
+       register shares with the output registers, for which an input's reference pin earns no
+       common-path credit, and a cell's delay costs 2.2 to 2.5 times as much setup at SS as it
+       gives hold at FF, so the delay that would end stream 3's worst miss (-19.7 ps with
+       +40.7 ps of setup) takes all its setup. The third attempt, threshold-voltage swaps along
+       whole hold paths with setup restored after them (runs 43f and 45, after hold chains and
+       buffers at global route in runs 42 and 43), brought the worst east output register to
+       -7.7 ps and ``ready_q`` of stream 3 to -12.5 ps by the ECO's timing, with setup at
+       +1.8 ps in sign-off of run 45; a setup repair in a second ECO that sped stream 2's
+       ``eg_ready`` paths by 5.6 ps took its registers' hold from met to -17.5 ps
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against

@@ -34,82 +34,82 @@ database the current views come from.
    * - ``mcrs_port/mcrs_port.gds``
      - ``mcrs_port``
      - ``make port-gds`` (the flow's GDS merge)
-     - 41h
+     - 41i
      - DRC and LVS of the partition alone
    * - ``mcrs_port/mcrs_port.lef``
      - ``mcrs_port``
      - ``make port-abstract`` (``flow/port/abstract.tcl``)
-     - 41h
+     - 41i
      - placement of the partition, pins on M5, M1 to M5 obstructed
    * - ``mcrs_port/mcrs_port_SS.lib``, ``mcrs_port/mcrs_port_TT.lib``,
        ``mcrs_port/mcrs_port_FF.lib``
      - ``mcrs_port``
      - ``make port-abstract``, one corner a session, from the SDC without its driving cells
-     - 41h
+     - 41i
      - timing of the top with the partition as a cell
    * - ``mcrs_port/mcrs_port_SS.insertion``, ``mcrs_port/mcrs_port_TT.insertion``,
        ``mcrs_port/mcrs_port_FF.insertion``
      - ``mcrs_port``
      - ``make port-abstract``, with the Liberty view of each corner
-     - 41h
+     - 41i
      - the chip's clock tree: the partition's mean clock arrival at its port registers, to which
        the ``clk`` pin is brought early
    * - ``mcrs_port/mcrs_port.v``
      - ``mcrs_port``
      - ``make port-gds`` (the flow's final report), without taps and fill
-     - 41h
+     - 41i
      - LVS, gate-level simulation, flat timing
    * - ``mcrs_port/mcrs_port_SS.spef``, ``mcrs_port/mcrs_port_TT.spef``,
        ``mcrs_port/mcrs_port_FF.spef``
      - ``mcrs_port``
      - ``make handoff`` (``flow/handoff/views.tcl``, OpenRCX)
-     - 41h
+     - 41i
      - flat timing, read once for each instance (``read_spef -path u_portN``)
    * - ``mcrs_port/mcrs_port_func.sdc``, ``mcrs_port/mcrs_port_shift.sdc``
      - ``mcrs_port``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 41h
+     - 41i
      - timing of the partition alone, with its rebudgeted ports
    * - ``mcrs_top/mcrs_top.gds``
      - ``mcrs_top``, 8 x ``mcrs_port``
      - ``make top-gds``, partition layout merged
-     - 43e, 41h
+     - 45, 41i
      - the block's layout for the chip
    * - ``mcrs_top/mcrs_top.lef``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 43e
+     - 45
      - placement of the block in the chip, M1 to M7 obstructed
    * - ``mcrs_top/mcrs_top.v``
      - ``mcrs_top``, 8 x ``mcrs_port``
      - ``make top-gds`` (the flow's final report), without taps and fill
-     - 43e
+     - 45
      - timing and LVS with the partition as a cell
    * - ``mcrs_top/mcrs_top_flat.v``
      - ``mcrs_top``, 8 x ``mcrs_port``, module ``mcrs_port``
      - ``make handoff``, the partition's netlist ahead of the top's
-     - 43e, 41h
+     - 45, 41i
      - gate-level simulation and flat timing from one file
    * - ``mcrs_top/mcrs_top_SS.spef``, ``mcrs_top/mcrs_top_TT.spef``,
        ``mcrs_top/mcrs_top_FF.spef``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``, OpenRCX)
-     - 43e
+     - 45
      - flat timing, read before the partitions' SPEF
    * - ``mcrs_top/mcrs_top_func.sdc``, ``mcrs_top/mcrs_top_shift.sdc``
      - ``mcrs_top``
      - ``make handoff`` (``flow/handoff/views.tcl``)
-     - 43e
+     - 45
      - timing of the block in the chip, port budgets of the block's pins
    * - ``runs/rebudget.rst``, ``runs/rebudget-tables.rst``
      - --
      - copied from the repository
-     - 12, 22
-     - the partition's port budgets and how they were set
+     - 12, 22, 41i and 45
+     - the partition's port budgets, how they were set, and their closing flat slack
    * - ``runs/flat-timing.rst``
      - --
      - copied from the repository
-     - 12, 22, 23, 41h and 43
+     - 12, 22, 23, 41h, 41i, 43, 43e and 45
      - flat timing across both levels
    * - ``views.json``
      - --

@@ -8,8 +8,8 @@ the spine, the channels between partitions and two strips at the west and east e
 you need to place it, feed it, clock it and time it is here. The views themselves and what each
 is for are listed in the Hand-off views document.
 
-Figures that will move with the closing runs are marked with the run that gave them (run 41h for
-the partition, run 43e for the top, both in the runs table, and older runs where a figure was not
+Figures that will move with the closing runs are marked with the run that gave them (run 41i for
+the partition, run 45 for the top, both in the runs table, and older runs where a figure was not
 measured again). Figures that rest on the typical-only
 views of the SRAM and the register file are marked as estimates.
 
@@ -24,7 +24,7 @@ partition            178.416 x 86.4 um   181.44 x 86.4 um
 ===================  ==================  ==================================================
 
 The outline is the one that 53% utilization of the partition gives (specification, section
-Floorplan), and the views of runs 41h and 43e have it. Against the earlier views of runs 12 and 23
+Floorplan), and the views of runs 41i and 45 have it. Against the earlier views of runs 12 and 23
 the die is 12.096 um narrower (3.024 um for each partition in a row), and the LEF, the GDS and the
 positions of the north, south and east pins changed, while the height stayed.
 
@@ -93,17 +93,17 @@ about 60 ps more, and a tree balanced to that clocks the partition's port regist
 =============================================  ===============  ==================================
 figure                                         value            source
 =============================================  ===============  ==================================
-``clk`` mean arrival at port registers, SS     656.8 ps         ``signoff run``, run 43e
-``clk`` port register skew, SS / FF            21.5 / 10.3 ps   ``signoff run``, run 43e
-``axi_clk`` mean arrival at port registers, SS 640.5 ps         ``signoff run``, run 43e
-partition pins, SS                             451 to 466 ps    flat timing, runs 41h and 43
-partition pins, FF                             335 to 346 ps    flat timing, runs 41h and 43
-partition insertion delay, SS / FF             235.3 / 142.1 ps flat timing, runs 41h and 43
-partition port-register insertion, SS / FF     234.2 / 142.5 ps ``mcrs_port_SS.insertion``, run 41h
+``clk`` mean arrival at port registers, SS     659.4 ps         ``signoff run``, run 45
+``clk`` port register skew, SS / FF            26.6 / 20.0 ps   ``signoff run``, run 45
+``axi_clk`` mean arrival at port registers, SS 640.6 ps         ``signoff run``, run 45
+partition pins, SS                             452 to 468 ps    flat timing, runs 41i and 45
+partition pins, FF                             336 to 348 ps    flat timing, runs 41i and 45
+partition insertion delay, SS / FF             235.3 / 142.1 ps flat timing, runs 41i and 45
+partition port-register insertion, SS / FF     234.2 / 142.5 ps ``mcrs_port_SS.insertion``, run 41i
 =============================================  ===============  ==================================
 
-The partitions' port registers meet the spine registers within -19.7 to +0.2 ps at SS and -23.7
-to -2.1 ps at FF (``make targets``, runs 41h and 43).
+The partitions' port registers meet the spine registers within -19.8 to -0.1 ps at SS and -23.1
+to -2.3 ps at FF (``make targets``, runs 41i and 45).
 
 In ``shift`` both clock pins run at 100 MHz (10 ns).
 
@@ -145,7 +145,7 @@ takes 4,807 shift cycles, 48.07 us at 100 MHz. While ``scan_en`` is low the top 
 ``scan_out[31:0]`` and the partitions' ``scan_in`` low, so the partitions' chains carry nothing in
 ``func``. The top's own chains (32 to 35) are not gated. The scan shift simulation of run 23's
 routed netlist passes 256 of 256 pattern bits on every chain, and so does that of run 41h's
-partition on its four chains; the top's on run 43e has no result yet.
+partition on its four chains, and run 41i's, with the redrawn clock pin, again; SCAN45_RESULT
 
 Power
 =====
@@ -167,10 +167,10 @@ VSS    6.432 + 6 i, for i = 0 to 132          20.79 + 24.57 j, j = 0 to 6  931
 ================================================  ===========  =====================================
 figure                                            value        source
 ================================================  ===========  =====================================
-one partition, SS, ``func``, workload activity    61.6 mW      ``signoff run``, run 41h (estimate)
+one partition, SS, ``func``, workload activity    61.6 mW      ``signoff run``, run 41i (estimate)
 top's own logic                                   23.5 mW      ``signoff run``, run 32
 block                                             516.3 mW     8 x 61.6 + 23.5 (estimate)
-block, as the top's sign-off takes it             514.7 mW     ``signoff run``, run 43e (estimate)
+block, as the top's sign-off takes it             514.9 mW     ``signoff run``, run 45 (estimate)
 block current at 0.63 V                           819.5 mA     516.3 / 0.63 (estimate)
 mean current a point                              0.88 mA      819.5 / 931 (estimate)
 ================================================  ===========  =====================================
@@ -183,8 +183,8 @@ current spread evenly along the straps (specification, Top power grid).
 The static drop limit of 2.5% a rail (15.75 mV) is shared between the levels, 1.0% (6.3 mV) inside
 a partition and 1.5% (9.45 mV) in the top's grid from the points to the partitions' M5 pins. The
 drop in the chip's grid up to the points is outside both shares and is the chip's own. A partition
-measures 0.42% on VDD and 0.56% on VSS in run 41h (estimate). The top measures 1.09% on VDD
-(6.85 mV at ``u_port5``, 296.4, 45.4 um) and 1.01% on VSS in run 43e's sign-off, 1.64% on the
+measures 0.42% on VDD and 0.56% on VSS in run 41i (estimate). The top measures 1.09% on VDD
+(6.85 mV at ``u_port5``, 296.4, 45.4 um) and 1.01% on VSS in run 45's sign-off, 1.64% on the
 worse rail with the partition's share added (``make targets``); run 23's grid had read 10.58% and
 51.04%.
 
@@ -199,29 +199,28 @@ the partition and the block, the currents a point, and the partition's IR drop.
 Open items
 ==========
 
-The partition is signed off (run 41h, ``signoff run --release``: SIGNOFF PASS). The top is not
-(run 43e, SIGNOFF OPEN), and the chip should take these views for floorplanning and timing with
-its open items in mind. As ``signoff/pending`` held them when the views were written:
+The partition is signed off (run 41i, ``signoff run --release``: SIGNOFF PASS). The top is not
+(run 45, SIGNOFF FAIL with its misses on pending rows, and macros passing after the relink), and
+the chip should take these views for floorplanning and timing with its open items in mind. As
+``signoff/pending`` held them when the views were written:
 
 ========================  ====================================================================
-item                      figure (run 43e top, run 41h partition)
+item                      figure (run 45 top, run 41i partition)
 ========================  ====================================================================
-top hold                  -19.2 ps at FF (246 endpoints) and -8.5 ps at TT (32), all east
-                          output registers behind ``eg_ready``; -33.5 ps at FF in ``shift``,
-                          with the register bus's two-cycle paths into ``reg_wdata``
-top electrical            37 pins over 0.32 ns slew at SS, worst 0.4304 ns; ``scan_out[33]``
-                          without a port buffer
-top clocks                clock slew 117.0 ps at TT against 60 ps at 162 register pins (merge
-                          receive FIFOs, register bus return registers)
-top DRC                   4 M5.W.3 errors at partition edges in the windows checked
-flat timing               hold at FF: -26.0 ps in the top behind ``eg_ready`` (-33.5 ps in
-                          ``shift``), -1.0 to -3.7 ps at the decoder inputs of six instances;
-                          setup and SS hold met (runs 41h and 43e)
+top hold                  -20.7 ps at FF (78 endpoints), -14.6 ps at TT (6) and -6.2 ps at SS
+                          (1): scan paths between registers whose clock nets the ECO split,
+                          and east output registers behind ``eg_ready`` (about -8 ps)
+top electrical            1 pin over 0.32 ns slew at SS (0.393 ns)
+top clocks                clock slew 84.7 ps at TT against 60 ps at 21 register pins (one
+                          receive FIFO entry of stream 1)
+flat timing               hold: -20.7 ps at FF and -6.2 ps at SS in the top, -2.6 and -1.4 ps
+                          at the decoder inputs of ``u_port1`` and ``u_port5``, -6.8 ps from
+                          ``u_port1``'s egress outputs; setup met (runs 41i and 45)
 partition utilization     52.9% routed, 50.0% at global placement where CI measures it,
                           against 53 +- 2%
 ========================  ====================================================================
 
 Setup is met at both levels, and so is every output budget. An ``eg_ready`` that arrives at the
-earliest allowed time (0 ps after the mean clock arrival) can reach up to 246 east output
-registers 19.2 ps too early at FF, so the chip should not drive ``eg_ready`` faster than its
-budget assumes until the hold side of design review T1 is closed.
+earliest allowed time (0 ps after the mean clock arrival) can reach some east output registers
+about 8 ps too early at FF, so the chip should not drive ``eg_ready`` faster than its budget
+assumes until the hold side of design review T1 is closed.

@@ -135,14 +135,19 @@ port-budgets:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check/budgets.tcl RUN_LOG_NAME_STEM=7_budgets
 
 # Rebudget record tables from the partition's side of each group and the
-# first extracted flat timing, both kept under runs/data
+# first extracted flat timing, and the closing flat run's slack beside them,
+# all kept under runs/data
 REBUDGET = python3 $(FLOW_ROOT)/flow/check/rebudget.py
 .PHONY: rebudget rebudget-bad
 rebudget:
 	$(REBUDGET) --budgets runs/data/port_budgets_run12.txt --flat runs/data/flat_func_SS_run22.csv \
+	  --closing runs/data/flat_timing_run45.csv --closing-label "runs 41i and 45" \
 	  --out runs/rebudget-tables.rst
 
 rebudget-bad:
 	mkdir -p $(SIMS_BUILD)
 	$(call expect_failure,$(REBUDGET) --budgets tests/cases/rebudget/budgets_missing_reset.txt \
 	  --flat runs/data/flat_func_SS_run22.csv --out $(SIMS_BUILD)/rebudget_bad.rst,$(SIMS_BUILD)/rebudget_bad.log,unparsed line)
+	$(call expect_failure,$(REBUDGET) --budgets runs/data/port_budgets_run12.txt \
+	  --flat runs/data/flat_func_SS_run22.csv --closing tests/cases/rebudget/closing_missing_port7.csv \
+	  --out $(SIMS_BUILD)/rebudget_closing_bad.rst,$(SIMS_BUILD)/rebudget_closing_bad.log,no flat hold figure for u_port7)

@@ -277,3 +277,36 @@ top       +6.6            +7.4            +124.3          -26.0
 The misses are hold at FF only: the decoder inputs of six instances by 1.0 to 3.7 ps, which the
 partition's own sign-off meets against its budget, and in the top the east output registers behind
 ``eg_ready`` (-26.0 ps) and, in ``shift``, the register bus's ``reg_wdata`` (-33.5 ps).
+
+Flat timing of run 41i's partition and run 45's routed top
+==========================================================
+
+``make flat-timing`` on run 41i's signed-off partition (run 41h with its clock pin redrawn) and
+run 45's routed top after its post-route ECO, both extracted (tables in build/flat45/ of that run;
+the table is kept as runs/data/flat_timing_run45.csv). Mode ``func``:
+
+========  ==============  ==============  ==============  ==============
+instance  setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+========  ==============  ==============  ==============  ==============
+u_port0   +31.0           +22.7           +319.2          +3.0
+u_port1   +31.0           +18.9           +321.8          -6.8
+u_port2   +31.0           +22.7           +319.3          +1.2
+u_port3   +31.0           +22.7           +321.0          +1.0
+u_port4   +31.0           +22.7           +319.4          +1.8
+u_port5   +31.0           +22.7           +321.3          -1.4
+u_port6   +31.0           +22.7           +319.0          +1.0
+u_port7   +31.0           +22.7           +321.0          +1.2
+top       +2.8            -6.2            +115.4          -20.7
+========  ==============  ==============  ==============  ==============
+
+Setup passes everywhere in both modes. The slower cells in the top's decoder-input paths took the
+decoder inputs' worst hold from -3.7 to -2.6 ps (``u_port1``) and -1.4 ps (``u_port5``); the
+other six instances now meet it. ``u_port1`` misses by 6.8 ps from its egress outputs into a
+receive FIFO entry of stream 1 whose clock net the ECO split, and the top misses by 20.7 ps at
+FF and 6.2 ps at SS, at the same scan paths between split and unsplit clock nets as in its own
+sign-off, and behind ``eg_ready`` (T1). ``shift`` reads the same hold figures. Into the register
+bus's spine registers, -33.5 ps in ``shift`` before, the worst D pin now misses by about 9 ps
+(``reg_wdata[1]``, by the ECO's own timing), since the ECO route moved two of the 67 chained
+pins' wires. ``make targets`` on the same databases
+passes: the port registers meet the spine registers within -19.8 to -0.1 ps at SS and -23.1 to
+-2.3 ps at FF.

@@ -50,3 +50,15 @@ What was not done
   the 25 ps reserve went to the difference between the extractions. The partition's sign-off run
   on the routed database of run 12 with the new set gave SIGNOFF PASS (setup +18.6 ps at SS, hold
   +2.8 ps at FF, recorded in runs/signoff.csv).
+
+The budgets in the closing flat run
+===================================
+
+runs/rebudget-tables.rst also holds each group's worst flat slack per instance from the last flat
+timing, of run 41i's partition and run 45's routed top (``make flat-timing``, table in
+runs/data/flat_timing_run45.csv), in mode ``func``: setup at SS and hold at FF, beside the
+rebudget's figures. Every group meets setup in every instance, by at least 164.3 ps. Hold misses
+in two groups at FF: ``decoder_in`` in ``u_port1`` (-2.6 ps) and ``u_port5`` (-1.4 ps), where the
+partition's registers are clocked later than its abstract says and the top's decoder-input cells
+are already of the slowest flavour, and ``egress_out`` in ``u_port1`` (-6.8 ps), into a receive
+FIFO entry of stream 1 whose clock net the ECO split (runs/top-grid.rst).

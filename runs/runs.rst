@@ -351,6 +351,8 @@ Notes on the runs:
   not routed further; run 45 took its settings.
 * Run 45 is ``make top-eco`` on a copy of run 43 (top-grid.rst), then ``make top-gds`` with run
   41i's partition and ``make top-relink``; its figures are from ``signoff run --record``.
+* Run 46, ``make top-eco-hold`` on a copy of run 45, was stopped in its route (top-grid.rst) and
+  wrote no database.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -281,3 +281,65 @@ SDC and the routed extraction (``flow/common/eco_load.tcl``):
   stream 1's; a cell's delay is 2.2 to 2.5 times as long at SS as at FF, so a delay that ends the
   hold miss of 74 of stream 3's and 24 of stream 1's registers takes all of their setup slack
   or more.
+
+Run 45: the post-route ECO on run 43
+------------------------------------
+
+Run 45 is ``make top-eco`` on a copy of run 43's routed top, with run 41h's views for the ECO's
+timing, then ``make top-gds`` with run 41i's partition (its clock pin redrawn, runs/runs.rst)
+and ``make top-relink``. The ECO stage gained what the causes above call for: clock nets split
+at their far loads (``flow/common/clock_split.tcl``, 45 buffers), a port buffer for each output
+that a register drives (``scan_out[33]``), and hold chains at the register bus's spine
+registers (67 buffers), with the SDC's hold count in ``clk`` cycles. Its slew repair put 74
+buffers on 73 nets, the hop nets among them, and the setup repair resized 49 cells. The
+resizer's hold repair found 457 endpoints and inserted no buffer (RSZ-0064), as in run 42's
+first attempt; the chains did that work. 578 cells changed on 1,073 nets, and the route of their
+1,105 nets converged to no violation in 11 passes (47 minutes on 10 threads; run 42's ECO route,
+with 906 nets, had been stopped at 11,782 violations in its second pass). After it the stage
+read -20.6 ps of setup at 218 endpoints and -20.7 ps of hold at FF; the threshold-voltage ECO
+then moved 622 cells faster for setup, 150 slower along hold paths, and 1,104 into the
+partitions' decoder inputs slower.
+
+``signoff run --record`` on run 45, with run 41i's views and GDS (runs/data/top_signoff_run45.txt):
+
+==============================  ==================  ==================
+figure                          run 43e             run 45
+==============================  ==================  ==================
+setup, SS                       +5.3 ps             +1.8 ps
+hold, FF                        -19.2 ps (246)      -20.7 ps (78)
+hold, TT                        -8.5 ps (32)        -14.6 ps (6)
+hold, SS                        met                 -6.2 ps (1)
+slew pins over, SS              37                  1 (0.393 ns)
+clock slew, TT                  117.0 ps (162)      84.7 ps (21)
+``scan_out[33]`` buffer         missing             in place
+DRC                             4 (M5.W.3)          none
+IR drop, VDD and VSS            1.09% and 1.01%     1.09% and 1.01%
+==============================  ==================  ==================
+
+LVS passes on the redrawn clock pin, so the top's wires still meet it. The macros check failed
+until ``make top-relink``, since the top's database held the partition as it had been read before
+run 41i; after it, ``signoff run --only macros`` passes. The worst hold misses are now scan paths
+(``QN`` to ``SI``) between registers whose clocks the split moved apart, such as
+``g_stream[1].u_merge.out_entry[40]`` into the receive FIFO of stream 1 (-20.7 ps), each with over
+750 ps of setup. Behind ``eg_ready`` the ECO's own timing puts the worst east output register at
+-7.7 ps (stream 3, with +3.6 ps of setup) and ``ready_q`` of stream 3 at -12.5 ps (+30.5 ps),
+against -19.7 ps at run 43e. The clock slew left is the leaf net of one receive FIFO entry of
+stream 1, whose registers 45 to 60 um from their leaf buffer read 82 to 87 ps at SS.
+
+Run 46, a second ECO for hold, stopped
+--------------------------------------
+
+Run 46 is ``make top-eco-hold`` on a copy of run 45: the ECO stage again from run 45's routed
+database, with chains at every endpoint that the resizer's hold repair leaves under 5 ps where
+setup allows (``ECO_HOLD_CHAIN_FAILING``). Its first attempt also repaired setup at a 5 ps margin:
+a clone on ``eg_ready[2]``'s path took stream 2's worst setup from -1.4 to +4.2 ps by the ECO's
+estimate (sign-off had read +1.8 ps) and its east output registers' hold from met to -17.5 ps,
+so setup repair was taken out of the second ECO and set to a zero margin in the first. The
+hold-only attempt split two more clock nets (the receive FIFO entries of stream 1), chained 15
+endpoints, and changed 181 cells on 348 nets; the scan paths into split clocks then met 5 ps,
+and what stayed under it were east output registers behind ``eg_ready`` (-9.4 ps at stream 1),
+which have no setup room. Its route counted 4,377 violations after the first pass and 876
+after the eighth, nearly all within 40 um of (780, 50) um, in stream 2's east storage, where
+the chains went into the east strip's densest rows; at about four minutes a pass it would not
+have converged and been signed in this session, and it was stopped. It wrote no database; run
+45 stays the top's.
