@@ -145,7 +145,9 @@ takes 4,807 shift cycles, 48.07 us at 100 MHz. While ``scan_en`` is low the top 
 ``scan_out[31:0]`` and the partitions' ``scan_in`` low, so the partitions' chains carry nothing in
 ``func``. The top's own chains (32 to 35) are not gated. The scan shift simulation of run 23's
 routed netlist passes 256 of 256 pattern bits on every chain, and so does that of run 41h's
-partition on its four chains, and run 41i's, with the redrawn clock pin, again; SCAN45_RESULT
+partition on its four chains, and run 41i's, with the redrawn clock pin, again. The top's on run
+45 with run 41i's partition passes 256 of 256 bits on all 36 chains (32 through the partitions
+of 1,109 flops, three of 4,807 and one of 145; about an hour in Icarus).
 
 Power
 =====
@@ -200,8 +202,8 @@ Open items
 ==========
 
 The partition is signed off (run 41i, ``signoff run --release``: SIGNOFF PASS). The top is not
-(run 45, SIGNOFF FAIL with its misses on pending rows, and macros passing after the relink), and
-the chip should take these views for floorplanning and timing with its open items in mind. As
+(run 45, SIGNOFF OPEN: its misses are on pending rows), and the chip should take these views for
+floorplanning and timing with its open items in mind. As
 ``signoff/pending`` held them when the views were written:
 
 ========================  ====================================================================

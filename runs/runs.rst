@@ -350,7 +350,10 @@ Notes on the runs:
   too; in flat timing the decoder inputs missed by at most 1.8 ps (run 43e: 3.7 ps). It was
   not routed further; run 45 took its settings.
 * Run 45 is ``make top-eco`` on a copy of run 43 (top-grid.rst), then ``make top-gds`` with run
-  41i's partition and ``make top-relink``; its figures are from ``signoff run --record``.
+  41i's partition and ``make top-relink``; its figures are from ``signoff run --record``. The
+  scan shift simulation of its final database with run 41i's (``make scan-shift-top``) passes:
+  36 chains, 256 of 256 pattern bits each, in about an hour; so does run 41i's own
+  (``make scan-shift-port``).
 * Run 46, ``make top-eco-hold`` on a copy of run 45, was stopped in its route (top-grid.rst) and
   wrote no database.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is

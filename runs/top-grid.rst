@@ -318,7 +318,9 @@ IR drop, VDD and VSS            1.09% and 1.01%     1.09% and 1.01%
 
 LVS passes on the redrawn clock pin, so the top's wires still meet it. The macros check failed
 until ``make top-relink``, since the top's database held the partition as it had been read before
-run 41i; after it, ``signoff run --only macros`` passes. The worst hold misses are now scan paths
+run 41i. ``signoff run`` on the relinked database then gives SIGNOFF OPEN: 27 checks pass, macros
+and drc among them, and slack, clocks and electrical fail on their pending rows
+(runs/data/top_signoff_run45_final.txt). The worst hold misses are now scan paths
 (``QN`` to ``SI``) between registers whose clocks the split moved apart, such as
 ``g_stream[1].u_merge.out_entry[40]`` into the receive FIFO of stream 1 (-20.7 ps), each with over
 750 ps of setup. Behind ``eg_ready`` the ECO's own timing puts the worst east output register at
@@ -335,10 +337,10 @@ setup allows (``ECO_HOLD_CHAIN_FAILING``). Its first attempt also repaired setup
 a clone on ``eg_ready[2]``'s path took stream 2's worst setup from -1.4 to +4.2 ps by the ECO's
 estimate (sign-off had read +1.8 ps) and its east output registers' hold from met to -17.5 ps,
 so setup repair was taken out of the second ECO and set to a zero margin in the first. The
-hold-only attempt split two more clock nets (the receive FIFO entries of stream 1), chained 15
-endpoints, and changed 181 cells on 348 nets; the scan paths into split clocks then met 5 ps,
-and what stayed under it were east output registers behind ``eg_ready`` (-9.4 ps at stream 1),
-which have no setup room. Its route counted 4,377 violations after the first pass and 876
+hold-only attempt split two more clock nets (the receive FIFO entries of stream 1), put in 15
+chain buffers and changed 181 cells on 348 nets. By its own timing, the four scan paths still
+under 5 ps got chains and ended at 7.7 ps or more, and what stayed under it were east output
+registers behind ``eg_ready`` (-9.4 ps at stream 1), which have no setup room. Its route counted 4,377 violations after the first pass and 876
 after the eighth, nearly all within 40 um of (780, 50) um, in stream 2's east storage, where
 the chains went into the east strip's densest rows; at about four minutes a pass it would not
 have converged and been signed in this session, and it was stopped. It wrote no database; run

@@ -26,10 +26,11 @@ of the specification (Floorplan) since run 24. The partition's database is run 4
 signed-off partition of run 41 and its last-violation ECOs, with its clock pin redrawn at M5's
 minimum width): `signoff run --release` gives SIGNOFF PASS on it
 (runs/data/port_signoff_run41i.txt). The top's database is run 45, run 43's routed top after
-its post-route ECO (`make top-eco`, `top-gds` and `top-relink`). Its `--record` run is SIGNOFF
-FAIL: slack (hold), clocks (clock slew) and electrical (one slew pin) stay on their pending rows,
-and macros failed until the relink, after which it passes (runs/data/top_signoff_run45.txt,
-runs/top-grid.rst, signoff/pending).
+its post-route ECO (`make top-eco`, `top-gds` and `top-relink`). `signoff run` on it gives
+SIGNOFF OPEN: 27 checks pass, and slack (hold), clocks (clock slew) and electrical (one slew pin)
+fail on their pending rows (runs/data/top_signoff_run45_final.txt; its `--record` run before the
+relink, runs/data/top_signoff_run45.txt, also failed macros; runs/top-grid.rst,
+signoff/pending).
 
 * Causes found on run 43e and fixed in the flow (runs/top-grid.rst):
   * the four M5.W.3 errors were the partition's clock pin, drawn twice M5's minimum width
@@ -46,7 +47,8 @@ runs/top-grid.rst, signoff/pending).
   misses by 20.7 ps at FF at 78 endpoints, now mostly scan paths between registers whose clock
   nets the ECO split, and by about 8 ps behind `eg_ready`, where the window is closed (design
   review T1). The ECO route of 1,105 nets converged in 11 passes, the top's first converged ECO
-  route. A second, hold-only ECO (run 46) was stopped in its route.
+  route. A second, hold-only ECO (run 46) was stopped in its route. The scan shift simulation of
+  run 45 with run 41i passes on all 36 chains, and so does run 41i's alone.
 * Flat timing on runs 41i and 45 (runs/flat-timing.rst): setup passes in both modes at SS and
   FF; every instance keeps +31.0 ps of setup and +4.5 ps of hold inside. Hold misses at FF in the
   top (-20.7 ps) and at SS (-6.2 ps), at the decoder inputs of `u_port1` and `u_port5` (-2.6 and
