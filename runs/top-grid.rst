@@ -334,9 +334,10 @@ Run 46, a second ECO for hold, stopped
 Run 46 is ``make top-eco-hold`` on a copy of run 45: the ECO stage again from run 45's routed
 database, with chains at every endpoint that the resizer's hold repair leaves under 5 ps where
 setup allows (``ECO_HOLD_CHAIN_FAILING``). Its first attempt also repaired setup at a 5 ps margin:
-a clone on ``eg_ready[2]``'s path took stream 2's worst setup from -1.4 to +4.2 ps by the ECO's
-estimate (sign-off had read +1.8 ps) and its east output registers' hold from met to -17.5 ps,
-so setup repair was taken out of the second ECO and set to a zero margin in the first. The
+13 cells resized and one cloned on stream 2's paths behind ``eg_ready`` took its worst setup from
+-1.4 to +4.2 ps by the ECO's estimate (sign-off had read +1.8 ps) and its east output registers'
+hold from met to -17.5 ps; at a zero margin the one clone alone did the same (+0.2 ps), so setup
+repair was taken out of the second ECO and set to a zero margin in the first. The
 hold-only attempt split two more clock nets (the receive FIFO entries of stream 1), put in 15
 chain buffers and changed 181 cells on 348 nets. By its own timing, the four scan paths still
 under 5 ps got chains and ended at 7.7 ps or more, and what stayed under it were east output
