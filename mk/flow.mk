@@ -42,7 +42,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLO
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
 .PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-slew top-gds top-relink top-checks ci-flow pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-last top-eco-slew top-gds top-relink top-checks ci-flow pictures
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -186,6 +186,17 @@ top-eco-hold:
 	  REPORT_STAGE=5_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/report_top.tcl RUN_LOG_NAME_STEM=5_5_report_top \
+	  REPORT_STAGE=5_route
+
+# The last-violation ECO on the top's final database (flow/top/eco_last.tcl):
+# split clock buffers made siblings, a split taken back, clock nets split for
+# slew, slew repair and hold chains, with the final report's parasitics; then
+# make top-gds (run 47).
+top-eco-last:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+	  ECO_INPUT_ODB=6_final.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_6_report \
 	  REPORT_STAGE=5_route
 
 # The threshold-voltage ECO alone on the routed top: cells change flavour in

@@ -16,7 +16,11 @@
 # read 55 to 60 ps at SS from their drive alone, and are left by a
 # tree_limit above that. Returns the number of buffers.
 
-proc clock_split_loads { block limit feeds_buffers } {
+# With mixed = 1 and feeds_buffers = 0, a net that drives buffers as well
+# as registers has its register pins judged too: in run 45 the leaf net of
+# stream 1's receive FIFO entry 3 drove a split buffer and six registers 45
+# to 60 um away, and was left out of both passes (84.7 ps at TT).
+proc clock_split_loads { block limit feeds_buffers { mixed 0 } } {
   set loads [dict create]
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
@@ -33,12 +37,16 @@ proc clock_split_loads { block limit feeds_buffers } {
     }
     # Only the tree stage's own nets: the trunk and the taps are laid with
     # their own buffers and rule before it (flow/top/clock_trunk.tcl).
-    if { $driver == "NULL" || $has_buffer_load != $feeds_buffers
-         || ![regexp {^(clkbuf_|clock_split_)} [[$driver getInst] getName]] } {
+    if { $driver == "NULL" || ($has_buffer_load != $feeds_buffers && !($mixed && !$feeds_buffers))
+         || ![regexp {^(clkbuf_|clock_split_|clock_last_)} [[$driver getInst] getName]] } {
       continue
     }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load_name [[$iterm getInst] getName]
+      if { $mixed && !$feeds_buffers && [regexp {^(clkbuf_|clock_split_|clock_last_)} $load_name] } {
         continue
       }
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -54,7 +62,7 @@ proc clock_split_loads { block limit feeds_buffers } {
   return $loads
 }
 
-proc clock_split_net { block net_name loads reach buffer_cell index_name } {
+proc clock_split_net { block net_name loads reach buffer_cell index_name { prefix clock_split } { sibling 0 } } {
   upvar 1 $index_name index
   set net [$block findNet $net_name]
   foreach iterm [$net getITerms] {
@@ -97,9 +105,15 @@ proc clock_split_net { block net_name loads reach buffer_cell index_name } {
     }
     set cx [expr { $sx / [llength $cluster] }]
     set cy [expr { $sy / [llength $cluster] }]
-    set location [list [ord::dbu_to_microns [expr { ($dx + $cx) / 2 }]] [ord::dbu_to_microns [expr { ($dy + $cy) / 2 }]]]
+    # A sibling stands at the cluster's centre, since its input comes from
+    # the level above, beside the net's driver.
+    if { $sibling } {
+      set location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    } else {
+      set location [list [ord::dbu_to_microns [expr { ($dx + $cx) / 2 }]] [ord::dbu_to_microns [expr { ($dy + $cy) / 2 }]]]
+    }
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
-      -buffer_name clock_split_$index -net_name clock_split_net_$index
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     # insert_buffer adds a number to the names it is given, so the new net
     # is found from a load
     set new_net [[lindex $cluster 0 2] getNet]
@@ -107,6 +121,12 @@ proc clock_split_net { block net_name loads reach buffer_cell index_name } {
       utl::error FLW 994 "insert_buffer left the loads of $net_name on their net."
     }
     $new_net setSigType CLOCK
+    if { $sibling } {
+      set buffer [[$new_net getFirstOutput] getInst]
+      if { [clock_split_sibling $block $buffer] == "NULL" } {
+        utl::error FLW 801 "The driver of $net_name is not a buffer: no sibling for [$buffer getName]."
+      }
+    }
     utl::info FLW 995 "Clock net $net_name: [llength $pins] loads to [$new_net getName] at $location um."
     incr index
     incr inserted
@@ -124,4 +144,57 @@ proc clock_split { block tree_limit leaf_limit reach buffer_cell } {
     }
   }
   return $inserted
+}
+
+# A split buffer made a sibling of the buffer it hangs from
+# A buffer inserted on a net puts one more stage in front of the loads that
+# it takes, so they are clocked later than the loads left behind: in run 45,
+# 37 to 41 ps at FF, and the scan paths from unsplit to split registers
+# missed hold by up to 20.7 ps. clock_split_sibling moves the input of a
+# split buffer from its driver's output net to that driver's own input net,
+# so that its loads keep their stage count. Returns the input net, or NULL
+# where the driver is not a buffer.
+proc clock_split_sibling { block buffer } {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return NULL
+  }
+  set driver_input [[$driver getInst] findITerm A]
+  if { $driver_input == "NULL" || [$driver_input getNet] == "NULL" } {
+    return NULL
+  }
+  set parent [$driver_input getNet]
+  $input disconnect
+  $input connect $parent
+  utl::info FLW 802 "[$buffer getName]: input from [$net getName] to [$parent getName]."
+  return $parent
+}
+
+# A split taken back: the loads of each split buffer on the net go back to
+# it, and the buffer and its net are removed. Returns the number of buffers.
+proc clock_unsplit { block net } {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![string match clock_split_* [$inst getName]] || [[$iterm getMTerm] getName] != "A" } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach load [$output getITerms] {
+      if { [$load getInst] == $inst } {
+        continue
+      }
+      $load disconnect
+      $load connect $net
+      incr loads
+    }
+    utl::info FLW 803 "[$inst getName] removed: $loads loads back on [$net getName]."
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
 }

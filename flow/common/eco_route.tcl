@@ -1,4 +1,48 @@
-# Detailed-route procedures of the post-route ECO (eco_timing.tcl)
+# Placement and detailed-route procedures of the post-route ECOs
+# (eco_timing.tcl, flow/port/eco_last.tcl, flow/top/eco_last.tcl)
+
+# Legalisation of an ECO's new and resized cells
+# The ECO locks every placed cell before its edits; before holds each cell's
+# location and master from then. A resized cell may now overlap its
+# neighbours, so it is freed to move too; the rest stay where they were.
+proc eco_legalize { block before } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
+         && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  check_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Cells added, moved or resized since before; the signal nets on their pins
+# are added to the dict named by nets_name. Returns the number of cells.
+proc eco_changed_cells { block before nets_name } {
+  upvar 1 $nets_name nets
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if { [dict exists $before $name] && [dict get $before $name] == $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets $net 1
+      }
+    }
+  }
+  return $changed
+}
 
 # Removes the wires of one net by name; returns 1 if it had any
 proc eco_destroy_net_wires { block name } {
@@ -117,4 +161,22 @@ proc eco_ripup { block report reach limit } {
   }
   puts "ECO: $markers violations; wires of $removed of their [dict size $nets] nets removed, route again"
   return $markers
+}
+
+# Detailed route, then up to rounds rip-ups of the nets around what it
+# leaves (eco_ripup) and a route again; each round's report is kept beside
+# report as STEM_roundN.rpt.
+proc eco_route_rounds { block route_args report rounds reach limit } {
+  set stem [file rootname $report]
+  for { set round 0 } { 1 } { incr round } {
+    file delete -force $report
+    eco_route $block $route_args
+    if { ![file exists $report] } {
+      utl::error FLW 800 "The detailed router wrote no report $report."
+    }
+    file copy -force $report ${stem}_round$round.rpt
+    if { $round >= $rounds || [eco_ripup $block $report $reach $limit] <= 0 } {
+      break
+    }
+  }
 }

@@ -173,39 +173,12 @@ if { [env_var_exists_and_non_empty HOLD_CHAIN_PINS] } {
 }
 release_held $held
 
-# A resized cell may now overlap its neighbours, so it is freed to move too
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_legalize $block $before
 
 # Changed cells: added, moved or resized, and the nets on their pins
-set changed 0
 set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed_nets $net 1
-    }
-  }
-}
+set changed [eco_changed_cells $block $before changed_nets]
 puts "ECO: $changed cells added, moved or resized, on [dict size $changed_nets] nets"
 global_route -end_incremental
 
@@ -250,23 +223,11 @@ if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 
-source [file join [file dirname [info script]] eco_route.tcl]
-
 set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set rounds [expr { [env_var_exists_and_non_empty ECO_RIPUP_ROUNDS] ? $::env(ECO_RIPUP_ROUNDS) : 0 }]
 set reach [expr { [env_var_exists_and_non_empty ECO_RIPUP_REACH] ? $::env(ECO_RIPUP_REACH) : 1.0 }]
 set limit [expr { [env_var_exists_and_non_empty ECO_RIPUP_LIMIT] ? $::env(ECO_RIPUP_LIMIT) : 100 }]
-for { set round 0 } { 1 } { incr round } {
-  file delete -force $report
-  eco_route $block $route_args
-  if { ![file exists $report] } {
-    utl::error FLW 974 "The detailed router wrote no report $report."
-  }
-  file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
-  if { $round >= $rounds || [eco_ripup $block $report $reach $limit] <= 0 } {
-    break
-  }
-}
+eco_route_rounds $block $route_args $report $rounds $reach $limit
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill and supplies

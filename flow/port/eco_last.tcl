@@ -144,34 +144,16 @@ if { [env_var_exists_and_non_empty ECO_LAST_SETUP_MARGIN] } {
 }
 repair_timing -hold -hold_margin $::env(ECO_LAST_HOLD_MARGIN)
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+eco_legalize $block $before
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    incr changed
-  }
-}
+set changed_nets [dict create]
+set changed [eco_changed_cells $block $before changed_nets]
 puts "ECO: $changed cells added, moved or resized"
 global_route -end_incremental
 
 # The nets around the last violations of the earlier route
 # (the post-route ECO's report, unless ECO_LAST_DRC_REPORT names another)
-source [file join [file dirname [info script]] .. common eco_route.tcl]
 set last_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
                         : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
 if { ![file exists $last_report] } {
@@ -182,17 +164,8 @@ eco_ripup $block $last_report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)
 set report $::env(REPORTS_DIR)/5_4_eco_last_drc.rpt
 set route_args [list -output_drc $report -verbose 1 -drc_report_iter_step 5 \
   -droute_end_iter $::env(ECO_ROUTE_PASSES)]
-for { set round 0 } { 1 } { incr round } {
-  file delete -force $report
-  eco_route $block $route_args
-  if { ![file exists $report] } {
-    utl::error FLW 976 "The detailed router wrote no report $report."
-  }
-  file copy -force $report $::env(REPORTS_DIR)/5_4_eco_last_drc_round$round.rpt
-  if { $round >= $::env(ECO_RIPUP_ROUNDS) || [eco_ripup $block $report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)] <= 0 } {
-    break
-  }
-}
+eco_route_rounds $block $route_args $report $::env(ECO_RIPUP_ROUNDS) $::env(ECO_RIPUP_REACH) \
+  $::env(ECO_RIPUP_LIMIT)
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_last_antennas.log
 
 filler_placement $::env(FILL_CELLS)

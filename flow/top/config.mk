@@ -213,3 +213,25 @@ export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 # chain where setup allows (flow/common/hold_chains.tcl): in run 45 the repair
 # inserted none, and the split clock nets left scan paths 20.7 ps short.
 export ECO_HOLD_CHAIN_FAILING = 1
+# Last-violation ECO on the final database (make top-eco-last,
+# flow/top/eco_last.tcl). Run 45's split buffers clocked their registers 37
+# to 41 ps later at FF than the loads they left; as siblings they keep their
+# stage count. The split on the gated root of stream 2's east storage entry 0
+# hangs from an ICGx1, too weak for a sibling, and is taken back: the 40 hold
+# misses from stream 2's hop into that entry (up to -20.1 ps at FF) come
+# from it. Register pins still over 62 ps at SS (sign-off's 60 ps at TT
+# reads 2 to 4 ps lower there) get sibling buffers. Chains of BUFx2 (about
+# 12 ps each at FF) go where setup keeps 100 ps, up to a 5 ps hold margin.
+export ECO_LAST_HOLD_MARGIN = 5
+export ECO_LAST_CLOCK_SLEW = 62
+export ECO_LAST_CLOCK_SIBLINGS = 1
+export ECO_LAST_UNSPLIT = clknet_0_g_stream?2?.u_east.u_storage.g_entry?0?.entry_clk
+export ECO_LAST_SLEW_MARGIN = 5
+export ECO_LAST_CHAIN_SETUP = 100
+export ECO_LAST_CHAIN_STEP = 12
+# Its route: five passes, then the nets around what is left ripped up and
+# routed again, up to three times. Run 47's first attempt, held to 30
+# passes, stood at 79 violations from the third pass and was killed for
+# memory (45.6 GB on 10 threads) half way through the fifth.
+export ECO_LAST_ROUTE_PASSES = 5
+export ECO_LAST_RIPUP_ROUNDS = 3
