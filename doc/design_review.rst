@@ -318,7 +318,18 @@ Floorplan chapter.
        buffers at global route in runs 42 and 43), brought the worst east output register to
        -7.7 ps and ``ready_q`` of stream 3 to -12.5 ps by the ECO's timing, with setup at
        +1.8 ps in sign-off of run 45; a setup repair in a second ECO that sped stream 2's
-       ``eg_ready`` paths by 5.6 ps took its registers' hold from met to -17.5 ps
+       ``eg_ready`` paths by 5.6 ps took its registers' hold from met to -17.5 ps. Read one
+       corner a session, as sign-off reads it (run 45's extraction, a probe with sign-off's
+       parasitics; the budgets' reference at FF is ``g_stream[3].u_merge.write_pointer[3]``),
+       23 registers miss hold behind ``eg_ready``: stream 3's (``ready_q`` -11.5 ps with
+       +33.7 ps of setup at SS, ``eg_valid[0]`` -6.7 ps with +6.7 ps), stream 0's
+       ``eg_error[0]`` (-3.5 ps) and four of stream 1's (-0.4 ps at most). For 7 of them the
+       setup at SS is less than 2.3 times the hold deficit, so no cell delay mends them. The
+       ECOs time both corners in one session, where the constraints' ``at_mean_arrival`` takes
+       the register nearest the mean at both corners at once: there stream 2's east output
+       registers read -27.1 ps (run 47's first timing) where sign-off finds them met, so the
+       threshold-voltage hold swaps of runs 43f and 45 worked on another reference than
+       sign-off's
    * - T2
      - With the streams out of the spine, the distributor's star still carries about 100 nets for
        each column that it has not reached. The cut at the west strip holds about 589 nets against

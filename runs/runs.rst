@@ -5,7 +5,8 @@ Runs
 Every flow run that decided something, oldest first. Setup is at SS with the 5% derates (10% on the
 memories) and 30 ps uncertainty, hold at FF. Placement figures use placement parasitics and ideal
 clocks. Cells count everything placed but taps and fill. A dash means the stage did not produce the
-figure.
+figure; "stop" under a DRC count means the route was stopped there, and an asterisk marks a figure
+that is the stage's own timing rather than sign-off's.
 
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 run   level   source                       stage      setup WNS  TNS    hold    overflow  DRC     cells   cell area
@@ -90,7 +91,7 @@ run   level   source                       stage      setup WNS  TNS    hold    
 29    top     run 29 continued             global     -816.2     --     -287.9  0         --      44,384  8,972.4
                                            route
 30    port    run 28's first route, ECO    routed     --         --     --      8         20,     --      --
-              of changed nets only                                                      stopped
+              of changed nets only                                                        stop
 31    top     run 29's placement, gate     clock      -122.4     -41k   -48.1   --        --      45,947  9,081.1
               feeds                        tree
 31    top     run 31 continued             global     -1273.8    -128k  -73.0   431       --      45,947  9,081.1
@@ -103,11 +104,11 @@ run   level   source                       stage      setup WNS  TNS    hold    
                                            route
 32    top     run 32 continued             routed     -155.1     -52k   -45.5   0         0       46,063  9,099.3
 34    port    run 28's first route, ECO    routed     --         --     --      8         5,      --      --
-              holding the port nets                                                     stopped
+              holding the port nets                                                       stop
 35    top     run 32's routed top, ECO     routed     --         --     --      0         9,711,  --      --
-              with the route's retry                                                    stopped
+              with the route's retry                                                      stop
 36    port    run 28's first route, ECO    routed     --         --     --      8         88,     --      --
-              with rip-up rounds                                                        stopped
+              with rip-up rounds                                                          stop
 38    port    commit 5a451fe flow, pins    clock      +0.2       0      +7.9    --        --      --      --
               clear of the straps          tree
 38    port    run 38 continued             global     -47.9      -1421  -4.2    0         --      32,462  4,361.1
@@ -120,7 +121,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               repair                       route
 39    top     run 39 continued             routed     -137.7     -21k   -71.9   0         0       45,428  9,041.1
 41    port    commit 904acc1, run 38's     global     -19.2      -115   +9.5    0         --      32,807  4,413.8
-              tree, repair at global route route
+              tree, repair at global       route
+              route
 41    port    run 41 continued             routed     -11.4      --     +5.1    0         1       32,807  4,413.8
 41    port    run 41 continued, ECO        routed     -6.9       -67    -6.5    0         4       32,813  4,415.1
 42    top     commit 904acc1, run 39's     clock      -49.5      -14k   -72.8   --        --      46,323  9,076.1
@@ -147,6 +149,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               ECO along hold paths
 45    top     run 43, post-route ECO and   routed     +1.8       0      -20.7   0         0       50,319  9,448.4
               threshold-voltage ECO
+47    top     run 45, last-violation ECO   routed     +5.4*      --     -27.1*  --        80      --      --
+              (stopped in its route)
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -356,6 +360,10 @@ Notes on the runs:
   (``make scan-shift-port``).
 * Run 46, ``make top-eco-hold`` on a copy of run 45, was stopped in its route (top-grid.rst) and
   wrote no database.
+* Run 47, ``make top-eco-last`` on a copy of run 45's relinked final database, was stopped in its
+  route (top-grid.rst, runs/data/top_eco_last_run47.txt) and wrote no database. Its slack figures
+  (marked with an asterisk) are the stage's own first timing before any edit, in one session with both
+  corners, not sign-off's; its violations column is the router's count after its second route.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -346,3 +346,50 @@ after the eighth, nearly all within 40 um of (780, 50) um, in stream 2's east st
 the chains went into the east strip's densest rows; at about four minutes a pass it would not
 have converged and been signed in this session, and it was stopped. It wrote no database; run
 45 stays the top's.
+
+Run 47, the last-violation ECO
+------------------------------
+
+Run 45's misses, read from sign-off's own reports of it, have three causes:
+
+* The ECO's clock split put a buffer in front of the far loads of a clock net, one stage more
+  than the loads it left: 37 to 41 ps at FF (``clock_split_34`` in front of stream 1's receive
+  FIFO entry 4, ``clock_split_0`` in front of four leaf buffers of stream 2's east storage
+  entry 0). The scan paths from unsplit to split registers, and the 40 paths from stream 2's
+  second hop into that entry (up to -20.1 ps, with over 700 ps of setup), miss hold by it.
+* The slew pin ``_30927_/A`` ends a hop net that the ECO's route laid 178 um on M2
+  (``hop_driver_net_501``, from the gap west of ``u_port3`` along the spine to the east strip).
+* The 21 clock-slew pins are six registers of stream 1's receive FIFO entry 3, 45 to 60 um
+  west of their leaf buffer, and their neighbours; that leaf net also drove a split buffer, so
+  the split's leaf pass, which took only nets with registers alone, left it out.
+
+``make top-eco-last`` (``flow/top/eco_last.tcl``) works on the final database with parasitics
+extracted in a session of their own. It makes each split buffer whose loads are registers a
+sibling of the buffer it hangs from (its input moves to that buffer's input net), takes back the
+split on stream 2's entry 0 root, whose driver is the clock gate (ICGx1, too weak for a sibling),
+splits the nets whose register pins read over 62 ps at SS with sibling buffers, mixed nets
+included, repairs slew, and puts chains of BUFx2 at the endpoints under a 5 ps hold margin where
+setup keeps 100 ps and no clock edit reaches the register. In run 47 on a copy of run 45 it
+took back one split (four leaf buffers), made 27 splits siblings, added 6 sibling buffers for
+clock slew (worst 87.1 ps at SS before), 2 slew buffers and 20 chain buffers: 28 cells and 101
+nets to route. Its first timing read +5.35 ps of setup and -27.1 ps of hold: the two-corner
+session takes another reference register for the port budgets than sign-off's one-corner runs
+(design review T1), so its worst are stream 2's east output registers, which sign-off finds met.
+
+Its route did not converge. The first detailed pass left 1,078 violations and the third 79,
+where the count stood; the first attempt, held to 30 passes, was killed for memory in pass 5,
+the first on stubborn tiles (45.6 GB on 10 threads, half way through it), and the second was
+stopped as that pass began. The third attempt routes passes 0 to 4 and then rips up the nets
+around what is left (``ECO_LAST_ROUTE_PASSES``, ``ECO_LAST_RIPUP_ROUNDS``): after its first
+route 79 violations, after the rip-up of 1,741 nets and a second route 80, of the same kinds at
+the same places (runs/data/top_eco_last_run47.txt). 45 of them lie in the east strip at x over
+740 um and y 30 to 80 um, 28 name the root net that the stage gave back its four leaf buffers
+(``clknet_0`` of stream 2's east storage entry 0: V2 cut shorts, V3 cut spacing and M4
+end-of-line keep-outs against the storage's data nets), and others name a chain buffer's net
+(``last_hold_chain_net_014``) beside it; eight are M2 spacings between ``VDD`` and the clock
+trunk's column nets in the spine, whose wires the stage did not change. The run was stopped in
+its third route at about 06:00, with no time left in the session to sign a database, and wrote
+none; run 45 stays the top's. What was not done: the split on stream 2's entry 0 kept as it
+is, with chains on that entry's 40 data pins placed out of the east strip's densest rows, or a
+sibling at the clock gate's output with a stronger gate; and the trunk's M2 spacings read from
+the route guides before another route.

@@ -49,6 +49,20 @@ signoff/pending).
   review T1). The ECO route of 1,105 nets converged in 11 passes, the top's first converged ECO
   route. A second, hold-only ECO (run 46) was stopped in its route. The scan shift simulation of
   run 45 with run 41i passes on all 36 chains, and so does run 41i's alone.
+* Run 47, a last-violation ECO on run 45's final database (`make top-eco-last`,
+  `flow/top/eco_last.tcl`), was stopped in its route and wrote no database (runs/top-grid.rst,
+  runs/data/top_eco_last_run47.txt). From sign-off's reports of run 45 it takes the hold misses'
+  cause, the ECO's clock split putting a stage in front of the far loads (37 to 41 ps at FF):
+  split buffers become siblings of the buffer they hang from, the split on stream 2's east entry 0
+  root is taken back, nets still over 62 ps at SS get sibling buffers, and chains go where setup
+  keeps 100 ps. Its route stood at 79 violations after five passes and at 80 after a rip-up of
+  1,741 nets, 28 of them on the root net given back in the east strip; the first attempt was
+  killed for memory in the router's first stubborn-tiles pass.
+* Behind `eg_ready` (design review T1), read one corner a session as sign-off reads it, 23
+  registers miss hold on run 45 and 7 of them have less setup at SS than a cell delay would
+  take; the ECOs, which time both corners in one session, take another reference register for
+  the port budgets than sign-off does, and read stream 2's east output registers 27 ps short
+  where sign-off finds them met.
 * Flat timing on runs 41i and 45 (runs/flat-timing.rst): setup passes in both modes at SS and
   FF; every instance keeps +31.0 ps of setup and +4.5 ps of hold inside. Hold misses at FF in the
   top (-20.7 ps) and at SS (-6.2 ps), at the decoder inputs of `u_port1` and `u_port5` (-2.6 and
@@ -161,7 +175,7 @@ simulation of the placed partition and the bad inputs of the project's checks (t
 | `make top-gp` | the top through global placement, the partitions as macros |
 | `make port-route`, `port-eco`, `port-gds` | the partition's routing, its timing ECO and its GDS |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds` | the top's later stages; `top-grt` also counts the nets across each column cut (`flow/check/spine_cuts.py`) |
-| `make top-eco`, `top-eco-hold`, `top-eco-slew` | the top's post-route ECO (part of `top-route`), a second one for hold only, and the threshold-voltage ECO alone |
+| `make top-eco`, `top-eco-hold`, `top-eco-last`, `top-eco-slew` | the top's post-route ECO (part of `top-route`), a second one for hold only, the last-violation ECO on the final database (then `top-gds`), and the threshold-voltage ECO alone |
 | `make port-clock-pin`, `top-relink` | the partition's clock pin redrawn on a final database placed before it was drawn at M5's minimum width, and the top's final database read again from its DEF with the partition's current LEF |
 | `make fourstate`, `scan-shift-port`, `scan-shift-top` | the four-state reset simulation and the scan shift simulations |
 | `make flat-timing`, `targets` | flat timing across both levels, and the targets that `signoff` does not measure |
