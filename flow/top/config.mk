@@ -216,16 +216,20 @@ export ECO_HOLD_CHAIN_FAILING = 1
 # Last-violation ECO on the final database (make top-eco-last,
 # flow/top/eco_last.tcl). Run 45's split buffers clocked their registers 37
 # to 41 ps later at FF than the loads they left; as siblings they keep their
-# stage count. The split on the gated root of stream 2's east storage entry 0
-# hangs from an ICGx1, too weak for a sibling, and is taken back: the 40 hold
-# misses from stream 2's hop into that entry (up to -20.1 ps at FF) come
-# from it. Register pins still over 62 ps at SS (sign-off's 60 ps at TT
+# stage count. Register pins still over 62 ps at SS (sign-off's 60 ps at TT
 # reads 2 to 4 ps lower there) get sibling buffers. Chains of BUFx2 (about
 # 12 ps each at FF) go where setup keeps 100 ps, up to a 5 ps hold margin.
+# Run 47 made only the splits in front of registers siblings and took back
+# the split on the gated root of stream 2's east storage entry 0
+# (ECO_LAST_UNSPLIT = clknet_0_g_stream?2?.u_east.u_storage.g_entry?0?.entry_clk),
+# whose 40 hold misses from stream 2's hop (up to -20.1 ps at FF) come from
+# it; the root net, routed again to its four leaf buffers in the east strip,
+# left 28 of the route's 79 violations. Run 47b makes every split a sibling,
+# that one too, hung from the clock gate's output, and takes none back.
 export ECO_LAST_HOLD_MARGIN = 5
 export ECO_LAST_CLOCK_SLEW = 62
-export ECO_LAST_CLOCK_SIBLINGS = 1
-export ECO_LAST_UNSPLIT = clknet_0_g_stream?2?.u_east.u_storage.g_entry?0?.entry_clk
+export ECO_LAST_CLOCK_SIBLINGS = 2
+export ECO_LAST_UNSPLIT =
 export ECO_LAST_SLEW_MARGIN = 5
 export ECO_LAST_CHAIN_SETUP = 100
 export ECO_LAST_CHAIN_STEP = 12

@@ -8,8 +8,9 @@
 # extracted in a session of their own (eco_extract.tcl, ECO_INPUT_ODB =
 # 6_final.odb), so that it reads the misses as sign-off does, and:
 #   - makes each split buffer whose loads are registers a sibling of the
-#     buffer it hangs from (ECO_LAST_CLOCK_SIBLINGS = 1), so that its loads
-#     keep their stage count;
+#     buffer it hangs from (ECO_LAST_CLOCK_SIBLINGS = 1; 2 for every split,
+#     those in front of leaf buffers too), so that its loads keep their
+#     stage count;
 #   - takes back the splits on the nets named by ECO_LAST_UNSPLIT (patterns),
 #     where the split put a stage in front of leaf buffers of a gated
 #     branch, whose gate cell is too weak to drive a sibling;
@@ -124,7 +125,7 @@ if { [env_var_exists_and_non_empty ECO_LAST_UNSPLIT] } {
 puts "ECO: $unsplit split buffers taken back"
 
 set siblings 0
-if { [env_var_equals ECO_LAST_CLOCK_SIBLINGS 1] } {
+if { [env_var_equals ECO_LAST_CLOCK_SIBLINGS 1] || [env_var_equals ECO_LAST_CLOCK_SIBLINGS 2] } {
   foreach inst [$block getInsts] {
     if { ![string match clock_split_* [$inst getName]] } {
       continue
@@ -137,7 +138,8 @@ if { [env_var_equals ECO_LAST_CLOCK_SIBLINGS 1] } {
         set registers_only 0
       }
     }
-    if { !$registers_only } {
+    # ECO_LAST_CLOCK_SIBLINGS = 2: splits in front of leaf buffers too
+    if { !$registers_only && ![env_var_equals ECO_LAST_CLOCK_SIBLINGS 2] } {
       continue
     }
     set old [[$inst findITerm A] getNet]
@@ -160,7 +162,7 @@ dict for {net_name net_loads} $slow_loads {
   note_net $net
   note_net [$parent getNet]
   incr slew_splits [clock_split_net $block $net_name $net_loads $::env(ECO_CLOCK_SPLIT_REACH) \
-    $::env(CTS_BUF_LIST) index clock_last $::env(ECO_LAST_CLOCK_SIBLINGS)]
+    $::env(CTS_BUF_LIST) index clock_last [expr { $::env(ECO_LAST_CLOCK_SIBLINGS) > 0 }]]
 }
 puts "ECO: $slew_splits sibling buffers for clock slew"
 
