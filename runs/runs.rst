@@ -151,6 +151,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               threshold-voltage ECO
 47    top     run 45, last-violation ECO   routed     +5.4*      --     -27.1*  --        80      --      --
               (stopped in its route)
+47b   top     run 45, last-violation ECO,  routed     +5.4*      --     -27.1*  --        71      --      --
+              every split a sibling
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -364,6 +366,9 @@ Notes on the runs:
   route (top-grid.rst, runs/data/top_eco_last_run47.txt) and wrote no database. Its slack figures
   (marked with an asterisk) are the stage's own first timing before any edit, in one session with both
   corners, not sign-off's; its violations column is the router's count after its second route.
+* Run 47b is the same stage on another copy of run 45 with every split buffer made a sibling and
+  none taken back (runs/data/top_eco_last_run47b.txt); its violations column is the router's
+  count after its first route. It was stopped in its second route and wrote no database.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -393,3 +393,15 @@ none; run 45 stays the top's. What was not done: the split on stream 2's entry 0
 is, with chains on that entry's 40 data pins placed out of the east strip's densest rows, or a
 sibling at the clock gate's output with a stronger gate; and the trunk's M2 spacings read from
 the route guides before another route.
+
+Run 47b is the same stage with every split a sibling (``ECO_LAST_CLOCK_SIBLINGS = 2``), the
+split on stream 2's entry 0 root hung from its clock gate's output, and none taken back: 45
+siblings, 6 sibling buffers for clock slew, 19 chain buffers, 27 cells and 107 nets. Its first
+route left 1,131 violations after pass 0 and 71 after pass 4, then the rip-up took 1,688 nets
+(runs/data/top_eco_last_run47b.txt). 22 name entry 0's gated clock and root nets, 37 lie in the
+east strip, and the rest repeat run 47's at the same coordinates: the M2 spacings between
+``VDD`` and the trunk's column nets, which neither stage changed, and the nets beside chain
+buffer 14 and ``_00565_`` at about (780, 62) um. It was stopped in its second route, with no time
+left to sign a database, and wrote none. That the same violations come back on nets that no
+edit touched points at the incremental route itself, which also lays the trunk again (the
+closing guide's ECO notes say so), more than at the edits; it was not looked into further.

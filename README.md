@@ -57,7 +57,10 @@ signoff/pending).
   root is taken back, nets still over 62 ps at SS get sibling buffers, and chains go where setup
   keeps 100 ps. Its route stood at 79 violations after five passes and at 80 after a rip-up of
   1,741 nets, 28 of them on the root net given back in the east strip; the first attempt was
-  killed for memory in the router's first stubborn-tiles pass.
+  killed for memory in the router's first stubborn-tiles pass. Run 47b, with every split a
+  sibling and none taken back, stood at 71 after its first route and was stopped too; both
+  routes bring back the same M2 spacings between `VDD` and the clock trunk, on nets that no edit
+  touched.
 * Behind `eg_ready` (design review T1), read one corner a session as sign-off reads it, 23
   registers miss hold on run 45 and 7 of them have less setup at SS than a cell delay would
   take; the ECOs, which time both corners in one session, take another reference register for
