@@ -376,7 +376,7 @@ nets to route. Its first timing read +5.35 ps of setup and -27.1 ps of hold: the
 session takes another reference register for the port budgets than sign-off's one-corner runs
 (design review T1), so its worst are stream 2's east output registers, which sign-off finds met.
 
-Its route did not converge. The first detailed pass left 1,078 violations and the third 79,
+Its route did not converge. Pass 0 of the detailed route left 1,078 violations and pass 3 left 79,
 where the count stood; the first attempt, held to 30 passes, was killed for memory in pass 5,
 the first on stubborn tiles (45.6 GB on 10 threads, half way through it), and the second was
 stopped as that pass began. The third attempt routes passes 0 to 4 and then rips up the nets

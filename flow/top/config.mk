@@ -236,7 +236,7 @@ export ECO_LAST_CHAIN_STEP = 12
 # Its route: passes 0 to 4 (the router's -droute_end_iter counts from 0),
 # then the nets around what is left ripped up and routed again, up to three
 # times. Run 47's first attempt, held to 30 passes, stood at 79 violations
-# from the third pass and was killed for memory (45.6 GB on 10 threads) half
+# from pass 3 and was killed for memory (45.6 GB on 10 threads) half
 # way through pass 5, the first on stubborn tiles; its second, held to pass
 # 5, was stopped as that pass began.
 export ECO_LAST_ROUTE_PASSES = 4
