@@ -205,7 +205,8 @@ Second reading
 ==============
 
 The plan was read again against the first version of the specification. These cases failed, and
-the resolution of each is now in the specification.
+the resolution of each is now in the specification. S5 was found later, on the RTL after its
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +257,27 @@ the resolution of each is now in the specification.
      - ``long`` (a 480-block envelope on one channel and 32-block envelopes on the other, none
        dropped for want of a descriptor), ``make model`` (ownership of the shared pool)
      - passes at a depth of 16
+   * - S5
+     - Grants A, B and C of three LLIDs, 10 EQ long, start at X+100, X+110 and X+120 on one
+       channel, and the ONUs of A and B send nothing. C's header, stamped at X+120 or 4 to 7 EQ
+       early, is compared only with the two oldest grants, A and B, which have not yet expired.
+       It is dropped and counted in ``NO_GRANT`` although its grant is queued, and all three
+       grants are later counted missed.
+     - serious
+     - Four prefetch registers per channel (``GRANT_PREFETCH``). A header takes the first grant
+       that matches, oldest first, and every older one is retired as skipped and counted in
+       ``GRANTS_MISSED``. A header finds its grant with up to three older unexpired grants ahead
+       of it. With four, or while the registers refill after a header that retired three or four
+       grants, it is still counted in ``NO_GRANT``, which requirement 1 does not allow. Comparing
+       every queued grant would take about eight points of the partition's utilization in
+       flip-flops alone (specification, Grant table and grant checker).
+     - ``protocol`` (the case on time and 4 to 7 EQ early on both channels, and three and four
+       older grants ahead), ``make model`` and ``make model-bad`` (C5), hand runs of the cycle
+       model (L1, L2)
+     - passes for up to three grants ahead. On the RTL before the change each of its 12 cases
+       with a grant to find failed: the envelope never left, ``NO_GRANT`` read 1 and
+       ``GRANTS_MISSED`` one more than the grants ahead. Open for four or more grants ahead (L1)
+       and for the refill gap (L2)
 
 Top floorplan review
 ====================

@@ -111,24 +111,39 @@ when its start lies from ``MIN_LEAD`` to 2^30 - 1 EQ ahead of the time base. Thi
 every live position within 2^31 EQ of the time base and any two live positions less than 2^31 EQ
 apart, which the signed comparisons of positions need.
 
-The checker (``mcrs_grant_check``) keeps the two oldest grants of each channel in prefetch
-registers. A grant written to an empty or one-entry queue is bypassed into the prefetch registers
-in the cycle it is written, so a table read never races the write of the same row.
+The checker (``mcrs_grant_check``) keeps the four oldest grants of each channel in prefetch
+registers (``GRANT_PREFETCH``) and the rest in the table. A grant written while the table holds at
+most one row goes straight into a free prefetch register in the cycle it is written, so a table read
+never races the write of the same row. The registers refill from the table one grant a cycle.
 
 A good header is stamped with ``T = time_base - rx_delay[c]``, the time base less the channel's
 receive delay register. It is accepted against a prefetched grant ``g`` when the LLIDs are equal and
 ``g.start - window <= T <= g.start + window``, with ``window`` from the port's ``WINDOW`` register.
-It is compared with the oldest grant first and then the next one. If it matches the next one, the
-oldest grant is retired as skipped (counted in ``GRANTS_MISSED``). A matched grant is retired. A
-header that matches neither is dropped and counted in ``NO_GRANT``.
+It is compared with all four registers and takes the oldest grant that matches. That grant is
+retired, and every older one is retired as skipped and counted in ``GRANTS_MISSED``, up to three
+in one cycle. A header that matches none of them is dropped and counted in ``NO_GRANT``.
 
 An accepted envelope takes the grant's start as its position ``P`` and the deadline
 ``P + grant length + window + GUARD``, both in delay-corrected time. The oldest grant is retired as
 missed when ``T`` passes its ``start + window + GUARD`` with no header, and counted in
 ``GRANTS_MISSED``. The retirement waits only in a cycle in which a header takes a grant, which
 retires the oldest grant in any case. A header that takes no grant does not delay it, so a stream
-of headers that match nothing cannot hold a stale grant. At most one grant per channel is counted
-missed in a cycle.
+of headers that match nothing cannot hold a stale grant.
+
+A header therefore finds its grant when at most three older grants that have not expired are
+queued ahead of it. Those older grants start no earlier than ``T - window - GUARD`` and before the
+header's own grant, which starts by ``T + window``, so they lie within ``2 x window + GUARD`` EQ.
+With the default window that span is 36 EQ, and grants that start at least 10 EQ apart never put
+four ahead of a header. At a window of 59 EQ the spacing is 31 EQ. For example, grants A, B and C
+of three LLIDs at ``X + 100``, ``X + 110`` and ``X + 120``, none of whose ONUs but C's sends, give
+C's header stamped anywhere from ``X + 104`` to ``X + 136`` its grant, with A and B counted in
+``GRANTS_MISSED``. A fourth older grant in the span, or a header decided within three cycles of one
+that retired three or four grants while the registers refill, can leave the header without its
+grant, and it is counted in ``NO_GRANT``. The two extra registers of each channel and their
+compares cost 6,820 cells a port at synthesis (35,523 against 28,703, run 48). Holding every
+queued LLID in comparators instead would take 4,096 more flip-flops a port (128 LLIDs of 16 bits
+for each channel), 1,194 um2 or eight points of the partition's utilization before any compare
+logic, where the partition already stands at 53% (estimate).
 
 Reorder buffer
 --------------

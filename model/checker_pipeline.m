@@ -11,12 +11,13 @@ const
   RX_DELAY_1: 1;
 
   -- Sizes
-  SLOTS: 2;
+  SLOTS: 3;
   ROWS: 2;
   QUEUE: SLOTS + ROWS;
-  -- Channel 1 holds two grants, so its table stays empty. The table works per channel, so channel 0
-  -- covers it, and channel 1 still meets channel 0 in the release rule and the pool.
-  QUEUE_1: SLOTS;
+  -- Channel 1 holds two grants, so its table stays empty and a header skips at most one. The table and
+  -- the skips work per channel, so channel 0 covers them, and channel 1 still meets channel 0 in the
+  -- release rule and the pool.
+  QUEUE_1: 2;
   DESCRIPTORS: 2;
 
   -- Stalls and bypasses. Each one set to false brings back a simpler pipeline and its counterexample.
@@ -25,6 +26,13 @@ const
   READ_BYPASS: true;
   STRICT_GRANT_ORDER: true;
   EXPIRY_BESIDE_DROPPED_HEADER: true;
+  -- A header is compared with every prefetch register, or with the oldest two only
+  COMPARE_ALL_REGISTERS: true;
+
+  -- Channel 0 can also be granted a second LLID whose ONU never sends, so that headers skip grants
+  -- inside their window once WINDOW is 1 or more. make model leaves it off.
+  OTHER_LLID_GRANTS: false;
+  GRANT_INPUTS: OTHER_LLID_GRANTS ? 3 : 2;
 
   -- Release rule reading the head grants and the lead limit one cycle late instead of pending accepts
   REGISTERED_GRANT_VIEW: false;
@@ -37,12 +45,14 @@ type
   time_t: 0..TIME_RANGE - 1;
   channel_t: 0..1;
   slot_t: 0..SLOTS - 1;
+  taken_t: 0..SLOTS;
   row_t: 0..ROWS - 1;
   level_t: 0..QUEUE;
   pool_count_t: 0..DESCRIPTORS;
 
   grant_t: record
     start: time_t;
+    llid: 1..2;
   end;
 
   -- Grant checker of one channel (mcrs_grant_check)
@@ -155,10 +165,15 @@ begin
   return time_base;
 end;
 
--- Every header carries the LLID of every grant, so a header matches a grant by its window alone
 function in_window(t: time_t; start: time_t): boolean;
 begin
   return difference(t, minus(start, WINDOW)) <= 2 * WINDOW;
+end;
+
+-- Every header carries LLID 1
+function fits(t: time_t; g: grant_t): boolean;
+begin
+  return g.llid = 1 & in_window(t, g.start);
 end;
 
 -- Position a of the other channel has passed position p of channel c's head; channel 0 first on a tie
@@ -313,7 +328,7 @@ end;
 -- Every decision reads this cycle's registers, and the registers are then updated in place, each
 -- after its last read.
 
-ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
+ruleset tick: boolean; grant: 0..GRANT_INPUTS; header_0: boolean; header_1: boolean do
   rule "cycle"
     !tick | !ticked
   ==>
@@ -326,25 +341,22 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
     list_pop: boolean;
     in_channel: channel_t;
     in_start: time_t;
+    in_llid: 1..2;
     accept_write: boolean;
-    take_first: boolean;
-    take_second: boolean;
+    taken: taken_t;
+    first_match: level_t;
     miss: boolean;
-    retire_one: boolean;
-    retire_two: boolean;
+    retired: taken_t;
+    held: taken_t;
+    kept: taken_t;
+    short_before: taken_t;
+    short_after: taken_t;
     write: boolean;
-    keep_both: boolean;
-    keep_second: boolean;
-    keep_first: boolean;
-    keep_none: boolean;
-    table_empty: boolean;
-    table_single: boolean;
     pop: boolean;
-    second_from_write: boolean;
+    from_write: boolean;
     push: boolean;
     read_address: row_t;
     head_word: grant_t;
-    retired: 0..2;
   begin
     header[0] := header_0;
     header[1] := header_1;
@@ -409,7 +421,8 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
     -- Grant write checks, on the input register
     accept_write := false;
     if grant > 0 then
-      in_channel := grant - 1;
+      in_channel := grant = 2 ? 1 : 0;
+      in_llid := grant = 3 ? 2 : 1;
       in_start := plus(time_base, MIN_LEAD);
       accept_write := at_or_above(in_start, plus(time_base, MIN_LEAD))
         & !(checker[in_channel].last_valid & !after_last(in_start, checker[in_channel].last_start))
@@ -429,54 +442,63 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
         end;
       end;
 
-      -- Header decision against the prefetch registers
-      take_first := false;
-      take_second := false;
+      -- Header decision against the prefetch registers, oldest first
+      taken := 0;
       if checker[c].header_valid then
-        if checker[c].slot_valid[0] then
-          take_first := in_window(checker[c].header_stamp, checker[c].slot[0].start);
-        end;
-        if !take_first & checker[c].slot_valid[1] then
-          take_second := in_window(checker[c].header_stamp, checker[c].slot[1].start);
+        for k: slot_t do
+          if taken = 0 & checker[c].slot_valid[k] & (COMPARE_ALL_REGISTERS | k < 2) then
+            if fits(checker[c].header_stamp, checker[c].slot[k]) then
+              taken := k + 1;
+            end;
+          end;
         end;
 
-        -- The same header against the two oldest grants the channel holds
-        if queue_count[c] >= 1 then
-          if in_window(checker[c].header_stamp, queue[c][0].start) then
-            assert take_first "header missed the oldest grant";
+        -- The same header against the grants the channel holds. A grant in a register has at most
+        -- SLOTS - 1 older grants ahead of it.
+        first_match := queue_count[c];
+        for k: 0..QUEUE - 1 do
+          if first_match = queue_count[c] & k < queue_count[c] then
+            if fits(checker[c].header_stamp, queue[c][k]) then
+              first_match := k;
+            end;
           end;
         end;
-        if queue_count[c] >= 2 & !take_first then
-          if in_window(checker[c].header_stamp, queue[c][1].start) then
-            assert take_second "header missed the next grant";
+        if first_match < SLOTS then
+          if checker[c].slot_valid[first_match] then
+            assert taken = first_match + 1 "header dropped although its grant is in a register";
           end;
         end;
+        if first_match < queue_count[c] then
+          assert taken > 0 "header dropped although its grant is held";
+        end;
+        if taken > 0 then
+          assert taken = first_match + 1 "header took a grant other than the oldest in its window";
+        end;
+        cover "header takes the grant in the last register" taken = SLOTS;
       end;
 
       -- A grant expires once the stamp of the previous cycle, less window and GUARD, is beyond its
       -- start. A header that takes a grant retires the oldest one anyway, so only then the expiry
       -- waits, and a grant is never counted missed twice.
       miss := false;
-      if checker[c].slot_valid[0] & !take_first & !take_second
+      if checker[c].slot_valid[0] & taken = 0
          & (EXPIRY_BESIDE_DROPPED_HEADER | !checker[c].header_valid) then
         miss := above(minus(previous_time(), rx_delay(c) + WINDOW + GUARD), checker[c].slot[0].start);
         if miss & header[c] then
-          assert !in_window(minus(time_base, rx_delay(c)), checker[c].slot[0].start)
+          assert !fits(minus(time_base, rx_delay(c)), checker[c].slot[0])
             "grant expired under a header inside its window";
         end;
       end;
 
-      retire_one := take_first | miss;
-      retire_two := take_second;
-
-      if take_first then
-        checker[c].env_position := checker[c].slot[0].start;
-      elsif take_second then
-        checker[c].env_position := checker[c].slot[1].start;
+      -- A header retires the grant it takes and skips every older one
+      if taken > 0 then
+        retired := taken;
+        checker[c].env_position := checker[c].slot[taken - 1].start;
       else
+        retired := miss ? 1 : 0;
         undefine checker[c].env_position;
       end;
-      checker[c].env_valid := take_first | take_second;
+      checker[c].env_valid := taken > 0;
 
       -- Head grant as the tracker registers it
       if REGISTERED_GRANT_VIEW then
@@ -488,17 +510,22 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
         end;
       end;
 
-      -- Prefetch registers, refill and bypass
+      -- Prefetch registers: the kept grants move down, then one table row and the write bypass refill
+      -- the first free registers
       write := write_valid & write_channel = c;
-      table_empty := checker[c].table_count = 0;
-      table_single := checker[c].table_count = 1;
-      keep_both := checker[c].slot_valid[1] & !retire_one & !retire_two;
-      keep_second := checker[c].slot_valid[1] & retire_one;
-      keep_first := checker[c].slot_valid[0] & !checker[c].slot_valid[1] & !retire_one;
-      keep_none := !keep_both & !keep_second & !keep_first;
-      pop := !keep_both & !table_empty;
-      second_from_write := write & (((keep_second | keep_first) & table_empty) | (keep_none & table_single));
-      push := write & !(keep_none & table_empty) & !second_from_write;
+      held := 0;
+      for k: slot_t do
+        if checker[c].slot_valid[k] then
+          held := held + 1;
+        end;
+      end;
+      short_before := (queue_count[c] < SLOTS ? queue_count[c] : SLOTS) - held;
+      kept := held - retired;
+      pop := kept < SLOTS & checker[c].table_count > 0;
+      from_write := write & kept + (pop ? 1 : 0) < SLOTS & checker[c].table_count = (pop ? 1 : 0);
+      push := write & !from_write;
+      cover "header skips grants in a cycle with a grant write" taken > 1 & write;
+      cover "write bypassed into the last register" from_write & kept + (pop ? 1 : 0) = SLOTS - 1;
       read_address := (checker[c].read_pointer + (pop ? 1 : 0)) % ROWS;
       if READ_BYPASS & checker[c].bypass_valid then
         head_word := checker[c].bypass_word;
@@ -506,29 +533,17 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
         head_word := checker[c].read_word;
       end;
 
-      if keep_second | keep_first then
-        if keep_second then
-          checker[c].slot[0] := checker[c].slot[1];
-        end;
-        checker[c].slot_valid[0] := true;
-        checker[c].slot_valid[1] := !table_empty | write;
-        if table_empty then
-          checker[c].slot[1] := write_word;
-        else
-          checker[c].slot[1] := head_word;
-        end;
-      elsif keep_none then
-        checker[c].slot_valid[0] := !table_empty | write;
-        if table_empty then
-          checker[c].slot[0] := write_word;
-        else
-          checker[c].slot[0] := head_word;
-        end;
-        checker[c].slot_valid[1] := second_from_write;
-        checker[c].slot[1] := write_word;
-      end;
       for k: slot_t do
-        if !checker[c].slot_valid[k] then
+        if k < kept then
+          checker[c].slot[k] := checker[c].slot[k + retired];
+        elsif k = kept & pop then
+          checker[c].slot_valid[k] := true;
+          checker[c].slot[k] := head_word;
+        elsif k = kept + (pop ? 1 : 0) & from_write then
+          checker[c].slot_valid[k] := true;
+          checker[c].slot[k] := write_word;
+        else
+          checker[c].slot_valid[k] := false;
           undefine checker[c].slot[k];
         end;
       end;
@@ -550,11 +565,10 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
       end;
       checker[c].read_pointer := read_address;
       checker[c].table_count := checker[c].table_count + (push ? 1 : 0) - (pop ? 1 : 0);
-      retired := (retire_one ? 1 : 0) + (retire_two ? 2 : 0);
       checker[c].level := checker[c].level + (write ? 1 : 0) - retired;
 
       -- The same grants, oldest first
-      for r: 1..2 do
+      for r: 1..SLOTS do
         if r <= retired then
           for k: 0..QUEUE - 1 do
             if k + 1 < queue_count[c] then
@@ -571,6 +585,12 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
         queue_count[c] := queue_count[c] + 1;
       end;
 
+      -- A cycle that retires r grants leaves the registers at most r - 1 further short of the oldest
+      -- grants, and a cycle that retires none makes up one
+      short_after := (queue_count[c] < SLOTS ? queue_count[c] : SLOTS)
+                     - (kept + (pop ? 1 : 0) + (from_write ? 1 : 0));
+      assert short_after = 0 | short_after + 1 <= short_before + retired "refill fell behind";
+
       -- Header stamp, taken in the input cycle
       checker[c].header_valid := header[c];
       if header[c] then
@@ -585,6 +605,7 @@ ruleset tick: boolean; grant: 0..2; header_0: boolean; header_1: boolean do
     if accept_write then
       write_channel := in_channel;
       write_word.start := in_start;
+      write_word.llid := in_llid;
     else
       undefine write_channel;
       undefine write_word;
@@ -603,8 +624,10 @@ invariant "prefetch registers hold the oldest grants"
   forall c: channel_t do
     checker[c].level = queue_count[c]
     & (checker[c].slot_valid[0] = (queue_count[c] >= 1))
-    & (!checker[c].slot_valid[0] | checker[c].slot[0] = queue[c][0])
-    & (!checker[c].slot_valid[1] | checker[c].slot[1] = queue[c][1])
+    & forall k: slot_t do
+        !checker[c].slot_valid[k]
+        | (checker[c].slot[k] = queue[c][k] & (k = 0 | checker[c].slot_valid[k - 1]))
+      end
   end;
 
 -- Pool: descriptors in use are heads, fetched heads and listed envelopes

@@ -15,6 +15,9 @@ const
 
   -- Sizes
   GRANT_SLOTS: 2;
+  -- A header is compared with the oldest PREFETCH grants of its channel, the prefetch registers. The queue
+  -- here is shorter, so every grant held is compared.
+  PREFETCH: 4;
   DESCRIPTORS: 2;
   HALF_BLOCKS: 2;
   MAX_LENGTH: 2;
@@ -394,7 +397,8 @@ ruleset c: channel_t; l: 1..GRANTED_LLIDS; ahead: MIN_LEAD - 1..HORIZON do
   end;
 end;
 
--- Header arrivals: accepted against the oldest or next grant, or dropped
+-- Header arrivals: accepted against the oldest prefetched grant they match, or dropped. The older grants
+-- are retired as skipped.
 
 ruleset c: channel_t; l: llid_t; n: length_t do
   rule "header arrives"
@@ -407,14 +411,11 @@ ruleset c: channel_t; l: llid_t; n: length_t do
   begin
     t := stamp(c);
     taken := 0;
-    if grant_count[c] >= 1 then
-      if grants[c][0].llid = l & in_window(t, grants[c][0]) then
-        taken := 1;
-      end;
-    end;
-    if taken = 0 & grant_count[c] >= 2 then
-      if grants[c][1].llid = l & in_window(t, grants[c][1]) then
-        taken := 2;
+    for k: 0..GRANT_SLOTS - 1 do
+      if taken = 0 & k < grant_count[c] & k < PREFETCH then
+        if grants[c][k].llid = l & in_window(t, grants[c][k]) then
+          taken := k + 1;
+        end;
       end;
     end;
 

@@ -1,9 +1,10 @@
 // Grant tables and header checks of both channels of a port.
 // Grant writes are checked in one cycle and written in the next into a channel's 128-entry circular queue.
-// The two oldest grants sit in prefetch registers and the next one in a head register that mirrors the oldest
+// The four oldest grants sit in prefetch registers and the next one in a head register that mirrors the oldest
 // table row, while the read port already shows the row behind it. A good header's LLID and window are checked
 // in its stamp cycle, alongside the parser, against every word a prefetch register can hold next, and the
-// following cycle decides, retires grants and starts the envelope. Blocks take the same two cycles.
+// following cycle takes the oldest grant that fits, retires it with every older one and starts the envelope.
+// Blocks take the same two cycles.
 module mcrs_grant_check
   import mcrs_pkg::*;
 (
@@ -39,17 +40,18 @@ module mcrs_grant_check
   output logic [1:0]   head_grant_valid,
   output logic [63:0]  head_grant_start,
   output logic [1:0]   cnt_no_grant,
-  output logic [1:0]   cnt_grants_missed,
+  output logic [2*GRANTS_MISSED_BITS-1:0] cnt_grants_missed,
   output logic [1:0]   cnt_grants_dropped,
   output logic [15:0]  grant_level
 );
 
-  // Sources of a prefetch register's next word
-  localparam int unsigned SOURCES = 4;
-  localparam logic [1:0] FROM_FIRST = 2'd0;
-  localparam logic [1:0] FROM_SECOND = 2'd1;
-  localparam logic [1:0] FROM_HEAD = 2'd2;
-  localparam logic [1:0] FROM_WRITE = 2'd3;
+  // Sources of a prefetch register's next word: the registers themselves, the table head and the write stage
+  localparam int unsigned SLOTS = GRANT_PREFETCH;
+  localparam int unsigned SOURCES = SLOTS + 2;
+  localparam int unsigned FROM_HEAD = SLOTS;
+  localparam int unsigned FROM_WRITE = SLOTS + 1;
+  localparam int unsigned SOURCE_BITS = $clog2(SOURCES);
+  localparam int unsigned RETIRE_BITS = $clog2(SLOTS + 1);
 
   // Sign of a + b + c + 1, with the three operands reduced by one carry-save row
   function automatic logic negative_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
@@ -182,13 +184,13 @@ module mcrs_grant_check
     end
 
     // Prefetch registers
-    logic [1:0]       slot_valid;
-    logic [1:0][15:0] slot_llid;
-    logic [1:0][31:0] slot_start;
-    logic [1:0][15:0] slot_length;
-    logic [1:0][63:0] slot_word;
+    logic [SLOTS-1:0]       slot_valid;
+    logic [SLOTS-1:0][15:0] slot_llid;
+    logic [SLOTS-1:0][31:0] slot_start;
+    logic [SLOTS-1:0][15:0] slot_length;
+    logic [SLOTS-1:0][63:0] slot_word;
 
-    for (genvar k = 0; k < 2; k++) begin : g_word
+    for (genvar k = 0; k < SLOTS; k++) begin : g_word
       assign slot_word[k] = {slot_llid[k], slot_start[k], slot_length[k]};
     end
 
@@ -221,8 +223,9 @@ module mcrs_grant_check
     logic [31:0]              plus_extended;
     logic [31:0]              minus_extended;
 
-    assign candidate[FROM_FIRST] = slot_word[0];
-    assign candidate[FROM_SECOND] = slot_word[1];
+    for (genvar k = 0; k < SLOTS; k++) begin : g_resident
+      assign candidate[k] = slot_word[k];
+    end
     assign candidate[FROM_HEAD] = head_word;
     assign candidate[FROM_WRITE] = write_word;
     assign plus_extended = {{15{plus_offset[16]}}, plus_offset};
@@ -246,10 +249,9 @@ module mcrs_grant_check
     logic [SOURCES-1:0][18:0] extra;
     logic [SOURCES-1:0][18:0] extra_stamped;
 
-    assign extra[FROM_FIRST] = 19'(slot_length[0]) + 19'(late_offset);
-    assign extra[FROM_SECOND] = 19'(slot_length[1]) + 19'(late_offset);
-    assign extra[FROM_HEAD] = 19'(head_word[15:0]) + 19'(late_offset);
-    assign extra[FROM_WRITE] = 19'(write_word[15:0]) + 19'(late_offset);
+    for (genvar j = 0; j < SOURCES; j++) begin : g_extra
+      assign extra[j] = 19'(candidate[j][15:0]) + 19'(late_offset);
+    end
 
     logic        stamp_clk;
 
@@ -275,123 +277,109 @@ module mcrs_grant_check
     end
 
     // Header decision
-    logic [1:0][1:0]  source;
-    logic [15:0]      header_llid;
-    logic [15:0]      header_length;
-    logic [1:0][31:0] deadline;
-    logic [1:0]       matched;
-    logic             take_first;
-    logic             take_second;
-    logic             no_match;
-    logic             miss;
-    logic             retire_one;
-    logic             retire_two;
+    // The header takes the oldest register whose grant fits, and every older grant is retired as skipped.
+    logic [SLOTS-1:0][SOURCE_BITS-1:0] source;
+    logic [15:0]                       header_llid;
+    logic [15:0]                       header_length;
+    logic [SLOTS-1:0][31:0]            deadline;
+    logic [SLOTS-1:0]                  matched;
+    logic [SLOTS-1:0]                  first;
+    logic [GRANTS_MISSED_BITS-1:0]     skipped;
+    logic                              take;
+    logic                              no_match;
+    logic                              miss;
 
     assign header_llid = tag_block[66*c+40 +: 16];
     assign header_length = tag_block[66*c+24 +: 16];
 
-    for (genvar k = 0; k < 2; k++) begin : g_slot
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       assign matched[k] = slot_valid[k] && fits_stamped[source[k]];
       assign deadline[k] = slot_start[k] + 32'(extra_stamped[source[k]]);
     end
 
-    assign take_first = hdr_valid[c] && matched[0];
-    assign take_second = hdr_valid[c] && !matched[0] && matched[1];
-    assign no_match = hdr_valid[c] && !matched[0] && !matched[1];
-
-    // An expiry waits only behind a header that takes a grant, so at most one grant is counted missed per
-    // cycle. A header that takes none does not hold it back.
-    logic expiring;
-
-    assign expiring = slot_valid[0] && expired && (source[0] == FROM_FIRST);
-    assign miss = expiring && !take_first && !take_second;
-
-    assign retire_one = take_first || miss;
-    assign retire_two = take_second;
-
-    // Refill and bypass
-    // The next state is planned for each number of retired grants (none, one, two) from early signals, and
-    // the decision only picks one plan, so it drives a single mux level into the wide registers.
-    logic [2:0][1:0]       plan_valid;
-    logic [2:0][1:0][1:0]  plan_source;
-    logic [2:0]            plan_pop;
-    logic [2:0]            plan_push;
-    logic [2:0][1:0][63:0] plan_word;
-
-    for (genvar r = 0; r < 3; r++) begin : g_plan
-      logic keep_both;
-      logic keep_second;
-      logic keep_first;
-      logic keep_none;
-      logic first_from_write;
-      logic second_from_write;
-
-      assign keep_both = slot_valid[1] && (r == 0);
-      assign keep_second = slot_valid[1] && (r == 1);
-      assign keep_first = slot_valid[0] && !slot_valid[1] && (r == 0);
-      assign keep_none = !keep_both && !keep_second && !keep_first;
-      assign first_from_write = write && keep_none && table_empty;
-      assign second_from_write = write && (((keep_second || keep_first) && table_empty) || (keep_none && table_single));
-      assign plan_pop[r] = !keep_both && !table_empty;
-      assign plan_push[r] = write && !first_from_write && !second_from_write;
-
-      always_comb begin
-        plan_valid[r] = slot_valid;
-        plan_source[r][0] = FROM_FIRST;
-        plan_source[r][1] = FROM_SECOND;
-        if (keep_second || keep_first) begin
-          plan_valid[r][0] = 1'b1;
-          plan_source[r][0] = keep_second ? FROM_SECOND : FROM_FIRST;
-          plan_valid[r][1] = !table_empty || write;
-          plan_source[r][1] = table_empty ? FROM_WRITE : FROM_HEAD;
-        end else if (keep_none) begin
-          plan_valid[r][0] = !table_empty || write;
-          plan_source[r][0] = table_empty ? FROM_WRITE : FROM_HEAD;
-          plan_valid[r][1] = second_from_write;
-          plan_source[r][1] = FROM_WRITE;
-        end
-      end
-
-      for (genvar k = 0; k < 2; k++) begin : g_word
-        always_comb begin
-          case (plan_source[r][k])
-            FROM_FIRST: plan_word[r][k] = slot_word[0];
-            FROM_SECOND: plan_word[r][k] = slot_word[1];
-            FROM_HEAD: plan_word[r][k] = head_word;
-            default: plan_word[r][k] = write_word;
-          endcase
+    always_comb begin
+      first = '0;
+      skipped = '0;
+      for (int k = SLOTS - 1; k >= 0; k--) begin
+        if (matched[k]) begin
+          first = SLOTS'(1) << k;
+          skipped = GRANTS_MISSED_BITS'(k);
         end
       end
     end
 
-    logic [1:0]       slot_valid_next;
-    logic [1:0][1:0]  source_next;
-    logic [1:0][63:0] slot_word_next;
-    logic             pop;
-    logic             push;
+    assign take = hdr_valid[c] && (|matched);
+    assign no_match = hdr_valid[c] && !(|matched);
 
-    // Past the two-grant branch, take_first || expiring equals retire_one and does not wait for the second
-    // register's match.
-    always_comb begin
-      if (retire_two) begin
-        slot_valid_next = plan_valid[2];
-        source_next = plan_source[2];
-        slot_word_next = plan_word[2];
-        pop = plan_pop[2];
-        push = plan_push[2];
-      end else if (take_first || expiring) begin
-        slot_valid_next = plan_valid[1];
-        source_next = plan_source[1];
-        slot_word_next = plan_word[1];
-        pop = plan_pop[1];
-        push = plan_push[1];
-      end else begin
-        slot_valid_next = plan_valid[0];
-        source_next = plan_source[0];
-        slot_word_next = plan_word[0];
-        pop = plan_pop[0];
-        push = plan_push[0];
+    // An expiry waits only behind a header that takes a grant, so at most one grant is counted missed by
+    // expiry per cycle. A header that takes none does not hold it back.
+    logic expiring;
+
+    assign expiring = slot_valid[0] && expired && (source[0] == SOURCE_BITS'(0));
+    assign miss = expiring && !take;
+
+    // Refill and bypass
+    // The next state is planned for each number of retired grants from early signals, and the decision only
+    // picks one plan. The registers left move down, the first free one takes the table head (or the write when
+    // the table is empty), and the one after it the write when the table holds a single row.
+    logic [SLOTS:0][SLOTS-1:0]                  plan_valid;
+    logic [SLOTS:0][SLOTS-1:0][SOURCE_BITS-1:0] plan_source;
+    logic [SLOTS:0]                             plan_pop;
+    logic [SLOTS:0]                             plan_push;
+
+    for (genvar r = 0; r <= SLOTS; r++) begin : g_plan
+      logic [SLOTS-1:0] kept;
+      logic [SLOTS-1:0] fill;
+      logic [SLOTS-1:0] fill_after;
+      logic             first_from_write;
+      logic             second_from_write;
+
+      for (genvar k = 0; k < SLOTS; k++) begin : g_move
+        if (k + r < SLOTS) begin : g_kept
+          assign kept[k] = slot_valid[k + r];
+        end else begin : g_free
+          assign kept[k] = 1'b0;
+        end
+        if (k == 0) begin : g_head
+          assign fill[k] = !kept[k];
+          assign fill_after[k] = 1'b0;
+        end else begin : g_tail
+          assign fill[k] = !kept[k] && kept[k - 1];
+          assign fill_after[k] = fill[k - 1];
+        end
+
+        assign plan_valid[r][k] = kept[k] || (fill[k] && (!table_empty || write))
+                               || (fill_after[k] && write && table_single);
+        assign plan_source[r][k] = kept[k] ? SOURCE_BITS'(k + r)
+                                 : (fill[k] && !table_empty) ? SOURCE_BITS'(FROM_HEAD)
+                                 : SOURCE_BITS'(FROM_WRITE);
       end
+
+      assign first_from_write = write && (|fill) && table_empty;
+      assign second_from_write = write && (|fill_after) && table_single;
+      assign plan_pop[r] = (|fill) && !table_empty;
+      assign plan_push[r] = write && !first_from_write && !second_from_write;
+    end
+
+    logic [SLOTS-1:0]                  slot_valid_next;
+    logic [SLOTS-1:0][SOURCE_BITS-1:0] source_next;
+    logic [RETIRE_BITS-1:0]            retired;
+    logic                              pop;
+    logic                              push;
+
+    // A take from the oldest register and an expiry both retire one grant, so that branch does not wait for
+    // the younger registers' matches.
+    always_comb begin
+      retired = '0;
+      if (take && !first[0]) begin
+        retired = RETIRE_BITS'(skipped) + RETIRE_BITS'(1);
+      end else if ((hdr_valid[c] && matched[0]) || expiring) begin
+        retired = RETIRE_BITS'(1);
+      end
+      slot_valid_next = plan_valid[retired];
+      source_next = plan_source[retired];
+      pop = plan_pop[retired];
+      push = plan_push[retired];
     end
 
     // Both read addresses are formed ahead of the decision, which then only picks one.
@@ -408,15 +396,15 @@ module mcrs_grant_check
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_valid <= 2'b00;
+        slot_valid <= '0;
       end else begin
         slot_valid <= slot_valid_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int k = 0; k < 2; k++) begin
-        {slot_llid[k], slot_start[k], slot_length[k]} <= slot_word_next[k];
+      for (int k = 0; k < SLOTS; k++) begin
+        {slot_llid[k], slot_start[k], slot_length[k]} <= candidate[source_next[k]];
       end
     end
 
@@ -432,7 +420,7 @@ module mcrs_grant_check
         read_pointer <= pop ? behind_head : read_pointer;
         table_count <= table_count + 7'(push) - 7'(pop);
         bypass_valid <= push && (pop ? (write_pointer == behind_next) : (write_pointer == behind_head));
-        level[c] <= level[c] + 8'(write) - 8'(retire_one) - 8'({retire_two, 1'b0});
+        level[c] <= level[c] + 8'(write) - 8'(retired);
       end
     end
 
@@ -470,24 +458,37 @@ module mcrs_grant_check
     assign grant_level[8*c +: 8] = level[c];
 
     // Envelope start
-    logic        start_valid;
-    logic [31:0] start_position;
-    logic [31:0] start_deadline;
-    logic [15:0] start_llid;
-    logic [15:0] start_length;
-    logic        no_grant;
-    logic        missed;
-    logic        envelope_clk;
+    logic                          start_valid;
+    logic [31:0]                   start_position;
+    logic [31:0]                   start_deadline;
+    logic [15:0]                   start_llid;
+    logic [15:0]                   start_length;
+    logic                          no_grant;
+    logic [GRANTS_MISSED_BITS-1:0] missed;
+    logic [31:0]                   chosen_position;
+    logic [31:0]                   chosen_deadline;
+    logic                          envelope_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         start_valid <= 1'b0;
         no_grant <= 1'b0;
-        missed <= 1'b0;
+        missed <= '0;
       end else begin
-        start_valid <= take_first || take_second;
+        start_valid <= take;
         no_grant <= no_match;
-        missed <= miss || take_second;
+        missed <= take ? skipped : GRANTS_MISSED_BITS'(miss);
+      end
+    end
+
+    always_comb begin
+      chosen_position = slot_start[SLOTS-1];
+      chosen_deadline = deadline[SLOTS-1];
+      for (int k = SLOTS - 2; k >= 0; k--) begin
+        if (matched[k]) begin
+          chosen_position = slot_start[k];
+          chosen_deadline = deadline[k];
+        end
       end
     end
 
@@ -499,8 +500,8 @@ module mcrs_grant_check
     );
 
     always_ff @(posedge envelope_clk) begin
-      start_position <= matched[0] ? slot_start[0] : slot_start[1];
-      start_deadline <= matched[0] ? deadline[0] : deadline[1];
+      start_position <= chosen_position;
+      start_deadline <= chosen_deadline;
       start_llid <= header_llid;
       start_length <= header_length;
     end
@@ -511,7 +512,7 @@ module mcrs_grant_check
     assign env_llid[16*c +: 16] = start_llid;
     assign env_length[16*c +: 16] = start_length;
     assign cnt_no_grant[c] = no_grant;
-    assign cnt_grants_missed[c] = missed;
+    assign cnt_grants_missed[GRANTS_MISSED_BITS*c +: GRANTS_MISSED_BITS] = missed;
 
     // Block delay
     // Blocks pass only while the envelope they belong to was accepted.
@@ -532,7 +533,7 @@ module mcrs_grant_check
         block_valid <= tag_valid[c] && pass;
         abort <= tag_close[c] && pass;
         if (hdr_valid[c]) begin
-          pass <= take_first || take_second;
+          pass <= take;
         end else if (tag_close[c] || (tag_valid[c] && tag_last[c])) begin
           pass <= 1'b0;
         end
@@ -564,15 +565,17 @@ module mcrs_grant_check
     assign pointer_distance = write_pointer - read_pointer;
 
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(block_valid && (start_valid || abort)));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !slot_valid[1] || slot_valid[0]);
+    for (genvar k = 1; k < SLOTS; k++) begin : g_packed
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !slot_valid[k] || slot_valid[k - 1]);
+    end
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) table_empty || slot_valid[0]);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pointer_distance == table_count);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (table_count == 7'd127)));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) level[c] <= 8'(GRANT_QUEUE));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      32'(level[c]) == 32'(slot_valid[0]) + 32'(slot_valid[1]) + 32'(table_count));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !retire_two || slot_valid[1]);
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(take_first && take_second));
+      32'(level[c]) == 32'($countones(slot_valid)) + 32'(table_count));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(first));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 32'(retired) <= 32'($countones(slot_valid)));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tag_valid[c] && (hdr_valid[c] || tag_close[c])));
   end
 

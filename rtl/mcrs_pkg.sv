@@ -12,6 +12,8 @@ package mcrs_pkg;
 
   // Storage sizes
   localparam int unsigned GRANT_QUEUE = 128;
+  localparam int unsigned GRANT_PREFETCH = 4;
+  localparam int unsigned GRANTS_MISSED_BITS = $clog2(GRANT_PREFETCH);
   localparam int unsigned HALF_BLOCKS = 512;
 
   // Egress credit loop between a port and its merge receive FIFO

@@ -154,7 +154,7 @@ module mcrs_port #(
   logic [1:0]   head_grant_valid;
   logic [63:0]  head_grant_start;
   logic [1:0]   cnt_no_grant;
-  logic [1:0]   cnt_grants_missed;
+  logic [2*mcrs_pkg::GRANTS_MISSED_BITS-1:0] cnt_grants_missed;
   logic [1:0]   cnt_grants_dropped;
   logic [15:0]  grant_level;
 

@@ -1,8 +1,10 @@
 // Configuration registers and event counters of a port.
 // Every access on the register bus is answered one cycle after the input register, with read data zero for
 // a write or an unlisted offset. Counters saturate and clear on read, and a count that arrives with the
-// read is kept as the new value.
-module mcrs_port_regs (
+// read is kept as the new value. GRANTS_MISSED can count several grants in one cycle.
+module mcrs_port_regs
+  import mcrs_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -16,7 +18,7 @@ module mcrs_port_regs (
   input  logic [1:0]  cnt_hdr_errors,
   input  logic [1:0]  cnt_no_grant,
   input  logic [1:0]  cnt_no_entry,
-  input  logic [1:0]  cnt_grants_missed,
+  input  logic [2*GRANTS_MISSED_BITS-1:0] cnt_grants_missed,
   input  logic [1:0]  cnt_grants_dropped,
   input  logic [1:0]  cnt_closed,
   input  logic [1:0]  cnt_accepted,
@@ -76,16 +78,20 @@ module mcrs_port_regs (
   end
 
   // Event counters
-  logic [COUNTERS-1:0][1:0]  events;
-  logic [COUNTERS-1:0][31:0] counters;
+  localparam int unsigned AMOUNT_BITS = GRANTS_MISSED_BITS;
 
-  assign events[0] = cnt_hdr_errors;
-  assign events[1] = cnt_no_grant;
-  assign events[2] = cnt_no_entry;
-  assign events[3] = cnt_grants_missed;
-  assign events[4] = cnt_grants_dropped;
-  assign events[5] = cnt_closed;
-  assign events[6] = cnt_accepted;
+  logic [COUNTERS-1:0][1:0][AMOUNT_BITS-1:0] events;
+  logic [COUNTERS-1:0][31:0]                 counters;
+
+  for (genvar c = 0; c < 2; c++) begin : g_events
+    assign events[0][c] = AMOUNT_BITS'(cnt_hdr_errors[c]);
+    assign events[1][c] = AMOUNT_BITS'(cnt_no_grant[c]);
+    assign events[2][c] = AMOUNT_BITS'(cnt_no_entry[c]);
+    assign events[3][c] = cnt_grants_missed[AMOUNT_BITS*c +: AMOUNT_BITS];
+    assign events[4][c] = AMOUNT_BITS'(cnt_grants_dropped[c]);
+    assign events[5][c] = AMOUNT_BITS'(cnt_closed[c]);
+    assign events[6][c] = AMOUNT_BITS'(cnt_accepted[c]);
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic clear;
@@ -102,14 +108,17 @@ module mcrs_port_regs (
 
     for (genvar c = 0; c < 2; c++) begin : g_half
       logic [15:0] count;
+      logic [16:0] sum;
+
+      assign sum = 17'(count) + 17'(events[i][c]);
 
       always_ff @(posedge counter_clk) begin
         if (!rst_n) begin
           count <= 16'h0000;
         end else if (clear) begin
           count <= 16'(events[i][c]);
-        end else if (events[i][c] && (count != 16'hFFFF)) begin
-          count <= count + 16'h0001;
+        end else if (|events[i][c]) begin
+          count <= sum[16] ? 16'hFFFF : sum[15:0];
         end
       end
 

@@ -6,6 +6,7 @@ package mcrs_ref_pkg;
   localparam int MIN_LEAD = 64;
   localparam int GUARD = 4;
   localparam int GRANT_QUEUE = 128;
+  localparam int GRANT_PREFETCH = 4;
   localparam int HALF_BLOCKS = 512;
   localparam int TRACKER_DEPTH = 16;
   // Transfers of one port that can have left its egress without reaching the pins: six credits, the merge
@@ -178,6 +179,9 @@ package mcrs_ref_pkg;
     bit last_valid;
     bit [31:0] last_start;
     bit [15:0] rx_delay;
+    // Last header that took a grant, and how many grants it retired, for the refill of the prefetch registers
+    int taken_cycle;
+    int taken_count;
     int count[COUNTERS];
     int closed_unsure;
     envelope pending[$];
@@ -213,6 +217,8 @@ package mcrs_ref_pkg;
         channel[c].last_valid = 0;
         channel[c].last_start = 0;
         channel[c].rx_delay = 0;
+        channel[c].taken_cycle = -1000;
+        channel[c].taken_count = 0;
         for (int i = 0; i < COUNTERS; i++) begin
           channel[c].count[i] = 0;
         end
@@ -404,9 +410,10 @@ package mcrs_ref_pkg;
       ports[p].last_event = cycle_now;
     endfunction
 
-    // The grant a header matches: the oldest first, then the next one
-    function automatic int match(grant_t table_rows[$], bit [31:0] t, bit [15:0] llid, int window);
-      for (int i = 0; i < 2 && i < table_rows.size(); i++) begin
+    // The first grant a header matches among the oldest `depth`, oldest first
+    function automatic int match(grant_t table_rows[$], bit [31:0] t, bit [15:0] llid, int window,
+                                 int depth = GRANT_PREFETCH);
+      for (int i = 0; i < depth && i < table_rows.size(); i++) begin
         int signed d;
         d = diff(t, table_rows[i].start);
         if (table_rows[i].llid == llid && d >= -window && d <= window) begin
@@ -423,9 +430,22 @@ package mcrs_ref_pkg;
       grant_t list[$];
       int outcome;
       int window;
+      int visible;
       s = ports[p].channel[c];
       window = int'(ports[p].window);
       outcome = match(s.grants, t, llid, window);
+
+      // The prefetch registers refill one grant a cycle, so shortly after a header that retired three or four
+      // grants they hold fewer than the four oldest
+      visible = GRANT_PREFETCH - s.taken_count + (cycle_now - s.taken_cycle);
+      for (int depth = (visible < 0) ? 0 : visible; depth < GRANT_PREFETCH; depth++) begin
+        if (match(s.grants, t, llid, window, depth) != outcome) begin
+          ambiguous($sformatf("port %0d channel %0d header llid %h %0d cycles after a header that retired %0d grants",
+                              p, c, llid, cycle_now - s.taken_cycle, s.taken_count));
+          return outcome;
+        end
+      end
+
       for (int v = 0; v < 6; v++) begin
         base.delete();
         // Grants not yet missed at the earliest stamp, or already missed a little later
@@ -568,12 +588,14 @@ package mcrs_ref_pkg;
             if (trace) $display("model cycle %0d: port %0d ch %0d header llid %h T %h no grant", cycle_now, p, c, block[55:40], t);
           end else if (held_least(p) >= TRACKER_DEPTH) begin
             // The header takes its grant, then finds every descriptor in use
-            if (index == 1) begin
+            for (int i = 0; i < index; i++) begin
               ports[p].bump(c, GRANTS_MISSED);
             end
             for (int i = 0; i <= index; i++) begin
               void'(s.grants.pop_front());
             end
+            s.taken_cycle = cycle_now;
+            s.taken_count = index + 1;
             s.current = null;
             s.current_dropped = 1;
             ports[p].bump(c, NO_ENTRY);
@@ -582,12 +604,14 @@ package mcrs_ref_pkg;
             envelope e;
             grant_t g;
             g = s.grants[index];
-            if (index == 1) begin
+            for (int i = 0; i < index; i++) begin
               ports[p].bump(c, GRANTS_MISSED);
             end
             for (int i = 0; i <= index; i++) begin
               void'(s.grants.pop_front());
             end
+            s.taken_cycle = cycle_now;
+            s.taken_count = index + 1;
             if (held_most(p) >= TRACKER_DEPTH) begin
               pool_unsure[p]++;
               if (trace) $display("model cycle %0d: port %0d ch %0d header llid %h kept beside a pool that may be full", cycle_now, p, c, block[55:40]);

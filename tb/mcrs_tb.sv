@@ -183,6 +183,8 @@ module mcrs_tb;
   int time_cycle = 0;
   int jump_cycle = -1;
   bit [31:0] jump_value;
+  // Time base set cycle by cycle, for steady rises and holds
+  bit [31:0] time_forced[int];
 
   // Reset windows: the pin is low in [from, until). Both pins start high for a few cycles, as at power-up.
   int core_from = 8;
@@ -212,6 +214,9 @@ module mcrs_tb;
     int steps;
     if (at < time_cycle) begin
       fail($sformatf("time asked for past cycle %0d", at));
+    end
+    if (time_forced.num() > 0) begin
+      fail($sformatf("time asked for cycle %0d while the time base is set cycle by cycle", at));
     end
     steps = (time_fraction + 100 * (at - time_cycle)) / 272;
     return time_now + steps;
@@ -536,7 +541,11 @@ module mcrs_tb;
     end
 
     // Time base
-    if (n == jump_cycle) begin
+    if (time_forced.exists(n)) begin
+      time_now = time_forced[n];
+      time_fraction = 0;
+      time_forced.delete(n);
+    end else if (n == jump_cycle) begin
       time_now = jump_value;
       time_fraction = 0;
     end else if (n > time_cycle) begin
@@ -921,6 +930,28 @@ module mcrs_tb;
   task automatic wait_until(int at);
     while (cycle < at) @(posedge clk);
   endtask
+
+  // From two cycles on, the time base rises one EQ a cycle to `target` and then stays there for `hold` cycles in
+  // all. Returns the first cycle at `target`. The time base runs freely again after the hold.
+  function automatic int time_ramp(bit [31:0] target, int hold);
+    int at;
+    bit [31:0] value;
+    at = cycle + 1;
+    value = time_at(at);
+    if (diff(target, value) <= 0) begin
+      fail($sformatf("time base ramp to %h starts at %h", target, value));
+      return at;
+    end
+    while (value != target) begin
+      at++;
+      value++;
+      time_forced[at] = value;
+    end
+    for (int k = 1; k < hold; k++) begin
+      time_forced[at + k] = target;
+    end
+    return at;
+  endfunction
 
   task automatic finish_run();
     model.report_outstanding();
@@ -2367,6 +2398,142 @@ module mcrs_tb;
     expect_envelope(0, 16'h01F1, 1);
     expect_count(0, 0, GRANTS_DROPPED, 0, "M3");
     check_port_registers(0);
+
+    // Grants queued behind older ones, on idle ports with no receive delay
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, 'h04, 32'h0);
+    end
+    check_all_ports();
+    grant_cases();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A grant queued behind older unexpired grants of its channel, on time and early, and at the depth of the
+  // prefetch registers
+
+  // A counter register against its count on channel c and none on the other, in the design and in the model
+  task automatic expect_counter(int p, int c, int offset, int value, string name, string what);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] wanted;
+    bit known;
+    wanted = 32'(value) << (16 * c);
+    read_value(port_address(p, offset), data);
+    expected = model.read_port(p, offset, known);
+    if (data != wanted) fail($sformatf("%s: %s reads %h, expected %h", what, name, data, wanted));
+    if (expected != wanted) fail($sformatf("%s: %s is %h in the model, expected %h", what, name, expected, wanted));
+  endtask
+
+  // Grants with starts X + `older[k]` and then C (LLID 0A00, start X+120) are written in consecutive cycles, X
+  // being the time base of the first write. The time base then rises one EQ a cycle to X + `held` and holds
+  // there for ten cycles. C's header is at the pins in the third cycle of the hold, with its five blocks one a
+  // cycle behind it, while the older grants' ONUs send nothing. Each grant lasts 10 EQ, so none of the older
+  // ones has expired when the header is stamped.
+  task automatic queued_grant(int p, int c, int older[$], int held);
+    bit [31:0] x;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit known;
+    bit found;
+    int ahead;
+    int write;
+    int first;
+    int start;
+    int accepted_before;
+    string what;
+    pacer pace;
+    envelope e;
+    ahead = older.size();
+    found = ahead < GRANT_PREFETCH;
+    what = $sformatf("port %0d channel %0d, %0d grants ahead, time base held at X+%0d", p, c, ahead, held);
+    accepted_before = model.accepted_list.size();
+
+    // Grant writes in consecutive cycles
+    write = cycle + 4;
+    x = time_at(write);
+    foreach (older[k]) begin
+      put_grant(write + k, p, c, 16'h0900 + 16'(k), x + 32'(older[k]), 16'd10, 0, 1);
+    end
+    put_grant(write + ahead, p, c, 16'h0A00, x + 120, 16'd10, 0, 1);
+
+    // Every grant kept
+    wait_until(write + ahead + 8);
+    read_value(port_address(p, 'h24), data);
+    expected = model.read_port(p, 'h24, known);
+    if (data[8 * c +: 8] != 8'(ahead + 1) || data[8 * (1 - c) +: 8] != 8'h0) begin
+      fail($sformatf("%s: LEVEL reads %h, expected %0d grants on channel %0d", what, data, ahead + 1, c));
+    end
+    if (expected[15:0] != data[15:0]) fail($sformatf("%s: LEVEL is %h in the model, %h in the design", what, expected, data));
+
+    // Time base up to the header's stamp and held, then the header
+    first = time_ramp(x + 32'(held), 10);
+    pace = make_pacer(first + 2, 1, 1);
+    void'(send_envelope(p, c, pace, 16'h0A00, 5, -1, HEADER_GOOD, 1));
+
+    // Every grant retired and the envelope gone
+    wait_until(first + 10);
+    start = cycle;
+    while ((stimulus_left() || model.port_pending(p) || model.ports[p].channel[c].grants.size() > 0) && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+
+    if (found) begin
+      if (model.accepted_list.size() != accepted_before + 1) begin
+        fail($sformatf("%s: the model accepted %0d envelopes, expected C's alone", what, model.accepted_list.size() - accepted_before));
+      end else begin
+        e = model.accepted_list[accepted_before];
+        if (e.port != p || e.channel != c || e.llid != 16'h0A00) fail($sformatf("%s: the model accepted llid %h", what, e.llid));
+        expect_position(e, x + 120, what);
+        if (e.closed || e.delivered_real != 5 || e.delivered != 5) begin
+          fail($sformatf("%s: C left with %0d of 5 blocks (%0d real, closed %0d)", what, e.delivered, e.delivered_real, e.closed));
+        end
+        if (model.port_pending(p)) begin
+          fail($sformatf("%s: C never left", what));
+          model.take(e);
+        end
+      end
+    end else if (model.accepted_list.size() != accepted_before) begin
+      fail($sformatf("%s: the model accepted C", what));
+    end
+
+    // Skipped grants are counted missed, and with four ahead every grant expires
+    expect_counter(p, c, 'h14, found ? ahead : ahead + 1, "GRANTS_MISSED", what);
+    expect_counter(p, c, 'h0C, found ? 0 : 1, "NO_GRANT", what);
+    expect_counter(p, c, 'h20, found ? 1 : 0, "ACCEPTED", what);
+    check_port_registers(p);
+  endtask
+
+  task automatic grant_cases();
+    int held[5] = '{120, 116, 115, 114, 113};
+    int two[$];
+    int three[$];
+    int four[$];
+    int number;
+    two.push_back(100);
+    two.push_back(110);
+    three.push_back(105);
+    three.push_back(110);
+    three.push_back(115);
+    four.push_back(104);
+    four.push_back(108);
+    four.push_back(112);
+    four.push_back(116);
+    number = 0;
+    for (int c = 0; c < 2; c++) begin
+      // Two grants ahead, the header on time and 4 to 7 EQ early
+      foreach (held[i]) begin
+        queued_grant(number % PORTS, c, two, held[i]);
+        number++;
+      end
+
+      // Three grants ahead still fit the prefetch registers, four do not
+      queued_grant(number % PORTS, c, three, 120);
+      number++;
+      queued_grant(number % PORTS, c, four, 120);
+      number++;
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
