@@ -114,15 +114,16 @@ Resets
 own two-flop synchronizer in the west strip. The wire from the pin is bounded to 941.18 ps, and
 no hold is checked on it. Both can be asserted and released at any time, alone or together.
 
-===============  ============  ================================  ===================================
-reset            domain        minimum low time                  transfers taken again, at most
-===============  ============  ================================  ===================================
-``rst_n``        ``clk``       32 ``clk`` cycles (30.1 ns)       8 ``clk`` cycles after the rise
-``axi_rst_n``    ``axi_clk``   16 ``axi_clk`` cycles (30.1 ns)   4 ``axi_clk`` cycles after the rise
-===============  ============  ================================  ===================================
+===============  ============  ================================  ===================================  ===================================
+reset            domain        minimum low time                  in reset at its ports, at most       transfers taken again, at most
+===============  ============  ================================  ===================================  ===================================
+``rst_n``        ``clk``       32 ``clk`` cycles (30.1 ns)       8 ``clk`` cycles after the fall      8 ``clk`` cycles after the rise
+``axi_rst_n``    ``axi_clk``   16 ``axi_clk`` cycles (30.1 ns)   4 ``axi_clk`` cycles after the fall  4 ``axi_clk`` cycles after the rise
+===============  ============  ================================  ===================================  ===================================
 
-While a domain is in reset no port behind it takes a transfer (specification, section Resets). Both clocks
-must run during reset, since every register inside has a synchronous reset.
+While a domain is in reset no port behind it takes a transfer (specification, section Resets). A
+transfer taken before the domain is in reset at its ports is outstanding when the domain enters
+reset. Both clocks must run during reset, since every register inside has a synchronous reset.
 
 Scan
 ====

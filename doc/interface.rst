@@ -63,14 +63,14 @@ Decoder channels
 ----------------
 
 A channel carries at most one block per cycle, and there is no back-pressure. With both channels of
-a port at the full decoded rate (0.3125 blocks per cycle each), the default ``WINDOW``, and egress
-held back neither by the partner port's envelopes nor by ``eg_ready``, the port carries every
-envelope whole within these bounds:
+a port at the full decoded rate (0.3125 blocks per cycle each), the default ``WINDOW``, every header
+anywhere inside its window on either channel, and egress held back neither by the partner port's
+envelopes nor by ``eg_ready``, the port carries every envelope whole within these bounds:
 
-* an envelope is at most 495 blocks long while the two receive delays (``RX_DELAY``) are equal and
-  the other channel's envelopes are at least 40 blocks long, and at most 480 blocks long when the
+* an envelope is at most 480 blocks long while the two receive delays (``RX_DELAY``) are equal and
+  the other channel's envelopes are at least 34 blocks long, and at most 460 blocks long when the
   other channel's envelopes are 32 blocks long,
-* the receive delays of the two channels differ by at most 520 EQ while the envelopes of both
+* the receive delays of the two channels differ by at most 500 EQ while the envelopes of both
   channels are 32 blocks long.
 
 For other lengths, the two limits derived in the specification (Buffer halves) apply: the buffer
@@ -147,15 +147,17 @@ that envelope's last transfer. Its value between envelopes therefore has no effe
 pins, and the top-level testbench cannot observe it.
 
 The register bus carries one access at a time. The partition answers each access with exactly one
-cycle of ``reg_ack``, two cycles after the access is at its pins.
+cycle of ``reg_ack``, two cycles after the access is at its pins. The next access may be at the
+pins from the cycle of the previous access's ``reg_ack`` on.
 
 Register map
 ============
 
 Addresses are byte addresses on 32-bit words. ``0x0000`` to ``0x00FF`` are the top's registers, and
 port ``p`` has ``0x1000 + 0x100 p`` to ``0x10FF + 0x100 p``. Any other address, or an offset that
-is not listed, answers DECERR, reads as zero and ignores writes. Byte strobes are honoured on
-writes to RW registers. RC registers clear on read. Every counter saturates at 0xFFFF.
+is not listed, answers DECERR, reads as zero and ignores writes. Address bits 1:0 are ignored, so an
+access goes to the word that holds the addressed byte, with the byte strobes as given. Byte strobes
+are honoured on writes to RW registers. RC registers clear on read. Every counter saturates at 0xFFFF.
 
 Top registers
 -------------
@@ -176,7 +178,8 @@ Counters of channel 0 are in bits 15:0 and of channel 1 in bits 31:16.
 =======  ==================  ====  ==========  ====================================================================
 offset   name                type  reset       description
 =======  ==================  ====  ==========  ====================================================================
-0x00     ``WINDOW``          RW    0x00000010  bits 15:0, arrival window in EQ
+0x00     ``WINDOW``          RW    0x00000010  bits 15:0, arrival window in EQ. Bits 31:16
+                                               read as zero and ignore writes
 0x04     ``RX_DELAY``        RW    0x00000000  receive delay in EQ, channel 0 and channel 1
 0x08     ``HDR_ERRORS``      RC    0           headers dropped: CRC, zero length or uncorrectable
 0x0C     ``NO_GRANT``        RC    0           headers that matched no grant
@@ -184,7 +187,8 @@ offset   name                type  reset       description
 0x14     ``GRANTS_MISSED``   RC    0           grants retired with no header, skipped ones too
 0x18     ``GRANTS_DROPPED``  RC    0           grant writes dropped: full, late, out of order or beyond the horizon
 0x1C     ``CLOSED``          RC    0           envelopes closed before their last block
-0x20     ``ACCEPTED``        RC    0           envelopes accepted
+0x20     ``ACCEPTED``        RC    0           envelopes that took a descriptor (one counted in
+                                               ``NO_ENTRY`` is not counted here)
 0x24     ``LEVEL``           RO    0           bits 7:0 and 15:8: grants queued per channel;
                                                bits 20:16: descriptors in use
 =======  ==================  ====  ==========  ====================================================================
@@ -195,8 +199,9 @@ Where requests meet
 * A counter read in the cycle it increments returns the old value, and the counter becomes 1.
 * ``CLOSED`` counts accepted envelopes only. A burst-start inside an envelope whose header was
   dropped closes nothing that is counted.
-* A write to ``WINDOW`` or ``RX_DELAY`` applies to headers that leave the port's input register two or
-  more cycles after the write does. Writes to RC and RO registers are ignored.
+* ``WINDOW`` and ``RX_DELAY`` are written only while the port holds no grant and no envelope. A
+  write applies to headers that leave the port's input register two or more cycles after it.
+  Writes to RC and RO registers are ignored.
 * An AXI write and read that arrive in the same AXI cycle: the write is done first, so the read
   returns the written value.
 * Two channels writing one bank cannot happen, because each channel owns its banks. A write and an
@@ -215,3 +220,5 @@ OKAY       a listed register
 SLVERR     a transfer outstanding when the core side entered reset, read data zero
 DECERR     any other address
 =========  ========================================================================
+
+A write that ends with SLVERR has no effect.

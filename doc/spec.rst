@@ -22,6 +22,10 @@ comparison between two of them uses the sign of their 32-bit difference: ``a`` i
 ``b`` when ``a - b`` (modulo 2^32) has its top bit clear. Every live position lies within 2^31 EQ
 of the time base, so the comparison is exact across the wrap of the time base.
 
+The time base, or a delay-corrected time ``T``, passes a value when it is above that value, not when
+it reaches it. Grant expiry, the end of the last grant's validity and the close deadline are all
+tested this way.
+
 A core cycle is 941.18 ps, so one EQ is 2.72 cycles. Decoded blocks arrive at most once per cycle
 per channel, and at the full decoded rate about 0.3125 per cycle (one every 3.2 cycles, or 1.18 EQ),
 because LDPC parity takes line time.
@@ -202,8 +206,9 @@ The protocol models (Reorder protocol: Murphi models, in this folder) settled th
 * Blocks of a closed envelope, or of one dropped for want of a descriptor, are discarded. A released
   envelope sends its written blocks, then its fillers, and its descriptor is freed after its last
   block leaves.
-* ``WINDOW`` must stay below ``MIN_LEAD - GUARD`` (60 EQ). ``WINDOW`` and ``RX_DELAY`` are changed
-  only while the port is idle.
+* ``WINDOW`` must stay below ``MIN_LEAD - GUARD`` (60 EQ). When ``WINDOW`` and ``RX_DELAY`` may be
+  written, and which headers a write applies to, is stated in the interface description (Where
+  requests meet).
 * The time base advances by at most 1 EQ a cycle while anything is live in a port. A jump is
   allowed only while every port is idle and every last grant has expired.
 
@@ -351,32 +356,47 @@ longest hold in normal operation comes from the merge, which sends a still-arriv
 partner port at that envelope's arrival rate and cannot switch before its end. A low ``eg_ready``
 holds egress in the same way.
 
-At full rate each channel brings a 32-block envelope every 32 / 0.3125 = 102.4 cycles. With both
-channels busy, 24 descriptors give each channel 12, and the port rides out a hold of
-12 x 102.4 = 1,229 cycles (1.16 us, 452 EQ). That is the arrival time of a 384-block envelope on
-the partner port. For a given hold, the shortest envelope that both channels can carry at full
-rate scales inversely with the depth, as 768 / ``TRACKER_DEPTH`` blocks.
+At full rate an envelope of ``W`` blocks and its header take ``W + 1`` slots of 3.2 cycles, so each
+channel brings a 32-block envelope every 33 x 3.2 = 105.6 cycles. When a hold starts, each channel
+already has an envelope with a descriptor, the one that is arriving, and it keeps that descriptor
+until egress has sent the envelope after the hold. With both channels busy, each channel then has
+``TRACKER_DEPTH / 2 - 1`` descriptors for the envelopes that arrive in the hold. The pool is
+fullest just after the hold, until egress has sent the first of the waiting envelopes, which takes
+``W / 2`` cycles at two blocks a cycle. A port therefore rides out a hold of
+``(TRACKER_DEPTH / 2 - 1) x 3.2 (W + 1) - W / 2`` cycles.
+
+With 24 descriptors and 32-block envelopes that is 11 x 105.6 - 16 = 1,146 cycles (1.08 us,
+421 EQ), the arrival time of a 357-block envelope and its header on the partner port. For that
+hold, the shortest envelope that both channels can carry at full rate falls nearly inversely with
+``TRACKER_DEPTH - 2``, the descriptors left for arrivals. It is
+``(1,146 - 1.6 (TRACKER_DEPTH - 2)) / (1.6 (TRACKER_DEPTH - 2) - 0.5)`` blocks, rounded up.
 
 =================  =======================  =====================================
 ``TRACKER_DEPTH``  descriptors per channel  shortest envelope at full rate (blocks)
 =================  =======================  =====================================
-16                 8                        48
-20                 10                       39
+16                 8                        52
+20                 10                       40
 24                 12                       32
-28                 14                       28
+28                 14                       27
 =================  =======================  =====================================
 
-Because the pool is shared, a channel with long envelopes leaves descriptors to the other. In the
-same 1,229-cycle hold a channel carrying 256-block envelopes uses at most 3 descriptors, and the
-other channel can then take 21, which is enough for envelopes of 384 / 21, about 19 blocks.
+Because the pool is shared, a channel with long envelopes leaves descriptors to the other.
+Back-to-back 256-block envelopes hold at most two descriptors, the one that the other channel waits
+for and the next, whose header follows its last block at once. While the other channel waits for
+each of them it can take the other 14, which is enough for envelopes of 20 blocks at full rate.
+Its wait of ``D + GUARD`` and 1.18 x 256 EQ, 36 + 301 = 337 EQ at equal receive delays, stays
+below 14 x 1.18 x 21 = 346 EQ (see Buffer halves). An egress hold on top of that wait needs longer
+envelopes on that channel.
 
 We build with 16, the lowest depth allowed, because it brings the partition nearest its planned
 25,000 cells: the first synthesis gave 29,427 cells at 16, 31,507 at 20, 33,547 at 24 and 35,217 at
 28, about 520 cells a descriptor. At 16 the port still carries both channels at full rate with
-32-block envelopes through a hold of 8 x 102.4 = 819 cycles, the arrival time of a 256-block
-envelope on the partner port, and the workload and long runs of the testbench pass at this depth.
-A partner port that sends envelopes of more than 256 blocks at full rate can make a port drop
-32-block envelopes for want of a descriptor, which ``NO_ENTRY`` counts.
+32-block envelopes through a hold of 7 x 105.6 - 16 = 723 cycles, the arrival time of a 225-block
+envelope and its header on the partner port, and the workload and long runs of the testbench pass
+at this depth. A partner port that sends longer envelopes at full rate can make a port drop
+32-block envelopes for want of a descriptor, which ``NO_ENTRY`` counts. Back-to-back 256-block
+envelopes on the partner port take 257 x 3.2 = 822 cycles each with their headers, past the 723,
+so the port can then drop one, depending on the alignment of the two ports.
 
 Buffer halves
 -------------
@@ -387,54 +407,68 @@ Envelopes leave in position order and a released envelope streams out as it arri
 therefore waits for the whole line time of an envelope of the other channel with a lower position.
 At the merge it can also wait for a still-arriving envelope of the partner port. At full rate both
 arrive at the same rate, and the waiting half gains one block for each block of the envelope it
-waits for. It also gains 0.85 blocks for each EQ of skew between the two channels' receive delays
-and of the window and ``GUARD`` that the release waits out behind a missed grant.
+waits for.
 
-At full rate a half therefore overflows when ``L + 0.85 (S + WINDOW + GUARD)`` exceeds 512, with
-``L`` the length in blocks of the envelope waited for and ``S`` the skew in EQ. These are examples
-at the default window.
+The waiting channel can also start ahead of that envelope. A header may arrive anywhere within
+``WINDOW`` of its grant's start on either channel, so the waiting channel's first header can come
+up to ``2 x WINDOW`` before the header of the envelope it waits for (its own up to ``WINDOW`` early,
+the other up to ``WINDOW`` late). The skew ``S`` between the two channels' receive delays adds to
+that lead, which we call ``D``, at most ``S + 2 x WINDOW``. The sums below also add ``GUARD``. It
+covers the few cycles from a block at the pins to its read from the half, and it is what the
+release waits out beyond the window behind a missed grant. The half gains 0.85 blocks for each EQ of
+``D + GUARD``.
+
+At full rate a half therefore overflows when ``L + 0.85 (D + GUARD)`` exceeds 512, with ``L`` the
+length in blocks of the envelope waited for. These are examples with ``D`` at its largest, which is
+``S + 32`` EQ at the default window.
 
 ========================  ========  ===========  ======
 envelope waited for       skew      blocks held  spare
 ========================  ========  ===========  ======
-32 blocks                 0         49           463
-32 blocks                 540 EQ    508          4
-300 blocks                0         317          195
-480 blocks                0         497          15
-495 blocks                0         512          0
+32 blocks                 0         63           449
+32 blocks                 500 EQ    488          24
+300 blocks                0         331          181
+460 blocks                0         491          21
+481 blocks                0         512          0
 ========================  ========  ===========  ======
 
 The half is not the only limit, because the waiting channel also takes a descriptor for every
-envelope that it receives. It waits for the line time of the envelope ahead of it plus the skew and
-the window, and every envelope that it receives in that time, with the one it waits for, needs a
-descriptor from the pool of 16. The hold may therefore last at most about 15 line times of the
-waiting channel's envelopes, which for 32-block envelopes (38.8 EQ each) is about 582 EQ. With
-32-block envelopes this binds before the half does.
+envelope that it receives. It waits for ``D + GUARD`` and for the ``L`` blocks behind the header of
+the envelope ahead of it, 1.18 L EQ, and every envelope that it receives in that time, with the one
+it waits for, needs a descriptor from the pool of 16. Its own envelopes of ``W`` blocks take
+1.18 (W + 1) EQ each with their headers, so the wait must stay below 15 of them:
+``D + GUARD + 1.18 L < 15 x 1.18 (W + 1)``. For 32-block envelopes (38.8 EQ each) that is 582 EQ,
+and this binds before the half does.
 
 Both limits together give the bounds that the interface description states for the decoder side,
-at the default window and with both channels at full rate. Each has a case in the testbench's long
-run, where the later channel's headers come one EQ inside the late edge of their window and every
-block is checked. The figure held is the model's count of blocks that have arrived on the waiting
-channel and not yet reached the egress pins, which includes the few already in egress.
+at the default window, with both channels at full rate and every header anywhere in its window.
+Each bound is the limit of its sum rounded down: 481 blocks from the half, and 464 blocks and
+508 EQ from the descriptors.
 
-=================  ===========================  ==========  =============  ==========
-case               waiting channel's envelopes  bound       binding limit  held
-=================  ===========================  ==========  =============  ==========
-longest envelope   40 blocks or more            495 blocks  half           496 blocks
-longest envelope   32 blocks                    480 blocks  descriptors    479 blocks
-channel skew       32 blocks, as the other's    520 EQ      descriptors    475 blocks
-=================  ===========================  ==========  =============  ==========
+=================  ===========================  ==========  =============  ==============  ==========
+case               waiting channel's envelopes  bound       binding limit  testbench case  held
+=================  ===========================  ==========  =============  ==============  ==========
+longest envelope   34 blocks or more            480 blocks  half           495 blocks      496 blocks
+longest envelope   32 blocks                    460 blocks  descriptors    480 blocks      479 blocks
+channel skew       32 blocks, as the other's    500 EQ      descriptors    520 EQ          475 blocks
+=================  ===========================  ==========  =============  ==============  ==========
 
-The half alone would allow a skew of about 540 EQ with 32-block envelopes. The same cases run at
-other sizes, outside the bench, lost envelopes for want of a descriptor from a skew of 530 EQ and
-from a 490-block envelope ahead of 32-block ones, and a skew of 480 EQ overfilled the half with
-100-block envelopes, as the sum above predicts (100 + 0.85 x 500 = 525). Past the bounds a block
-that finds its half full closes its envelope (counted in ``CLOSED``), and a header that finds no
-descriptor is dropped whole (counted in ``NO_ENTRY``). The order is kept in both cases. Below the
-full rate a half drains faster and the bounds grow.
+The testbench's long run has a case beside each bound, in which every block is checked. Its later
+channel's headers come one EQ inside the late edge of their windows and the waiting channel's on
+time, so ``D`` is about 10 EQ in the two longest-envelope cases (the first with 40-block envelopes
+waiting) and ``S + 13`` EQ in the skew case. At those leads the sums hold the bench's figures,
+which lie past the bounds: 495 + 0.85 x 14 = 507 blocks of the half, and waits of
+14 + 1.18 x 480 = 579 EQ and 537 + 1.18 x 32 = 575 EQ against 582 EQ. The figure held is the
+model's count of blocks that have arrived on the waiting channel and not yet reached the egress
+pins, which includes the few already in egress.
 
-With 32-block envelopes the tracker binds first in an egress hold, since its 1,229 cycles fill 384
-of the 512 entries. From about 43 blocks (512 / 12) the buffer binds.
+The half alone would allow a skew of about 528 EQ with 32-block envelopes. Past the bounds a block
+that finds its half full closes its envelope (counted in ``CLOSED``), and a header that finds no descriptor is dropped whole (counted in ``NO_ENTRY``). The order is kept in both
+cases. Below the full rate a half drains faster and the bounds grow.
+
+With 32-block envelopes the tracker binds first in an egress hold, since at 16 a channel's 8
+descriptors cover at most 256 of its 512 entries. Up to 64 blocks (512 / 8) the descriptors bind
+first, and from there the buffer.
 
 Egress credits and FIFOs
 ------------------------
@@ -465,17 +499,18 @@ loop costs one more entry.
 Between a merge and the east strip, stream ``k`` crosses ``c = 3 - k`` columns, with one register
 per column on the way east and one per column for the returning credits. The loop passes the merge
 output register, ``c`` east registers, the east output register (the FIFO passes straight through
-when empty) with the FIFO's credit register loaded in the same cycle, and ``c`` return registers.
-The merge can spend a credit in the cycle it arrives. The loop is then ``2 + 2c`` cycles, and the
-FIFO has as many entries.
+when empty), the FIFO's credit register and ``c`` return registers. The raw ``eg_ready`` comes too
+late in the cycle for the FIFO, so the FIFO frees an entry from a registered copy of the move, and
+its credit register loads one cycle after the output register. The merge can spend a credit in the
+cycle it arrives. The loop is then ``2c + 3`` cycles, and the FIFO has as many entries.
 
 ======  ===============  ==================
 stream  columns crossed  east FIFO entries
 ======  ===============  ==================
-0       3                8
-1       2                6
-2       1                4
-3       0                2
+0       3                9
+1       2                7
+2       1                5
+3       0                3
 ======  ===============  ==================
 
 When ``eg_ready`` is low the output register holds, and the FIFO takes the transfers still in
@@ -489,16 +524,16 @@ the merge (with the port number), the top holds the following registers (estimat
 item                                          entries  bits
 ============================================  =======  ======
 receive FIFOs, 6 for each of 8 ports          48       7,390
-east FIFOs                                    20       3,180
+east FIFOs                                    24       3,820
 east pipeline registers                       6        950
 merge output registers                        4        640
 east output registers                         4        710
 distributor, register bus, bridge, credits             1,700
-total                                                  14,600
+total                                                  15,200
 ============================================  =======  ======
 
 Counting two cells for a bit with a load enable, one for a plain register, and the FIFO read
-multiplexers, this comes to 30,000 to 35,000 cells. That is about twice the planned 16,000 and
+multiplexers, this comes to 31,000 to 36,000 cells. That is about twice the planned 16,000 and
 close to the top's cell ceiling of 32,000 (estimate). The top's size is taken again from its first
 synthesis.
 
@@ -557,8 +592,8 @@ header's arrival. The window takes that in, and ``RX_DELAY`` leaves it out.
 
 The two channels' delays differ by the channel skew. The channel with the smaller delay waits for
 the other, and at full rate its half takes 0.85 blocks for each EQ of skew and a descriptor for each
-envelope (each 38.8 EQ of line time at 32 blocks). Together these limit the skew to 520 EQ with
-32-block envelopes (see Buffer halves). A 16-bit field takes delays up to 65,535 EQ (168 us). Only
+envelope (each 38.8 EQ of line time at 32 blocks). Together these limit the skew to 500 EQ with
+32-block envelopes and headers anywhere in their windows (see Buffer halves). A 16-bit field takes delays up to 65,535 EQ (168 us). Only
 the difference between the channels costs buffer space and descriptors.
 
 Resets
@@ -602,6 +637,11 @@ Each reset alone
 With both resets asserted, everything in the first two rows is cleared, and the later release
 decides when the AXI side is ready again.
 
+A domain is in reset at its ports from at most 8 ``clk`` cycles (core) or 4 ``axi_clk`` cycles (AXI)
+after its reset pin falls. A transfer taken before then is outstanding when the domain enters reset.
+As built, ``eg_valid`` is low 5 to 6 ``clk`` cycles after ``rst_n`` falls, and the AXI ready outputs
+are low 5 to 6 ``clk`` cycles after either pin falls.
+
 A domain takes transfers again at most 8 ``clk`` cycles (core) or 4 ``axi_clk`` cycles (AXI) after
 its reset pin rises. Until then decoder blocks and grant writes are ignored and the AXI ready
 outputs stay low. An AXI access offered in the first cycle after either reset ends waits on its
@@ -624,13 +664,13 @@ two-flop synchronizer in the west strip                                2
 west register and spine register, then the partition's reset register  3
 forced enable through the clock gates                                  1
 core side of the bridge to the AXI side, on the next ``axi_clk`` edge  2
-longest credit loop held in reset as a whole (stream 0 east loop)      8
-total                                                                  17
+longest credit loop held in reset as a whole (stream 0 east loop)      9
+total                                                                  18
 =====================================================================  ======
 
 The credit loop is on the list because both ends of a loop must be in reset together for longer
 than the loop, so that no transfer or credit launched before the reset lands after it. 32 cycles
-leave 15 for the reset trees inside the partition and the top.
+leave 14 for the reset trees inside the partition and the top.
 
 For ``axi_rst_n``, counted in ``axi_clk`` cycles:
 
@@ -1007,7 +1047,7 @@ tree path is the latest arrival at any register (298.1 ps), and a top balanced t
 clocked the partitions' port registers 44 to 88 ps before the spine registers they meet.
 
 As built (``flow/top/clock_trunk.tcl`` and ``flow/top/post_cts.tcl``), the trunk has repeaters at
-most 96 um apart, and each column has one buffer for each partition pin, a tap for the registers
+most 100 um apart, and each column has one buffer for each partition pin, a tap for the registers
 and a tap for the clock gates, since the tree builder does not balance gated branches against free
 ones. A gate tap reaches each group of clock gates more than 30 um away through repeaters at most
 30 um apart (``flow/top/gate_feeds.tcl``): a longer wire into a clock gate is routed on any layer,

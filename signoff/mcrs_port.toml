@@ -40,10 +40,12 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the four chains in placement; the RTL ties scan_out low"
 
 # Port budgets
-# The first budgets, one set for all eight placements, to be revised once
-# from flat timing. Decoder pins are on the die edge and take the top's
-# 424 ps. Every spine-side port meets a spine register at its column and
-# takes half the period. The SDC holds the same figures.
+# The first budgets, one set for all eight placements. Decoder pins are on
+# the die edge and take the top's 424 ps. Every spine-side port meets a
+# spine register at its column and takes half the period. The SDC must be
+# at least this tight, and since the rebudget from flat timing it is
+# tighter in func (decoder inputs 618.45 ps, spine-side ports 532.24 to
+# 688.69 ps, scan still half the period).
 [[timing.port]]
 name = ["dec_*"]
 modes = ["func"]
