@@ -2,8 +2,7 @@
 
 # Mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow sets nothing and gets
-# the functional clock with scan_en left free, so shift paths are repaired for
-# hold along with the rest.
+# func's constraints.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -19,8 +18,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Each sign-off mode holds scan_en by case analysis (SCAN_ENABLE: 0 in func,
-# 1 in shift), so that func sees no shift paths and shift sees no capture.
+# scan_en is left free in func and in the flow. It is then timed as an
+# ordinary input against clk at every scan-enable pin and clock-gate test
+# enable, and the flow repairs the shift paths for hold along with the rest.
+# Shift holds it at 1 by case analysis (SCAN_ENABLE), so that it sees no
+# capture.
 if {[info exists ::env(SCAN_ENABLE)]} {
   set_case_analysis $::env(SCAN_ENABLE) [get_ports scan_en]
 }
@@ -107,7 +109,8 @@ set_input_delay -min 0 {*}$outside $reset_inputs
 
 # Scan, spine side
 # Chains and scan_en cross the edge without pipeline registers, so they keep
-# their budgets in func as well as in shift.
+# their budgets in func as well as in shift. The top gives them ten clk
+# cycles across the die, and the partition keeps its own part within one.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay -max $budget(scan_in) {*}$outside $scan_inputs
 set_input_delay -min 0 {*}$outside $scan_inputs

@@ -2,8 +2,7 @@
 
 # Mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow sets nothing and gets
-# the functional clocks with scan_en left free, so shift paths are repaired
-# for hold along with the rest.
+# func's constraints.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -30,8 +29,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Each sign-off mode holds scan_en by case analysis (SCAN_ENABLE: 0 in func,
-# 1 in shift), so that func sees no shift paths and shift sees no capture.
+# scan_en is left free in func and in the flow. It is then timed against clk
+# at every scan-enable pin, clock-gate test enable and partition scan_en pin
+# (in ten cycles, with the scan ports below), and the flow repairs the shift
+# paths for hold along with the rest. Shift holds it at 1 by case analysis
+# (SCAN_ENABLE), so that it sees no capture.
 if {[info exists ::env(SCAN_ENABLE)]} {
   set_case_analysis $::env(SCAN_ENABLE) [get_ports scan_en]
 }
@@ -103,6 +105,24 @@ set_input_delay -min 0 {*}$outside $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay -max $budget(scan_out) {*}$outside $scan_outputs
 set_output_delay -min 0 {*}$outside $scan_outputs
+
+# scan_en and the partition chains, ten clk cycles
+# scan_en has no pipeline register and reaches pins up to 800 um away, so it
+# cannot settle within its 470.59 ps of one cycle. The partitions' scan_in and
+# scan_out pass an AND with scan_en in the west strip and carry data only in
+# shift, which times their 700 um wires in 10 ns. In func and in the flow both
+# get ten cycles of the launching clk for setup (-start, 9.41 ns, into axi_clk
+# registers too), with hold at the launching edge. The tester must leave one
+# shift period between a change of scan_en and the first clk edge or scan_out
+# strobe that must see it.
+if {$mode ne "shift"} {
+  set scan_cycles 10
+  set_multicycle_path -setup -start $scan_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold -start [expr {$scan_cycles - 1}] -from [get_ports scan_en]
+  set chain_pins [get_pins {u_port*/scan_in[*] u_port*/scan_out[*]}]
+  set_multicycle_path -setup -start $scan_cycles -through $chain_pins
+  set_multicycle_path -hold -start [expr {$scan_cycles - 1}] -through $chain_pins
+}
 
 # Asynchronous resets
 # rst_n and axi_rst_n are asynchronous at the pins and reach only the reset

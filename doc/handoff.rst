@@ -128,7 +128,7 @@ corner, and the TT and FF SPEF files are copies of the SS one. Sign-off and the 
 the same single extraction.
 
 The SDC of each mode is the level's constraint file read as sign-off reads it, with the mode set
-(``func`` holds ``scan_en`` at 0, ``shift`` at 1), on the routed database with its parasitics and
+(``func`` leaves ``scan_en`` free, ``shift`` holds it at 1), on the routed database with its parasitics and
 the clocks propagated. The port budgets then count from the register nearest the mean clock
 arrival, and ``write_sdc`` writes each of them with that register as its ``-reference_pin``. The
 written file needs neither the mode variables nor the sign-off helper that the source SDC reads.
@@ -146,10 +146,13 @@ Checking a view set
 file of the table was written, is not empty and is the file that was recorded. It then reads each
 view for its cell: the LEF macro, the Liberty cells, the modules and partition instances of each
 netlist, the GDS top cell with the merged partition under it, the SPEF ``*DESIGN``, and in each
-SDC the design, its units and the mode's value of ``scan_en``. A file in the folder that the table
-does not name fails too. ``make handoff-check-bad`` runs the check on a small view set under
-``tests/cases/handoff`` that passes, and on copies of it with one fault each, every one of which
-must fail for its own reason.
+SDC the design, its units and the mode's value of ``scan_en``. Each LEF must obstruct exactly the
+layers that its row's last column states in the form "M1 to M5 obstructed", and a LEF row without
+such a statement stops the check. A file in the folder that the table does not name fails too.
+``make handoff-check-bad`` runs the check on a small view set under ``tests/cases/handoff`` that
+passes, and on copies of it with one fault each, every one of which must fail for its own reason.
+It also runs the check with a copy of this document whose partition LEF row states no obstructed
+layers, which must stop it.
 
 ``make handoff-readback`` reads each level's netlist, Liberty, SS parasitics and each mode's SDC
 from the folder alone in OpenSTA, as an integrator would, and prints the worst slack at SS. It

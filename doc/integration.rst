@@ -141,14 +141,29 @@ chains      owner                  clock         flops a chain
 ==========  =====================  ============  ===================
 
 ``scan_en`` reaches every partition and the test enable of every clock gate as a buffered net
-without pipeline registers, and it is timed as an ordinary input against ``clk``. A full load
-takes 4,807 shift cycles, 48.07 us at 100 MHz. While ``scan_en`` is low the top holds
+without pipeline registers, up to 800 um from its pin. While ``scan_en`` is low the top holds
 ``scan_out[31:0]`` and the partitions' ``scan_in`` low, so the partitions' chains carry nothing in
-``func``. The top's own chains (32 to 35) are not gated. The scan shift simulation of run 23's
-routed netlist passes 256 of 256 pattern bits on every chain, and so does that of run 41h's
-partition on its four chains, and run 41i's, with the redrawn clock pin, again. The top's on run
-45 with run 41i's partition passes 256 of 256 bits on all 36 chains (32 through the partitions
-of 1,109 flops, three of 4,807 and one of 145; about an hour in Icarus).
+``func``. The top's own chains (32 to 35) are not gated. A full load takes 4,807 shift cycles,
+48.07 us at 100 MHz. The scan shift simulation of run 23's routed netlist passes 256 of 256
+pattern bits on every chain, and so does that of run 41h's partition on its four chains, and run
+41i's, with the redrawn clock pin, again. The top's on run 45 with run 41i's partition passes 256
+of 256 bits on all 36 chains (32 through the partitions of 1,109 flops, three of 4,807 and one of
+145; about an hour in Icarus).
+
+The tester must leave one shift period (10 ns) between a change of ``scan_en`` at the pin and the
+first ``clk`` edge that must see it, and between the rise of ``scan_en`` and the first strobe of
+``scan_out``. For example, ``scan_en`` falls one shift period before the launch edge of a capture.
+In ``func`` the SDC times this with a little to spare. ``scan_en`` is left free, and from its
+pin, with the 470.59 ps input delay of Pins, it has ten ``clk`` cycles (9.41 ns) to every
+scan-enable pin, clock-gate test enable and partition ``scan_en`` pin, as the partitions' chains
+have through the west strip's gates. Hold is checked at the launching edge.
+
+Switching ``scan_en`` within one ``clk`` cycle, as its budget in Pins would allow, is not
+supported, and no check holds it to that. At placement of both levels (an estimate with placement
+parasitics and ideal clocks), flat timing misses one cycle by 925.4 ps at SS and 527.0 ps at FF,
+at ``u_port3``, and meets the ten cycles by 7,545.2 ps at SS. The partition alone meets its own
+part of the budget at its pin by 52.6 ps at SS, but the top's tree takes 0.83 to 1.11 ns at SS
+from the pin to ``u_port7``'s ``scan_en`` pin.
 
 Power
 =====

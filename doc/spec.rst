@@ -132,7 +132,10 @@ An accepted envelope takes the grant's start as its position ``P`` and the deadl
 missed when ``T`` passes its ``start + window + GUARD`` with no header, and counted in
 ``GRANTS_MISSED``. The retirement waits only in a cycle in which a header takes a grant, which
 retires the oldest grant in any case. A header that takes no grant does not delay it, so a stream
-of headers that match nothing cannot hold a stale grant.
+of headers that match nothing cannot hold a stale grant. The expiry test is registered and used
+only while the oldest register keeps its grant, so a channel retires at most one expired grant
+every two cycles. The time base steps once in 2.72 cycles, which this keeps up with. A time base
+that steps every cycle past grants 1 EQ apart leaves expired grants in the registers for a while.
 
 A header therefore finds its grant when at most three older grants that have not expired are
 queued ahead of it. Those older grants start no earlier than ``T - window - GUARD`` and before the
@@ -998,9 +1001,9 @@ middle of the spine, and no pair lies over a partition's spine-side edge, where 
 straddles each row's middle because that is where the drop analysis takes the partition's current.
 The top's M5 straps stop where the partition's outline begins, less their spacing, which still
 takes them over the outer rail (VSS) of the row beside each partition, so that every rail has its
-vias. M5 is blocked over each partition while the grid is built: with nothing on M5 in the
-partition's abstract, run 32's straps ran on across the partitions, over their M5 wires and pins
-(runs/top-grid.rst).
+vias. M5 is blocked over each partition while the grid is built, because the copy of the
+partition's abstract that the top's flow reads has no M5 obstruction. Without the blockage, run
+32's straps ran on across the partitions, over their M5 wires and pins (runs/top-grid.rst).
 
 We checked the grid with OpenROAD's own analysis (PDNSim) on a floorplan of the revised top, with
 each partition a 61.3 mW sink at its M5 straps and the top's 25.9 mW shared over the tap cells of
@@ -1063,7 +1066,7 @@ every gated register shifts, and their enable is forced on during reset.
 =====  =========================  =========================  ===========
 mode   ``clk``                    ``axi_clk``                ``scan_en``
 =====  =========================  =========================  ===========
-func   941.18 ps (1.0625 GHz)     1,882.35 ps (531.25 MHz)   0
+func   941.18 ps (1.0625 GHz)     1,882.35 ps (531.25 MHz)   free
 shift  10 ns (100 MHz)            10 ns (100 MHz)            1
 =====  =========================  =========================  ===========
 
@@ -1086,8 +1089,9 @@ clock ports run at 100 MHz, and no chain mixes ``clk`` and ``axi_clk``.
 The partitions' chains run up to 700 um between the west pins and their partitions, which the
 50% scan budget of ``func`` cannot carry. They carry nothing in functional operation, so the top
 gates them with ``scan_en`` in the west strip. While ``scan_en`` is low, ``scan_out[31:0]`` is low
-and every partition's ``scan_in`` is low, and ``func`` times these wires as constants. The top's
-own chains (bits 32 to 35) start and end beside the pins and are not gated.
+and every partition's ``scan_in`` is low. ``func`` gives these wires, like ``scan_en`` itself, ten
+``clk`` cycles, and the tester leaves one shift period after a change of ``scan_en`` (integration
+notes, Scan). The top's own chains (bits 32 to 35) start and end beside the pins and are not gated.
 
 Power
 =====

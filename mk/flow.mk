@@ -15,7 +15,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/port/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_port
 PORT_RESULTS = $(FLOW_BUILD)/mcrs_port/results/asap7/mcrs_port/$(FLOW_VARIANT)
-PORT_ABSTRACT = $(PORT_RESULTS)/mcrs_port.lef $(PORT_RESULTS)/mcrs_port_slow.lib \
+PORT_ABSTRACT = $(PORT_RESULTS)/mcrs_port.lef $(PORT_RESULTS)/mcrs_port_open_m5.lef $(PORT_RESULTS)/mcrs_port_slow.lib \
                 $(PORT_RESULTS)/mcrs_port_typ.lib $(PORT_RESULTS)/mcrs_port_fast.lib \
                 $(PORT_RESULTS)/mcrs_port_slow.insertion $(PORT_RESULTS)/mcrs_port_typ.insertion \
                 $(PORT_RESULTS)/mcrs_port_fast.insertion
@@ -31,9 +31,10 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 
 # The top reads the partition's abstract from its own run unless it is
-# pointed at another copy, which then has no rule to rebuild it.
+# pointed at another copy, which then has no rule to rebuild it. Its LEF is
+# the copy without the M5 obstruction.
 PORT_ABSTRACT_DIR ?= $(PORT_RESULTS)
-TOP_ABSTRACT = $(addprefix $(PORT_ABSTRACT_DIR)/,mcrs_port.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib \
+TOP_ABSTRACT = $(addprefix $(PORT_ABSTRACT_DIR)/,mcrs_port_open_m5.lef mcrs_port_slow.lib mcrs_port_typ.lib mcrs_port_fast.lib \
   mcrs_port_slow.insertion mcrs_port_fast.insertion)
 
 TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds

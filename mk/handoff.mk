@@ -98,7 +98,8 @@ handoff-readback:
 
 # A small view set that must pass, and copies of it with one fault each that
 # must fail for their own reason. Each copy is listed again after its fault,
-# except the one whose fault is that its list is stale.
+# except the one whose fault is that its list is stale. Last, a manifest whose
+# partition LEF row states no obstructed layers must stop the check.
 HANDOFF_CASES = $(FLOW_ROOT)/tests/cases/handoff
 HANDOFF_CASE_BUILD = build/handoff-cases
 handoff-check-bad:
@@ -134,6 +135,8 @@ handoff-check-bad:
 	  cp $(HANDOFF_CASES)/mcrs_top_flat_seven.v mcrs_top/mcrs_top_flat.v; \
 	check other_macro "mcrs_port.lef: LEF macros mcrs_port_v0, not mcrs_port" yes \
 	  cp $(HANDOFF_CASES)/mcrs_port_other_macro.lef mcrs_port/mcrs_port.lef; \
+	check open_m5 "mcrs_port.lef: obstructs M1 to M4, not M1 to M5 as the manifest states" yes \
+	  cp $(HANDOFF_CASES)/mcrs_port_open_m5.lef mcrs_port/mcrs_port.lef; \
 	check two_cells "mcrs_port_FF.lib: Liberty cells mcrs_port, fakeram7_256x34, not mcrs_port" yes \
 	  cp $(HANDOFF_CASES)/mcrs_port_two_cells.lib mcrs_port/mcrs_port_FF.lib; \
 	check module_twice "mcrs_top_flat.v: defines modules mcrs_port, mcrs_port, mcrs_top" yes \
@@ -146,8 +149,10 @@ handoff-check-bad:
 	  cp mcrs_port/mcrs_port_TT.spef mcrs_top/mcrs_top_TT.spef; \
 	check empty_spef "mcrs_port_FF.spef: empty" yes \
 	  ": > mcrs_port/mcrs_port_FF.spef"; \
-	check shift_as_func "mcrs_top_shift.sdc: scan_en held at 0 in mode shift, not 1" yes \
+	check shift_as_func "mcrs_top_shift.sdc: scan_en held at nothing in mode shift, not 1" yes \
 	  cp mcrs_top/mcrs_top_func.sdc mcrs_top/mcrs_top_shift.sdc; \
+	check func_as_shift "mcrs_port_func.sdc: scan_en held at 1 in mode func, not free" yes \
+	  cp mcrs_port/mcrs_port_shift.sdc mcrs_port/mcrs_port_func.sdc; \
 	check no_shift_sdc "mcrs_port_shift.sdc: missing" yes \
 	  rm mcrs_port/mcrs_port_shift.sdc; \
 	check unlisted "mcrs_top.spef: written but not in the manifest table" yes \
@@ -156,4 +161,16 @@ handoff-check-bad:
 	  "echo ps >> mcrs_port/mcrs_port_TT.insertion"; \
 	check stale_list "mcrs_top.v: differs from the file recorded in views.json" no \
 	  "sed -i 's/u_port3/u_port9/' mcrs_top/mcrs_top.v"; \
+	manifest=$(HANDOFF_CASE_BUILD)/unstated.rst; \
+	sed 's/M1 to M5 obstructed/M1 to M5 closed/' $(FLOW_ROOT)/doc/handoff.rst > $$manifest; \
+	status=0; $(PYTHON_EXE) $(FLOW_ROOT)/flow/handoff/check_views.py --manifest $$manifest \
+	  --views $(HANDOFF_CASE_BUILD)/good > $(HANDOFF_CASE_BUILD)/unstated.log 2>&1 || status=$$?; \
+	if cmp -s $$manifest $(FLOW_ROOT)/doc/handoff.rst; then \
+	  echo "FAIL unstated: the edit did not change the manifest"; failed=1; \
+	elif [ $$status -ne 2 ] || ! grep -q "mcrs_port/mcrs_port.lef: the manifest states no obstructed layers" \
+	  $(HANDOFF_CASE_BUILD)/unstated.log; then \
+	  echo "FAIL unstated: check exit status $$status, not 2 for its own reason (see $(HANDOFF_CASE_BUILD)/unstated.log)"; failed=1; \
+	else \
+	  echo "pass unstated: cannot run, $$(tail -n 1 $(HANDOFF_CASE_BUILD)/unstated.log)"; \
+	fi; \
 	exit $$failed

@@ -61,8 +61,8 @@ module mcrs_top (
   // Partition scan ports
   // The partitions' chains run between the west pins and the partitions, up to 700 um, and carry
   // nothing in functional operation. They are gated with scan_en at the west strip: while scan_en
-  // is low, every partition scan_in is low and scan_out[31:0] is low. In func, where scan_en is
-  // held at 0, these long wires then time as constants, and shift times them in its 10 ns period.
+  // is low, every partition scan_in is low and scan_out[31:0] is low. The constraints give these
+  // long wires ten cycles in func, and shift times them in its 10 ns period.
   logic [31:0] port_scan_in;
   logic [31:0] port_scan_out;
 

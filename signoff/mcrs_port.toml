@@ -7,12 +7,12 @@ odb = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.odb"
 gds = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.gds"
 
 # Modes
-# One SDC serves both. SCAN_ENABLE holds scan_en by case analysis; the flow
-# leaves it unset so that shift paths get hold repair.
+# One SDC serves both. Shift holds scan_en at 1 by case analysis
+# (SCAN_ENABLE). Func leaves it free, as the flow does, so that its input
+# budget is timed at every pin it enables.
 [[mode]]
 name = "func"
 sdc = ["constraints/mcrs_port.sdc"]
-vars = { SCAN_ENABLE = "0" }
 
 [[mode]]
 name = "shift"

@@ -10,22 +10,24 @@ odb = "build/flow/mcrs_top/results/asap7/mcrs_top/base/6_final.odb"
 gds = "build/flow/mcrs_top/results/asap7/mcrs_top/base/6_final.gds"
 
 # Modes
-# One SDC serves both. SCAN_ENABLE holds scan_en by case analysis; the flow
-# leaves it unset so that shift paths get hold repair.
+# One SDC serves both. Shift holds scan_en at 1 by case analysis
+# (SCAN_ENABLE). Func leaves it free, as the flow does, so that it is timed,
+# in ten clk cycles, at every pin it enables.
 [[mode]]
 name = "func"
 sdc = ["constraints/mcrs_top.sdc"]
-vars = { SCAN_ENABLE = "0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mcrs_top.sdc"]
 vars = { SCAN_ENABLE = "1" }
 
-# Port partition, hardened once and placed eight times
+# Port partition, hardened once and placed eight times. The LEF is the copy
+# without the M5 obstruction that the top was laid out with, since the macros
+# check compares it with the database's master.
 [[macro]]
 name = "mcrs_port"
-lef = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port.lef"
+lef = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_open_m5.lef"
 gds = "build/flow/mcrs_port/results/asap7/mcrs_port/base/6_final.gds"
 lib = { slow = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_slow.lib", typical = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_typ.lib", fast = "build/flow/mcrs_port/results/asap7/mcrs_port/base/mcrs_port_fast.lib" }
 

@@ -9,9 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# The mode that sign-off judges: scan_en held low by case analysis
 set ::env(SIGNOFF_MODE) func
-set ::env(SCAN_ENABLE) 0
 read_sdc $::env(PROJECT_ROOT)/constraints/mcrs_port.sdc
 set_propagated_clock [all_clocks]
 

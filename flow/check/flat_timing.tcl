@@ -119,7 +119,9 @@ set parasitics $::env(FLAT_PARASITICS)
 # Mode and corner
 # The variables are the ones sign-off gives the SDC for each of its modes.
 set ::env(SIGNOFF_MODE) $mode
-set ::env(SCAN_ENABLE) [expr { $mode == "shift" ? 1 : 0 }]
+if { $mode == "shift" } {
+  set ::env(SCAN_ENABLE) 1
+}
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $corner]
 
@@ -390,6 +392,41 @@ foreach instance $instances {
   }
 }
 
+# scan_en
+# In func its tree is timed from the top's pin to every scan-enable pin and
+# clock-gate test enable of both levels (SE), in the SDC's scan_cycles clk
+# cycles. The worst of those paths is listed on its own, since they end at
+# registers all over the die, with the setup slack that one cycle would
+# leave. The few paths through the west strip's gates to the chains and to
+# scan_out come first and are passed over.
+set scan_enable_text "held at 1 by case analysis"
+if { $mode != "shift" } {
+  set scan_enable_text ""
+  foreach check {setup hold} side {max min} {
+    set enable_end ""
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [get_property $path_end endpoint]
+      if { ![get_property $endpoint is_port] && [get_property $endpoint lib_pin_name] == "SE" } {
+        set enable_end $path_end
+        break
+      }
+    }
+    if { $enable_end == "" } {
+      lappend failures "scan_en reaches no scan-enable pin in its worst $check paths"
+      continue
+    }
+    set slack [get_property $enable_end slack]
+    lappend scan_enable_text [format "%s %.1f ps at %s" $check $slack \
+      [get_full_name [get_property $enable_end endpoint]]]
+    if { $check == "setup" } {
+      set one_cycle [expr { $slack - ($::scan_cycles - 1) * $::clk_period }]
+      lappend scan_enable_text [format "setup in one cycle %.1f ps" $one_cycle]
+    }
+  }
+  set scan_enable_text [join $scan_enable_text ", "]
+}
+
 # Clock arrival at the port registers
 # For each instance we take the registers that its ports other than clk and
 # scan_en meet on both sides: inside, the first registers behind an input and
@@ -507,6 +544,8 @@ foreach instance $instances {
   }
   puts $text $line
 }
+puts $text ""
+puts $text "scan_en from the top's pin to the scan-enable pins, input budget $::budget(scan_in) ps[expr { $mode == "shift" ? "" : " and $::scan_cycles cycles" }]: $scan_enable_text"
 puts $text ""
 puts $text "Late clock arrival at the port registers and at the spine registers they meet (ps)"
 if { $clocks == "ideal" } {

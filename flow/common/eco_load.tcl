@@ -19,9 +19,6 @@ foreach corner $::env(CORNERS) {
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-if { [env_var_exists_and_non_empty ECO_SDC_EXTRA] } {
-  source $::env(ECO_SDC_EXTRA)
-}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef

@@ -14,10 +14,6 @@ set eco_spef $::env(RESULTS_DIR)/5_route_report.spef
 source [file join [file dirname [info script]] eco_load.tcl]
 set db [ord::get_db]
 
-# Both sign-off modes hold scan_en constant, so its setup is timed only here.
-# Left in, its paths held the repair's worst slack at -11 ps (run 24).
-set_false_path -setup -from [get_ports -quiet scan_en]
-
 # Pins within 10% of the limit
 # The SDC sets no transition limit, so the Liberty limit of 320 ps holds.
 set_max_transition 288 [current_design]

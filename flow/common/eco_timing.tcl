@@ -12,10 +12,6 @@ set block [ord::get_db_block]
 # 217 ps slew into an egress output, run 25).
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Both sign-off modes hold scan_en constant, so its setup is timed only here.
-# Left in, its paths held the repair's worst slack at -11 ps (run 24).
-set_false_path -setup -from [get_ports -quiet scan_en]
-
 report_worst_slack -max
 report_worst_slack -min
 

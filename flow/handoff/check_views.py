@@ -11,6 +11,7 @@ import sys
 LIST_NAME = "views.json"
 WORK_FOLDER = "work"
 TABLE_NAME = "handoff-views"
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef")
 
 
 class CannotRun(Exception):
@@ -25,7 +26,24 @@ class Fault(Exception):
 # Every row of the list-table named handoff-views gives one or more files as
 # literals in its first cell and the cell they hold in its second:
 # ``mcrs_top``, 8 x ``mcrs_port`` asks for eight instances of the partition,
-# and module ``mcrs_port`` for its module in the same netlist.
+# and module ``mcrs_port`` for its module in the same netlist. A LEF row's
+# used-for cell states its obstructed layers as "M1 to M5 obstructed".
+def obstructed_layers(name, use):
+    statements = re.findall(r"\bobstruct", use)
+    match = re.search(r"\bM(\d+) to M(\d+) obstructed\b", use)
+    if len(statements) != 1 or match is None or int(match.group(1)) > int(match.group(2)):
+        raise CannotRun(f"{name}: the manifest states no obstructed layers as 'Mi to Mj obstructed' ({use})")
+    return {f"M{level}" for level in range(int(match.group(1)), int(match.group(2)) + 1)}
+
+
+def layer_list(layers):
+    levels = sorted(int(name[1:]) for name in layers if re.fullmatch(r"M\d+", name))
+    others = sorted(name for name in layers if not re.fullmatch(r"M\d+", name))
+    if levels and not others and levels == list(range(levels[0], levels[-1] + 1)) and len(levels) > 1:
+        return f"M{levels[0]} to M{levels[-1]}"
+    return ", ".join([f"M{level}" for level in levels] + others) or "no layer"
+
+
 def read_manifest(path):
     try:
         lines = open(path).read().splitlines()
@@ -56,6 +74,9 @@ def read_manifest(path):
             raise CannotRun(f"unexpected line in the manifest table: {line}")
     if len(rows) < 2:
         raise CannotRun(f"the manifest table in {path} has no rows")
+    if "used for" not in rows[0]:
+        raise CannotRun(f"the manifest table in {path} has no column 'used for'")
+    use_column = rows[0].index("used for")
 
     entries = []
     for row in rows[1:]:
@@ -71,16 +92,74 @@ def read_manifest(path):
             "modules": re.findall(r"module ``([^`]+)``", row[1]),
         }
         for name in files:
+            if name.endswith(".lef"):
+                if len(row) <= use_column:
+                    raise CannotRun(f"manifest row without a used-for column: {row[0]}")
+                expected = dict(expected, obstructed=obstructed_layers(name, row[use_column]))
             entries.append((name, expected))
     return entries
 
 
+# Layer types of the kit's technology LEF
+def kit_layers():
+    try:
+        text = open(KIT_LEF).read()
+    except OSError as error:
+        raise CannotRun(f"cannot read the technology LEF: {error}")
+    layers = dict(re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\S+)\s*;", text, re.MULTILINE))
+    if "ROUTING" not in layers.values():
+        raise CannotRun(f"no routing layer in {KIT_LEF}")
+    return layers
+
+
 # Views by kind
+# A LEF layer obstructs when its group in the macro's OBS holds a shape. The
+# writer obstructs the threshold-voltage implants too, so only the kit's
+# routing layers are compared with the manifest.
 def lef_view(path, expected):
-    macros = re.findall(r"^\s*MACRO\s+(\S+)", open(path, errors="replace").read(), re.MULTILINE)
+    text = re.sub(r"#[^\n]*", "", open(path, errors="replace").read())
+    macros = re.findall(r"^\s*MACRO\s+(\S+)", text, re.MULTILINE)
     if macros != [expected["cell"]]:
         raise Fault(f"LEF macros {', '.join(macros) or 'none'}, not {expected['cell']}")
-    return f"macro {macros[0]}"
+    body = re.search(rf"^\s*MACRO\s+{re.escape(macros[0])}\s*$(.*?)^\s*END\s+{re.escape(macros[0])}\s*$",
+                     text, re.MULTILINE | re.DOTALL)
+    if body is None:
+        raise Fault(f"no END {macros[0]}")
+    tokens = body.group(1).split()
+    sections = [index for index, token in enumerate(tokens) if token == "OBS"]
+    if len(sections) > 1:
+        raise Fault(f"{len(sections)} OBS sections")
+    obstructed = set()
+    if sections:
+        layer = None
+        statement = []
+        for token in tokens[sections[0] + 1:]:
+            if token == "END" and not statement:
+                break
+            if token != ";":
+                statement.append(token)
+            if not token.endswith(";"):
+                continue
+            if not statement:
+                raise Fault("empty statement in OBS")
+            keyword = statement[0]
+            if keyword == "LAYER" and len(statement) > 1:
+                layer = statement[1].rstrip(";")
+            elif keyword in ("RECT", "POLYGON") and layer is not None:
+                obstructed.add(layer)
+            elif keyword != "WIDTH":
+                raise Fault(f"OBS statement '{' '.join(statement)}' not read")
+            statement = []
+        else:
+            raise Fault("OBS section without END")
+    layers = kit_layers()
+    unknown = sorted(name for name in obstructed | expected["obstructed"] if name not in layers)
+    if unknown:
+        raise Fault(f"layers {', '.join(unknown)} are not in the technology LEF")
+    routing = {name for name in obstructed if layers[name] == "ROUTING"}
+    if routing != expected["obstructed"]:
+        raise Fault(f"obstructs {layer_list(routing)}, not {layer_list(expected['obstructed'])} as the manifest states")
+    return f"macro {macros[0]}, {layer_list(routing)} obstructed"
 
 
 def liberty_view(path, expected):
@@ -118,7 +197,7 @@ def spef_view(path, expected):
     raise Fault("no *DESIGN line in the SPEF header")
 
 
-# An SDC is named LEVEL_MODE.sdc. Scan shift holds scan_en at 1 and func at 0.
+# An SDC is named LEVEL_MODE.sdc. Scan shift holds scan_en at 1, and func leaves it free.
 def sdc_view(path, expected):
     text = open(path, errors="replace").read()
     mode = os.path.splitext(os.path.basename(path))[0].rsplit("_", 1)[-1]
@@ -132,10 +211,10 @@ def sdc_view(path, expected):
     if not re.search(r"^create_clock\b", text, re.MULTILINE):
         raise Fault("no create_clock")
     held = re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports \{?scan_en\}?\]", text, re.MULTILINE)
-    wanted = "1" if mode == "shift" else "0"
-    if held != [wanted]:
-        raise Fault(f"scan_en held at {', '.join(held) or 'nothing'} in mode {mode}, not {wanted}")
-    return f"mode {mode}, scan_en {wanted}"
+    wanted = ["1"] if mode == "shift" else []
+    if held != wanted:
+        raise Fault(f"scan_en held at {', '.join(held) or 'nothing'} in mode {mode}, not {', '.join(wanted) or 'free'}")
+    return f"mode {mode}, scan_en {', '.join(wanted) or 'free'}"
 
 
 # GDS top cells, read without shapes. Where the manifest asks for partition

@@ -56,7 +56,11 @@ if { $mode ni {func shift} } {
 }
 read_spef [need_file $::env(HANDOFF_SPEF)]
 set ::env(SIGNOFF_MODE) $mode
-set ::env(SCAN_ENABLE) [expr { $mode == "shift" ? 1 : 0 }]
+if { $mode == "shift" } {
+  set ::env(SCAN_ENABLE) 1
+} else {
+  unset -nocomplain ::env(SCAN_ENABLE)
+}
 set ::env(SIGNOFF_CORNER) SS
 set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built 1

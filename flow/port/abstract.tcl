@@ -84,14 +84,6 @@ if { $corner == "slow" } {
   close $lef
   set text [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $text]
 
-  # M5 leaves the obstructions, and the top blocks it over each partition
-  # instead (flow/top/pre_global_route.tcl). Above a macro's M5 obstruction
-  # the global router halves M6, whose via pad is 0.84 of its pitch, and the
-  # top's streams cross the partitions on M6 (runs/grt-m6.rst).
-  if { ![regsub {\n    LAYER M5 ;\n(     RECT [^\n]*\n)+} $text "\n" text] } {
-    utl::error FLW 960 "No M5 obstruction in $lef_file."
-  }
-
   # Each obstruction covers the whole outline. The writer bounds them by the
   # block's shapes, which reach 177.984 um in x after placement and
   # 178.121 um after routing (run 28): the top, made with the first, differed
@@ -112,7 +104,21 @@ if { $corner == "slow" } {
     utl::error FLW 985 "No obstruction rectangle in $lef_file."
   }
   set text $head$obs
+
+  # Copy for the top's own router
+  # The top reads a copy without the M5 obstruction and blocks M5 over each
+  # partition itself (flow/top/pre_global_route.tcl). Above a macro's M5
+  # obstruction the global router halves M6, whose via pad is 0.84 of its
+  # pitch, and the top's streams cross the partitions on M6 (runs/grt-m6.rst).
+  # The view handed over keeps M5.
+  set open_file $::env(RESULTS_DIR)/mcrs_port_open_m5.lef
+  if { ![regsub {\n    LAYER M5 ;\n(     RECT [^\n]*\n)+} $obs "\n" open_obs] } {
+    utl::error FLW 960 "No M5 obstruction in $lef_file."
+  }
   set lef [open $lef_file w]
   puts -nonewline $lef $text
+  close $lef
+  set lef [open $open_file w]
+  puts -nonewline $lef $head$open_obs
   close $lef
 }

@@ -12,7 +12,6 @@ set eco_spef $::env(RESULTS_DIR)/6_final.spef
 source [file join [file dirname [info script]] .. common eco_load.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-set_false_path -setup -from [get_ports -quiet scan_en]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -12,9 +12,11 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/mcrs_pkg.sv \
                         $(filter-out %/mcrs_pkg.sv %/mcrs_port.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/mcrs_top.sdc
 
-# Placed partition abstract, one timing view a corner
+# Placed partition abstract, one timing view a corner. The LEF is the copy
+# without the M5 obstruction, and M5 is blocked over the partitions before
+# global routing instead (pre_global_route.tcl).
 export PORT_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/mcrs_port/results/asap7/mcrs_port/base
-export ADDITIONAL_LEFS += $(PORT_ABSTRACT_DIR)/mcrs_port.lef
+export ADDITIONAL_LEFS += $(PORT_ABSTRACT_DIR)/mcrs_port_open_m5.lef
 export ADDITIONAL_LIBS += $(PORT_ABSTRACT_DIR)/mcrs_port_slow.lib
 export SLOW_BLOCK_LIBS = $(PORT_ABSTRACT_DIR)/mcrs_port_slow.lib
 export FAST_BLOCK_LIBS = $(PORT_ABSTRACT_DIR)/mcrs_port_fast.lib
@@ -83,7 +85,6 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/scan_enable.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/flow_exceptions.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
@@ -181,9 +182,6 @@ export ECO_SLEW_HOLD_DEPTH = 6
 export ECO_SLEW_HOLD_FLOOR = 10
 export ECO_SLEW_SLOWER_PINS = u_port*/dec_*
 export ECO_SLEW_SLOWER_FLOOR = 40
-# The ECOs read the project's SDC again (flow/common/eco_load.tcl), and the
-# flow's own exceptions with it.
-export ECO_SDC_EXTRA = $(TOP_SCRIPTS)/flow_exceptions.tcl
 # Margins of 5 ps, as for the partition: at 15 ps the repair put in 2,556
 # hold buffers against 7 endpoints that missed (-12.0 ps at FF), and 5,744
 # nets would have been routed again (run 42).

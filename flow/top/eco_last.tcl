@@ -36,7 +36,6 @@ source [file join [file dirname [info script]] .. common eco_load.tcl]
 source [file join [file dirname [info script]] .. common clock_split.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-set_false_path -setup -from [get_ports -quiet scan_en]
 report_worst_slack -max
 report_worst_slack -min
 

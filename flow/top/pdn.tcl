@@ -12,10 +12,11 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 # M5 over the partitions
-# The partition's abstract has no M5 obstruction (flow/port/abstract.tcl), so
-# the core grid's M5 straps ran on across every partition, 1.3 um off its own
-# straps, over its M5 wires and pins, with V5 cuts of both grids stacked where
-# they met M6 (run 32: LVS shorts with VDD and VSS, 4,794 V5 spacing errors).
+# The top reads a partition LEF without M5 obstruction (flow/port/abstract.tcl),
+# so the core grid's M5 straps ran on across every partition, 1.3 um off its
+# own straps, over its M5 wires and pins, with V5 cuts of both grids stacked
+# where they met M6 (run 32: LVS shorts with VDD and VSS, 4,794 V5 spacing
+# errors).
 # While the grid is built, M5 is blocked over each partition's outline, so the
 # straps stop at its edges. The flow's pdngen follows this script, and
 # flow/top/post_pdn.tcl then removes the blockages; global routing blocks M5

@@ -257,7 +257,6 @@ utl::info FLW 976 "[llength $clock_cells] clock buffers and gates held through t
 # our own.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-source $::env(TOP_SCRIPTS)/flow_exceptions.tcl
 estimate_parasitics -placement
 # The stock limit of 20% new buffers stopped hold repair (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40

@@ -1,13 +1,13 @@
 # Global routing of the top
 
-source $::env(TOP_SCRIPTS)/flow_exceptions.tcl
 source $::env(TOP_SCRIPTS)/net_names.tcl
 
 # M5 over the partitions
-# The partition's abstract leaves M5 out of its obstructions (its M5 OBS
-# would make the router halve M6 above it), so the top blocks M5 over each
+# The top reads the partition's copy without the M5 obstruction (its M5 OBS
+# would make the router halve M6 above it), so it blocks M5 over each
 # partition here. The blockage leaves the 0.084 um deep pins at the north
-# and south edges open, and stops where the abstract's obstructions stop.
+# and south edges open, and stops 0.432 um inside the east and west edges,
+# where the partition's core begins.
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
 set pin_depth [ord::microns_to_dbu 0.084]

@@ -2,12 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_6_place_repair_timing.odb 3_place.sdc
-source $::env(TOP_SCRIPTS)/flow_exceptions.tcl
 estimate_parasitics -placement
 
 set report_file $::env(REPORTS_DIR)/3_7_placed_figures.rpt
 set report [open $report_file w]
-puts $report "Stage 3_6_place_repair_timing, placement parasitics, ideal clocks, no setup from scan_en"
+puts $report "Stage 3_6_place_repair_timing, placement parasitics, ideal clocks"
 foreach {corner delay name} {slow max setup fast min hold slow min hold} {
   set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]

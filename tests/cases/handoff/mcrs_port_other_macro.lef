@@ -16,6 +16,18 @@ MACRO mcrs_port_v0
         RECT 89.184 0 89.232 0.384 ;
     END
   END clk
+  OBS
+    LAYER M1 ;
+     RECT  0 0 178.416 86.4 ;
+    LAYER M2 ;
+     RECT  0 0 178.416 86.4 ;
+    LAYER M3 ;
+     RECT  0 0 178.416 86.4 ;
+    LAYER M4 ;
+     RECT  0 0 178.416 86.4 ;
+    LAYER M5 ;
+     RECT  0 0 178.416 86.4 ;
+  END
 END mcrs_port_v0
 
 END LIBRARY

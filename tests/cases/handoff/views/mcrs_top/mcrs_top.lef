@@ -15,6 +15,22 @@ MACRO mcrs_top
         RECT 0 94.5 0.384 94.548 ;
     END
   END clk
+  OBS
+    LAYER M1 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M2 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M3 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M4 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M5 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M6 ;
+     RECT  0 0 801.36 189 ;
+    LAYER M7 ;
+     RECT  0 0 801.36 189 ;
+  END
 END mcrs_top
 
 END LIBRARY

@@ -2,4 +2,3 @@ current_design mcrs_top
 set_units -time ps -capacitance fF
 create_clock -name clk -period 941.1801 [get_ports {clk}]
 set_propagated_clock [get_clocks {clk}]
-set_case_analysis 0 [get_ports {scan_en}]

@@ -128,6 +128,11 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
 * Flat hold at FF: the decoder inputs of `u_port1` and `u_port5` (-2.6 and -1.4 ps), where the
   top's decoder-input cells are of the slowest flavour already, and `u_port1`'s egress outputs
   into the split FIFO entry (-6.8 ps).
+* `scan_en`'s one-cycle budget of 470.59 ps. Its tree reaches up to 800 um from the pin without a
+  pipeline register, and at placement flat timing misses one cycle by 925.4 ps at SS (an
+  estimate), while the partition alone meets its own part by 52.6 ps. Sign-off and flat timing
+  give `scan_en` ten `clk` cycles instead, and the integration notes require one shift period
+  between a change of `scan_en` and the first edge that must see it.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
