@@ -1771,6 +1771,7 @@ module mcrs_tb;
     check_all_ports();
     descriptors_behind_stall();
     pool_overfill();
+    pool_low_entry_reuse();
   endtask
 
   // Every port queues ten envelopes behind stalled streams, channel 1's in the top pool entries and
@@ -1875,6 +1876,54 @@ module mcrs_tb;
       if (model.ports[p].channel[0].count[NO_ENTRY] != 1 || model.ports[p].channel[1].count[NO_ENTRY] != 1) begin
         fail($sformatf("port %0d: the model counts %0d and %0d envelopes without a descriptor, expected one a channel", p,
                        model.ports[p].channel[0].count[NO_ENTRY], model.ports[p].channel[1].count[NO_ENTRY]));
+      end
+    end
+    check_all_ports();
+  endtask
+
+  // The same for channel 0's last entry. Channel 0 takes entries 0 to 5 behind stalled streams and drains,
+  // which leaves entry 5 as its last. With channel 0 idle, channel 1 then takes entries 15 down to 5, its 11th
+  // envelope in entry 5 with another length than channel 0 left there.
+  task automatic pool_low_entry_reuse();
+    localparam int LONG = 60;
+    int b;
+    pacer pace[PORTS];
+    envelope e;
+    b = cycle + 300;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b;
+      stall_until[k] = b + 450;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pace[p] = make_pacer(b + 20 + 3 * p, 16, 5);
+      for (int n = 0; n < 6; n++) begin
+        void'(envelope_with_grant(p, 0, pace[p], {4'(p), 4'h0, 8'hB0 + 8'(n)}, (n == 0) ? LONG : (n == 5) ? 2 : 3));
+      end
+    end
+    drain(3000);
+
+    b = cycle + 300;
+    for (int k = 0; k < STREAMS; k++) begin
+      stall_from[k] = b;
+      stall_until[k] = b + 700;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pace[p] = make_pacer(b + 20 + 3 * p, 16, 5);
+      for (int n = 0; n < 11; n++) begin
+        void'(envelope_with_grant(p, 1, pace[p], {4'(p), 4'h1, 8'hB0 + 8'(n)}, (n == 0) ? LONG : 3));
+      end
+    end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 17; n++) begin
+        bit [15:0] llid;
+        llid = (n < 6) ? {4'(p), 4'h0, 8'hB0 + 8'(n)} : {4'(p), 4'h1, 8'hB0 + 8'(n - 6)};
+        e = must_find(p, llid);
+        if (e != null) begin
+          if (e.closed || e.delivered_real != e.length) begin
+            fail($sformatf("port %0d llid %h: %0d of %0d blocks delivered", p, llid, e.delivered_real, e.length));
+          end
+        end
       end
     end
     check_all_ports();
@@ -2406,6 +2455,8 @@ module mcrs_tb;
     end
     check_all_ports();
     grant_cases();
+    header_behind_skip();
+    bypassed_grant();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2533,6 +2584,161 @@ module mcrs_tb;
       number++;
       queued_grant(number % PORTS, c, four, 120);
       number++;
+    end
+  endtask
+
+  // A counter register of port p against the same count on both channels, in the design and in the model
+  task automatic expect_counters(int p, int offset, int value, string name, string what);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] wanted;
+    bit known;
+    wanted = {16'(value), 16'(value)};
+    read_value(port_address(p, offset), data);
+    expected = model.read_port(p, offset, known);
+    if (data != wanted) fail($sformatf("%s: port %0d %s reads %h, expected %h", what, p, name, data, wanted));
+    if (expected != wanted) fail($sformatf("%s: port %0d %s is %h in the model, expected %h", what, p, name, expected, wanted));
+  endtask
+
+  // Every channel gets grants of six LLIDs at S - 8, S - 5, S - 3, S - 2, S - 1 and S, written in consecutive
+  // cycles. The time base rises to S + 10 and holds there, where a header takes the second grant and skips
+  // the first, and the next header, two cycles later, takes the last. In that header's stamp cycle the last
+  // grant is still the table head and moves into the register freed by the skip, so its window is checked on
+  // the head word. The stamp lies 6 EQ inside the upper edge of that window, and S ends in four set bits so
+  // that the low start bits of the head word are ones.
+  task automatic header_behind_skip();
+    int offsets[6] = '{-8, -5, -3, -2, -1, 0};
+    bit [31:0] x;
+    bit [31:0] s;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit known;
+    int write;
+    int first;
+    string what;
+    pacer pace;
+    envelope e;
+    what = "header two cycles behind a skip, its grant from the table head";
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.ports[p].window != 16'd16 || rx_programmed[p][0] != 0 || rx_programmed[p][1] != 0) begin
+        fail($sformatf("%s: port %0d needs the reset window and no receive delay", what, p));
+      end
+    end
+
+    // Grant writes, one channel after another for each grant
+    write = cycle + 4;
+    x = time_at(write);
+    s = (x + 32'd200) | 32'hF;
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 2 * PORTS; i++) begin
+        put_grant(write + 2 * PORTS * k + i, i / 2, i % 2, 16'hB000 + 16'((i % 2) * 'h100 + k), s + 32'(offsets[k]),
+                  16'd10, 0, 1);
+      end
+    end
+
+    // Every grant kept
+    wait_until(write + 12 * PORTS + 8);
+    for (int p = 0; p < PORTS; p++) begin
+      read_value(port_address(p, 'h24), data);
+      expected = model.read_port(p, 'h24, known);
+      if (data[15:0] != 16'h0606 || expected[15:0] != 16'h0606) begin
+        fail($sformatf("%s: port %0d LEVEL reads %h, the model has %h, expected six grants a channel", what, p, data, expected));
+      end
+    end
+
+    // Both headers inside the hold
+    first = time_ramp(s + 32'd10, 10);
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      pace = make_pacer(first + 2, 1, 1);
+      void'(send_envelope(i / 2, i % 2, pace, 16'hB001 + 16'((i % 2) * 'h100), 1, -1, HEADER_GOOD, 1));
+      void'(send_envelope(i / 2, i % 2, pace, 16'hB005 + 16'((i % 2) * 'h100), 5, -1, HEADER_GOOD, 1));
+    end
+    wait_until(first + 10);
+    drain(2000);
+
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      e = must_find(i / 2, 16'hB005 + 16'((i % 2) * 'h100));
+      if (e != null) begin
+        expect_position(e, s, $sformatf("%s, port %0d channel %0d", what, i / 2, i % 2));
+        if (e.closed || e.delivered_real != 5) begin
+          fail($sformatf("%s: port %0d channel %0d envelope left with %0d of 5 blocks (closed %0d)", what, i / 2, i % 2,
+                         e.delivered_real, e.closed));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counters(p, 'h14, 4, "GRANTS_MISSED", what);
+      expect_counters(p, 'h0C, 0, "NO_GRANT", what);
+      expect_counters(p, 'h20, 2, "ACCEPTED", what);
+      check_port_registers(p);
+    end
+  endtask
+
+  // The time base first jumps, with every port idle, so that the starts below have bit 18 set, which no other
+  // start of this run has. Every channel gets grants of five LLIDs 2 EQ apart, of which a header takes the
+  // first, and a sixth grant 150 EQ later. The sixth is at the pins three cycles before that header, so it is
+  // written into the table row behind the head in the header's stamp cycle, at the edge that also reads that
+  // row, and the header's decision in the next cycle moves it into the head register from the copy kept of the
+  // write. The other four grants expire, and a later header takes the sixth.
+  task automatic bypassed_grant();
+    bit [31:0] x;
+    bit [31:0] late_start;
+    int write;
+    int header_at;
+    string what;
+    pacer pace;
+    envelope e;
+    what = "grant written as the table row behind the head is read";
+
+    // Jump
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_busy(p)) ambiguous($sformatf("%s: the time base jumps while port %0d is busy", what, p));
+    end
+    jump_cycle = cycle + 10;
+    jump_value = time_at(jump_cycle) | 32'h0004_0000;
+    wait_until(jump_cycle + 10);
+
+    // Five grants a channel, then the sixth three cycles ahead of each first header
+    write = cycle + 4;
+    x = time_at(write);
+    late_start = x + 32'd300;
+    if (!x[18] || !late_start[18]) fail($sformatf("%s: starts %h to %h do not all have bit 18 set", what, x, late_start));
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 2 * PORTS; i++) begin
+        put_grant(write + 2 * PORTS * k + i, i / 2, i % 2, 16'hC000 + 16'((i % 2) * 'h100 + k), x + 32'(150 + 2 * k),
+                  16'd10, 0, 1);
+      end
+    end
+    header_at = cycle_of_time(x + 150) - 8;
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      put_grant(header_at + i - 3, i / 2, i % 2, 16'hC005 + 16'((i % 2) * 'h100), late_start, 16'd10, 0, 1);
+      pace = make_pacer(header_at + i, 16, 5);
+      void'(send_envelope(i / 2, i % 2, pace, 16'hC000 + 16'((i % 2) * 'h100), 2, -1, HEADER_GOOD, 1));
+    end
+
+    // The sixth grant's header
+    header_at = cycle_of_time(late_start) - 8;
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      pace = make_pacer(header_at + i, 16, 5);
+      void'(send_envelope(i / 2, i % 2, pace, 16'hC005 + 16'((i % 2) * 'h100), 4, -1, HEADER_GOOD, 1));
+    end
+    drain(3000);
+
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      e = must_find(i / 2, 16'hC005 + 16'((i % 2) * 'h100));
+      if (e != null) begin
+        expect_position(e, late_start, $sformatf("%s, port %0d channel %0d", what, i / 2, i % 2));
+        if (e.closed || e.delivered_real != 4) begin
+          fail($sformatf("%s: port %0d channel %0d envelope left with %0d of 4 blocks (closed %0d)", what, i / 2, i % 2,
+                         e.delivered_real, e.closed));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counters(p, 'h14, 4, "GRANTS_MISSED", what);
+      expect_counters(p, 'h0C, 0, "NO_GRANT", what);
+      expect_counters(p, 'h20, 2, "ACCEPTED", what);
+      check_port_registers(p);
     end
   endtask
 
@@ -2930,6 +3136,99 @@ module mcrs_tb;
     drain(3000);
     write_expect(port_address(4, 'h20), 32'h0, 4'hF, OKAY);
     check_all_ports();
+    prefetch_cases();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Prefetch registers: refill after a take with the table empty, the table read bypass, and a match in
+  // register 2 beside a younger grant in register 3
+
+  // A register with one field a channel against v0 and v1, in the design and in the model
+  task automatic expect_channels(int p, int offset, int v0, int v1, string name, string what);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] wanted;
+    bit known;
+    wanted = {16'(v1), 16'(v0)};
+    read_value(port_address(p, offset), data);
+    expected = model.read_port(p, offset, known);
+    if (data != wanted) fail($sformatf("%s: port %0d %s reads %h, expected %h", what, p, name, data, wanted));
+    if (expected != wanted) fail($sformatf("%s: port %0d %s is %h in the model, expected %h", what, p, name, expected, wanted));
+  endtask
+
+  // Channel 0 of port p gets ahead[p] grants, every one in a prefetch register, and a header that takes grant
+  // taken[p] of them (counted from 1). The registers after the take must hold only the grants left, since
+  // nothing is written to the channel in the decision cycle. Channel 1 gets grants 1 EQ apart as well. With
+  // `bypass`, a header takes the first of five and a sixth grant is written three cycles before that header
+  // reaches the pins, so it enters the table row behind the head in the header's stamp cycle and reaches the
+  // head register from the copy of the write. Its start has bit 2 set, and its own header is stamped 15 or 16
+  // EQ after it, outside the window of a start 4 EQ lower. Without `bypass`, a header takes the third of four
+  // grants, with the fourth, of another LLID, in register 3. Every grant not taken expires.
+  task automatic prefetch_round(int ahead[PORTS], int taken[PORTS], bit bypass);
+    bit [31:0] s;
+    bit [31:0] late_start;
+    int write;
+    int header_at;
+    string what;
+    pacer pace;
+    what = bypass ? "prefetch refill and table bypass" : "prefetch refill and a match in register 2";
+
+    // Grants, port after port
+    write = cycle + 10;
+    s = time_at(write) + 32'd150;
+    late_start = (s + 32'd150) | 32'h4;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < ahead[p]; i++) begin
+        put_grant(write, p, 0, 16'hD000 + 16'(p * 'h10 + i), s + 32'(i), 16'd10, 0, 1);
+        write++;
+      end
+      for (int i = 0; i < (bypass ? 5 : 4); i++) begin
+        put_grant(write, p, 1, 16'hD100 + 16'(p * 'h10 + i), s + 32'(i), 16'd10, 0, 1);
+        write++;
+      end
+    end
+
+    // Headers 2 to 5 EQ after the first start, a cycle apart by port
+    header_at = cycle_of_time(s + 2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ahead[p] > 0) begin
+        pace = make_pacer(header_at + p, 16, 5);
+        void'(send_envelope(p, 0, pace, 16'hD000 + 16'(p * 'h10 + taken[p] - 1), 2));
+      end
+      pace = make_pacer(header_at + p, 16, 5);
+      void'(send_envelope(p, 1, pace, 16'hD100 + 16'(p * 'h10 + (bypass ? 0 : 2)), 2));
+      if (bypass) put_grant(header_at + p - 3, p, 1, 16'hD105 + 16'(p * 'h10), late_start, 16'd10, 0, 1);
+    end
+
+    // The sixth grant's header
+    if (bypass) begin
+      header_at = cycle_of_time(late_start + 16);
+      if (time_at(header_at) != late_start + 16) ambiguous($sformatf("%s: header not at the window's upper edge", what));
+      for (int p = 0; p < PORTS; p++) begin
+        pace = make_pacer(header_at, 16, 5);
+        void'(send_envelope(p, 1, pace, 16'hD105 + 16'(p * 'h10), 3));
+      end
+    end
+
+    // Every grant retired
+    drain(2000);
+    wait_until(cycle_of_time((bypass ? late_start : s + 3) + 32'd30));
+    for (int p = 0; p < PORTS; p++) begin
+      if (bypass) void'(must_find(p, 16'hD105 + 16'(p * 'h10)));
+      expect_channels(p, 'h20, (ahead[p] > 0) ? 1 : 0, bypass ? 2 : 1, "ACCEPTED", what);
+      expect_channels(p, 'h0C, 0, 0, "NO_GRANT", what);
+      expect_channels(p, 'h14, (ahead[p] > 0) ? ahead[p] - 1 : 0, bypass ? 4 : 3, "GRANTS_MISSED", what);
+      check_port_registers(p);
+    end
+  endtask
+
+  task automatic prefetch_cases();
+    int ahead[PORTS] = '{2, 3, 3, 3, 4, 4, 4, 4};
+    int taken[PORTS] = '{2, 1, 2, 3, 1, 2, 3, 4};
+    int ahead_rest[PORTS] = '{1, 2, 0, 0, 0, 0, 0, 0};
+    int taken_rest[PORTS] = '{1, 1, 0, 0, 0, 0, 0, 0};
+    prefetch_round(ahead, taken, 1);
+    prefetch_round(ahead_rest, taken_rest, 0);
   endtask
 
   task automatic run_test(string name);
