@@ -334,3 +334,49 @@ cell area                  4,415.2    4,415.2 um2
 power (workload, SS)       61.5 mW    61.6 mW
 =========================  =========  ==========
 
+Run 48: the four-register grant checker
+=======================================
+
+Run 48 is the partition from synthesis on the RTL with four prefetch registers a channel (design
+review S5), with the flow of run 41, eight threads. Synthesis gave 35,523 cells against 28,703, and
+the floorplan 53% utilization (7,960 um2 of cells and macros on the 15,149 um2 core, inside the
+band of 51% to 55% that CI holds at global placement). Setup was met after placement repair and
+after the tree (+0.1 ps at SS, hold +10.0 ps at FF, 39,147 cells).
+
+Global routing had no overflow, but its setup repair stopped at -71.0 ps on the egress outputs::
+
+    0* |  0 |   0 |  0 | 0 | 0 | +0.0% | -80.584 | -868.5 | -1812.9 | 270 | eg_block[77]
+    final |  2 | 272 | 26 | 0 | 1 | +0.1% | -71.049 |  -83.9 |   -83.9 |   3 | eg_block[77]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The output registers ended 50 to 72 um from their pins: ``eg_block[77]``'s at (140.4, 44.3) um
+against its pin at (155.5, 0), ``eg_block[49]``'s at (105.4, 5.9) against (171.4, 0). These pins
+lie under the east group of banks, so the registers sit west of the banks or above them. They are
+scan flops of drive 1 (``SDFHx1``, which the flow may not resize), and ``eg_block[77]``'s drove
+12.9 fF with a 171 ps slew to the first buffer, 126 ps of its 281 ps from clock to pin. The
+detailed route converged to no violation in six passes (16,265 after the first, 1 hour 45 minutes
+on 8 threads, 15.4 GB). With extracted parasitics the post-route ECO read -95.8 ps setup and
+-4.1 ps hold, resized 27 cells, and left eight outputs short (-95.8 ps,
+``makeBufferedNet failed`` at each output register's QN); hold took two buffers. Its route of the
+changed nets stood at 1,093, 403 and 400 violations after its first three passes, ten minutes
+each, and was stopped, so the ECO wrote no database.
+
+===========================  ===========  ==========  ============
+figure                       run 41h      run 48      source
+===========================  ===========  ==========  ============
+cells at synthesis           28,703       35,523      synthesis
+worst setup, global route    --           -71.0 ps    flow report
+worst setup, extracted       +4.2 ps      -95.8 ps    sign-off; ECO
+outputs short at the ECO     0            8           ECO
+detailed route passes        --           6           router
+===========================  ===========  ==========  ============
+
+The database of record for run 48 is its detailed route before the ECO, taken to GDS and its views
+(``make port-gds port-abstract``). Extracted, it reads -95.2 ps of setup at SS over 49 endpoints
+and -4.1 ps of hold at FF at one (the flow's report of ``6_final``), with 39,525 cells and
+5,188.7 um2 of cell area. The next run needs a stronger drive on the output registers or their
+wires, which the ECO's buffering could not give. How far they stood from their pins in run 41 was
+not measured here, since its database is not at hand. Not
+run on run 48: the last-violation ECO,
+the threshold-voltage ECO, the top, flat timing and the scan shift simulation.
+

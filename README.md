@@ -13,24 +13,26 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed top's signal wiring, run 45](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) of run 41i of the runs table, with its eight banks along the spine-side edge (bottom) and the grant tables in the
-north corners; and the top (801.36 x 189 um) routed in run 45, each merge spread over its channel's
-height and the east end of its column's spine and the hop registers in the channels, with its
-cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
-in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
-`make pictures` draws them from each level's final database (`6_final.odb`), here those of
-runs 41i and 45.
+From the top: the partition (178.416 x 86.4 um) of run 48 of the runs table, on the current RTL,
+with its eight banks along the spine-side edge (bottom) and the grant tables in the north corners;
+and the top (801.36 x 189 um) routed in run 45, on the RTL before the grant checker's change, each
+merge spread over its channel's height and the east end of its column's spine and the hop
+registers in the channels, with its cells and with its M6 (blue) and M7 (orange) signal wires,
+brightness showing the share of tracks in use and white where both layers are full. The pictures
+are drawn by `flow/common/picture.py`; `make pictures` draws them from each level's final database
+(`6_final.odb`).
 
-**Status: the partition is signed off, the top is not.** Both levels are on the revised floorplan
-of the specification (Floorplan) since run 24. The partition's database is run 41i (run 41h, the
-signed-off partition of run 41 and its last-violation ECOs, with its clock pin redrawn at M5's
-minimum width): `signoff run --release` gives SIGNOFF PASS on it
-(runs/data/port_signoff_run41i.txt). The top's database is run 45, run 43's routed top after
-its post-route ECO (`make top-eco`, `top-gds` and `top-relink`). `signoff run` on it gives
-SIGNOFF OPEN: 27 checks pass, and slack (hold), clocks (clock slew) and electrical (one slew pin)
-fail on their pending rows (runs/data/top_signoff_run45_final.txt; its `--record` run before the
-relink, runs/data/top_signoff_run45.txt, also failed macros; runs/top-grid.rst,
-signoff/pending).
+**Status: neither level is signed off on the current RTL.** The grant checker was changed after
+RTL freeze (commit b044b77, design review S5): a header is now compared with the four oldest
+grants of its channel, not two. The partition was laid out again from synthesis as run 48
+(runs/port-route.rst, "Run 48"). It routed with no violation, but misses setup at eight to 49 egress
+outputs by up to 95.2 ps at SS: the output registers drive 50 to 72 um of wire with a drive-1 scan
+flop, and the post-route ECO could not buffer them and its route was stopped at 400 violations.
+The figures of the sign-off run on run 48 are in runs/data/port_signoff_run48.txt. The top has
+not been laid out on the new partition. The last signed-off partition, run 41i (SIGNOFF PASS with
+`--release`), and the last top, run 45 (SIGNOFF OPEN), are of the RTL before commit b044b77; their
+figures below are marked so, and they rebuild from commit e9081e7. The list that follows is of
+those runs.
 
 * Causes found on run 43e and fixed in the flow (runs/top-grid.rst):
   * the four M5.W.3 errors were the partition's clock pin, drawn twice M5's minimum width
@@ -78,7 +80,12 @@ checker's assertion support, and the bridge's `request_two_cycles` assertion, on
 register bus's two-cycle constraint rests (seen failing on an off-phase bridge by
 `make tb-bridge-bad`). One changes the logic but not the function, for design review T1 (commit
 2798f31): the east output registers take the value that `eg_ready` selects in
-`mcrs_ready_select`. The top's bench, coverage and mutants were run again on it and pass.
+`mcrs_ready_select`. The top's bench, coverage and mutants were run again on it and pass. One
+changes the function, for design review S5 (commit b044b77): four prefetch registers a channel in
+the grant checker, with a header taking the oldest grant that fits among them. The bench,
+coverage and mutants of both levels were run again on it (`signoff run --only
+lock,design,bench,coverage,mutants`): bench and coverage pass at both levels, and the mutant bars
+are met with survivors that the testbench's later cases were written for (commit 8ac10f1).
 
 ## Targets and results
 
@@ -132,21 +139,36 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   pipeline register, and at placement flat timing misses one cycle by 925.4 ps at SS (an
   estimate), while the partition alone meets its own part by 52.6 ps. Sign-off and flat timing
   give `scan_en` ten `clk` cycles instead, and the integration notes require one shift period
-  between a change of `scan_en` and the first edge that must see it.
+  between a change of `scan_en` and the first edge that must see it. That multicycle, and the
+  one through the partitions' chain pins, rest on that rule and on the gates in the west strip;
+  no testbench assertion checks them.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
   inside the partition through hierarchical references was tried and dropped, because the
   sign-off's design check rejects a bench that reaches inside the design, and the mutant check
   builds the bench against a flattened netlist. The mutant bars are met without it (top control
-  mutants 19 of 20 against 14).
+  mutants 18 of 20 against 14 on commit b044b77).
 * Release 1.0 has not been made: it is the commit whose `make signoff` from a clean checkout the
   README quotes. That run builds both levels from synthesis, the top after the partition's
   routed views, then signs both off, one after the other: run 38 took 3.2 hours from floorplan
   to its ECO and runs 41 to 41h about 2 more, run 43 2.9 hours from synthesis to its route and
   run 45 1.2 more, and each level's sign-off about an hour, about 10 hours in all against a
-  working session of 8, so it was not started. `make handoff` was run
-  on runs 41i and 45 and `make handoff-check` passes; the views are not committed.
+  working session of 8, so it was not started. `make handoff` was run on runs 41i and 45, whose
+  views passed `make handoff-check` as it then was; their partition LEF had no M5 obstruction,
+  which the check now rejects, and neither was built again. The views are not committed.
+* The grant checker still drops a header as `NO_GRANT` when four or more older grants of its
+  channel that have not expired are queued ahead of it, or while its prefetch registers refill
+  after a header that retired three or four grants (specification, Grant table and grant checker;
+  design review S5; the cycle model's hand runs L1 and L2 in doc/protocol_model.rst). Requirement
+  1 allows a drop only when the grant table has no grant for the header. Comparing a header with
+  every queued grant would take 4,096 more flip-flops a port, about eight points of utilization
+  (estimate), so it was not built. The channel also retires at most one expired grant every two
+  cycles, which leaves expired grants in the registers while a time base that steps every cycle
+  passes grants 1 EQ apart.
+* The tracker mutant `alloc[0]` stuck at 1 in the logic of `store_length` survives the partition's
+  mutant check: the register it changes is rewritten before anything reads it, so no test can
+  see it; it was not proved equivalent.
 
 ## Layout of the repository
 
@@ -177,7 +199,7 @@ simulation of the placed partition and the bad inputs of the project's checks (t
 | target | what it does |
 |---|---|
 | `make bench` | the testbench's runs on the RTL with Verilator |
-| `make model` | the Murphi models (needs the Debian package `rumur`; not in CI) |
+| `make model`, `model-bad` | the Murphi models, and the cycle model with headers compared with two prefetch registers only, which must fail (need the Debian package `rumur`; not in CI) |
 | `make port-place` | the partition through placement and timing repair at SS |
 | `make port-abstract` | LEF and Liberty of the placed partition, one corner a session |
 | `make top-gp` | the top through global placement, the partitions as macros |
