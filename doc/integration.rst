@@ -90,17 +90,17 @@ registers comes with its views (``mcrs_port_SS.insertion`` and the others, one f
 corner). Its Liberty views' own clock tree path is the latest arrival at any of its registers,
 about 60 ps more, and a tree balanced to that clocks the partition's port registers early.
 
-=============================================  ===============  ==================================
-figure                                         value            source
-=============================================  ===============  ==================================
-``clk`` mean arrival at port registers, SS     659.4 ps         ``signoff run``, run 45
-``clk`` port register skew, SS / FF            26.6 / 20.0 ps   ``signoff run``, run 45
-``axi_clk`` mean arrival at port registers, SS 640.6 ps         ``signoff run``, run 45
-partition pins, SS                             452 to 468 ps    flat timing, runs 41i and 45
-partition pins, FF                             336 to 348 ps    flat timing, runs 41i and 45
-partition insertion delay, SS / FF             235.3 / 142.1 ps flat timing, runs 41i and 45
-partition port-register insertion, SS / FF     234.2 / 142.5 ps ``mcrs_port_SS.insertion``, run 41i
-=============================================  ===============  ==================================
+==========================================  ================  ===================================
+figure                                      value             source
+==========================================  ================  ===================================
+``clk`` mean arrival at port registers, SS  659.4 ps          ``signoff run``, run 45
+``clk`` port register skew, SS / FF         26.6 / 20.0 ps    ``signoff run``, run 45
+``axi_clk`` mean port register arrival, SS  640.6 ps          ``signoff run``, run 45
+partition pins, SS                          452 to 468 ps     flat timing, runs 41i and 45
+partition pins, FF                          336 to 348 ps     flat timing, runs 41i and 45
+partition insertion delay, SS / FF          235.3 / 142.1 ps  flat timing, runs 41i and 45
+partition port-register insertion, SS / FF  234.2 / 142.5 ps  ``mcrs_port_SS.insertion``, run 41i
+==========================================  ================  ===================================
 
 The partitions' port registers meet the spine registers within -19.8 to -0.1 ps at SS and -23.1
 to -2.3 ps at FF (``make targets``, runs 41i and 45).
@@ -131,14 +131,14 @@ Scan
 The block has 36 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and one ``scan_en``. In
 ``shift`` ``scan_en`` is held at 1 and both clocks run at 100 MHz. No chain mixes the two clocks.
 
-==========  =====================  ============  ===================
+==========  =====================  ============  =======================
 chains      owner                  clock         flops a chain
-==========  =====================  ============  ===================
-0 to 31     port ``p``, ``4p``     ``clk``       1,109 (run 12)
+==========  =====================  ============  =======================
+0 to 31     port ``p``, ``4p``     ``clk``       1,197 to 1,199 (run 48)
             to ``4p + 3``
 32 to 34    top                    ``clk``       4,807 (run 23)
 35          top                    ``axi_clk``   145 (run 23)
-==========  =====================  ============  ===================
+==========  =====================  ============  =======================
 
 ``scan_en`` reaches every partition and the test enable of every clock gate as a buffered net
 without pipeline registers, up to 800 um from its pin. While ``scan_en`` is low the top holds

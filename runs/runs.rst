@@ -153,6 +153,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               (stopped in its route)
 47b   top     run 45, last-violation ECO,  routed     +5.4*      --     -27.1*  --        71      --      --
               every split a sibling
+48    port    commit b044b77, from         routed     -92.2      -465   -4.1    0         0       39,525  5,188.7
+              synthesis
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -369,6 +371,9 @@ Notes on the runs:
 * Run 47b is the same stage on another copy of run 45 with every split buffer made a sibling and
   none taken back (runs/data/top_eco_last_run47b.txt); its violations column is the router's
   count after its first route. It was stopped in its second route and wrote no database.
+* Run 48 is the partition from synthesis on the RTL of commit b044b77 (port-route.rst). Its
+  figures are sign-off's on the detailed route before the post-route ECO, whose route was stopped
+  at 400 violations (runs/data/port_signoff_run48.txt); the TNS adds output and internal setup.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under
@@ -379,7 +384,7 @@ RTL freeze
 
 The RTL is frozen at commit e3a821c, the last RTL change that these runs called for (the east
 output register's enable multiplexer, from run 19's clock-gate enable miss). Every later change is
-in the flow, the constraints or the checks, except three. Two add no logic: the grant checker's
+in the flow, the constraints or the checks, except four. Two add no logic: the grant checker's
 reset-seen logic for its assertions, and the bridge's ``request_two_cycles`` assertion (commit
 904acc1), on which the register bus's two-cycle constraint rests (run 39's -137.7 ps at
 ``reg_addr[18]``). The third is a change after freeze for design review T1 (commit 2798f31): the
@@ -387,6 +392,9 @@ east output registers take the value that ``eg_ready`` selects between two forme
 (``mcrs_ready_select``), where the load enable built from ``eg_ready`` missed setup by 71.7 ps in
 run 42's sign-off. It changes no function; the top's bench, coverage and mutants passed on it
 again (``signoff run --only lock,design,bench,coverage,mutants``), with the same survivor as
-before. The partition outline that 53% utilization gives is
+before. The fourth changes the function, for design review S5 (commit b044b77): four prefetch
+registers a channel in the grant checker. Both levels' bench, coverage and mutants were run on it
+(runs/data/rtl48_function.txt): bench and coverage pass, and the mutants meet their bars with
+survivors for which the testbench then gained cases (commit 8ac10f1). The partition outline that 53% utilization gives is
 178.416 x 86.4 um (15,415 um2) and the die 801.360 x 189 um (151,457 um2), derived in the
 specification's Floorplan section. The flow uses them from run 24 on.

@@ -91,31 +91,37 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +4.2 ps, outputs included (run 41e: -7.8 ps at 2 of 193 outputs) | `signoff run --release`, runs 41h and 41i |
-| partition hold, FF with OCV | slack at least 0 | +4.5 ps (run 41 before its last ECO: -6.5 ps at one endpoint) | `signoff run --release`, runs 41h and 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -92.2 ps at 6 of 193 outputs and -13.4 ps at 52 internal endpoints (run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 48; `--release`, run 41i |
+| partition hold, FF with OCV | slack at least 0 | -4.1 ps at one scan path (run 41i: +4.5 ps) | `signoff run`, runs 48 and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 28,703 at synthesis, 32,814 routed | runs 41h and 41i |
-| top cells | 16,000 planned, 60,000 ceiling | 34,079 at synthesis, 50,319 routed | run 45 |
+| partition cells | 25,000 planned, 50,000 ceiling | 35,523 at synthesis, 39,525 routed (run 41i: 28,703 and 32,814) | run 48 |
+| top cells | 16,000 planned, 60,000 ceiling | 34,079 at synthesis, 50,319 routed | run 45 (RTL before b044b77) |
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
-| top setup and hold, extracted | slack at least 0 | setup +1.8 ps at SS, outputs included (run 42: -71.7 ps behind `eg_ready`); hold -20.7 ps at FF (78 endpoints: scan paths between split clock nets, and east output registers behind `eg_ready`), -14.6 ps at TT, -6.2 ps at SS (run 43e: -19.2 ps at 246, -33.5 ps in `shift`) | `signoff run`, run 45 |
-| top routing, DRC and LVS | no violation | routing, LVS and DRC clean in the windows checked (run 43e: 4 M5.W.3 at the partitions' clock pins) | `signoff run`, run 45 |
-| partition utilization | 53% | 52.9% routed (cells, taps and macros over the 15,149 um2 core) | `make targets`, run 41e |
-| partition routing, DRC and LVS | no violation | none (run 41 before its last ECO: one M2 spacing error) | `signoff run --release`, runs 41h and 41i |
-| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45) | `make targets` |
-| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 45 |
-| register clock skew across levels | at most 47.1 ps | -19.8 ps at SS and -23.1 ps at FF (u_port7); top port registers within 47.1 ps (26.6 ps); run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41i and 45 |
-| latency, first data block to egress | at most 16 cycles | 13 (stream 0) | testbench `latency` run |
+| top setup and hold, extracted | slack at least 0 | run 45, on the RTL before b044b77: setup +1.8 ps at SS, outputs included (run 42: -71.7 ps behind `eg_ready`); hold -20.7 ps at FF (78 endpoints: scan paths between split clock nets, and east output registers behind `eg_ready`), -14.6 ps at TT, -6.2 ps at SS (run 43e: -19.2 ps at 246, -33.5 ps in `shift`) | `signoff run`, run 45 |
+| top routing, DRC and LVS | no violation | routing, LVS and DRC clean in the windows checked (run 43e: 4 M5.W.3 at the partitions' clock pins) | `signoff run`, run 45 (RTL before b044b77) |
+| partition utilization | 53% | 54.8% at global placement, 53 +- 2 (run 41: 50.0%; 52.9% routed in run 41e, cells, taps and macros over the 15,149 um2 core) | floorplan check, run 48 |
+| partition routing, DRC and LVS | no violation | none, DRC in the 36 windows checked | `signoff run`, run 48 |
+| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on run 48 | `make targets` |
+| gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 45 (the floorplan, unchanged) |
+| register clock skew across levels | at most 47.1 ps | -19.8 ps at SS and -23.1 ps at FF (u_port7); top port registers within 47.1 ps (26.6 ps); run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41i and 45 (RTL before b044b77) |
+| latency, first data block to egress | at most 16 cycles | 13 (stream 0), on the current RTL | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | VDD 0.42%, VSS 0.56% (3.5 mV; estimate, typical-only memory power) | `signoff run --release`, runs 41h and 41i |
-| top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 |
-| flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| mutants | 85% | partition 30 of 30, top 30 of 30 | CI |
+| partition IR drop | 1.0% | VDD 0.42%, VSS 0.41% (2.7 mV; estimate, typical-only memory power; 62.3 mW on the workload) | `signoff run`, run 48 |
+| top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
+| flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on run 48 |
+| coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
+| mutants | 85% | on commit b044b77: partition 27 of 30 (control 19 of 20), top 28 of 30 (control 18 of 20) | `signoff run --only mutants` (runs/data/rtl48_function.txt) |
 
 ## What is open
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
+* The partition on the current RTL (run 48): output setup -92.2 ps at SS at 6 of 193 outputs,
+  where drive-1 scan-flop registers drive 50 to 72 um to pins under the east banks and the
+  post-route ECO could not buffer them; internal setup -13.4 ps at 52 endpoints of the grant
+  write checks; hold -4.1 ps at one scan path; one slew pin (0.328 ns). The post-route ECO's
+  route was stopped at 400 violations, and the last-violation ECO, the threshold-voltage ECO,
+  flat timing, the scan shift simulation and the top were not run on it.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
