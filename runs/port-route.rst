@@ -374,8 +374,14 @@ detailed route passes        --           6           router
 The database of record for run 48 is its detailed route before the ECO, taken to GDS and its views
 (``make port-gds port-abstract``). Extracted, it reads -95.2 ps of setup at SS over 49 endpoints
 and -4.1 ps of hold at FF at one (the flow's report of ``6_final``), with 39,525 cells and
-5,188.7 um2 of cell area. The next run needs a stronger drive on the output registers or their
-wires, which the ECO's buffering could not give. How far they stood from their pins in run 41 was
+5,188.7 um2 of cell area. Sign-off (runs/data/port_signoff_run48.txt) gives -92.2 ps at 6 of 193
+outputs. Of its 52 internal endpoints short at SS, two are the grant write checks' drop counters
+(-13.4 ps) and 50 are scan-enable pins timed from ``scan_en`` in one cycle (-9.9 ps), which
+placement had met by 52.6 ps. The next run needs a stronger drive on the output registers or
+their wires, which the ECO's buffering could not give. In a what-if on the final database with its
+extraction, the eight output registers that miss were swapped in place to ``SDFHx4`` (their
+legality not kept), which took ``eg_block[77]`` from -95.2 to -25.7 ps. The flow keeps scan flops
+out of the resizer (``SDF*`` is a don't-use), so it cannot make that swap itself. How far they stood from their pins in run 41 was
 not measured here, since its database is not at hand. Not
 run on run 48: the last-violation ECO,
 the threshold-voltage ECO, the top, flat timing and the scan shift simulation.

@@ -91,7 +91,7 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -92.2 ps at 6 of 193 outputs and -13.4 ps at 52 internal endpoints (run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 48; `--release`, run 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -92.2 ps at 6 of 193 outputs, -13.4 ps at 2 internal endpoints and -9.9 ps at 50 from `scan_en` (run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 48; `--release`, run 41i |
 | partition hold, FF with OCV | slack at least 0 | -4.1 ps at one scan path (run 41i: +4.5 ps) | `signoff run`, runs 48 and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 35,523 at synthesis, 39,525 routed (run 41i: 28,703 and 32,814) | run 48 |
@@ -118,8 +118,10 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
 
 * The partition on the current RTL (run 48): output setup -92.2 ps at SS at 6 of 193 outputs,
   where drive-1 scan-flop registers drive 50 to 72 um to pins under the east banks and the
-  post-route ECO could not buffer them; internal setup -13.4 ps at 52 endpoints of the grant
-  write checks; hold -4.1 ps at one scan path; one slew pin (0.328 ns). The post-route ECO's
+  post-route ECO could not buffer them (swapped in place to drive 4 in a what-if with run 48's
+  parasitics, the worst goes from -95.2 to -25.7 ps); internal setup -13.4 ps at the grant write
+  checks' two drop counters and -9.9 ps from `scan_en` at 50 scan-enable pins, its one-cycle
+  budget inside the partition; hold -4.1 ps at one scan path; one slew pin (0.328 ns). The post-route ECO's
   route was stopped at 400 violations, and the last-violation ECO, the threshold-voltage ECO,
   flat timing, the scan shift simulation and the top were not run on it.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
@@ -143,7 +145,8 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   into the split FIFO entry (-6.8 ps).
 * `scan_en`'s one-cycle budget of 470.59 ps. Its tree reaches up to 800 um from the pin without a
   pipeline register, and at placement flat timing misses one cycle by 925.4 ps at SS (an
-  estimate), while the partition alone meets its own part by 52.6 ps. Sign-off and flat timing
+  estimate); the partition alone meets its own part by 52.6 ps placed and misses it by 9.9 ps
+  routed (run 48). Sign-off and flat timing
   give `scan_en` ten `clk` cycles instead, and the integration notes require one shift period
   between a change of `scan_en` and the first edge that must see it. That multicycle, and the
   one through the partitions' chain pins, rest on that rule and on the gates in the west strip;
