@@ -120,6 +120,9 @@ export ECO_LAST_LIFT_REPEATERS = 1
 # The repeaters of outputs that miss setup go half way along their wires
 # (run 41e: eg_block[1] 3.9 ps short behind 113 um). At 15 ps, 50 moved.
 export ECO_LAST_REPEATER_SLACK = 0
+# Drive of the output registers short of setup (run 48: eg_block[77] -95.2 ps
+# behind a drive-1 scan flop)
+export ECO_LAST_OUTPUT_FLOP = SDFHx4
 # The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
 # within 10 ps of setup at SS: at 0 it left 6 outputs 4.9 ps short at
 # sign-off (run 41).

@@ -130,6 +130,40 @@ if { [env_var_exists_and_non_empty ECO_LAST_REPEATER_SLACK] } {
   }
 }
 
+# Stronger output registers
+# The egress output registers are drive-1 scan flops, 50 to 72 um from their
+# pins under the east banks, and the resizer may not touch scan flops (SDF* is
+# a don't-use). In run 48 eg_block[77]'s spent 126 ps of its 281 ps from clock
+# to pin in the flop. With ECO_LAST_OUTPUT_FLOP set (SDFHx4), the register
+# behind each output short of setup takes that drive.
+if { [env_var_exists_and_non_empty ECO_LAST_OUTPUT_FLOP] } {
+  set db [ord::get_db]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set slack [get_property [get_ports [$bterm getName]] slack_max]
+    if { $slack >= 0 } {
+      continue
+    }
+    # Back through the port buffer, repeaters and inverters to the register
+    set inst [[[$bterm getNet] getFirstOutput] getInst]
+    for { set step 0 } { $step < 8 && ![[$inst getMaster] isSequential] } { incr step } {
+      set input [$inst findITerm A]
+      if { $input == "NULL" || [$input getNet] == "NULL" || [[$input getNet] getFirstOutput] == "NULL" } {
+        break
+      }
+      set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regsub {^SDFHx1_} $master "$::env(ECO_LAST_OUTPUT_FLOP)_" stronger] } {
+      continue
+    }
+    $inst swapMaster [$db findMaster $stronger]
+    puts "ECO: [$inst getName] of [$bterm getName] ([format %.1f $slack] ps) to $stronger"
+  }
+}
+
 # Repair with small margins, so that only the misses change
 repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
 # With ECO_LAST_SETUP_MARGIN set, setup too. The post-route ECO holds the
