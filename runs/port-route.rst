@@ -386,3 +386,16 @@ not measured here, since its database is not at hand. Not
 run on run 48: the last-violation ECO,
 the threshold-voltage ECO, the top, flat timing and the scan shift simulation.
 
+Run 48b is ``make port-eco-last`` on a copy of run 48's final database, with the router report
+of its detailed route in place of the post-route ECO's (``ECO_LAST_DRC_REPORT``) and the new
+``ECO_LAST_OUTPUT_FLOP``: the register behind each output short of setup takes ``SDFHx4``. Nine
+registers were swapped and their repeaters moved half way along their wires, and sizing then
+stopped with two outputs short by the stage's own timing, whose moved nets have no parasitics::
+
+    0*    | 0 |  0 | 0 | 0 | 0 | +0.0% | -26.218 | -80.6 | -187.3 | 53 | eg_block[77]
+    final | 0 | 16 | 0 | 0 | 0 | +0.0% | -19.940 | -21.9 |  -21.9 |  2 | eg_block[77]
+
+Its route of the 28 changed cells stood at 277 violations 40% into its first pass after eight
+minutes, and it was stopped to leave the cores to the checks before landing, so it wrote no
+database and run 48 stays the partition's.
+

@@ -155,6 +155,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               every split a sibling
 48    port    commit b044b77, from         routed     -92.2      -465   -4.1    0         0       39,525  5,188.7
               synthesis
+48b   port    run 48, last-violation ECO   routed     -19.9*     --     --      --        stop    --      --
+              with drive-4 output flops
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -374,6 +376,9 @@ Notes on the runs:
 * Run 48 is the partition from synthesis on the RTL of commit b044b77 (port-route.rst). Its
   figures are sign-off's on the detailed route before the post-route ECO, whose route was stopped
   at 400 violations (runs/data/port_signoff_run48.txt); the TNS adds output and internal setup.
+  Run 48b, ``make port-eco-last`` on a copy of it with the output registers' stronger drive, was
+  stopped in its first route pass and wrote no database; its setup is the stage's own figure
+  after its edits, before the route.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -25,10 +25,16 @@ are drawn by `flow/common/picture.py`; `make pictures` draws them from each leve
 **Status: neither level is signed off on the current RTL.** The grant checker was changed after
 RTL freeze (commit b044b77, design review S5): a header is now compared with the four oldest
 grants of its channel, not two. The partition was laid out again from synthesis as run 48
-(runs/port-route.rst, "Run 48"). It routed with no violation, but misses setup at eight to 49 egress
-outputs by up to 95.2 ps at SS: the output registers drive 50 to 72 um of wire with a drive-1 scan
-flop, and the post-route ECO could not buffer them and its route was stopped at 400 violations.
-The figures of the sign-off run on run 48 are in runs/data/port_signoff_run48.txt. The top has
+(runs/port-route.rst, "Run 48"). It routed with no violation, but misses setup at 6 of 193 egress
+outputs by up to 92.2 ps at SS in sign-off: the output registers drive 50 to 72 um of wire with a
+drive-1 scan flop, and the post-route ECO could not buffer them and its route was stopped at 400
+violations. Sign-off also finds `scan_en` 9.9 ps short at 50 scan-enable pins, two grant write
+checks 13.4 ps short, one hold miss of 4.1 ps and one slew pin, and passes its 22 other checks that
+were run (bench, coverage and mutants ran separately on the RTL).
+The figures of the sign-off run on run 48 are in runs/data/port_signoff_run48.txt. The
+last-violation ECO now gives those registers a drive-4 scan flop (`ECO_LAST_OUTPUT_FLOP`); on a
+copy of run 48 (run 48b) that and its repeater moves took its own worst estimate from -95.8 to
+-19.9 ps, but its route was stopped in its first pass and wrote no database. The top has
 not been laid out on the new partition. The last signed-off partition, run 41i (SIGNOFF PASS with
 `--release`), and the last top, run 45 (SIGNOFF OPEN), are of the RTL before commit b044b77; their
 figures below are marked so, and they rebuild from commit e9081e7. The list that follows is of
@@ -122,8 +128,9 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   parasitics, the worst goes from -95.2 to -25.7 ps); internal setup -13.4 ps at the grant write
   checks' two drop counters and -9.9 ps from `scan_en` at 50 scan-enable pins, its one-cycle
   budget inside the partition; hold -4.1 ps at one scan path; one slew pin (0.328 ns). The post-route ECO's
-  route was stopped at 400 violations, and the last-violation ECO, the threshold-voltage ECO,
-  flat timing, the scan shift simulation and the top were not run on it.
+  route was stopped at 400 violations; run 48b's last-violation ECO was stopped in its route. The
+  threshold-voltage ECO, flat timing, the scan shift simulation of the routed partition, the
+  hand-off and the top were not run on it.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
