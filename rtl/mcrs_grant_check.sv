@@ -574,7 +574,7 @@ module mcrs_grant_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) level[c] <= 8'(GRANT_QUEUE));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       32'(level[c]) == 32'($countones(slot_valid)) + 32'(table_count));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(first));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (first & (first - 1'b1)) == '0);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 32'(retired) <= 32'($countones(slot_valid)));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tag_valid[c] && (hdr_valid[c] || tag_close[c])));
   end
