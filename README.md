@@ -116,7 +116,7 @@ are met with survivors that the testbench's later cases were written for (commit
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
 | flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on run 48 |
 | coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
-| mutants | 85% | on commit b044b77: partition 27 of 30 (control 19 of 20), top 28 of 30 (control 18 of 20) | `signoff run --only mutants` (runs/data/rtl48_function.txt) |
+| mutants | 85% | partition 30 of 30 (control 19 of 20) on commit 38d6216, after the testbench's new cases; on commit b044b77 partition 27 of 30 (19 of 20), top 28 of 30 (18 of 20) | `make ci` in a clean clone; `signoff run --only mutants` (runs/data/rtl48_function.txt) |
 
 ## What is open
 
