@@ -116,7 +116,7 @@ are met with survivors that the testbench's later cases were written for (commit
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
 | flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on run 48 |
 | coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
-| mutants | 85% | partition 30 of 30 (control 19 of 20) on commit 38d6216, after the testbench's new cases; on commit b044b77 partition 27 of 30 (19 of 20), top 28 of 30 (18 of 20) | `make ci` in a clean clone; `signoff run --only mutants` (runs/data/rtl48_function.txt) |
+| mutants | 85% | partition 30 of 30 (control 19 of 20) and top 30 of 30 (control 19 of 20) on commit 38d6216, after the testbench's new cases; on commit b044b77 partition 27 of 30 (19 of 20), top 28 of 30 (18 of 20) | `make ci` in a clean clone; `signoff run --only mutants` (runs/data/rtl48_function.txt) |
 
 ## What is open
 
@@ -164,7 +164,7 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   inside the partition through hierarchical references was tried and dropped, because the
   sign-off's design check rejects a bench that reaches inside the design, and the mutant check
   builds the bench against a flattened netlist. The mutant bars are met without it (top control
-  mutants 18 of 20 against 14 on commit b044b77).
+  mutants 19 of 20 against 14 on commit 38d6216).
 * Release 1.0 has not been made: it is the commit whose `make signoff` from a clean checkout the
   README quotes. That run builds both levels from synthesis, the top after the partition's
   routed views, then signs both off, one after the other: run 38 took 3.2 hours from floorplan
