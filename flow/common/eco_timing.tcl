@@ -104,6 +104,26 @@ if { [env_var_equals ECO_HOLD_MEMORY_NETS 1] } {
   }
   puts "ECO: $memory_nets memory pin nets and the cells on them held through the repair"
 }
+# No buffer can go in front of a held cell, and repair_design stops with
+# RSZ-3006 on a net that it would split ahead of one (run 49: a net into the
+# buffer on a memory input). The nets into held cells are held too.
+set into_held 0
+foreach object $held {
+  if { [catch { $object getMaster }] } {
+    continue
+  }
+  foreach iterm [$object getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial]
+         || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    incr into_held
+  }
+}
+puts "ECO: $into_held nets into held cells held as well"
 # Clock nets with a slow edge at their far loads (clock_split.tcl)
 # ECO_CLOCK_SPLIT_SLEW: limits (ps at the slow corner) for the nets into
 # clock buffers and for the rest; ECO_CLOCK_SPLIT_REACH (um)
