@@ -42,7 +42,7 @@ TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
-.PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-gds port-abstract
+.PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-eco-slew port-gds port-abstract
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-last top-eco-slew top-gds top-relink top-checks ci-flow pictures
 
 port-synth:
@@ -90,6 +90,14 @@ port-eco-last:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_6_report \
 	  REPORT_STAGE=5_route
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_7_eco_slew
+
+# The threshold-voltage ECO alone on the routed partition, the last stage of
+# port-eco: cells change flavour in place, so no wire changes and no route
+# follows (run 49, whose post-route ECO route did not converge).
+port-eco-slew:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_4_report \
+	  REPORT_STAGE=5_route
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 
 port-gds:
 	$(PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
