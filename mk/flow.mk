@@ -99,7 +99,11 @@ port-eco-slew:
 	  REPORT_STAGE=5_route
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
 
+# KLayout's DEF reader also reads every LEF beside the DEF, and stops on the
+# partition's own abstract (duplicate MACRO mcrs_port, run 49), so the views
+# go first; port-abstract writes them again from the new final database.
 port-gds:
+	rm -f $(PORT_ABSTRACT)
 	$(PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(PORT_FLOW) do-gds
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_2_report \
