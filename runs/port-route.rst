@@ -399,3 +399,75 @@ Its route of the 28 changed cells stood at 277 violations 40% into its first pas
 minutes, and it was stopped to leave the cores to the checks before landing, so it wrote no
 database and run 48 stays the partition's.
 
+
+Run 49: the output registers beside their port buffers
+======================================================
+
+Run 48's output registers stood 50 to 92 um from their pins with 125 to 600 ps of slack at their
+D pins (a probe of run 48's final database with its extraction): the egress pins lie under the
+east banks, the port buffers sit above the banks over their pins, and the registers stayed among
+the egress logic west of the banks, so each drove the way round the banks to its buffer. From
+run 49 on, ``flow/port/port_buffers.tcl`` moves each such output's register with its buffer,
+together with the buffers or inverters between them and the cell that drives the register's D
+pin alone (FLW-0958), so that the long wire is on the register's input, where the slack is. Run
+49 is the partition from synthesis on commit ada486f (that change, on the RTL of commit b044b77),
+seven threads, in a worktree of its own.
+
+Global placement moved 216 port buffers and 362 cells of the registers behind the outputs; every
+output under a bank had a register behind its buffer. After placement the median distance from
+an egress output's register to its pin was 45 um (run 48: 53 um), which is the banks' height,
+and 2 registers stood farther than 60 um (run 48: 54). The floorplan check passes on its global
+placement (54.8% utilization, 4 chains of 1,197 to 1,199), and so does the scan shift simulation
+of its placed database (SCAN PASS, 256 of 256 bits on each chain).
+
+===========================  ==========================  ==========================
+stage                        run 48                      run 49
+===========================  ==========================  ==========================
+placement (ideal clocks)     met                         -1.9 ps (6 outputs)
+tree                         +0.1 ps                     -4.7 ps (3)
+global route                 -71.0 ps (egress outputs)   -12.4 ps (12)
+extracted, before the ECO    -95.8 ps                    -32.6 ps (81)
+===========================  ==========================  ==========================
+
+At global route the setup repair stopped at -12.4 ps: at ``eg_llid[4]``, whose pin is not under
+a bank and whose register stands 20 um from it, and at the scan-enable pins of moved registers
+above the east banks (-10.6 ps from ``scan_en``). Global routing had no overflow. The detailed
+route went from 19,493 violations after its first pass through 137 after the fifth to 2 from the
+thirteenth, and ended after its 64 passes with those 2: an M4 spacing and end-of-line pair on
+bank 2's ``read_data[11]`` against bank 3's edge at (126.13, 32.30) um. It took 3 hours on seven
+threads, with the top's route (run 50) on the other eight, and 15.5 GB.
+
+The post-route ECO first stopped with RSZ-3006: repair_design would split a net ahead of a buffer
+on a memory input, which the ECO holds with the memories' nets. The nets into held cells are now
+held too (commit 25d55fa). Run again, with the extracted route at -32.6 ps over 81 endpoints (the
+grant checker's candidate registers, ``g_candidate[3].start[4]`` the worst), it put 23 buffers on
+43 slew nets, resized 24 cells for setup and added one hold buffer: 49 cells on 110 nets, and
++2.0 ps of setup by its own timing. Its route of those nets, like run 48's, did not stay near the
+changes: 2,857 violations after its first pass and 1,726 at 70% of its second, after 43 minutes.
+It was stopped there, and it wrote no database.
+
+Sign-off on run 49's detailed route, before any repair (runs/data/port_signoff_run49.txt), finds
+the outputs nearly met (-6.0 ps at 5 of 193, against run 48's -92.2 ps at 6), internal setup
+-32.6 ps at 111 endpoints, hold +2.6 ps, slew at 59 pins at SS (worst 0.441 ns), and the router's
+two violations (routing check); its other 21 checks pass, LVS and DRC among them.
+
+Run 49b is ``make port-eco-slew`` on a copy of run 49's detailed route: the threshold-voltage ECO
+alone, which changes cell flavours in place and so needs no route, then ``make port-gds
+port-abstract``. It moved 44 slew drivers and 297 cells on setup paths to a faster flavour and
+took setup from -32.6 to -2.5 ps by its own timing, hold +4.7 ps. ``make port-gds`` first stopped
+there in the GDS merge, since KLayout's DEF reader also reads the partition's own abstract LEF
+beside the DEF (duplicate MACRO ``mcrs_port``); the target now removes the views before the merge.
+Sign-off (runs/data/port_signoff_run49b.txt):
+
+==================================  ==========================  ==========================
+figure                              run 49                      run 49b
+==================================  ==========================  ==========================
+output setup, SS                    -6.0 ps (5 of 193)          met
+internal setup, SS                  -32.6 ps (111)              -2.6 ps (1, ``scan_en``)
+hold, FF                            +2.6 ps                     +4.7 ps
+slew pins over 0.32 ns, SS          59 (0.441 ns)               41 (0.419 ns)
+routing violations                  2                           2
+==================================  ==========================  ==========================
+
+The slew pins are ends of long wires, which only the post-route ECO's buffers mend, and the two
+routing violations need a route; both wait for an ECO route that converges.

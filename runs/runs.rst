@@ -157,6 +157,13 @@ run   level   source                       stage      setup WNS  TNS    hold    
               synthesis
 48b   port    run 48, last-violation ECO   routed     -19.9*     --     --      --        stop    --      --
               with drive-4 output flops
+49    port    commit ada486f, from         routed     -32.6      -1468  +2.6    0         2       39,884  5,232.0
+              synthesis, output registers
+              beside their port buffers
+49b   port    run 49, threshold-voltage    routed     -2.6       -3     +4.7    0         2       39,884  5,232.0
+              ECO alone
+50    top     commit ba5c1ae, from         global     -14.2*     -29*   -25.8*  0         stop    49,262  9,371.3
+              synthesis, run 48's views    route
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -379,6 +386,14 @@ Notes on the runs:
   Run 48b, ``make port-eco-last`` on a copy of it with the output registers' stronger drive, was
   stopped in its first route pass and wrote no database; its setup is the stage's own figure
   after its edits, before the route.
+* Run 49 is the partition from synthesis with each egress output's register moved with its port
+  buffer (port-route.rst, "Run 49"). Its figures are sign-off's on its detailed route, before
+  any post-route repair (runs/data/port_signoff_run49.txt); the DRC count is the router's two
+  violations, which sign-off's routing check finds too. Its post-route ECO was stopped in its
+  route and wrote no database. Run 49b is ``make port-eco-slew`` on a copy of it, then its GDS
+  and views; its figures are sign-off's (runs/data/port_signoff_run49b.txt).
+* Run 50 is the top from synthesis on run 48's views (top-grid.rst, "Run 50"). Its figures are
+  the flow's report at global route; its detailed route was stopped in its second pass.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

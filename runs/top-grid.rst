@@ -405,3 +405,32 @@ buffer 14 and ``_00565_`` at about (780, 62) um. It was stopped in its second ro
 left to sign a database, and wrote none. That the same violations come back on nets that no
 edit touched points at the incremental route itself, which also lays the trunk again (the
 closing guide's ECO notes say so), more than at the edits; it was not looked into further.
+
+Run 50: the top on the four-register grant checker, stopped in its route
+-------------------------------------------------------------------------
+
+Run 50 is the top from synthesis on commit ba5c1ae (the top's RTL and flow as at run 45, with the
+``scan_en`` constraints of commit 5e97ade), built against run 48's partition views (the
+partition on commit b044b77's RTL, runs/port-route.rst), eight threads, in a worktree of its own
+beside the partition's run 49. Its figures are the flow's own reports:
+
+==============================  ===================  ===================================
+stage                           setup, SS            hold
+==============================  ===================  ===================================
+placement (ideal clocks)        -2.7 ps (1)          +0.6 ps at FF
+tree                            -22.1 ps (225)       -49.5 ps at FF (194)
+global route                    -14.2 ps (7)         -25.8 ps at FF (460), +6.6 ps at SS
+==============================  ===================  ===================================
+
+Synthesis gave 34,087 cells (run 45: 34,079) and placement 41,133 (17.5% SLVT). At
+global route the repair put 518 slew buffers on 295 nets, took setup from -38.9 to +10.1 ps over
+611 endpoints by its own timing, and inserted 5 hold buffers against 1,046 endpoints before it
+stopped at -68.2 ps at stream 3's ``ready_q`` (RSZ-0064, as in runs 42 to 45); the chains added
+18. Global routing had no overflow, and the spine-cut check passes (``5_1_spine_cuts.rpt``).
+
+The detailed route left 31,451 violations after its first pass, which took 59 minutes (run 39's
+whole route took 74), and stood at 15,048 at 80% of its second after 50 more, while the
+partition's route and post-route ECO ran on the other seven cores. It was stopped then, since it
+could not have been routed, taken through its ECO and signed off in the session, and its cores
+went to the partition's sign-off. It wrote no routed database. Why its first pass took so much
+longer than run 39's was not looked into.

@@ -13,32 +13,41 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed top's signal wiring, run 45](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) of run 48 of the runs table, on the current RTL,
-with its eight banks along the spine-side edge (bottom) and the grant tables in the north corners;
-and the top (801.36 x 189 um) routed in run 45, on the RTL before the grant checker's change, each
-merge spread over its channel's height and the east end of its column's spine and the hop
-registers in the channels, with its cells and with its M6 (blue) and M7 (orange) signal wires,
-brightness showing the share of tracks in use and white where both layers are full. The pictures
-are drawn by `flow/common/picture.py`; `make pictures` draws them from each level's final database
-(`6_final.odb`).
+From the top: the partition (178.416 x 86.4 um) of run 49b of the runs table, on the current RTL,
+with its eight banks along the spine-side edge (bottom), the grant tables in the north corners and
+the egress output registers in the row above the east banks; and the top (801.36 x 189 um) routed
+in run 45, on the RTL before the grant checker's change, each merge spread over its channel's
+height and the east end of its column's spine and the hop registers in the channels, with its
+cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing the share of tracks
+in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
+`make pictures` draws them from each level's final database (`6_final.odb`).
 
 **Status: neither level is signed off on the current RTL.** The grant checker was changed after
 RTL freeze (commit b044b77, design review S5): a header is now compared with the four oldest
-grants of its channel, not two. The partition was laid out again from synthesis as run 48
-(runs/port-route.rst, "Run 48"). It routed with no violation, but misses setup at 6 of 193 egress
-outputs by up to 92.2 ps at SS in sign-off: the output registers drive 50 to 72 um of wire with a
-drive-1 scan flop, and the post-route ECO could not buffer them and its route was stopped at 400
-violations. Sign-off also finds `scan_en` 9.9 ps short at 50 scan-enable pins, two grant write
-checks 13.4 ps short, one hold miss of 4.1 ps and one slew pin, and passes its 22 other checks that
-were run (bench, coverage and mutants ran separately on the RTL).
-The figures of the sign-off run on run 48 are in runs/data/port_signoff_run48.txt. The
-last-violation ECO now gives those registers a drive-4 scan flop (`ECO_LAST_OUTPUT_FLOP`); on a
-copy of run 48 (run 48b) that and its repeater moves took its own worst estimate from -95.8 to
--19.9 ps, but its route was stopped in its first pass and wrote no database. The top has
-not been laid out on the new partition. The last signed-off partition, run 41i (SIGNOFF PASS with
-`--release`), and the last top, run 45 (SIGNOFF OPEN), are of the RTL before commit b044b77; their
-figures below are marked so, and they rebuild from commit e9081e7. The list that follows is of
-those runs.
+grants of its channel, not two. The partition was laid out again from synthesis as run 49
+(runs/port-route.rst, "Run 49"), where each egress output's register now goes with its port
+buffer above the bank over its pin (`flow/port/port_buffers.tcl`); in run 48 those registers
+drove 50 to 92 um round the banks and missed by up to 92.2 ps. Run 49's post-route ECO put in
+its slew buffers and setup sizing, but its route of those nets did not converge (1,726 violations
+in its second pass) and was stopped, so the database of record is run 49b: run 49's detailed
+route with the threshold-voltage ECO alone (`make port-eco-slew`), then its GDS and views.
+`signoff run` without the function checks (runs/data/port_signoff_run49b.txt) finds every output
+met, and misses:
+
+* setup by 2.6 ps at one scan-enable pin from `scan_en` (run 49 before any repair: -32.6 ps at
+  111 endpoints of the grant checker);
+* slew at 41 pins at SS (worst 0.419 ns against 0.32 ns), wires that the ECO's buffers were for;
+* routing: the 2 violations that the detailed route left after its 64 passes, an M4 spacing and
+  end-of-line pair on bank 2's `read_data[11]` against bank 3's edge.
+
+Its other checks that were run pass, LVS and DRC among them; bench, coverage and mutants ran
+separately on the RTL. The top was laid out again from synthesis on run 48's views (run 50,
+runs/top-grid.rst): placed, with its tree and global route (-14.2 ps setup and -25.8 ps hold at
+FF by the flow's report, no overflow), but its detailed route was stopped in its second pass,
+so it has no routed database on the current RTL. The last signed-off partition, run 41i
+(SIGNOFF PASS with `--release`), and the last routed top, run 45 (SIGNOFF OPEN), are of the RTL
+before commit b044b77; their figures below are marked so, and they rebuild from commit e9081e7.
+The list that follows is of those runs.
 
 * Causes found on run 43e and fixed in the flow (runs/top-grid.rst):
   * the four M5.W.3 errors were the partition's clock pin, drawn twice M5's minimum width
@@ -97,22 +106,22 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -92.2 ps at 6 of 193 outputs, -13.4 ps at 2 internal endpoints and -9.9 ps at 50 from `scan_en` (run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 48; `--release`, run 41i |
-| partition hold, FF with OCV | slack at least 0 | -4.1 ps at one scan path (run 41i: +4.5 ps) | `signoff run`, runs 48 and 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -2.6 ps at one scan-enable pin from `scan_en`, every output met (run 48: -92.2 ps at 6 of 193 outputs; run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 49b; `--release`, run 41i |
+| partition hold, FF with OCV | slack at least 0 | +4.7 ps (run 48: -4.1 ps; run 41i: +4.5 ps) | `signoff run`, runs 49b and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 35,523 at synthesis, 39,525 routed (run 41i: 28,703 and 32,814) | run 48 |
+| partition cells | 25,000 planned, 50,000 ceiling | 35,523 at synthesis, 39,884 routed (run 41i: 28,703 and 32,814) | run 49 |
 | top cells | 16,000 planned, 60,000 ceiling | 34,079 at synthesis, 50,319 routed | run 45 (RTL before b044b77) |
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
 | top setup and hold, extracted | slack at least 0 | run 45, on the RTL before b044b77: setup +1.8 ps at SS, outputs included (run 42: -71.7 ps behind `eg_ready`); hold -20.7 ps at FF (78 endpoints: scan paths between split clock nets, and east output registers behind `eg_ready`), -14.6 ps at TT, -6.2 ps at SS (run 43e: -19.2 ps at 246, -33.5 ps in `shift`) | `signoff run`, run 45 |
 | top routing, DRC and LVS | no violation | routing, LVS and DRC clean in the windows checked (run 43e: 4 M5.W.3 at the partitions' clock pins) | `signoff run`, run 45 (RTL before b044b77) |
-| partition utilization | 53% | 54.8% at global placement, 53 +- 2 (run 41: 50.0%; 52.9% routed in run 41e, cells, taps and macros over the 15,149 um2 core) | floorplan check, run 48 |
-| partition routing, DRC and LVS | no violation | none, DRC in the 36 windows checked | `signoff run`, run 48 |
+| partition utilization | 53% | 54.8% at global placement, 53 +- 2 (run 41: 50.0%; 52.9% routed in run 41e, cells, taps and macros over the 15,149 um2 core) | floorplan check, runs 48 and 49 |
+| partition routing, DRC and LVS | no violation | 2 routing violations (an M4 spacing and end-of-line pair at one bank pin's net); LVS passes, DRC clean in the 36 windows checked (run 48: none) | `signoff run`, run 49b |
 | SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on run 48 | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 45 (the floorplan, unchanged) |
 | register clock skew across levels | at most 47.1 ps | -19.8 ps at SS and -23.1 ps at FF (u_port7); top port registers within 47.1 ps (26.6 ps); run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41i and 45 (RTL before b044b77) |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0), on the current RTL | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | VDD 0.42%, VSS 0.41% (2.7 mV; estimate, typical-only memory power; 62.3 mW on the workload) | `signoff run`, run 48 |
+| partition IR drop | 1.0% | VDD 0.42%, VSS 0.73% (4.6 mV; estimate, typical-only memory power; 62.6 mW on the workload; run 48: 0.42% and 0.41%) | `signoff run`, run 49b |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
 | flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on run 48 |
 | coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
@@ -122,15 +131,17 @@ are met with survivors that the testbench's later cases were written for (commit
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* The partition on the current RTL (run 48): output setup -92.2 ps at SS at 6 of 193 outputs,
-  where drive-1 scan-flop registers drive 50 to 72 um to pins under the east banks and the
-  post-route ECO could not buffer them (swapped in place to drive 4 in a what-if with run 48's
-  parasitics, the worst goes from -95.2 to -25.7 ps); internal setup -13.4 ps at the grant write
-  checks' two drop counters and -9.9 ps from `scan_en` at 50 scan-enable pins, its one-cycle
-  budget inside the partition; hold -4.1 ps at one scan path; one slew pin (0.328 ns). The post-route ECO's
-  route was stopped at 400 violations; run 48b's last-violation ECO was stopped in its route. The
-  threshold-voltage ECO, flat timing, the scan shift simulation of the routed partition, the
-  hand-off and the top were not run on it.
+* The partition on the current RTL (run 49b): setup -2.6 ps at one scan-enable pin from
+  `scan_en`, its one-cycle budget inside the partition; slew at 41 pins (0.419 ns at SS), long
+  wires that the post-route ECO's buffers were for; the detailed route's 2 violations at bank
+  2's `read_data[11]`. Each needs a post-route ECO whose route converges. The partition's ECO
+  routes of runs 48 and 49 did not: from a few dozen changed cells their first passes reported
+  1,093 and 2,857 violations spread over the whole block, and they were stopped; why the router
+  finds so many far from the changes was not found. The scan shift simulation of the routed
+  partition, flat timing, the hand-off and `make targets` were not run on it.
+* The top on the current RTL: run 50 was stopped in its detailed route (31,451 violations after
+  its first pass of 59 minutes), so the top has no routed database, sign-off or flat timing on
+  the current RTL; its pending rows and flat-timing figures are of run 45.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
@@ -219,7 +230,7 @@ simulation of the placed partition and the bad inputs of the project's checks (t
 | `make port-place` | the partition through placement and timing repair at SS |
 | `make port-abstract` | LEF and Liberty of the placed partition, one corner a session |
 | `make top-gp` | the top through global placement, the partitions as macros |
-| `make port-route`, `port-eco`, `port-gds` | the partition's routing, its timing ECO and its GDS |
+| `make port-route`, `port-eco`, `port-eco-slew`, `port-gds` | the partition's routing, its timing ECO (part of `port-route`), the threshold-voltage ECO alone on the routed partition, and its GDS |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds` | the top's later stages; `top-grt` also counts the nets across each column cut (`flow/check/spine_cuts.py`) |
 | `make top-eco`, `top-eco-hold`, `top-eco-last`, `top-eco-slew` | the top's post-route ECO (part of `top-route`), a second one for hold only, the last-violation ECO on the final database (then `top-gds`), and the threshold-voltage ECO alone |
 | `make port-clock-pin`, `top-relink` | the partition's clock pin redrawn on a final database placed before it was drawn at M5's minimum width, and the top's final database read again from its DEF with the partition's current LEF |
