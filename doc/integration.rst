@@ -162,8 +162,8 @@ Switching ``scan_en`` within one ``clk`` cycle, as its budget in Pins would allo
 supported, and no check holds it to that. At placement of both levels (an estimate with placement
 parasitics and ideal clocks), flat timing misses one cycle by 925.4 ps at SS and 527.0 ps at FF,
 at ``u_port3``, and meets the ten cycles by 7,545.2 ps at SS. The partition alone meets its own
-part of the budget at its pin by 52.6 ps at SS when placed, and misses it by 9.9 ps at 50
-scan-enable pins when routed (run 48's sign-off), while the top's tree takes 0.83 to 1.11 ns at SS
+part of the budget at its pin by 52.6 ps at SS when placed, and misses it by 2.6 ps at one
+scan-enable pin when routed (run 49b's sign-off; run 48: 9.9 ps at 50), while the top's tree takes 0.83 to 1.11 ns at SS
 from the pin to ``u_port7``'s ``scan_en`` pin.
 
 Power

@@ -116,14 +116,14 @@ are met with survivors that the testbench's later cases were written for (commit
 | top routing, DRC and LVS | no violation | routing, LVS and DRC clean in the windows checked (run 43e: 4 M5.W.3 at the partitions' clock pins) | `signoff run`, run 45 (RTL before b044b77) |
 | partition utilization | 53% | 54.8% at global placement, 53 +- 2 (run 41: 50.0%; 52.9% routed in run 41e, cells, taps and macros over the 15,149 um2 core) | floorplan check, runs 48 and 49 |
 | partition routing, DRC and LVS | no violation | 2 routing violations (an M4 spacing and end-of-line pair at one bank pin's net); LVS passes, DRC clean in the 36 windows checked (run 48: none) | `signoff run`, run 49b |
-| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on run 48 | `make targets` |
+| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on runs 48 and 49 | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 45 (the floorplan, unchanged) |
 | register clock skew across levels | at most 47.1 ps | -19.8 ps at SS and -23.1 ps at FF (u_port7); top port registers within 47.1 ps (26.6 ps); run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41i and 45 (RTL before b044b77) |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0), on the current RTL | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
 | partition IR drop | 1.0% | VDD 0.42%, VSS 0.73% (4.6 mV; estimate, typical-only memory power; 62.6 mW on the workload; run 48: 0.42% and 0.41%) | `signoff run`, run 49b |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
-| flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on run 48 |
+| flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on runs 48 to 50 |
 | coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
 | mutants | 85% | partition 30 of 30 (control 19 of 20) and top 30 of 30 (control 19 of 20) on commit 38d6216, after the testbench's new cases; on commit b044b77 partition 27 of 30 (19 of 20), top 28 of 30 (18 of 20) | `make ci` in a clean clone; `signoff run --only mutants` (runs/data/rtl48_function.txt) |
 
@@ -163,8 +163,8 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   into the split FIFO entry (-6.8 ps).
 * `scan_en`'s one-cycle budget of 470.59 ps. Its tree reaches up to 800 um from the pin without a
   pipeline register, and at placement flat timing misses one cycle by 925.4 ps at SS (an
-  estimate); the partition alone meets its own part by 52.6 ps placed and misses it by 9.9 ps
-  routed (run 48). Sign-off and flat timing
+  estimate); the partition alone meets its own part by 52.6 ps placed and misses it by 2.6 ps
+  routed (run 49b; run 48: 9.9 ps). Sign-off and flat timing
   give `scan_en` ten `clk` cycles instead, and the integration notes require one shift period
   between a change of `scan_en` and the first edge that must see it. That multicycle, and the
   one through the partitions' chain pins, rest on that rule and on the gates in the west strip;
