@@ -58,10 +58,22 @@ proc macro_top_below { block y } {
 # whose output net the last report names against a memory is moved above the
 # banks' north edge, over its old place, so that its output runs above the
 # banks and its input takes the channel instead.
-set lift_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
-                        : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
+# The last route's report: ECO_LAST_DRC_REPORT, or else the post-route ECO's,
+# or else the detailed route's where the threshold-voltage ECO alone followed
+# it (make port-eco-slew, run 49b).
+if { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] } {
+  set last_report $::env(ECO_LAST_DRC_REPORT)
+} elseif { [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt] } {
+  set last_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+} else {
+  set last_report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+if { ![file exists $last_report] } {
+  utl::error FLW 975 "No router report $last_report."
+}
+set lift_report $last_report
 set moved_repeaters {}
-if { [env_var_equals ECO_LAST_LIFT_REPEATERS 1] && [file exists $lift_report] } {
+if { [env_var_equals ECO_LAST_LIFT_REPEATERS 1] } {
   set stream [open $lift_report r]
   while { [gets $stream line] >= 0 } {
     if { ![regexp {^\s*srcs:.*inst:\S+ net:(\S+)_repeater_net_([0-9]+)} $line -> prefix index] } {
@@ -186,12 +198,6 @@ puts "ECO: $changed cells added, moved or resized"
 global_route -end_incremental
 
 # The nets around the last violations of the earlier route
-# (the post-route ECO's report, unless ECO_LAST_DRC_REPORT names another)
-set last_report [expr { [env_var_exists_and_non_empty ECO_LAST_DRC_REPORT] ? $::env(ECO_LAST_DRC_REPORT)
-                        : "$::env(REPORTS_DIR)/5_4_eco_drc.rpt" }]
-if { ![file exists $last_report] } {
-  utl::error FLW 975 "No router report $last_report."
-}
 eco_ripup $block $last_report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)
 
 set report $::env(REPORTS_DIR)/5_4_eco_last_drc.rpt
