@@ -196,7 +196,8 @@ offset   name                type  reset       description
 Where requests meet
 ===================
 
-* A counter read in the cycle it increments returns the old value, and the counter becomes 1.
+* A counter read in the cycle it counts returns the old value, and the counter then holds that
+  cycle's count.
 * ``CLOSED`` counts accepted envelopes only. A burst-start inside an envelope whose header was
   dropped closes nothing that is counted.
 * ``WINDOW`` and ``RX_DELAY`` are written only while the port holds no grant and no envelope. A
