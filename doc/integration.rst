@@ -156,7 +156,9 @@ first ``clk`` edge that must see it, and between the rise of ``scan_en`` and the
 In ``func`` the SDC times this with a little to spare. ``scan_en`` is left free, and from its
 pin, with the 470.59 ps input delay of Pins, it has ten ``clk`` cycles (9.41 ns) to every
 scan-enable pin, clock-gate test enable and partition ``scan_en`` pin, as the partitions' chains
-have through the west strip's gates. Hold is checked at the launching edge.
+have through the west strip's gates. Hold is checked at the launching edge. The scan shift
+simulation keeps to this rule (its clocks start one shift period after ``scan_en`` rises) and
+fails on any ``clk`` edge within 9.41 ns of a change of ``scan_en``.
 
 Switching ``scan_en`` within one ``clk`` cycle, as its budget in Pins would allow, is not
 supported, and no check holds it to that. At placement of both levels (an estimate with placement

@@ -38,6 +38,8 @@ scan-shift-port-bad:
 	  --odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/cut_chain.tcl,$(SIMS_BUILD)/scan_port_cut.log,chain scan_in\[2\]: broken after 499 stages)
 	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_port_enable --top mcrs_port \
 	  --odb $(SCAN_PORT_ODB) --edit tests/cases/scan_shift/scan_enable_open.tcl,$(SIMS_BUILD)/scan_port_enable.log,^mismatch chain 1:)
+	$(call expect_failure,python3 tests/scan/scan_shift.py --build $(SIMS_BUILD)/scan_port_settle --top mcrs_port \
+	  --odb $(SCAN_PORT_ODB) --clock-start 0,$(SIMS_BUILD)/scan_port_settle.log,^scan_en_settle: clk edge at 5.000 ns)
 
 scan-shift-top-bad:
 	mkdir -p $(SIMS_BUILD)

@@ -5,6 +5,18 @@
   int matched [CHAINS];
   int failures = 0;
 
+  // scan_en settling: the SDC gives the paths from scan_en ten clk cycles, so no clk edge may
+  // come within SCAN_EN_SETTLE of a change of scan_en.
+  realtime scan_en_changed = 0;
+  always @(scan_en) scan_en_changed = $realtime;
+  always @(posedge clk) begin
+    if ($realtime - scan_en_changed < SCAN_EN_SETTLE) begin
+      if (failures < 20) $display("scan_en_settle: clk edge at %0.3f ns, %0.3f ns after scan_en changed (at least %0.4f)",
+                                  $realtime, $realtime - scan_en_changed, SCAN_EN_SETTLE);
+      failures++;
+    end
+  end
+
   // Xorshift, one stream for all chains
   function automatic int unsigned next_state(input int unsigned state);
     state = state ^ (state << 13);

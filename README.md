@@ -166,9 +166,14 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   estimate); the partition alone meets its own part by 52.6 ps placed and misses it by 2.6 ps
   routed (run 49b; run 48: 9.9 ps). Sign-off and flat timing
   give `scan_en` ten `clk` cycles instead, and the integration notes require one shift period
-  between a change of `scan_en` and the first edge that must see it. That multicycle, and the
-  one through the partitions' chain pins, rest on that rule and on the gates in the west strip;
-  no testbench assertion checks them.
+  between a change of `scan_en` and the first edge that must see it. The multicycle through the
+  partitions' chain pins rests on the gates in the west strip, which the top's `scan_in_gated`
+  and the testbench's `scan_out_gated` assertions check. The one from `scan_en` rests on the
+  tester's rule: the scan shift simulation follows it (its clocks start one shift period after
+  `scan_en` rises) and its `scan_en_settle` assertion fails on any `clk` edge within ten cycles
+  (9.41 ns) of a change of `scan_en` (`make scan-shift-port-bad` shows it failing with the clocks
+  started at once). That checks the bench's own stimulus only; no check holds a tester to the
+  rule.
 * The control mutant `u_port0.u_egress.active` stuck at 1 (in the logic of `eg_complete`) survives
   at the top: `eg_complete` while the egress is idle is specified as low, but no top pin can
   observe it, since the merge acts on it only while its FIFO holds part of an envelope. A check
