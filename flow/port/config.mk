@@ -107,11 +107,15 @@ export ECO_HOLD_MARGIN = 5
 export ECO_RIPUP_ROUNDS = 3
 export ECO_RIPUP_REACH = 1.0
 export ECO_RIPUP_LIMIT = 100
-# Last-violation ECO (flow/port/eco_last.tcl, make port-eco-last): slew 2%,
+# Last-violation ECO (flow/port/eco_last.tcl, make port-eco-last): slew 5%,
 # hold 3 ps and setup 3 ps margins, so that only the last misses change. It
 # times the port budgets as sign-off does (flow/common/eco_load.tcl), where
-# the stage's SDC had read run 41e's outputs 7.1 ps better.
-export ECO_LAST_SLEW_MARGIN = 2
+# the stage's SDC had read run 41e's outputs 7.1 ps better. The slew margin
+# covers the wires that the route lays again; its extraction read run 49b's
+# slews as sign-off did (0.419 ns at _53951_/A2).
+export ECO_LAST_SLEW_MARGIN = 5
+# Buffer of the nets that no driver size brings under the slew limit
+export ECO_LAST_SLEW_BUFFER = BUFx4f_ASAP7_75t_SL
 export ECO_LAST_HOLD_MARGIN = 3
 export ECO_LAST_SETUP_MARGIN = 3
 # Repeaters whose output nets the router left against a bank are moved above

@@ -1,7 +1,9 @@
 # Last-violation ECO on the partition's final database
 # After the post-route ECO (eco_timing.tcl) and the threshold-voltage ECO
 # (eco_slew.tcl), a few misses are left: one hold endpoint, one pin over the
-# slew limit and the router's last violations beside the banks (run 28). This
+# slew limit and the router's last violations beside the banks (run 28); 41
+# pins over the slew limit on 8 nets, one scan-enable pin 2.6 ps short and
+# two violations at a bank's edge (run 49b). This
 # stage repairs only those, on the final database with its own extracted
 # parasitics, routes again only the nets that it changes and the nets around
 # each violation of ECO_LAST_DRC_REPORT, and writes 5_route.odb for the GDS
@@ -177,7 +179,10 @@ if { [env_var_exists_and_non_empty ECO_LAST_OUTPUT_FLOP] } {
 }
 
 # Repair with small margins, so that only the misses change
-repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
+# Slew by driver sizes first (flow/common/slew_repair.tcl): repair_design
+# mended none of run 49b's 9 nets over the limit.
+source [file join [file dirname [info script]] .. common slew_repair.tcl]
+puts "ECO: [slew_drivers $::env(ECO_LAST_SLEW_MARGIN)] slew drivers resized"
 # With ECO_LAST_SETUP_MARGIN set, setup too. The post-route ECO holds the
 # output ports' buffers, and run 41e kept two egress outputs 7.8 ps short at
 # sign-off, where this stage's parasitics read the worst -0.7 ps; here they
@@ -188,6 +193,9 @@ if { [env_var_exists_and_non_empty ECO_LAST_SETUP_MARGIN] } {
     -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(ECO_LAST_HOLD_MARGIN)
+# The nets that no driver size mends get a buffer half way to their far
+# loads. Their new nets are not timed until sign-off, so this comes last.
+puts "ECO: [slew_split $::env(ECO_LAST_SLEW_MARGIN) $::env(ECO_LAST_SLEW_BUFFER) eco_last_slew] slew buffers"
 
 source [file join [file dirname [info script]] .. common eco_route.tcl]
 eco_legalize $block $before
