@@ -2,7 +2,7 @@
 # (flow/port/eco_last.tcl)
 # repair_design on run 49b's routed partition found 9 nets over the slew
 # limit and mended none: it inserted one buffer, and every pin's slew was the
-# same after it (run 50's probe, EST-0027: it estimates new wires from wire
+# same after it (a probe on run 49b, EST-0027: it estimates new wires from wire
 # load models). These procedures repair such nets by hand instead:
 #   - slew_drivers gives a driver a larger size of the same function and
 #     flavour. No wire changes, so the extracted parasitics still hold and
@@ -37,6 +37,21 @@ proc slew_worst { pins } {
   return $worst
 }
 
+# The nets over the limit with one driver, each as {name target driver}:
+# target is the lowest limit of its pins over it less margin (%)
+proc slew_nets { margin } {
+  set nets {}
+  dict for {name limit} [slew_violating_nets] {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      puts "ECO: slew net $name has [llength $driver] drivers; left"
+      continue
+    }
+    lappend nets [list $name [expr { $limit * (1.0 - $margin / 100.0) }] $driver]
+  }
+  return $nets
+}
+
 proc slew_dont_use { name } {
   foreach pattern $::env(DONT_USE_CELLS) {
     if { [string match $pattern $name] } {
@@ -53,14 +68,9 @@ proc slew_dont_use { name } {
 proc slew_drivers { margin } {
   set db [ord::get_db]
   set resized 0
-  dict for {name limit} [slew_violating_nets] {
-    set target [expr { $limit * (1.0 - $margin / 100.0) }]
+  foreach item [slew_nets $margin] {
+    lassign $item name target driver
     set net [get_nets $name]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if { [llength $driver] != 1 } {
-      puts "ECO: slew net $name has [llength $driver] drivers; left"
-      continue
-    }
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
@@ -114,14 +124,9 @@ proc slew_split { margin cell prefix } {
     }
   }
   set index 0
-  dict for {name limit} [slew_violating_nets] {
-    set target [expr { $limit * (1.0 - $margin / 100.0) }]
+  foreach item [slew_nets $margin] {
+    lassign $item name target driver
     set net [get_nets $name]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if { [llength $driver] != 1 } {
-      puts "ECO: slew net $name has [llength $driver] drivers; left"
-      continue
-    }
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
     set far {}
     set sum_x 0
