@@ -434,3 +434,12 @@ partition's route and post-route ECO ran on the other seven cores. It was stoppe
 could not have been routed, taken through its ECO and signed off in the session, and its cores
 went to the partition's sign-off. It wrote no routed database. Why its first pass took so much
 longer than run 39's was not looked into.
+
+The detailed route was started again from run 50's global route (the same ``5_1_grt.odb``, run
+48's views, eight threads) beside the partition's run 51 on the other seven cores. Its passes
+gave 31,451 violations after the first (59 minutes, the same count as before), 11,155 after the
+second (66 minutes), and 10,244 at 40% of the third, which ran much faster (8 minutes to that
+point). It was stopped there, 2 hours 41 minutes in, on a misreading of its log: the second
+pass's count was missed, and the third's progress was read as the second's. It wrote no routed
+database. Its first three passes were converging; why each of its first two took over an hour
+(run 39's whole route took 74 minutes) was not found.

@@ -113,7 +113,11 @@ proc slew_drivers { margin } {
 # Each net still over the limit less margin (%): a buffer of cell drives its
 # loads over it, placed half way from the driver to their centre. A place
 # inside a macro (with 1 um around it) moves to the macro's side nearer the
-# loads, where the wire runs past it. Returns the number of buffers.
+# loads, where the wire runs past it, with the whole cell 1 um clear of the
+# macro. Run 51 measured the 1 um from the cell's origin, so a buffer west of
+# bank 3 stood about 0.2 um from it, and its route's last violation was an M2
+# spacing between a net beside that buffer and the bank's edge. Returns the
+# number of buffers.
 proc slew_split { margin cell prefix } {
   set block [ord::get_db_block]
   set halo [ord::microns_to_dbu 1.0]
@@ -146,9 +150,11 @@ proc slew_split { margin cell prefix } {
     set centre_y [expr { $sum_y / [llength $far] }]
     set x [expr { ($driver_x + $centre_x) / 2 }]
     set y [expr { ($driver_y + $centre_y) / 2 }]
+    set width [[[ord::get_db] findMaster $cell] getWidth]
     foreach box $macros {
-      if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
-        set x [expr { $centre_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo }]
+      if { $x > [$box xMin] - $halo - $width && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo
+           && $y < [$box yMax] + $halo } {
+        set x [expr { $centre_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo - $width : [$box xMax] + $halo }]
       }
     }
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
