@@ -471,3 +471,38 @@ routing violations                  2                           2
 
 The slew pins are ends of long wires, which only the post-route ECO's buffers mend, and the two
 routing violations need a route; both wait for an ECO route that converges.
+
+Run 51: the last-violation ECO on run 49b
+=========================================
+
+Run 51 is ``make port-eco-last`` on a copy of run 49b's final database (commit 70cda88, seven
+threads), to mend what run 49b left: 41 pins over the slew limit, one scan-enable pin 2.6 ps
+short of setup and the router's two violations at bank 2's ``read_data[11]``.
+
+Its extraction read the slews as sign-off does (0.419 ns at ``_53951_/A2``, on bank 3's
+``read_data[14]``). The 41 pins lie on 8 nets, and a probe found that repair_design, which the
+stage used until then, mends none of them on the routed database: it inserted one buffer, and
+every pin's slew was the same after it (EST-0027: it estimates the wires it changes from wire
+load models). The stage now resizes and buffers by hand (``flow/common/slew_repair.tcl``). A
+larger driver of the same function and flavour changes no wire, so the timer reads its slews
+exactly: four drivers took one (an INVx2 to INVx6, the others one or two sizes up), each bringing
+its loads under 304 ps (5% under the limit). For the other four nets no size reached that (a
+BUFx24 would have left ``read_data[14]`` at 327.8 ps), and each got a BUFx4f in front of its loads
+over it, half way from the driver to their centre: 2, 24 (``scan_en``'s net into the tracker's
+pool), 15 and 1 loads. Setup repair resized one cell (-2.4 to +4.3 ps by the stage's timing, the
+scan-enable pin); hold needed nothing (+4.7 ps). Nine cells changed.
+
+The detailed route did converge, which runs 48 and 49's post-route ECO routes were never given
+the time to show. Each of the router's runs sweeps the whole block in its first pass (track
+assignment of all 316,000 wires), so its first count is large wherever the changes are: 1,610
+here, then 498, 460, 68, 30, 3 and at last 1, in 1 hour 54 minutes for its 25 passes. Runs 48 and 49's ECO routes (1,093 and 2,857 after their first passes) were
+stopped in their second and third passes, so they were not the explosions that they were taken
+for; the partition's route from scratch goes from 19,493 through 4,344 and 3,603 to 411 in its
+first four passes (run 49). The violation left is an M2 spacing between ``net475`` and bank 3's
+west edge at (126.13, 24.79) um, beside the buffer for ``net487``, which the stage had moved out of
+bank 3 to 1 um from its edge measured at the cell's origin, so the cell stood about 0.2 um from
+the bank. The first rip-up round (23 nets) routed to the same single violation at the same place
+in about an hour, and the run was stopped as its second round began, since it could not have reached
+sign-off in the session. It wrote no database; run 49b stays the partition's database of record.
+The buffer's place now keeps the whole cell 1 um clear of a macro (commit f03f56e; in a probe on
+run 49b that buffer goes to x = 124.7 um instead of 125.1 um), which run 51 did not have.

@@ -164,6 +164,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
               ECO alone
 50    top     commit ba5c1ae, from         global     -14.2*     -29*   -25.8*  0         stop    49,262  9,371.3
               synthesis, run 48's views    route
+51    port    run 49b, last-violation ECO  routed     +4.3*      --     +4.7*   --        stop    --      --
+              (commit 70cda88)
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -393,7 +395,12 @@ Notes on the runs:
   route and wrote no database. Run 49b is ``make port-eco-slew`` on a copy of it, then its GDS
   and views; its figures are sign-off's (runs/data/port_signoff_run49b.txt).
 * Run 50 is the top from synthesis on run 48's views (top-grid.rst, "Run 50"). Its figures are
-  the flow's report at global route; its detailed route was stopped in its second pass.
+  the flow's report at global route. Its detailed route was stopped in its second pass, and a
+  second detailed route from the same global route in its third (10,244 violations at 40% of it).
+* Run 51 is ``make port-eco-last`` on a copy of run 49b (port-route.rst, "Run 51"). Its setup
+  and hold are the stage's own timing after its edits, before the route. Its route came to one
+  violation after its 25 passes and again after one rip-up round; it was stopped in the second
+  round and wrote no database.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -27,24 +27,26 @@ RTL freeze (commit b044b77, design review S5): a header is now compared with the
 grants of its channel, not two. The partition was laid out again from synthesis as run 49
 (runs/port-route.rst, "Run 49"), where each egress output's register now goes with its port
 buffer above the bank over its pin (`flow/port/port_buffers.tcl`); in run 48 those registers
-drove 50 to 92 um round the banks and missed by up to 92.2 ps. Run 49's post-route ECO put in
-its slew buffers and setup sizing, but its route of those nets did not converge (1,726 violations
-in its second pass) and was stopped, so the database of record is run 49b: run 49's detailed
-route with the threshold-voltage ECO alone (`make port-eco-slew`), then its GDS and views.
+drove 50 to 92 um round the banks and missed by up to 92.2 ps. Run 49's post-route ECO was
+stopped in the second pass of its route, so the database of record is run 49b: run 49's detailed
+route with the threshold-voltage ECO alone (`make port-eco-slew`), then its GDS and views. The
+last-violation ECO on run 49b (run 51, "Run 51" in runs/port-route.rst) resized four slew drivers,
+buffered four long nets and met setup by its own timing, and its route came to a single
+violation, but it was stopped in a rip-up round and wrote no database.
 `signoff run` without the function checks (runs/data/port_signoff_run49b.txt) finds every output
 met, and misses:
 
 * setup by 2.6 ps at one scan-enable pin from `scan_en` (run 49 before any repair: -32.6 ps at
   111 endpoints of the grant checker);
-* slew at 41 pins at SS (worst 0.419 ns against 0.32 ns), wires that the ECO's buffers were for;
+* slew at 41 pins at SS (worst 0.419 ns against 0.32 ns), long wires that run 51's edits were for;
 * routing: the 2 violations that the detailed route left after its 64 passes, an M4 spacing and
   end-of-line pair on bank 2's `read_data[11]` against bank 3's edge.
 
 Its other checks that were run pass, LVS and DRC among them; bench, coverage and mutants ran
 separately on the RTL. The top was laid out again from synthesis on run 48's views (run 50,
 runs/top-grid.rst): placed, with its tree and global route (-14.2 ps setup and -25.8 ps hold at
-FF by the flow's report, no overflow), but its detailed route was stopped in its second pass,
-so it has no routed database on the current RTL. The last signed-off partition, run 41i
+FF by the flow's report, no overflow), but its detailed route was stopped twice, in its second
+and its third pass, so it has no routed database on the current RTL. The last signed-off partition, run 41i
 (SIGNOFF PASS with `--release`), and the last routed top, run 45 (SIGNOFF OPEN), are of the RTL
 before commit b044b77; their figures below are marked so, and they rebuild from commit e9081e7.
 The list that follows is of those runs.
@@ -133,15 +135,21 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
 
 * The partition on the current RTL (run 49b): setup -2.6 ps at one scan-enable pin from
   `scan_en`, its one-cycle budget inside the partition; slew at 41 pins (0.419 ns at SS), long
-  wires that the post-route ECO's buffers were for; the detailed route's 2 violations at bank
-  2's `read_data[11]`. Each needs a post-route ECO whose route converges. The partition's ECO
-  routes of runs 48 and 49 did not: from a few dozen changed cells their first passes reported
-  1,093 and 2,857 violations spread over the whole block, and they were stopped; why the router
-  finds so many far from the changes was not found. The scan shift simulation of the routed
-  partition, flat timing, the hand-off and `make targets` were not run on it.
-* The top on the current RTL: run 50 was stopped in its detailed route (31,451 violations after
-  its first pass of 59 minutes), so the top has no routed database, sign-off or flat timing on
-  the current RTL; its pending rows and flat-timing figures are of run 45.
+  wires; the detailed route's 2 violations at bank 2's `read_data[11]`. Run 51, `make
+  port-eco-last` on it, mends the slew by driver sizes and by buffers half way to the far loads
+  (`flow/common/slew_repair.tcl`, since repair_design mended none of these nets on the routed
+  database) and the setup by one resize, by its own timing. Its route converged to 1 violation in
+  25 passes (1 hour 54 minutes on seven threads): the router sweeps the whole block in each
+  route's first pass, so the large first counts of runs 48 and 49's ECO routes were the start of
+  a converging route, not a route going wrong, and those were stopped too soon. Run 51's last
+  violation, an M2 spacing at bank 3's west edge beside one of its buffers, survived a rip-up
+  round, and the run was stopped in the next; its buffers now keep 1 um clear of a macro (commit
+  f03f56e), which no run has used yet. The scan shift simulation of the routed partition, flat
+  timing, the hand-off and `make targets` were not run on the current RTL.
+* The top on the current RTL: run 50's detailed route was stopped twice, the second time in its
+  third pass (31,451, then 11,155 violations, each of those passes over an hour), so the top has
+  no routed database, sign-off or flat timing on the current RTL; its pending rows and
+  flat-timing figures are of run 45.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
