@@ -42,7 +42,7 @@ TOP_PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/mcrs_top \
   PORT_ABSTRACT_DIR=$(PORT_ABSTRACT_DIR) PORT_GDS=$(TOP_PORT_GDS)
 
-.PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-eco-slew port-gds port-abstract
+.PHONY: port-clock-pin port-synth port-floorplan port-gp port-place port-cts port-route port-eco port-eco-last port-eco-metal port-eco-slew port-gds port-abstract
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-last top-eco-slew top-gds top-relink top-checks ci-flow pictures
 
 port-synth:
@@ -90,6 +90,13 @@ port-eco-last:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_6_report \
 	  REPORT_STAGE=5_route
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_7_eco_slew
+
+# Metal-only fix of the routed partition after port-eco-last: routing
+# obstructions beside the macro edges that its route's last violations lie
+# against, and a route of the nets around them (flow/port/eco_metal.tcl;
+# runs 51 and 52 left one violation that came back after each rip-up round).
+port-eco-metal:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/eco_metal.tcl RUN_LOG_NAME_STEM=5_8_eco_metal
 
 # The threshold-voltage ECO alone on the routed partition, the last stage of
 # port-eco: cells change flavour in place, so no wire changes and no route
@@ -271,7 +278,7 @@ $(PORT_PLACED_ODB):
 # the post-route ECO's database, whose router report the last-violation ECO
 # reads, and the final ones after it (run 41).
 $(PORT_FINAL_ODB): $(PORT_PLACED_ODB)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds port-eco-last
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds port-eco-last port-eco-metal
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-gds
 
 # The spine-cut check on its bad inputs: with no congestion report, a log

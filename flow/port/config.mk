@@ -127,6 +127,12 @@ export ECO_LAST_REPEATER_SLACK = 0
 # Drive of the output registers short of setup (run 48: eg_block[77] -95.2 ps
 # behind a drive-1 scan flop)
 export ECO_LAST_OUTPUT_FLOP = SDFHx4
+# Metal-only fix (flow/port/eco_metal.tcl, make port-eco-metal): obstruction
+# strips 0.1 um deep beside a macro edge, 1 um beyond the violation at each
+# end, on the violation's layer; one rip-up round after its route.
+export ECO_METAL_STRIP = 0.1
+export ECO_METAL_SPAN = 1.0
+export ECO_METAL_RIPUP_ROUNDS = 1
 # The threshold-voltage ECO (flow/common/eco_slew.tcl) swaps cells on paths
 # within 10 ps of setup at SS: at 0 it left 6 outputs 4.9 ps short at
 # sign-off (run 41).
