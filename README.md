@@ -243,7 +243,7 @@ simulation of the placed partition and the bad inputs of the project's checks (t
 | `make port-place` | the partition through placement and timing repair at SS |
 | `make port-abstract` | LEF and Liberty of the placed partition, one corner a session |
 | `make top-gp` | the top through global placement, the partitions as macros |
-| `make port-route`, `port-eco`, `port-eco-slew`, `port-gds` | the partition's routing, its timing ECO (part of `port-route`), the threshold-voltage ECO alone on the routed partition, and its GDS |
+| `make port-route`, `port-eco`, `port-eco-last`, `port-eco-metal`, `port-eco-slew`, `port-gds` | the partition's routing, its timing ECO (part of `port-route`), the last-violation ECO on its final database, the metal-only fix of the last route's violations against a macro edge (routing obstructions beside the edge, a route of the nets around them), the threshold-voltage ECO alone on the routed partition, and its GDS |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds` | the top's later stages; `top-grt` also counts the nets across each column cut (`flow/check/spine_cuts.py`) |
 | `make top-eco`, `top-eco-hold`, `top-eco-last`, `top-eco-slew` | the top's post-route ECO (part of `top-route`), a second one for hold only, the last-violation ECO on the final database (then `top-gds`), and the threshold-voltage ECO alone |
 | `make port-clock-pin`, `top-relink` | the partition's clock pin redrawn on a final database placed before it was drawn at M5's minimum width, and the top's final database read again from its DEF with the partition's current LEF |
