@@ -93,8 +93,10 @@ port-eco-last:
 
 # Metal-only fix of the routed partition after port-eco-last: routing
 # obstructions beside the macro edges that its route's last violations lie
-# against, and a route of the nets around them (flow/port/eco_metal.tcl;
-# runs 51 and 52 left one violation that came back after each rip-up round).
+# against, and a route of the nets around them (flow/port/eco_metal.tcl).
+# Not part of the build: run 52's last router violation, an M2 spacing at
+# bank 3's west edge, is not one that sign-off's routing check finds, and the
+# one run of this stage (run 52m) was stopped in its first pass.
 port-eco-metal:
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port/eco_metal.tcl RUN_LOG_NAME_STEM=5_8_eco_metal
 
@@ -278,7 +280,7 @@ $(PORT_PLACED_ODB):
 # the post-route ECO's database, whose router report the last-violation ECO
 # reads, and the final ones after it (run 41).
 $(PORT_FINAL_ODB): $(PORT_PLACED_ODB)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds port-eco-last port-eco-metal
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cts port-route port-gds port-eco-last
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-gds
 
 # The spine-cut check on its bad inputs: with no congestion report, a log

@@ -506,3 +506,34 @@ in about an hour, and the run was stopped as its second round began, since it co
 sign-off in the session. It wrote no database; run 49b stays the partition's database of record.
 The buffer's place now keeps the whole cell 1 um clear of a macro (commit f03f56e; in a probe on
 run 49b that buffer goes to x = 124.7 um instead of 125.1 um), which run 51 did not have.
+
+Run 52: the last-violation ECO again, and the partition's database of record
+============================================================================
+
+Run 52 is ``make port-eco-last`` on a fresh copy of run 49b's final database (commit d50b900,
+seven threads), then ``make port-gds port-abstract``. It differs from run 51 only in the place of
+the buffer for ``net487``, whose whole cell now keeps 1 um clear of bank 3 (x = 124.7 um).
+
+The edits were run 51's: four slew drivers resized, four BUFx4f buffers on the nets that no size
+mends (2, 24, 15 and 1 loads), one setup resize (-2.43 ps before it, by the stage's timing), no
+hold repair (+4.68 ps); nine cells changed. The detailed route gave the same counts as run 51's
+(1,610, 498, 460, 68, 30, 3 and 1 violation in 25 passes, 1 hour 35 minutes), and so did each of
+its three rip-up rounds of 23 nets, about 30 minutes each: the last violation stayed an M2
+spacing of 13 nm between ``net475`` and bank 3's low half at (126.131, 24.786) um, the bank's west
+edge between its ``wd_in[11]`` and ``wd_in[12]`` pins. The buffer's move did not touch it; the
+net runs down the channel along that edge from its driver above the banks to a load at y = 9.45
+um. After the route the flow's report read setup +5.4 ps at SS and hold +4.7 ps at FF with
+extracted parasitics, and the threshold-voltage ECO that follows moved four cells to a faster
+flavour (+8.8 ps by its own timing).
+
+Sign-off passed every layout and timing check of the run (``signoff run --only`` with all but the
+function checks; runs/data/port_signoff_run52.txt): setup +8.8 ps at SS and hold +4.7 ps at FF,
+no pin over the slew limit, and routing, DRC and LVS clean. Its routing check does not report the
+router's last violation. The pending rows for slack, slew and routing then failed only for
+being stale, and were removed.
+
+``make port-eco-metal`` (flow/port/eco_metal.tcl) was written for that last violation: a routing
+obstruction on its layer in a strip beside the macro's edge, a rip-up of the nets around it and a
+route. Run 52m, that stage on a copy of run 52, placed a 0.1 x 2 um M2 strip there and was stopped
+in its first pass (737 violations after the whole-block sweep) once sign-off had passed run 52
+without it. It is not part of the build.

@@ -166,6 +166,11 @@ run   level   source                       stage      setup WNS  TNS    hold    
               synthesis, run 48's views    route
 51    port    run 49b, last-violation ECO  routed     +4.3*      --     +4.7*   --        stop    --      --
               (commit 70cda88)
+52    port    run 49b, last-violation ECO  routed     +8.8       0      +4.7    --        1       39,888  5,232.6
+              (commit d50b900)
+52m   port    run 52, metal-only fix       routed     --         --     --      --        stop    --      --
+53    top     run 50's global route,       routed     --         --     --      --        stop    --      --
+              detailed route again
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -401,6 +406,13 @@ Notes on the runs:
   and hold are the stage's own timing after its edits, before the route. Its route came to one
   violation after its 25 passes and again after one rip-up round; it was stopped in the second
   round and wrote no database.
+* Run 52 is ``make port-eco-last`` on a fresh copy of run 49b, then ``make port-gds
+  port-abstract`` (port-route.rst, "Run 52"); the partition's database of record. Its figures are
+  sign-off's (runs/data/port_signoff_run52.txt); its DRC count is the router's own report, whose
+  one M2 spacing at bank 3's west edge sign-off's routing check does not report. Run 52m,
+  ``make port-eco-metal`` on a copy of it, was stopped in its first pass.
+* Run 53 is run 50's detailed route started again from its global route (top-grid.rst, "Run
+  53"), beside run 52 on the other cores.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

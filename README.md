@@ -13,7 +13,7 @@ that each merge two ports, and the AXI4-Lite registers.
 
 ![Routed top's signal wiring, run 45](doc/images/mcrs_top_routed_wires.png)
 
-From the top: the partition (178.416 x 86.4 um) of run 49b of the runs table, on the current RTL,
+From the top: the partition (178.416 x 86.4 um) of run 52 of the runs table, on the current RTL,
 with its eight banks along the spine-side edge (bottom), the grant tables in the north corners and
 the egress output registers in the row above the east banks; and the top (801.36 x 189 um) routed
 in run 45, on the RTL before the grant checker's change, each merge spread over its channel's
@@ -22,34 +22,34 @@ cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing th
 in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
 `make pictures` draws them from each level's final database (`6_final.odb`).
 
-**Status: neither level is signed off on the current RTL.** The grant checker was changed after
-RTL freeze (commit b044b77, design review S5): a header is now compared with the four oldest
-grants of its channel, not two. The partition was laid out again from synthesis as run 49
-(runs/port-route.rst, "Run 49"), where each egress output's register now goes with its port
-buffer above the bank over its pin (`flow/port/port_buffers.tcl`); in run 48 those registers
-drove 50 to 92 um round the banks and missed by up to 92.2 ps. Run 49's post-route ECO was
-stopped in the second pass of its route, so the database of record is run 49b: run 49's detailed
-route with the threshold-voltage ECO alone (`make port-eco-slew`), then its GDS and views. The
-last-violation ECO on run 49b (run 51, "Run 51" in runs/port-route.rst) resized four slew drivers,
-buffered four long nets and met setup by its own timing, and its route came to a single
-violation, but it was stopped in a rip-up round and wrote no database.
-`signoff run` without the function checks (runs/data/port_signoff_run49b.txt) finds every output
-met, and misses:
+**Status: the top is not signed off on the current RTL; the partition passes every layout and
+timing check of sign-off on it.** The grant checker was changed after RTL freeze (commit b044b77,
+design review S5): a header is now compared with the four oldest grants of its channel, not two.
+The partition was laid out again from synthesis as run 49 (runs/port-route.rst, "Run 49"), where
+each egress output's register now goes with its port buffer above the bank over its pin
+(`flow/port/port_buffers.tcl`); in run 48 those registers drove 50 to 92 um round the banks and
+missed by up to 92.2 ps. Run 49's post-route ECO was stopped in the second pass of its route, so
+run 49b took run 49's detailed route with the threshold-voltage ECO alone (`make port-eco-slew`),
+then its GDS and views. The partition's database of record is run 52 ("Run 52" in
+runs/port-route.rst): the last-violation ECO (`make port-eco-last`, commit d50b900) on run 49b,
+then `make port-gds port-abstract`. It resized four drivers and buffered four long nets for slew
+(`flow/common/slew_repair.tcl`) and resized one cell for setup. Its route converged to one
+violation by the router's own report, an M2 spacing of 13 nm between a net and bank 3's west
+edge, which came back after each of three rip-up rounds and which sign-off's routing check does
+not report. `signoff run` without the function checks (runs/data/port_signoff_run52.txt) passes
+every check that it ran: setup +8.8 ps at SS, hold +4.7 ps at FF, no pin over the slew limit,
+routing, DRC, LVS and IR drop. The database rebuilds from committed files in steps: run 49's flow
+to its detailed route at commit ada486f, `make port-eco-slew port-gds` at commit ce6a780, then
+`make port-eco-last port-gds port-abstract` at commit d50b900. `make signoff` runs the
+post-route ECO (`make port-eco`) where run 49b ran `port-eco-slew`, and was not run.
 
-* setup by 2.6 ps at one scan-enable pin from `scan_en` (run 49 before any repair: -32.6 ps at
-  111 endpoints of the grant checker);
-* slew at 41 pins at SS (worst 0.419 ns against 0.32 ns), long wires that run 51's edits were for;
-* routing: the 2 violations that the detailed route left after its 64 passes, an M4 spacing and
-  end-of-line pair on bank 2's `read_data[11]` against bank 3's edge.
-
-Its other checks that were run pass, LVS and DRC among them; bench, coverage and mutants ran
-separately on the RTL. The top was laid out again from synthesis on run 48's views (run 50,
-runs/top-grid.rst): placed, with its tree and global route (-14.2 ps setup and -25.8 ps hold at
-FF by the flow's report, no overflow), but its detailed route was stopped twice, in its second
-and its third pass, so it has no routed database on the current RTL. The last signed-off partition, run 41i
-(SIGNOFF PASS with `--release`), and the last routed top, run 45 (SIGNOFF OPEN), are of the RTL
-before commit b044b77; their figures below are marked so, and they rebuild from commit e9081e7.
-The list that follows is of those runs.
+The top was laid out again from synthesis on run 48's views (run 50, runs/top-grid.rst): placed,
+with its tree and global route (-14.2 ps setup and -25.8 ps hold at FF by the flow's report, no
+overflow). Its detailed route was stopped twice; run 53 started it again from the same global
+route. The top has no signed-off database on the current RTL. The last signed-off partition
+before this RTL, run 41i (SIGNOFF PASS with `--release`), and the last routed top, run 45
+(SIGNOFF OPEN), are of the RTL before commit b044b77; their figures below are marked so, and they
+rebuild from commit e9081e7. The list that follows is of those runs.
 
 * Causes found on run 43e and fixed in the flow (runs/top-grid.rst):
   * the four M5.W.3 errors were the partition's clock pin, drawn twice M5's minimum width
@@ -108,22 +108,22 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | -2.6 ps at one scan-enable pin from `scan_en`, every output met (run 48: -92.2 ps at 6 of 193 outputs; run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 49b; `--release`, run 41i |
-| partition hold, FF with OCV | slack at least 0 | +4.7 ps (run 48: -4.1 ps; run 41i: +4.5 ps) | `signoff run`, runs 49b and 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +8.8 ps (run 49b: -2.6 ps at one scan-enable pin; run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 52; `--release`, run 41i |
+| partition hold, FF with OCV | slack at least 0 | +4.7 ps (run 49b: +4.7 ps; run 41i: +4.5 ps) | `signoff run`, runs 52 and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
-| partition cells | 25,000 planned, 50,000 ceiling | 35,523 at synthesis, 39,884 routed (run 41i: 28,703 and 32,814) | run 49 |
+| partition cells | 25,000 planned, 50,000 ceiling | 35,513 at synthesis, 39,888 routed (run 41i: 28,703 and 32,814) | `signoff run`, run 52 |
 | top cells | 16,000 planned, 60,000 ceiling | 34,079 at synthesis, 50,319 routed | run 45 (RTL before b044b77) |
 | top outline | at most 151,458 um2 | 801.36 x 189 um, 151,457 um2 (goal met) | `signoff run`, run 42 |
 | top setup and hold, extracted | slack at least 0 | run 45, on the RTL before b044b77: setup +1.8 ps at SS, outputs included (run 42: -71.7 ps behind `eg_ready`); hold -20.7 ps at FF (78 endpoints: scan paths between split clock nets, and east output registers behind `eg_ready`), -14.6 ps at TT, -6.2 ps at SS (run 43e: -19.2 ps at 246, -33.5 ps in `shift`) | `signoff run`, run 45 |
 | top routing, DRC and LVS | no violation | routing, LVS and DRC clean in the windows checked (run 43e: 4 M5.W.3 at the partitions' clock pins) | `signoff run`, run 45 (RTL before b044b77) |
 | partition utilization | 53% | 54.8% at global placement, 53 +- 2 (run 41: 50.0%; 52.9% routed in run 41e, cells, taps and macros over the 15,149 um2 core) | floorplan check, runs 48 and 49 |
-| partition routing, DRC and LVS | no violation | 2 routing violations (an M4 spacing and end-of-line pair at one bank pin's net); LVS passes, DRC clean in the 36 windows checked (run 48: none) | `signoff run`, run 49b |
-| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on runs 48 and 49 | `make targets` |
+| partition routing, DRC and LVS | no violation | routing, LVS and DRC pass, DRC in the 36 windows checked; the router's own report keeps one M2 spacing at bank 3's west edge, which sign-off's routing check does not report (run 49b: 2 routing violations) | `signoff run`, run 52 |
+| SLVT share | at most 28% of cells | partition 8.2% (run 41i), top 20.3% (run 45); not measured on runs 48 to 52 | `make targets` |
 | gap between partitions | at most 12 um | spine 11.88 um, channels in a row 10.37 um | `make targets`, run 45 (the floorplan, unchanged) |
 | register clock skew across levels | at most 47.1 ps | -19.8 ps at SS and -23.1 ps at FF (u_port7); top port registers within 47.1 ps (26.6 ps); run 39: -87.6 ps and -56.2 ps | `make targets` and `signoff run`, runs 41i and 45 (RTL before b044b77) |
 | latency, first data block to egress | at most 16 cycles | 13 (stream 0), on the current RTL | testbench `latency` run |
 | channel rate | at least 0.31 blocks per cycle | 0.3125, 0 blocks lost | testbench `workload` run |
-| partition IR drop | 1.0% | VDD 0.42%, VSS 0.73% (4.6 mV; estimate, typical-only memory power; 62.6 mW on the workload; run 48: 0.42% and 0.41%) | `signoff run`, run 49b |
+| partition IR drop | 1.0% | VDD 0.42%, VSS 0.73% (4.6 mV; estimate, typical-only memory power; 62.6 mW on the workload) | `signoff run`, run 52 |
 | top IR drop | 1.5% | VDD 1.09%, VSS 1.01% (run 39: 0.94% and 0.98%) | `signoff run`, run 45 (RTL before b044b77) |
 | flat timing, both modes and corners | pass for every instance | setup passes in both modes and corners; hold fails: in the top -20.7 ps at FF and -6.2 ps at SS, -2.6 and -1.4 ps at the decoder inputs of two instances, -6.8 ps from `u_port1`'s egress outputs; inside the partitions +31.0 ps and +4.5 ps | `make flat-timing`, runs 41i and 45 (RTL before b044b77); not run on runs 48 to 50 |
 | coverage | 90% of lines and branches | on commit b044b77: lines 100% at both levels, branches 99.7% at the top and 99.5% in the partition (the counters' saturating add is never reached) | `signoff run --only coverage` (runs/data/rtl48_function.txt) |
@@ -133,23 +133,15 @@ are met with survivors that the testbench's later cases were written for (commit
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* The partition on the current RTL (run 49b): setup -2.6 ps at one scan-enable pin from
-  `scan_en`, its one-cycle budget inside the partition; slew at 41 pins (0.419 ns at SS), long
-  wires; the detailed route's 2 violations at bank 2's `read_data[11]`. Run 51, `make
-  port-eco-last` on it, mends the slew by driver sizes and by buffers half way to the far loads
-  (`flow/common/slew_repair.tcl`, since repair_design mended none of these nets on the routed
-  database) and the setup by one resize, by its own timing. Its route converged to 1 violation in
-  25 passes (1 hour 54 minutes on seven threads): the router sweeps the whole block in each
-  route's first pass, so the large first counts of runs 48 and 49's ECO routes were the start of
-  a converging route, not a route going wrong, and those were stopped too soon. Run 51's last
-  violation, an M2 spacing at bank 3's west edge beside one of its buffers, survived a rip-up
-  round, and the run was stopped in the next; its buffers now keep 1 um clear of a macro (commit
-  f03f56e), which no run has used yet. The scan shift simulation of the routed partition, flat
-  timing, the hand-off and `make targets` were not run on the current RTL.
-* The top on the current RTL: run 50's detailed route was stopped twice, the second time in its
-  third pass (31,451, then 11,155 violations, each of those passes over an hour), so the top has
-  no routed database, sign-off or flat timing on the current RTL; its pending rows and
-  flat-timing figures are of run 45.
+* The partition on the current RTL, run 52: its layout and timing checks pass in sign-off. The
+  router's own report keeps one M2 spacing of 13 nm between `net475` and bank 3's west edge, which
+  sign-off's routing check does not report; `make port-eco-metal` (routing obstructions beside
+  the edge, then a route of the nets around it) was written for it, and its one run (52m) was
+  stopped in its first pass, so it is not part of the build. The scan shift simulation of the
+  routed partition, flat timing, the hand-off and `make targets` were not run on it.
+* The top on the current RTL: run 50's detailed route was stopped twice; run 53 routes it again
+  from the same global route (runs/top-grid.rst), so the top has no sign-off or flat timing on
+  the current RTL, and its pending rows and flat-timing figures are of run 45.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
