@@ -88,6 +88,30 @@ proc eco_route { block route_args } {
   }
 }
 
+# Violations in a detailed router's report: one list a violation, of its
+# sources (net:NAME and inst:NAME), its box in um and its layer.
+proc eco_report_violations { report } {
+  set violations {}
+  set sources {}
+  set stream [open $report r]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> text] } {
+      set sources [regexp -all -inline {\S+} $text]
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)(?: on Layer (\S+))?} \
+                $line -> x1 y1 x2 y2 layer] } {
+      lappend violations [list $sources $x1 $y1 $x2 $y2 $layer]
+      set sources {}
+    } elseif { [string match "violation type:*" $line] || [string trim $line] == "" } {
+      continue
+    } else {
+      close $stream
+      utl::error FLW 973 "Unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  return $violations
+}
+
 # Violations left: rip up and route again
 # After a route that leaves violations, the wires of every net that a
 # violation names, of every net on a standard cell within reach um of it,
@@ -98,25 +122,16 @@ proc eco_route { block route_args } {
 proc eco_ripup { block report reach limit } {
   set nets [dict create]
   set boxes {}
-  set stream [open $report r]
-  while { [gets $stream line] >= 0 } {
-    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if { [string match net:* $source] } {
-          dict set nets [string range $source 4 end] 1
-        }
+  foreach violation [eco_report_violations $report] {
+    lassign $violation sources x1 y1 x2 y2
+    foreach source $sources {
+      if { [string match net:* $source] } {
+        dict set nets [string range $source 4 end] 1
       }
-    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2] } {
-      lappend boxes [list [ord::microns_to_dbu [expr { $x1 - $reach }]] [ord::microns_to_dbu [expr { $y1 - $reach }]] \
-                         [ord::microns_to_dbu [expr { $x2 + $reach }]] [ord::microns_to_dbu [expr { $y2 + $reach }]]]
-    } elseif { [string match "violation type:*" $line] || [string trim $line] == "" } {
-      continue
-    } else {
-      close $stream
-      utl::error FLW 973 "Unparsed line in $report: $line"
     }
+    lappend boxes [list [ord::microns_to_dbu [expr { $x1 - $reach }]] [ord::microns_to_dbu [expr { $y1 - $reach }]] \
+                       [ord::microns_to_dbu [expr { $x2 + $reach }]] [ord::microns_to_dbu [expr { $y2 + $reach }]]]
   }
-  close $stream
   set markers [llength $boxes]
   if { $markers > $limit } {
     puts "ECO: $markers violations, more than $limit to rip up"

@@ -25,33 +25,8 @@ if { ![file exists $last_report] } {
 set strip [ord::microns_to_dbu $::env(ECO_METAL_STRIP)]
 set span [ord::microns_to_dbu $::env(ECO_METAL_SPAN)]
 
-# Violations of the last report: layer, box and the instances named
-set violations {}
-set stream [open $last_report r]
-set sources {}
-while { [gets $stream line] >= 0 } {
-  if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    continue
-  }
-  if { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
-          $line -> x1 y1 x2 y2 layer] } {
-    set insts {}
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if { [string match inst:* $source] } {
-        lappend insts [string range $source 5 end]
-      }
-    }
-    lappend violations [list $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2] $insts]
-    set sources {}
-  } elseif { [string match "violation type:*" $line] || [string trim $line] == "" } {
-    continue
-  } else {
-    close $stream
-    utl::error FLW 904 "Unparsed line in $last_report: $line"
-  }
-}
-close $stream
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+set violations [eco_report_violations $last_report]
 if { $violations == {} } {
   utl::info FLW 905 "$last_report lists no violation: the routed database stands as it is."
   exit
@@ -61,12 +36,20 @@ if { $violations == {} } {
 # against; a violation against no macro gets none and is only ripped up.
 set obstructions {}
 foreach violation $violations {
-  lassign $violation layer_name vx1 vy1 vx2 vy2 insts
+  lassign $violation sources vx1 vy1 vx2 vy2 layer_name
+  set vx1 [ord::microns_to_dbu $vx1]
+  set vy1 [ord::microns_to_dbu $vy1]
+  set vx2 [ord::microns_to_dbu $vx2]
+  set vy2 [ord::microns_to_dbu $vy2]
   set layer [$tech findLayer $layer_name]
   if { $layer == "NULL" } {
     utl::error FLW 906 "Layer $layer_name of $last_report is not in the technology."
   }
-  foreach name $insts {
+  foreach source $sources {
+    if { ![string match inst:* $source] } {
+      continue
+    }
+    set name [string range $source 5 end]
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       set inst [$block findInst [string map {\\ {}} $name]]
@@ -96,7 +79,6 @@ foreach violation $violations {
 }
 puts "ECO: [llength $violations] violations in $last_report, [llength $obstructions] obstructions beside macros"
 
-source [file join [file dirname [info script]] .. common eco_route.tcl]
 if { [eco_ripup $block $last_report $::env(ECO_RIPUP_REACH) $::env(ECO_RIPUP_LIMIT)] < 0 } {
   utl::error FLW 907 "Too many violations in $last_report for a metal fix."
 }
