@@ -530,7 +530,10 @@ Sign-off passed every layout and timing check of the run (``signoff run --only``
 function checks; runs/data/port_signoff_run52.txt): setup +8.8 ps at SS and hold +4.7 ps at FF,
 no pin over the slew limit, and routing, DRC and LVS clean. Its routing check does not report the
 router's last violation. The pending rows for slack, slew and routing then failed only for
-being stale, and were removed.
+being stale, and were removed. The full ``signoff run --record`` that followed gave SIGNOFF PASS
+(runs/data/port_signoff_run52_full.txt), with bench, coverage (lines 100%, branches 99.5%),
+mutants (30 of 30, control 19 of 20) and gate-level simulation, and wrote its figures to
+runs/signoff.csv.
 
 ``make port-eco-metal`` (flow/port/eco_metal.tcl) was written for that last violation: a routing
 obstruction on its layer in a strip beside the macro's edge, a rip-up of the nets around it and a

@@ -407,8 +407,9 @@ Notes on the runs:
   violation after its 25 passes and again after one rip-up round; it was stopped in the second
   round and wrote no database.
 * Run 52 is ``make port-eco-last`` on a fresh copy of run 49b, then ``make port-gds
-  port-abstract`` (port-route.rst, "Run 52"); the partition's database of record. Its figures are
-  sign-off's (runs/data/port_signoff_run52.txt); its DRC count is the router's own report, whose
+  port-abstract`` (port-route.rst, "Run 52"); the partition's database of record, SIGNOFF PASS
+  with ``--record``. Its figures are sign-off's (runs/data/port_signoff_run52_full.txt); its DRC
+  count is the router's own report, whose
   one M2 spacing at bank 3's west edge sign-off's routing check does not report. Run 52m,
   ``make port-eco-metal`` on a copy of it, was stopped in its first pass.
 * Run 53 is run 50's detailed route started again from its global route (top-grid.rst, "Run

@@ -2,18 +2,18 @@ name,figure,value
 mcrs_port,bench_channel_rate,0.3125
 mcrs_port,bench_latency_cycles,13
 mcrs_port,bench_lost_blocks,0
-mcrs_port,cell_area_um2,4415.17
+mcrs_port,cell_area_um2,5232.63
 mcrs_port,core_area_um2,15148.7
 mcrs_port,die_area_um2,15415.1
 mcrs_port,excepted_endpoints,0
 mcrs_port,exceptions,1
-mcrs_port,hold_slack_ns,0.00446
+mcrs_port,hold_slack_ns,0.004682
 mcrs_port,period_ns,0.94118
-mcrs_port,power_mw,61.5512
-mcrs_port,setup_slack_ns,0.004229
-mcrs_port,synth_cells,28703
-mcrs_port,timed_endpoints,19240
-mcrs_port,wire_length_um,265691
+mcrs_port,power_mw,62.5776
+mcrs_port,setup_slack_ns,0.008773
+mcrs_port,synth_cells,35513
+mcrs_port,timed_endpoints,25515
+mcrs_port,wire_length_um,341345
 mcrs_top,bench_channel_rate,0.3125
 mcrs_top,bench_latency_cycles,13
 mcrs_top,bench_lost_blocks,0

@@ -22,8 +22,8 @@ cells and with its M6 (blue) and M7 (orange) signal wires, brightness showing th
 in use and white where both layers are full. The pictures are drawn by `flow/common/picture.py`;
 `make pictures` draws them from each level's final database (`6_final.odb`).
 
-**Status: the top is not signed off on the current RTL; the partition passes every layout and
-timing check of sign-off on it.** The grant checker was changed after RTL freeze (commit b044b77,
+**Status: the partition is signed off on the current RTL (run 52, SIGNOFF PASS); the top is
+not.** The grant checker was changed after RTL freeze (commit b044b77,
 design review S5): a header is now compared with the four oldest grants of its channel, not two.
 The partition was laid out again from synthesis as run 49 (runs/port-route.rst, "Run 49"), where
 each egress output's register now goes with its port buffer above the bank over its pin
@@ -36,9 +36,10 @@ then `make port-gds port-abstract`. It resized four drivers and buffered four lo
 (`flow/common/slew_repair.tcl`) and resized one cell for setup. Its route converged to one
 violation by the router's own report, an M2 spacing of 13 nm between a net and bank 3's west
 edge, which came back after each of three rip-up rounds and which sign-off's routing check does
-not report. `signoff run` without the function checks (runs/data/port_signoff_run52.txt) passes
-every check that it ran: setup +8.8 ps at SS, hold +4.7 ps at FF, no pin over the slew limit,
-routing, DRC, LVS and IR drop. The database rebuilds from committed files in steps: run 49's flow
+not report. `signoff run --record` gives SIGNOFF PASS (runs/data/port_signoff_run52_full.txt):
+setup +8.8 ps at SS, hold +4.7 ps at FF, no pin over the slew limit, routing, DRC, LVS and IR
+drop clean, and bench, coverage (lines 100%, branches 99.5%), mutants (30 of 30, control 19 of
+20) and gate-level simulation pass. The database rebuilds from committed files in steps: run 49's flow
 to its detailed route at commit ada486f, `make port-eco-slew port-gds` at commit ce6a780, then
 `make port-eco-last port-gds port-abstract` at commit d50b900. `make signoff` runs the
 post-route ECO (`make port-eco`) where run 49b ran `port-eco-slew`, and was not run.
@@ -108,7 +109,7 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +8.8 ps (run 49b: -2.6 ps at one scan-enable pin; run 41i, before the grant checker's change: +4.2 ps) | `signoff run` without the function checks, run 52; `--release`, run 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +8.8 ps (run 49b: -2.6 ps at one scan-enable pin; run 41i, before the grant checker's change: +4.2 ps) | `signoff run --record`, run 52 (SIGNOFF PASS); `--release`, run 41i |
 | partition hold, FF with OCV | slack at least 0 | +4.7 ps (run 49b: +4.7 ps; run 41i: +4.5 ps) | `signoff run`, runs 52 and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 35,513 at synthesis, 39,888 routed (run 41i: 28,703 and 32,814) | `signoff run`, run 52 |
@@ -133,8 +134,9 @@ are met with survivors that the testbench's later cases were written for (commit
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* The partition on the current RTL, run 52: its layout and timing checks pass in sign-off. The
-  router's own report keeps one M2 spacing of 13 nm between `net475` and bank 3's west edge, which
+* The partition on the current RTL, run 52, is signed off (SIGNOFF PASS; `--release` was not
+  run). The router's own report keeps one M2 spacing of 13 nm between `net475` and bank 3's west
+  edge, which
   sign-off's routing check does not report; `make port-eco-metal` (routing obstructions beside
   the edge, then a route of the nets around it) was written for it, and its one run (52m) was
   stopped in its first pass, so it is not part of the build. The scan shift simulation of the
