@@ -533,7 +533,9 @@ router's last violation. The pending rows for slack, slew and routing then faile
 being stale, and were removed. The full ``signoff run --record`` that followed gave SIGNOFF PASS
 (runs/data/port_signoff_run52_full.txt), with bench, coverage (lines 100%, branches 99.5%),
 mutants (30 of 30, control 19 of 20) and gate-level simulation, and wrote its figures to
-runs/signoff.csv.
+runs/signoff.csv. The scan shift simulation of run 52's final database (``make scan-shift-port``)
+passes: four chains of 1,199, 1,199, 1,199 and 1,197 flops, each shifting 256 pattern bits through
+unchanged (runs/data/scan_shift_port_run52.txt).
 
 ``make port-eco-metal`` (flow/port/eco_metal.tcl) was written for that last violation: a routing
 obstruction on its layer in a strip beside the macro's edge, a rip-up of the nets around it and a

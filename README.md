@@ -140,7 +140,9 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   sign-off's routing check does not report; `make port-eco-metal` (routing obstructions beside
   the edge, then a route of the nets around it) was written for it, and its one run (52m) was
   stopped in its first pass, so it is not part of the build. The scan shift simulation of the
-  routed partition, flat timing, the hand-off and `make targets` were not run on it.
+  routed partition passes on its four chains (1,199, 1,199, 1,199 and 1,197 flops, 256 pattern
+  bits each; runs/data/scan_shift_port_run52.txt). Flat timing, the hand-off and `make targets`
+  were not run on it, since they need the routed top.
 * The top on the current RTL: run 50's detailed route was stopped twice; run 53 routes it again
   from the same global route (runs/top-grid.rst), so the top has no sign-off or flat timing on
   the current RTL, and its pending rows and flat-timing figures are of run 45.
