@@ -450,9 +450,10 @@ Run 53: run 50's detailed route again
 Run 53 is run 50's detailed route started once more from its global route (the same
 ``5_1_grt.odb``, run 48's views, eight threads, commit ba5c1ae), beside the partition's run 52 on
 the other seven cores. Its counts after each pass were 31,451, 11,155, 9,885, 2,919, 1,939, 986,
-849, 697, 557, 378, 228 and 228, then down to 177, 22, 4, 3 and 2 after its 43rd pass, where it stood when the session's record was written. Its first two passes took 54 and 55
-minutes; the later ones took 8 to 15 minutes each, on about two of their eight threads. The
-violations left after its tenth pass all lay in the east strip (x 750 to 800 um, y 30 to 120 um),
-where the east output storage stands: end-of-line keep-outs, shorts and spacings on M2 to M4.
-The post-route ECO (``make top-eco``, on run 52's views) was set to follow the route in the same
-build folder; it had not run when this was written, and no routed top database is recorded.
+849, 697, 557, 378, 228 and 228, then down to 177, 22, 4, 3 and 2 after its 43rd pass, where it
+stood when the session's record was written. Its first two passes took 54 and 55 minutes; the later
+ones took 8 to 15 minutes each, on about two of their eight threads. The violations left after its
+tenth pass all lay in the east strip (x 750 to 800 um, y 30 to 120 um), where the east output
+storage stands: end-of-line keep-outs, shorts and spacings on M2 to M4. The post-route ECO (``make
+top-eco``, on run 52's views) was set to follow the route in the same build folder; it had not run
+when this was written, and no routed top database is recorded.
