@@ -109,7 +109,7 @@ are met with survivors that the testbench's later cases were written for (commit
 
 | target | specification | measured | source |
 |---|---|---|---|
-| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +8.8 ps (run 49b: -2.6 ps at one scan-enable pin; run 41i, before the grant checker's change: +4.2 ps) | `signoff run --record`, run 52 (SIGNOFF PASS); `--release`, run 41i |
+| partition setup, SS with OCV | 941.18 ps, slack at least 0 | +8.8 ps (run 49b: -2.6 ps at one scan-enable pin; run 41i, before the grant checker's change: +4.2 ps) | `signoff run --record` and `--release`, run 52 (SIGNOFF PASS); `--release`, run 41i |
 | partition hold, FF with OCV | slack at least 0 | +4.7 ps (run 49b: +4.7 ps; run 41i: +4.5 ps) | `signoff run`, runs 52 and 41i |
 | partition outline | at most 15,416 um2 | 178.416 x 86.4 um, 15,415 um2 | run 24 |
 | partition cells | 25,000 planned, 50,000 ceiling | 35,513 at synthesis, 39,888 routed (run 41i: 28,703 and 32,814) | `signoff run`, run 52 |
@@ -134,8 +134,8 @@ are met with survivors that the testbench's later cases were written for (commit
 
 Each item with its best figure; signoff/pending holds the sign-off misses row by row.
 
-* The partition on the current RTL, run 52, is signed off (SIGNOFF PASS; `--release` was not
-  run). The router's own report keeps one M2 spacing of 13 nm between `net475` and bank 3's west
+* The partition on the current RTL, run 52, is signed off (SIGNOFF PASS, with `--release` too;
+  runs/data/port_signoff_run52_release.txt). The router's own report keeps one M2 spacing of 13 nm between `net475` and bank 3's west
   edge, which
   sign-off's routing check does not report; `make port-eco-metal` (routing obstructions beside
   the edge, then a route of the nets around it) was written for it, and its one run (52m) was
