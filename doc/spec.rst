@@ -928,6 +928,11 @@ tracks. The flow keeps 10, 8, 6 and 4: placed in run 24, band 1 holds cells over
 and legalizes, and the overflow of that run lies at the merge corners, not in the bands. Without
 merge 3's screen over the strip, the 27 x 26 um where band 1 meets the spine held 83% of cells and
 global routing overflowed there (run 31); with it the strip's fullest 10 um is 66% (run 32).
+Each east FIFO is screened too, on a quarter of the sites where merge 3's corner covers its band:
+unscreened, it needs only 64% to 69% of its band at the placer's target and keeps to the band's
+west part, where merge 3 and the top's own cells stack on it, and run 50's bands 1 and 2 stood
+86% to 99% full from x 768 to 789 um at global route, with the east 12 um nearly empty
+(runs/top-grid.rst, "East band screens").
 
 Band hops
 ^^^^^^^^^

@@ -171,6 +171,8 @@ run   level   source                       stage      setup WNS  TNS    hold    
 52m   port    run 52, metal-only fix       routed     --         --     --      --        stop    --      --
 53    top     run 50's global route,       routed     --         --     --      --        stop    --      --
               detailed route again
+54    top     run 50's global route,       routed     --         --     --      --        stop    --      --
+              detailed route on 14 threads
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -413,7 +415,11 @@ Notes on the runs:
   one M2 spacing at bank 3's west edge sign-off's routing check does not report. Run 52m,
   ``make port-eco-metal`` on a copy of it, was stopped in its first pass.
 * Run 53 is run 50's detailed route started again from its global route (top-grid.rst, "Run
-  53"), beside run 52 on the other cores.
+  53"), beside run 52 on the other cores. It held one violation after its 45th pass and ended
+  with the session, before it wrote a database.
+* Run 54 is the same route on fourteen threads alone (top-grid.rst, "Run 54"). Its counts matched
+  run 53's pass for pass; it was stopped in its 15th pass, since it could not have been routed and
+  signed off in the session.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

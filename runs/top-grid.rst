@@ -457,3 +457,81 @@ tenth pass all lay in the east strip (x 750 to 800 um, y 30 to 120 um), where th
 storage stands: end-of-line keep-outs, shorts and spacings on M2 to M4. The post-route ECO (``make
 top-eco``, on run 52's views) was set to follow the route in the same build folder; it had not run
 when this was written, and no routed top database is recorded.
+
+Run 53 went on to its 45th pass, where the router's report held one violation (an M3 spacing
+between net ``_27512_`` and VDD at (778.38, 55.37) um, in the east strip), and was then ended
+with the session, before its last pass had written a database.
+
+Run 54: run 50's detailed route on fourteen threads, stopped
+============================================================
+
+Run 54 is run 50's detailed route started once more from its global route (the same
+``5_1_grt.odb``, run 48's views, commit ba5c1ae), on fourteen threads with the rest of the machine
+idle. Its counts after each pass were those of run 53 pass for pass (31,451, 11,155, 9,885,
+2,919, 1,939 and on to 228, 228 and 224 after the 14th). Its first two passes took 29 and 34
+minutes (run 53: 54 and 55 on eight threads); the later ones took 5 to 15 minutes each, as in run
+53, since the violations then lie in a few of the router's windows. Run 53 had taken 2 hours 53
+minutes more from its 14th pass to its 45th and still held a violation, so run 54 could not have
+been routed, taken through its post-route ECO and signed off in the session. It was stopped in
+its 15th pass, 3 hours 16 minutes in, and wrote no database.
+
+Run 52's views at the global route
+----------------------------------
+
+The flow's stage report on a copy of run 50's ``5_1_grt.odb`` with run 52's partition views
+(``report_stage.tcl``, one thread) gives the same figures as with run 48's: -14.2 ps setup at SS
+(7 endpoints), -25.8 ps hold at FF (460 endpoints), +6.6 ps hold at SS. Run 52's port-register
+insertion is about 10 ps later than run 48's, and the worst paths do not pass a partition pin.
+
+The east strip
+--------------
+
+Every violation left after run 53's tenth pass lay in the east strip. ``flow/top/east_density.tcl``
+prints the share of each 3 um column of the strip under standard cells, by band and by class
+(runs/data/top_east_density_run50.txt, on run 50's global placement and global route). At global
+route, bands 1 and 2 (stream 1's band at the spine's height and stream 2's under it) are 86% to
+99% full from x 768 to 789 um, while the strip's east 12 um holds 0% to 27% of cells in bands 0
+to 2; band 3 spreads over the full width (35% to 77%). Over the strip's full height the columns
+read 92% at x 768 and 12% at x 798. The skew is there at global placement already (band 1: 116%
+in the westmost column, 23% to 29% east of x 789), and the tree and global route add about
+4 points west of x 789.
+
+In bands 0 to 2 the east FIFOs' own cells stop at x 789 (0% to 2% east of it), though each band's
+region reaches the core's east edge (800.928 um), rows and taps fill that edge, and no blockage
+stands there. Merge 3's cells are the only ones spread evenly across the strip (5% to 27%). The
+cause of the empty east edge was not found. The strip's mean fill at global route is 58%, about
+the flow's placement density, so spread evenly it would stand where the rest of the die routes.
+Spreading the strip before the detailed route is the next step for the top ("East band screens",
+below).
+
+East band screens
+=================
+
+The share of its band that each east FIFO's placer fills follows from its own cells alone: at the
+flow's density of 0.6, stream 1's 738 um2 need 64% of its band's 1,925 um2, stream 2's 602 um2
+69% of 1,444, and the placer keeps them to the band's west part, nearest the merges and hops
+that feed them, where merge 3 and the top's own cells, which it does not see, stack on them. So
+``merge_screen.tcl`` now puts fixed spacers into each east FIFO's group as well, on 25% of the
+sites where merge 3's corner (the strip 70 um either side of the spine) covers its band
+(``EAST_BAND_DENSITY = 75``). Each band's placer then needs 75% to 93% of its band's width. The
+spacers go with the merge screens after global placement.
+
+A probe of global placement alone (stages 3_1 to 3_3 of run 50's floorplan, run 48's views,
+eight threads, the working tree of this change) placed 3,932 such spacers; every region
+converged to 10% overflow, and the wire length rose 0.6% (744,898 against 740,559). The strip at
+global placement (``east_density.tcl``; first run 50, then the probe,
+runs/data/top_east_density_screens.txt):
+
+==========  ==========================================  ==========================================
+band        x 768 to 789 um                             x 789 to 801 um
+==========  ==========================================  ==========================================
+band 1      104, 98, 88, 88, 82, 77, 63%                29, 24, 23, 24%
+            89, 82, 72, 75, 72, 69, 66%                 65, 57, 30, 23%
+band 2      98, 83, 71, 69, 74, 72, 61%                 35, 10, 6, 5%
+            85, 67, 56, 63, 58, 54, 57%                 57, 48, 34, 8%
+==========  ==========================================  ==========================================
+
+The middle of bands 1 and 2 falls by up to 18 points and the cells reach 6 to 9 um further
+east; the westmost 3 um column, against partition 3's edge, stays at 101% to 113% before
+legalization, and the last 3 to 6 um at the core's edge stay under 35%. Whether this shortens the
+detailed route is for run 55 to show.

@@ -65,6 +65,12 @@ export MAX_PLACE_STEP_COEF = 1.01
 # The merge corners keep this share of their free sites in global placement
 # (merge_screen.tcl).
 export MERGE_CORNER_DENSITY = 50
+# The east FIFOs' bands keep this share of their sites where merge 3's corner
+# covers them (merge_screen.tcl), so that each FIFO spreads over its band's
+# width: at 100 (no screen) bands 1 and 2 stood 86% to 99% full from x 768
+# to 789 um at global route, where run 53's route spent hours, and nearly
+# empty over the east 12 um (run 50, runs/data/top_east_density_run50.txt).
+export EAST_BAND_DENSITY = 75
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/pre_global_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.01
 # The spine is 40 rows tall, so the legalizer may move a cell up to 60 um

@@ -33,6 +33,8 @@
 # Placed without a region, the merges scattered over the die and the top's
 # global placement did not converge in 5,000 iterations.
 
+source $::env(TOP_SCRIPTS)/east_bands.tcl
+
 proc merge_corner_boxes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -62,18 +64,64 @@ proc merge_corner_boxes {} {
   return $corners
 }
 
-proc add_merge_screens {} {
+# Fixed spacers over the free sites of box in every row that it covers,
+# one every pitch sites, shifted by half a pitch from one row to the next,
+# each in group; fixed holds the rows' fixed cells by row. Returns the count.
+proc add_screen_rows { group box pitch fixed prefix } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster DECAPx10_ASAP7_75t_R]
   set width [$master getWidth]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set kept [expr { $::env(MERGE_CORNER_DENSITY) / 100.0 }]
-  if { $kept <= 0 || $kept >= 1 } {
-    utl::error FLW 952 "MERGE_CORNER_DENSITY must lie between 0 and 100."
+  set count 0
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] < $y0 || [$row_box yMax] > $y1
+         || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
+      continue
+    }
+    set row_x [$row_box xMin]
+    set shift [expr { (([$row_box yMin] / [$row_box dy]) % 2) * $pitch / 2 }]
+    set first [expr { max($x0, $row_x) - $row_x + $shift }]
+    set first [expr { $row_x + (($first + $site_width - 1) / $site_width) * $site_width }]
+    set taken [expr { [dict exists $fixed [$row_box yMin]] ? [dict get $fixed [$row_box yMin]] : {} }]
+    for { set x $first } { $x + $width <= min($x1, [$row_box xMax]) } { incr x $pitch } {
+      set free 1
+      foreach span $taken {
+        if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
+          set free 0
+          break
+        }
+      }
+      if { !$free } {
+        continue
+      }
+      set inst [odb::dbInst_create $block $master ${prefix}$count]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      $group addInst $inst
+      incr count
+    }
   }
-  # One spacer every pitch sites along each row, shifted by half a pitch
-  # from one row to the next
-  set pitch [expr { int(ceil($width / (1.0 - $kept) / $site_width)) * $site_width }]
+  return $count
+}
+
+# Spacer pitch, in DBU, that leaves kept percent of a row's sites free
+proc screen_pitch { kept variable } {
+  set block [ord::get_db_block]
+  set width [[[ord::get_db] findMaster DECAPx10_ASAP7_75t_R] getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set share [expr { $kept / 100.0 }]
+  if { $share <= 0 || $share >= 1 } {
+    utl::error FLW 952 "$variable must lie between 0 and 100."
+  }
+  return [expr { int(ceil($width / (1.0 - $share) / $site_width)) * $site_width }]
+}
+
+proc add_merge_screens {} {
+  set block [ord::get_db_block]
+  set pitch [screen_pitch $::env(MERGE_CORNER_DENSITY) MERGE_CORNER_DENSITY]
   # Fixed cells already in the rows (taps), by row
   set fixed [dict create]
   foreach inst [$block getInsts] {
@@ -101,44 +149,45 @@ proc add_merge_screens {} {
       $copy setPlacementStatus FIRM
       $group addInst $copy
     }
+    set index 0
     foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if { [$row_box yMin] < $y0 || [$row_box yMax] > $y1
-             || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
-          continue
-        }
-        set row_x [$row_box xMin]
-        set shift [expr { (([$row_box yMin] / [$row_box dy]) % 2) * $pitch / 2 }]
-        set first [expr { max($x0, $row_x) - $row_x + $shift }]
-        set first [expr { $row_x + (($first + $site_width - 1) / $site_width) * $site_width }]
-        set taken [expr { [dict exists $fixed [$row_box yMin]] ? [dict get $fixed [$row_box yMin]] : {} }]
-        for { set x $first } { $x + $width <= min($x1, [$row_box xMax]) } { incr x $pitch } {
-          set free 1
-          foreach span $taken {
-            if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
-              set free 0
-              break
-            }
-          }
-          if { !$free } {
-            continue
-          }
-          set inst [odb::dbInst_create $block $master merge_screen_${stream}_$count]
-          $inst setOrient [$row getOrient]
-          $inst setLocation $x [$row_box yMin]
-          $inst setPlacementStatus FIRM
-          $group addInst $inst
-          incr count
-        }
-      }
+      incr count [add_screen_rows $group $box $pitch $fixed merge_screen_${stream}_${index}_]
+      incr index
     }
   }
   if { $count == 0 } {
     utl::error FLW 954 "No merge screen cell was placed."
   }
   utl::info FLW 955 "Merge corners: $count spacer cells hold the placer to $::env(MERGE_CORNER_DENSITY)% of their sites, and 8 partition copies keep it off the partitions."
+
+  # The east FIFOs' bands where merge 3's corner covers them
+  # Each east FIFO's placer sees neither merge 3 nor the top's own cells in
+  # the strip, and at the flow's density it needs only part of its band:
+  # it kept to the band's west part, where the others stacked on it, and
+  # bands 1 and 2 stood 86% to 99% full from x 768 to 789 um at global
+  # route, with the east 12 um almost empty (run 50, east_density.tcl).
+  # Spacers on 100 - EAST_BAND_DENSITY percent of the sites where the corner
+  # covers a band make that band's placer use nearly all of its width.
+  set pitch [screen_pitch $::env(EAST_BAND_DENSITY) EAST_BAND_DENSITY]
+  lassign [lindex [dict get [merge_corner_boxes] 3] 1] x0 y0 x1 y1
+  set east 0
+  for { set stream 0 } { $stream < 4 } { incr stream } {
+    set group [$block findGroup east_stream$stream]
+    if { $group == "NULL" } {
+      utl::error FLW 959 "Region east_stream$stream is missing for its screen."
+    }
+    lassign [east_band $stream] low high
+    set low [expr { max($y0, [ord::microns_to_dbu $low]) }]
+    set high [expr { min($y1, [ord::microns_to_dbu $high]) }]
+    if { $high > $low } {
+      incr east [add_screen_rows $group [list $x0 $low $x1 $high] $pitch $fixed \
+        merge_screen_east${stream}_]
+    }
+  }
+  if { $east == 0 } {
+    utl::error FLW 966 "No east band screen cell was placed."
+  }
+  utl::info FLW 965 "East bands: $east spacer cells hold their placers to $::env(EAST_BAND_DENSITY)% of the sites in merge 3's corner."
 }
 
 proc remove_merge_screens {} {

@@ -46,8 +46,12 @@ post-route ECO (`make port-eco`) where run 49b ran `port-eco-slew`, and was not 
 
 The top was laid out again from synthesis on run 48's views (run 50, runs/top-grid.rst): placed,
 with its tree and global route (-14.2 ps setup and -25.8 ps hold at FF by the flow's report, no
-overflow). Its detailed route was stopped twice; run 53 started it again from the same global
-route. The top has no signed-off database on the current RTL. The last signed-off partition
+overflow). Its detailed route has not been taken to its end: run 53 came to one violation after
+45 passes, about seven hours on eight threads, and ended with its session before it wrote a
+database; run 54 (fourteen threads) was stopped in its 15th pass. The violations that stay lie
+in the east strip, whose bands at the spine's height are 86% to 99% full from x 768 to 789 um while its
+east 12 um stays nearly empty (runs/top-grid.rst, "Run 54"). The top has no signed-off database
+on the current RTL. The last signed-off partition
 before this RTL, run 41i (SIGNOFF PASS with `--release`), and the last routed top, run 45
 (SIGNOFF OPEN), are of the RTL before commit b044b77; their figures below are marked so, and they
 rebuild from commit e9081e7. The list that follows is of those runs.
@@ -143,9 +147,14 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   routed partition passes on its four chains (1,199, 1,199, 1,199 and 1,197 flops, 256 pattern
   bits each; runs/data/scan_shift_port_run52.txt). Flat timing, the hand-off and `make targets`
   were not run on it, since they need the routed top.
-* The top on the current RTL: run 50's detailed route was stopped twice; run 53 routes it again
-  from the same global route (runs/top-grid.rst), so the top has no sign-off or flat timing on
-  the current RTL, and its pending rows and flat-timing figures are of run 45.
+* The top on the current RTL: run 50's detailed route has no end yet (runs 53 and 54 from the
+  same global route, runs/top-grid.rst), so the top has no sign-off or flat timing on the
+  current RTL, and its pending rows and flat-timing figures are of run 45. Its route takes over
+  seven hours to converge, most of it on the east strip's crowded bands
+  (`flow/top/east_density.tcl`, runs/data/top_east_density_run50.txt). The east band screens
+  (`EAST_BAND_DENSITY`) spread the two fullest bands by up to 18 points at global placement (a
+  probe); run 55, the top from synthesis on run 52's views with them, was started for the
+  route.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
