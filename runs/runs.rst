@@ -173,6 +173,9 @@ run   level   source                       stage      setup WNS  TNS    hold    
               detailed route again
 54    top     run 50's global route,       routed     --         --     --      --        stop    --      --
               detailed route on 14 threads
+55    top     commit d9f9f8f, from         global     -1.2*      -7*    -20.9*  0         --      --      --
+              synthesis, east band         route
+              screens, run 52's views
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -420,6 +423,8 @@ Notes on the runs:
 * Run 54 is the same route on fourteen threads alone (top-grid.rst, "Run 54"). Its counts matched
   run 53's pass for pass; it was stopped in its 15th pass, since it could not have been routed and
   signed off in the session.
+* Run 55 is the top from synthesis with the east band screens on run 52's views, to global route
+  (top-grid.rst, "Run 55"); its figures are the flow's own reports, and it has no detailed route.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

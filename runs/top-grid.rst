@@ -535,3 +535,26 @@ The middle of bands 1 and 2 falls by up to 18 points and the cells reach 6 to 9 
 east; the westmost 3 um column, against partition 3's edge, stays at 101% to 113% before
 legalization, and the last 3 to 6 um at the core's edge stay under 35%. Whether this shortens the
 detailed route is for run 55 to show.
+
+Run 55: the top with the east band screens, to global route
+===========================================================
+
+Run 55 is the top from synthesis on commit d9f9f8f with run 52's partition views, fourteen
+threads (``make top-synth top-floorplan top-gp top-place top-cts top-grt``). Its global placement
+gave the probe's table to the digit. After placement repair the strip stands (runs 55 and 50,
+runs/data/top_east_density_screens.txt) from x 768 to 789 um at 97, 92, 89, 81, 80, 72, 66%
+against 99, 97, 98, 97, 93, 86, 70% in band 1, and at 93, 82, 77, 68, 63, 60, 55% against 97, 91,
+88, 83, 84, 78, 63% in band 2; the column at x 768 stays over 90%.
+
+==============================  ===================  ===================================
+stage (flow's report)           setup at SS          hold
+==============================  ===================  ===================================
+placement (ideal clocks)        -5.3 ps (2)          +0.1 ps at FF
+tree                            -2.0 ps (2)          -64.4 ps at FF (321)
+global route                    -1.2 ps (15)         -20.9 ps at FF (518), +1.9 ps at SS
+==============================  ===================  ===================================
+
+Run 50 read -2.7, -22.1 and -14.2 ps of setup at the same stages, and -25.8 ps of hold at FF at
+global route. Global routing had no overflow, and the spine-cut check passes. The run ended at
+global route; its detailed route was not started in the session, so whether the screens shorten
+it is not known.

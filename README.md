@@ -153,8 +153,9 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   seven hours to converge, most of it on the east strip's crowded bands
   (`flow/top/east_density.tcl`, runs/data/top_east_density_run50.txt). The east band screens
   (`EAST_BAND_DENSITY`) spread the two fullest bands by up to 18 points at global placement (a
-  probe); run 55, the top from synthesis on run 52's views with them, was started for the
-  route.
+  probe); run 55, the top from synthesis on run 52's views with them, reached global route
+  with -1.2 ps setup and -20.9 ps hold at FF by the flow's report and no overflow, and has no
+  detailed route yet.
 * T1's hold side at the top. At FF the port budgets' reference register is clocked 68 ps before
   the east output registers with the 5% derates, 39 ps of it on the trunk they share, for which
   an input's reference pin earns no common-path credit; a cell's delay costs 2.2 to 2.5 times as
