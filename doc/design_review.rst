@@ -268,9 +268,9 @@ freeze.
        that matches, oldest first, and every older one is retired as skipped and counted in
        ``GRANTS_MISSED``. A header finds its grant with up to three older unexpired grants ahead
        of it. With four, or while the registers refill after a header that retired three or four
-       grants, it is still counted in ``NO_GRANT``, which requirement 1 does not allow. Comparing
-       every queued grant would take about eight points of the partition's utilization in
-       flip-flops alone (specification, Grant table and grant checker).
+       grants, it is still counted in ``NO_GRANT``, which requirement 1 does not allow. A search of
+       every queued grant takes the partition to 75.2% utilization at global placement against
+       its 53% (run 56; specification, Grant table and grant checker), so it is not built.
      - ``protocol`` (the case on time and 4 to 7 EQ early on both channels, and three and four
        older grants ahead), ``make model`` and ``make model-bad`` (C5), hand runs of the cycle
        model (L1, L2)

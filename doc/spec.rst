@@ -137,8 +137,8 @@ only while the oldest register keeps its grant, so a channel retires at most one
 every two cycles. The time base steps once in 2.72 cycles, which this keeps up with. A time base
 that steps every cycle past grants 1 EQ apart leaves expired grants in the registers for a while.
 
-A header therefore finds its grant when at most three older grants that have not expired are
-queued ahead of it. Those older grants start no earlier than ``T - window - GUARD`` and before the
+A header therefore finds its grant when at most three older grants that have not expired are queued
+ahead of it. Those older grants start no earlier than ``T - window - GUARD`` and before the
 header's own grant, which starts by ``T + window``, so they lie within ``2 x window + GUARD`` EQ.
 With the default window that span is 36 EQ, and grants that start at least 10 EQ apart never put
 four ahead of a header. At a window of 59 EQ the spacing is 31 EQ. For example, grants A, B and C
@@ -147,10 +147,11 @@ C's header stamped anywhere from ``X + 104`` to ``X + 136`` its grant, with A an
 ``GRANTS_MISSED``. A fourth older grant in the span, or a header decided within three cycles of one
 that retired three or four grants while the registers refill, can leave the header without its
 grant, and it is counted in ``NO_GRANT``. The two extra registers of each channel and their
-compares cost 6,820 cells a port at synthesis (35,523 against 28,703, run 48). Holding every
-queued LLID in comparators instead would take 4,096 more flip-flops a port (128 LLIDs of 16 bits
-for each channel), 1,194 um2 or eight points of the partition's utilization before any compare
-logic, where the partition already stands at 53% (estimate).
+compares cost 6,820 cells a port at synthesis (35,523 against 28,703, run 48). A search of every
+queued grant, with each queued LLID held in registers beside its table row, was built and measured
+in run 56 (run record "Exact grant search"). It takes the partition to 46,876 cells at synthesis
+and to 75.2% utilization at global placement, against the 53% that its outline is drawn for, so the
+partition does not carry it.
 
 Reorder buffer
 --------------

@@ -176,6 +176,10 @@ run   level   source                       stage      setup WNS  TNS    hold    
 55    top     commit d9f9f8f, from         global     -1.2*      -7*    -20.9*  0         --      --      --
               synthesis, east band         route
               screens, run 52's views
+56    port    commit 2f97865 with the      global     --         --     --      --        --      49,286  7,803.4
+              exact grant search (patch)   placement
+56a   port    commit 2f97865, beside run   global     --         --     --      --        --      34,738  4,708.4
+              56                           placement
 ====  ======  ===========================  =========  =========  =====  ======  ========  ======  ======  ===========
 
 Notes on the runs:
@@ -425,6 +429,9 @@ Notes on the runs:
   signed off in the session.
 * Run 55 is the top from synthesis with the east band screens on run 52's views, to global route
   (top-grid.rst, "Run 55"); its figures are the flow's own reports, and it has no detailed route.
+* Run 56 is a search of every queued grant in the grant checker, taken to global placement beside
+  run 56a, the committed RTL through the same steps (grant-search.rst). Utilization at global
+  placement is 75.2% against 54.8%, so the search was not adopted.
 * Run 43's routed figures are sign-off's, from a run stopped once its timing was in. Run 43e is
   ``make top-eco-slew top-gds`` on a copy of it (top-grid.rst); its figures are from
   ``signoff run --record`` with run 41h's partition: SIGNOFF OPEN once the levels row, under

@@ -207,11 +207,14 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   channel that have not expired are queued ahead of it, or while its prefetch registers refill
   after a header that retired three or four grants (specification, Grant table and grant checker;
   design review S5; the cycle model's hand runs L1 and L2 in doc/protocol_model.rst). Requirement
-  1 allows a drop only when the grant table has no grant for the header. Comparing a header with
-  every queued grant would take 4,096 more flip-flops a port, about eight points of utilization
-  (estimate), so it was not built. The channel also retires at most one expired grant every two
-  cycles, which leaves expired grants in the registers while a time base that steps every cycle
-  passes grants 1 EQ apart.
+  1 allows a drop only when the grant table has no grant for the header. A search of every queued
+  grant was built and measured (run 56, run record "Exact grant search"): 46,876 cells at
+  synthesis against 35,523, and 75.2% utilization at global placement against 54.8%, where the
+  locked outline is drawn for 53%. It was not adopted, and its source is kept as
+  runs/data/grant_search_run56.patch (against commit 2f97865). The limit stands until the
+  partition's outline or requirement 1 changes. The channel also retires at most one expired
+  grant every two cycles, which leaves expired grants in the registers while a time base that
+  steps every cycle passes grants 1 EQ apart.
 * The tracker mutant `alloc[0]` stuck at 1 in the logic of `store_length` survives the partition's
   mutant check: the register it changes is rewritten before anything reads it, so no test can
   see it; it was not proved equivalent.
