@@ -25,4 +25,14 @@ bench: $(BENCH_BUILD)/Vmcrs_tb
 	done; \
 	exit $$failed
 
-.PHONY: bench
+# The exact grant search, judged like a sign-off run but kept out of the sign-off list
+bench-grant-search: $(BENCH_BUILD)/Vmcrs_tb
+	@$(BENCH_BUILD)/Vmcrs_tb +test=grant_search +period_ns=0.94118 > $(BENCH_BUILD)/grant_search.log 2>&1 || true; \
+	last=$$(grep -v '^- ' $(BENCH_BUILD)/grant_search.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_BUILD)/grant_search.log; then \
+	  echo "pass grant_search $$(grep '^FIGURE' $(BENCH_BUILD)/grant_search.log | tr '\n' ' ')"; \
+	else \
+	  echo "FAIL grant_search (see $(BENCH_BUILD)/grant_search.log)"; exit 1; \
+	fi
+
+.PHONY: bench bench-grant-search

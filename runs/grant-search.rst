@@ -59,6 +59,23 @@ scan flip-flop (0.36 um2), come to about 1,490 um2 or ten points (estimate). Wit
 The search was therefore not adopted, and the committed RTL keeps the four prefetch registers with
 the limit that the specification states.
 
+Its tests
+---------
+
+The cases written for the exact rule run as ``make bench-grant-search`` (the testbench's
+``grant_search`` test, outside the twelve sign-off runs): four older grants ahead of a header on
+time and early, older grants inside the header's own window, a header decided after a skip while
+the prefetch registers refill, each on both channels and every port, grants written 500 to 5,000 EQ
+ahead 1 EQ apart with the time base stepping every cycle and a legal jump of the time base, and
+random traffic at a WINDOW of 59. With the patch applied it passes on seeds 1 to 4 (34,531 to
+34,549 cycles). On the committed RTL 30 directed cases fail, for example::
+
+    ERROR cycle 4023: ... GRANTS_MISSED reads 00000005, expected 00000004
+    ERROR cycle 4041: ... NO_GRANT reads 00000001, expected 00000000
+
+and the envelopes that never leave hold the run until its watchdog in the random traffic. The miss
+stands in signoff/pending as ``grant-search``.
+
 What was not checked
 --------------------
 
@@ -68,4 +85,5 @@ case with a burst-start between two headers of one channel, the second header is
 cycle after the first, which the search's one table read a header and its held LLID and length do
 not allow for. A second table read in that cycle would take the walker's port, so a complete
 design needs the start and length of each grant in the window in registers as well, which only
-adds to the figures above.
+adds to the figures above. The ``release`` run stops on the search's own assertion that no grant
+is written behind the time ring's frame (``write_offset``), which was not looked into.

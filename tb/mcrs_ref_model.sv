@@ -13,6 +13,14 @@ package mcrs_ref_pkg;
   // output register, three east registers, an east FIFO of eight and the output register on stream 0, and
   // eight more for the header's way from the pins to its tracker entry
   localparam int EGRESS_HELD = 27;
+  // Exact grant search: the checker looks at every queued grant. The chosen grant is read from the table a
+  // cycle after the decision, so one more transfer can be under way than EGRESS_HELD allows. A header is stamped
+  // with the time base that was at the pins STAMP_DELAY cycles before the header reached its own pins, and the
+  // model allows one cycle more. After grants are retired the tracker may still see the old oldest start for
+  // GRANT_REREAD cycles, until the table's read port is free, which can only hold a release back.
+  localparam int STAMP_DELAY = 5;
+  localparam int STAMP_LAG = STAMP_DELAY + 1;
+  localparam int GRANT_REREAD = 4;
   localparam int HORIZON = 32'h4000_0000;
   localparam bit [15:0] WINDOW_RESET = 16'h0010;
 
@@ -182,6 +190,9 @@ package mcrs_ref_pkg;
     // Last header that took a grant, and how many grants it retired, for the refill of the prefetch registers
     int taken_cycle;
     int taken_count;
+    // Oldest start the tracker may still see after a retirement in the exact search, and up to which cycle
+    bit [31:0] reread_start;
+    int reread_until;
     int count[COUNTERS];
     int closed_unsure;
     envelope pending[$];
@@ -219,6 +230,8 @@ package mcrs_ref_pkg;
         channel[c].rx_delay = 0;
         channel[c].taken_cycle = -1000;
         channel[c].taken_count = 0;
+        channel[c].reread_start = 0;
+        channel[c].reread_until = -1000;
         for (int i = 0; i < COUNTERS; i++) begin
           channel[c].count[i] = 0;
         end
@@ -234,6 +247,14 @@ package mcrs_ref_pkg;
     function void bump(int c, int which);
       channel[c].count[which]++;
       last_event = cycle_now;
+    endfunction
+
+    // The oldest grant of channel c is about to be retired
+    function void note_retire(int c);
+      channel_state s;
+      s = channel[c];
+      if (cycle_now > s.reread_until) s.reread_start = s.grants[0].start;
+      s.reread_until = cycle_now + GRANT_REREAD;
     endfunction
   endclass
 
@@ -265,6 +286,10 @@ package mcrs_ref_pkg;
     // Headers accepted while the pool was full by one bound of the descriptors held and not by the other
     int pool_unsure[PORTS];
     bit [31:0] time_base;
+    // Time base at the pins in this cycle and the STAMP_LAG cycles before
+    bit [31:0] time_history[STAMP_LAG + 1];
+    // Headers are decided against every queued grant, not the prefetch registers alone
+    bit exact;
     bit measure_latency;
     bit trace;
     // Whether a burst-start inside an envelope dropped for want of a grant counts in CLOSED is left open. Where a
@@ -301,15 +326,24 @@ package mcrs_ref_pkg;
       return now - {16'h0, ports[p].channel[c].rx_delay};
     endfunction
 
+    function int egress_held();
+      return exact ? EGRESS_HELD + 1 : EGRESS_HELD;
+    endfunction
+
     // Whether channel `other` has passed position P by the release rule. The model's head of a channel may
-    // already be released in the design, whose head is then later, so a pass here is a pass there too.
-    function bit passed(int p, int other, bit [31:0] position, bit at_or_above);
+    // already be released in the design, whose head is then later, so a pass here is a pass there too. With
+    // `late`, a start retired in the last GRANT_REREAD cycles must pass P as well.
+    function bit passed(int p, int other, bit [31:0] position, bit at_or_above, bit late = 0);
       channel_state o;
       int signed d;
       o = ports[p].channel[other];
       if (o.pending.size() > 0) begin
         d = diff(o.pending[0].position, position);
         return at_or_above ? d >= 0 : d > 0;
+      end
+      if (late && cycle_now <= o.reread_until) begin
+        d = diff(o.reread_start, position);
+        if (at_or_above ? d < 0 : d <= 0) return 0;
       end
       if (o.grants.size() > 0) begin
         d = diff(o.grants[0].start, position);
@@ -322,13 +356,17 @@ package mcrs_ref_pkg;
     // since only a header that takes a grant may hold its expiry back, and that header retires it anyway.
     function void tick(bit [31:0] now);
       time_base = now;
+      for (int k = STAMP_LAG; k > 0; k--) begin
+        time_history[k] = time_history[k - 1];
+      end
+      time_history[0] = now;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < 2; c++) begin
           if (ports[p].channel[c].pending.size() > 0) begin
             envelope h;
             h = ports[p].channel[c].pending[0];
             if (h.complete_cycle < 0 && (h.complete || h.closed)) h.complete_cycle = cycle_now;
-            if (h.releasable_cycle < 0 && passed(p, 1 - c, h.position, c == 0)) h.releasable_cycle = cycle_now;
+            if (h.releasable_cycle < 0 && passed(p, 1 - c, h.position, c == 0, exact)) h.releasable_cycle = cycle_now;
           end
         end
       end
@@ -339,6 +377,7 @@ package mcrs_ref_pkg;
           s = ports[p].channel[c];
           t = corrected(p, c, now);
           while (s.grants.size() > 0 && diff(t, s.grants[0].start + 32'(ports[p].window) + GUARD) > 0) begin
+            ports[p].note_retire(c);
             s.retired.push_back(s.grants[0]);
             void'(s.grants.pop_front());
             ports[p].bump(c, GRANTS_MISSED);
@@ -404,16 +443,18 @@ package mcrs_ref_pkg;
       g.length = length;
       g.written = cycle_now;
       g.serial = next_serial++;
+      // A grant written into an empty queue is seen at once
+      if (s.grants.size() == 0) s.reread_until = -1000;
       s.grants.push_back(g);
       s.last_valid = 1;
       s.last_start = start;
       ports[p].last_event = cycle_now;
     endfunction
 
-    // The first grant a header matches among the oldest `depth`, oldest first
+    // The first grant a header matches among the oldest `depth`, or among all with a negative depth, oldest first
     function automatic int match(grant_t table_rows[$], bit [31:0] t, bit [15:0] llid, int window,
                                  int depth = GRANT_PREFETCH);
-      for (int i = 0; i < depth && i < table_rows.size(); i++) begin
+      for (int i = 0; (depth < 0 || i < depth) && i < table_rows.size(); i++) begin
         int signed d;
         d = diff(t, table_rows[i].start);
         if (table_rows[i].llid == llid && d >= -window && d <= window) begin
@@ -423,21 +464,28 @@ package mcrs_ref_pkg;
       return -1;
     endfunction
 
-    // Header decision, with the stamp and the grant table taken at the edges of their uncertainty
+    // Header decision, with the stamp and the grant table taken at the edges of their uncertainty. The exact
+    // search sees every queued grant, and its stamp lies between the delay-corrected time base of STAMP_LAG
+    // cycles ago and that of this cycle.
     function automatic int decide(int p, int c, bit [31:0] t, bit [15:0] llid, grant_t upcoming[$]);
       channel_state s;
       grant_t base[$];
       grant_t list[$];
+      bit [31:0] stamps[2];
       int outcome;
       int window;
+      int search;
       int visible;
       s = ports[p].channel[c];
       window = int'(ports[p].window);
-      outcome = match(s.grants, t, llid, window);
+      search = exact ? -1 : GRANT_PREFETCH;
+      outcome = match(s.grants, t, llid, window, search);
+      stamps[0] = exact ? corrected(p, c, time_history[STAMP_LAG]) : t - 3;
+      stamps[1] = t;
 
       // The prefetch registers refill one grant a cycle, so shortly after a header that retired three or four
-      // grants they hold fewer than the four oldest
-      visible = GRANT_PREFETCH - s.taken_count + (cycle_now - s.taken_cycle);
+      // grants they hold fewer than the four oldest. The exact search has no such gap.
+      visible = exact ? GRANT_PREFETCH : GRANT_PREFETCH - s.taken_count + (cycle_now - s.taken_cycle);
       for (int depth = (visible < 0) ? 0 : visible; depth < GRANT_PREFETCH; depth++) begin
         if (match(s.grants, t, llid, window, depth) != outcome) begin
           ambiguous($sformatf("port %0d channel %0d header llid %h %0d cycles after a header that retired %0d grants",
@@ -477,11 +525,12 @@ package mcrs_ref_pkg;
             list.push_back(upcoming[i]);
           end
         end
-        for (int dt = -3; dt <= 0; dt += 3) begin
+        foreach (stamps[k]) begin
           int other;
-          other = match(list, t + dt, llid, window);
+          other = match(list, stamps[k], llid, window, search);
           if (other != outcome) begin
-            ambiguous($sformatf("port %0d channel %0d header llid %h at T %h decides %0d or %0d", p, c, llid, t, outcome, other));
+            ambiguous($sformatf("port %0d channel %0d header llid %h at T %h to %h decides %0d or %0d", p, c, llid,
+                                stamps[0], t, outcome, other));
             return outcome;
           end
         end
@@ -499,7 +548,7 @@ package mcrs_ref_pkg;
       return n;
     endfunction
 
-    // At least: less the envelopes next in release order whose transfers all fit in EGRESS_HELD, since egress
+    // At least: less the envelopes next in release order whose transfers all fit in egress_held(), since egress
     // frees a descriptor when it sends the last transfer. A transfer carries at most two blocks.
     function int held_least(int p);
       int n;
@@ -512,7 +561,7 @@ package mcrs_ref_pkg;
       if (e != null) begin
         if (e.port == p) begin
           transfers = (e.length - stream_index[p % STREAMS] + 1) / 2;
-          if (transfers > EGRESS_HELD) return n;
+          if (transfers > egress_held()) return n;
           n--;
         end
       end
@@ -537,7 +586,7 @@ package mcrs_ref_pkg;
           index[0]++;
         end
         transfers += (e.length + 1) / 2;
-        if (transfers > EGRESS_HELD) return n;
+        if (transfers > egress_held()) return n;
         n--;
       end
     endfunction
@@ -591,6 +640,7 @@ package mcrs_ref_pkg;
             for (int i = 0; i < index; i++) begin
               ports[p].bump(c, GRANTS_MISSED);
             end
+            ports[p].note_retire(c);
             for (int i = 0; i <= index; i++) begin
               void'(s.grants.pop_front());
             end
@@ -607,6 +657,7 @@ package mcrs_ref_pkg;
             for (int i = 0; i < index; i++) begin
               ports[p].bump(c, GRANTS_MISSED);
             end
+            ports[p].note_retire(c);
             for (int i = 0; i <= index; i++) begin
               void'(s.grants.pop_front());
             end

@@ -177,8 +177,9 @@ module mcrs_tb;
   unsure_grant_t unsure_grants[$];
   int unsure_blocks[PORTS];
 
-  // Time base: one EQ every 2.72 cycles, or a jump
+  // Time base: one EQ every 2.72 cycles, or every cycle with a step of 272, or a jump
   bit [31:0] time_now = 32'h0;
+  int time_step = 100;
   int time_fraction = 0;
   int time_cycle = 0;
   int jump_cycle = -1;
@@ -218,7 +219,7 @@ module mcrs_tb;
     if (time_forced.num() > 0) begin
       fail($sformatf("time asked for cycle %0d while the time base is set cycle by cycle", at));
     end
-    steps = (time_fraction + 100 * (at - time_cycle)) / 272;
+    steps = (time_fraction + time_step * (at - time_cycle)) / 272;
     return time_now + steps;
   endfunction
 
@@ -227,7 +228,7 @@ module mcrs_tb;
     int signed d;
     d = diff(t, time_now);
     if (d <= 0) return time_cycle;
-    return time_cycle + (272 * d - time_fraction + 99) / 100;
+    return time_cycle + (272 * d - time_fraction + time_step - 1) / time_step;
   endfunction
 
   function automatic bit [31:0] stamp_at(int p, int c, int at);
@@ -326,7 +327,7 @@ module mcrs_tb;
   endfunction
 
   function automatic int line_time(pacer pace, int length);
-    return ((length + 1) * pace.num * 100 + pace.den * 272 - 1) / (pace.den * 272) + 2;
+    return ((length + 1) * pace.num * time_step + pace.den * 272 - 1) / (pace.den * 272) + 2;
   endfunction
 
   // Envelope with its grant. The header's nominal stamp is the grant start plus `offset` EQ, and the
@@ -549,7 +550,7 @@ module mcrs_tb;
       time_now = jump_value;
       time_fraction = 0;
     end else if (n > time_cycle) begin
-      time_fraction += 100;
+      time_fraction += time_step;
       if (time_fraction >= 272) begin
         time_fraction -= 272;
         time_now++;
@@ -845,9 +846,9 @@ module mcrs_tb;
       if (dec_queue[2 * p + c].size() > 0 && dec_queue[2 * p + c][0].cycle < cycle + margin_cycles) return 0;
       s = model.ports[p].channel[c];
       t = time_now - {16'h0, s.rx_delay};
-      if (s.grants.size() > 0 && diff(s.grants[0].start + 32'(model.ports[p].window) + GUARD, t) < margin_cycles / 2) return 0;
+      if (s.grants.size() > 0 && diff(s.grants[0].start + 32'(model.ports[p].window) + GUARD, t) < margin_cycles * time_step / 200) return 0;
       foreach (s.open_envelopes[i]) begin
-        if (diff(s.open_envelopes[i].deadline, t) < margin_cycles / 2) return 0;
+        if (diff(s.open_envelopes[i].deadline, t) < margin_cycles * time_step / 200) return 0;
       end
     end
     foreach (grant_queue[i]) begin
@@ -2496,7 +2497,7 @@ module mcrs_tb;
     pacer pace;
     envelope e;
     ahead = older.size();
-    found = ahead < GRANT_PREFETCH;
+    found = model.exact || ahead < GRANT_PREFETCH;
     what = $sformatf("port %0d channel %0d, %0d grants ahead, time base held at X+%0d", p, c, ahead, held);
     accepted_before = model.accepted_list.size();
 
@@ -2549,7 +2550,7 @@ module mcrs_tb;
       fail($sformatf("%s: the model accepted C", what));
     end
 
-    // Skipped grants are counted missed, and with four ahead every grant expires
+    // Skipped grants are counted missed, and with four ahead every grant expires unless the search is exact
     expect_counter(p, c, 'h14, found ? ahead : ahead + 1, "GRANTS_MISSED", what);
     expect_counter(p, c, 'h0C, found ? 0 : 1, "NO_GRANT", what);
     expect_counter(p, c, 'h20, found ? 1 : 0, "ACCEPTED", what);
@@ -2579,7 +2580,7 @@ module mcrs_tb;
         number++;
       end
 
-      // Three grants ahead still fit the prefetch registers, four do not
+      // Three grants ahead still fit the prefetch registers, and four need the exact search
       queued_grant(number % PORTS, c, three, 120);
       number++;
       queued_grant(number % PORTS, c, four, 120);
@@ -2740,6 +2741,385 @@ module mcrs_tb;
       expect_counters(p, 'h20, 2, "ACCEPTED", what);
       check_port_registers(p);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Exact grant search: a header finds its grant among every grant queued on its channel
+
+  // The envelope of channel c of port p with the given LLID that the model accepted from entry `from` of its list
+  function automatic envelope accepted_since(int p, int c, bit [15:0] llid, int from);
+    for (int i = from; i < model.accepted_list.size(); i++) begin
+      if (model.accepted_list[i].port == p && model.accepted_list[i].channel == c && model.accepted_list[i].llid == llid) begin
+        return model.accepted_list[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Grants of channel c of port p written in consecutive cycles from `write`, grant k with LLID llids[k], start
+  // X + starts[k] and length lengths[k] EQ. Only the ONU of grant sent[n] sends, a header of header_length[n]
+  // blocks at the pins in cycle header_at[n] with its blocks one a cycle behind it.
+  function automatic void grant_case(int p, int c, int write, bit [31:0] x, bit [15:0] llids[$], int starts[$],
+                                     int lengths[$], int sent[$], int header_at[$], int header_length[$]);
+    pacer pace;
+    foreach (llids[k]) begin
+      put_grant(write + k, p, c, llids[k], x + 32'(starts[k]), 16'(lengths[k]), 0, 1);
+    end
+    foreach (sent[n]) begin
+      pace = make_pacer(header_at[n], 1, 1);
+      void'(send_envelope(p, c, pace, llids[sent[n]], header_length[n]));
+    end
+  endfunction
+
+  // Every sent envelope accepted at its grant's start and gone whole from egress, every other grant counted in
+  // GRANTS_MISSED and no header in NO_GRANT
+  task automatic grant_case_outcome(int p, int c, bit [31:0] x, bit [15:0] llids[$], int starts[$], int sent[$], int from,
+                                    string what);
+    envelope e;
+    bit found;
+    foreach (sent[n]) begin
+      e = accepted_since(p, c, llids[sent[n]], from);
+      found = (e != null);
+      if (!found) begin
+        fail($sformatf("%s: the model did not accept llid %h", what, llids[sent[n]]));
+      end else begin
+        expect_position(e, x + 32'(starts[sent[n]]), what);
+        if (e.closed || e.delivered_real != e.length || e.delivered != e.length) begin
+          fail($sformatf("%s: llid %h left with %0d of %0d blocks (%0d real, closed %0d)", what, e.llid, e.delivered, e.length,
+                         e.delivered_real, e.closed));
+        end
+        // An envelope that never left would stand in front of every later one of its port
+        if (e.first_out_cycle < 0) model.take(e);
+      end
+    end
+    expect_counter(p, c, 'h0C, 0, "NO_GRANT", what);
+    expect_counter(p, c, 'h14, llids.size() - sent.size(), "GRANTS_MISSED", what);
+    expect_counter(p, c, 'h20, sent.size(), "ACCEPTED", what);
+    check_port_registers(p);
+  endtask
+
+  // Case `number` with header `variant`, in EQ after X. A header is at the pins in the first cycle in which the
+  // port's time base reads the value given, STAMP_DELAY cycles after the mpcp_time pins first show it.
+  // 1. A to D at 100, 105, 110 and 115, E at 120, each 5 EQ. E's header of 5 blocks at 120, 117, 118 or 119, with
+  //    four older grants unexpired ahead of it.
+  // 2. A to D at 100, 108, 116 and 124 (8 EQ), E at 132 (5 EQ). E's header at 117 to 120, 12 to 15 EQ early.
+  // 3. Six grants of 1 EQ at 100 to 105 and G at 106, all inside G's window. G's header at 106.
+  // 4. A to G at 100 to 124, 4 EQ apart and long. D's header of one block at 112, and G's header of 5 blocks two
+  //    cycles later, while the grants after D are still being looked up.
+  function automatic void ahead_case(int number, int variant, bit [31:0] x, output bit [15:0] llids[$], output int starts[$],
+                                     output int lengths[$], output int sent[$], output int header_at[$],
+                                     output int header_length[$], output string what);
+    int stamp;
+    llids.delete();
+    starts.delete();
+    lengths.delete();
+    sent.delete();
+    header_at.delete();
+    header_length.delete();
+    case (number)
+      1: begin
+        for (int k = 0; k < 5; k++) begin
+          llids.push_back((k < 4) ? 16'h0B00 + 16'(k) : 16'h0C00);
+          starts.push_back(100 + 5 * k);
+          lengths.push_back(5);
+        end
+        stamp = (variant == 0) ? 120 : 116 + variant;
+        sent.push_back(4);
+        header_at.push_back(cycle_of_time(x + 32'(stamp)) + STAMP_DELAY);
+        header_length.push_back(5);
+      end
+      2: begin
+        for (int k = 0; k < 5; k++) begin
+          llids.push_back((k < 4) ? 16'h0B00 + 16'(k) : 16'h0C00);
+          starts.push_back(100 + 8 * k);
+          lengths.push_back((k < 4) ? 8 : 5);
+        end
+        stamp = 117 + variant;
+        sent.push_back(4);
+        header_at.push_back(cycle_of_time(x + 32'(stamp)) + STAMP_DELAY);
+        header_length.push_back(5);
+      end
+      3: begin
+        for (int k = 0; k < 7; k++) begin
+          llids.push_back((k < 6) ? 16'h0E40 + 16'(k) : 16'h0E00);
+          starts.push_back(100 + k);
+          lengths.push_back(1);
+        end
+        stamp = 106;
+        sent.push_back(6);
+        header_at.push_back(cycle_of_time(x + 32'(stamp)) + STAMP_DELAY);
+        header_length.push_back(5);
+      end
+      default: begin
+        for (int k = 0; k < 7; k++) begin
+          llids.push_back(16'h0D00 + 16'(k));
+          starts.push_back(100 + 4 * k);
+          lengths.push_back(4);
+        end
+        stamp = 112;
+        sent.push_back(3);
+        sent.push_back(6);
+        header_at.push_back(cycle_of_time(x + 32'(stamp)) + STAMP_DELAY);
+        header_at.push_back(header_at[0] + 2);
+        header_length.push_back(1);
+        header_length.push_back(5);
+      end
+    endcase
+    what = $sformatf("grants ahead case %0d, header at X+%0d", number, stamp);
+  endfunction
+
+  // Cases 1 and 2 on ports 0 to 3 for channel 0 and ports 4 to 7 for channel 1, one header variant a port, then
+  // cases 3 and 4 on both channels of four ports each. The ports of a round write their grants in turn.
+  task automatic grants_ahead_cases();
+    bit [31:0] x;
+    bit [15:0] llids[$];
+    int starts[$];
+    int lengths[$];
+    int sent[$];
+    int header_at[$];
+    int header_length[$];
+    int number[PORTS];
+    int channel[PORTS];
+    int variant[PORTS];
+    int write;
+    int from;
+    string what;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (round < 2) begin
+          number[p] = round + 1;
+          channel[p] = p / 4;
+          variant[p] = p % 4;
+        end else begin
+          number[p] = 3 + (p % 4) / 2;
+          channel[p] = (p % 2) ^ (p / 4);
+          variant[p] = 0;
+        end
+      end
+      write = cycle + 10;
+      x = time_at(write);
+      from = model.accepted_list.size();
+      for (int p = 0; p < PORTS; p++) begin
+        ahead_case(number[p], variant[p], x, llids, starts, lengths, sent, header_at, header_length, what);
+        grant_case(p, channel[p], write + 8 * p, x, llids, starts, lengths, sent, header_at, header_length);
+      end
+      drain(3000);
+      for (int p = 0; p < PORTS; p++) begin
+        ahead_case(number[p], variant[p], x, llids, starts, lengths, sent, header_at, header_length, what);
+        grant_case_outcome(p, channel[p], x, llids, starts, sent, from,
+                           $sformatf("%s, port %0d channel %0d", what, p, channel[p]));
+      end
+    end
+  endtask
+
+  // Grants taken in a dense run, and the time base at which their headers reach the pins, in EQ after the first start
+  function automatic void dense_headers(int pattern, int count, output int taken[$], output int stamps[$]);
+    taken.delete();
+    stamps.delete();
+    if (pattern == 0) begin
+      for (int k = 1; k < count; k += 2) begin
+        taken.push_back(k);
+        stamps.push_back(k);
+      end
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        taken.push_back(count - 15 + 2 * m);
+        stamps.push_back(61 + 2 * m);
+      end
+    end
+  endfunction
+
+  // Grants 1 EQ apart: `count` on channel channels[i] of port ports[i], written in turn one a cycle from `lead` EQ
+  // ahead of the first start S, while the time base steps every cycle. With pattern 0 a header takes every
+  // second grant from S + 1, at the pins at its start. With pattern 1 (128 grants, WINDOW 59) a header at the
+  // pins at S + 61 takes grant 113, 52 EQ early, past the 113 before it, and seven more, two cycles apart, take
+  // every second grant after it. Every header brings one block. With `jump`, the time base jumps as soon as every
+  // port is idle again, and the grants of the next call come after it.
+  task automatic dense_grants(int ports[$], int channels[$], int patterns[$], int count, int lead, bit [3:0] tag, bit jump);
+    bit [31:0] x;
+    bit [31:0] s;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [15:0] llids[$];
+    int starts[$];
+    int taken[$];
+    int stamps[$];
+    int ramp_from;
+    int write;
+    int from;
+    int idle_from;
+    bit known;
+    string what;
+    pacer pace;
+    what = $sformatf("%0d dense grants %0d EQ ahead", count, lead);
+    if (lead < (count + 30) * ports.size() + 8) ambiguous($sformatf("%s: the headers start before the grants are read back", what));
+    foreach (ports[i]) begin
+      if (patterns[i] == 1 && (count != GRANT_QUEUE || model.ports[ports[i]].window != 16'(MIN_LEAD - GUARD - 1))) begin
+        ambiguous($sformatf("%s: port %0d needs 128 grants and WINDOW 59", what, ports[i]));
+      end
+    end
+    from = model.accepted_list.size();
+
+    // Time base one EQ a cycle from the next cycle, up to 20 EQ past the last start
+    ramp_from = cycle + 1;
+    x = time_at(ramp_from);
+    write = cycle + 10;
+    s = x + 32'(write - ramp_from + lead);
+    void'(time_ramp(s + 32'(count + 20), 2));
+
+    // Grants, then their headers
+    for (int k = 0; k < count; k++) begin
+      foreach (ports[i]) begin
+        put_grant(write + ports.size() * k + i, ports[i], channels[i], {tag, 4'(i), 8'(k)}, s + 32'(k), 16'd4, 0, 1);
+      end
+    end
+    foreach (ports[i]) begin
+      dense_headers(patterns[i], count, taken, stamps);
+      foreach (taken[n]) begin
+        pace = make_pacer(ramp_from + int'(s - x) + stamps[n], 1, 1);
+        void'(send_envelope(ports[i], channels[i], pace, {tag, 4'(i), 8'(taken[n])}, 1));
+      end
+    end
+
+    // Every grant kept
+    wait_until(write + ports.size() * count + 8);
+    foreach (ports[i]) begin
+      read_value(port_address(ports[i], 'h24), data);
+      expected = model.read_port(ports[i], 'h24, known);
+      if (data[8 * channels[i] +: 8] != 8'(count) || expected[15:0] != data[15:0]) begin
+        fail($sformatf("%s: port %0d LEVEL reads %h, the model has %h, expected %0d grants on channel %0d", what, ports[i],
+                       data, expected, count, channels[i]));
+      end
+    end
+
+    // Jump once every port is idle and every last grant has expired
+    if (jump) begin
+      idle_from = cycle;
+      while ((stimulus_left() || model.outstanding() > 0 || time_forced.num() > 0) && cycle - idle_from < 3000) begin
+        @(posedge clk);
+      end
+      if (stimulus_left() || model.outstanding() > 0) begin
+        fail($sformatf("%s: ports not idle after 3000 cycles, so the time base does not jump", what));
+        model.report_outstanding();
+      end else begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int c = 0; c < 2; c++) begin
+            if (model.ports[p].channel[c].grants.size() > 0 || model.ports[p].channel[c].last_valid) begin
+              ambiguous($sformatf("%s: the time base jumps while port %0d channel %0d holds a grant", what, p, c));
+            end
+          end
+        end
+        jump_cycle = cycle + 2;
+        jump_value = time_at(jump_cycle) + 32'h0123_4567;
+        wait_until(jump_cycle + 2);
+      end
+    end
+    drain(3000);
+
+    foreach (ports[i]) begin
+      dense_headers(patterns[i], count, taken, stamps);
+      llids.delete();
+      starts.delete();
+      for (int k = 0; k < count; k++) begin
+        llids.push_back({tag, 4'(i), 8'(k)});
+        starts.push_back(k);
+      end
+      grant_case_outcome(ports[i], channels[i], s, llids, starts, taken, from,
+                         $sformatf("%s, pattern %0d, port %0d channel %0d", what, patterns[i], ports[i], channels[i]));
+    end
+  endtask
+
+  // Dense grants on four ports: 500 to 900 EQ ahead, then a jump of the time base and more grants, then about
+  // 5,000 EQ ahead on the other four ports
+  task automatic dense_grant_cases();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 >= 2) write_port(p, 'h00, 32'(MIN_LEAD - GUARD - 1));
+    end
+    dense_grants('{0, 1, 2, 3}, '{0, 1, 0, 1}, '{0, 0, 1, 1}, GRANT_QUEUE, 900, 4'h5, 1);
+    dense_grants('{0, 1, 2, 3}, '{1, 0, 1, 0}, '{0, 0, 0, 0}, 16, 400, 4'h6, 0);
+    dense_grants('{4, 5, 6, 7}, '{0, 1, 1, 0}, '{0, 0, 1, 1}, GRANT_QUEUE, 5000, 4'h7, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 >= 2) write_port(p, 'h00, 32'(WINDOW_RESET));
+    end
+  endtask
+
+
+  // Grants of one channel from `from` to `end_cycle`, written 200 EQ ahead, each 9 to 31 EQ after the one before
+  // or, half the time, after that one's envelope. About a third of the ONUs send nothing, and about one header in
+  // eight is bad. The others send 4 to 40 blocks at the full decoded rate, their header anywhere in the window
+  // but for the stamp's uncertainty at its edges, unless the channel is still busy with the envelope before.
+  function automatic void window_traffic(int p, int c, int from, int end_cycle, bit [15:0] llid_base);
+    int window;
+    int free_at;
+    int header_at;
+    int offset;
+    int length;
+    int grant_length;
+    int kind;
+    int n;
+    bit [31:0] start;
+    pacer pace;
+    window = int'(model.ports[p].window);
+    start = stamp_at(p, c, from) + 32'(window);
+    free_at = from;
+    n = 0;
+    while (cycle_of_stamp(p, c, start) < end_cycle) begin
+      length = random_range(4, 40);
+      offset = random_range(STAMP_LAG + 1 - window, window - 2);
+      kind = random_range(0, 99);
+      header_at = cycle_of_stamp(p, c, start + 32'(offset));
+      pace = make_pacer(header_at, 16, 5);
+      grant_length = line_time(pace, length);
+      put_grant(cycle_of_time(start - 200), p, c, llid_base + 16'(n), start, 16'(grant_length));
+      if (kind >= 35 && header_at > free_at) begin
+        void'(send_envelope(p, c, pace, llid_base + 16'(n), length, -1,
+                            (kind < 40) ? HEADER_BAD_CRC : (kind < 42) ? HEADER_UNCORRECTABLE : (kind < 43) ? HEADER_ZERO_LENGTH
+                                                                                                        : HEADER_GOOD,
+                            0, 5));
+        free_at = pace.peek();
+        if (kind % 2 == 0) start += 32'(grant_length);
+      end
+      start += 32'(random_range(9, 31));
+      n++;
+    end
+  endfunction
+
+  // The widest window (59 EQ) on every port with the time base stepping every cycle, and egress ready at random
+  task automatic wide_window_traffic();
+    int b;
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, 'h00, 32'(MIN_LEAD - GUARD - 1));
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      ready_mode[k] = 1;
+      ready_percent[k] = 80;
+    end
+    time_step = 272;
+    b = cycle + 300;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        window_traffic(p, c, b + 7 * p + 3 * c, b + 4000, {4'(p), 4'(8 + c), 8'h00});
+      end
+    end
+    drain(6000);
+    check_all_ports();
+    time_step = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, 'h00, 32'(WINDOW_RESET));
+    end
+  endtask
+
+  // The queued-grant cases of the protocol run, with the model deciding every header exactly, then the cases
+  // that need the whole queue
+  task automatic run_grant_search();
+    model.exact = 1;
+    start_up(32'h5000_0000 + seed * 32'h10_0000);
+    grant_cases();
+    header_behind_skip();
+    bypassed_grant();
+    grants_ahead_cases();
+    dense_grant_cases();
+    wide_window_traffic();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3245,6 +3625,7 @@ module mcrs_tb;
       "reset_traffic": run_reset_traffic();
       "registers": run_registers();
       "protocol": run_protocol();
+      "grant_search": run_grant_search();
       default: fail($sformatf("unknown test %s", name));
     endcase
     drain(4000);

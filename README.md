@@ -212,9 +212,11 @@ Each item with its best figure; signoff/pending holds the sign-off misses row by
   synthesis against 35,523, and 75.2% utilization at global placement against 54.8%, where the
   locked outline is drawn for 53%. It was not adopted, and its source is kept as
   runs/data/grant_search_run56.patch (against commit 2f97865). The limit stands until the
-  partition's outline or requirement 1 changes. The channel also retires at most one expired
-  grant every two cycles, which leaves expired grants in the registers while a time base that
-  steps every cycle passes grants 1 EQ apart.
+  partition's outline or requirement 1 changes. The testbench's cases for the exact rule run as
+  `make bench-grant-search`, outside the sign-off runs; it passes on run 56's design and fails on
+  the committed RTL (30 cases; signoff/pending, `grant-search`). The channel also retires at most
+  one expired grant every two cycles, which leaves expired grants in the registers while a time
+  base that steps every cycle passes grants 1 EQ apart.
 * The tracker mutant `alloc[0]` stuck at 1 in the logic of `store_length` survives the partition's
   mutant check: the register it changes is rewritten before anything reads it, so no test can
   see it; it was not proved equivalent.
